@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported nine faults, each with its failing case. Every fault is
+fixed in the specification. The last column names the test run (``+test=NAME``
+of the testbench) or the flow step that covers it, and its state at the commit
+that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A gap of one clock inside a short row. With W = 5, pixel 199 needs
+       pixels up to 201, so the window either pairs pixel 199 with an empty
+       slot or the pipeline waits and the latency changes.
+     - high
+     - Rows arrive on consecutive clocks by contract. A gap is flagged, the
+       window treats it as a row edge, no pair is sent for it and the latency
+       stays fixed. The model follows the same rule.
+     - ``gaps``: gaps inside long and short rows, bit exact, STATUS bit 5
+       read back.
+   * - 2
+     - The long row of S(r) sits in the east-most ring SRAM. Read requests,
+       the SRAM's two edges, capture and unpack put the ring read on the
+       latency path (19 clocks for W = 5) with a slot-dependent arrival.
+     - medium
+     - The next short row's slot is read ahead into a buffer beside the long
+       filter and kept topped up, the prefetch FIFOs hold their head words at
+       the filters, and wires get registers only where delay needs them.
+     - ``slots``: all five slots at stagger 0 and 4, one latency for every
+       pair; the latency table in the specification.
+   * - 3
+     - Stagger 0, back-to-back frames. A copy at the frame start changes the
+       configuration under the last pairs of the previous frame.
+     - medium
+     - The copy waits 24 clocks after the frame start, when no pair of the
+       previous frame is in the pipeline and before any short row can start.
+     - ``config_frames``: back-to-back frames with a changed configuration.
+   * - 4
+     - ``pix_rst_n`` pulses with an update pending. The pixel side either
+       copies a stale configuration with history on, or never acknowledges,
+       so every later write gets PSLVERR.
+     - high
+     - A sticky pixel-side reset flag. While it is set, every request is
+       acknowledged without a copy. Software restarts the DMA, clears the flag
+       and repeats the update.
+     - ``pix_reset``: the reset in each of the four handshake phases in
+       mid-traffic, a beat and an APB access right after each release.
+   * - 5
+     - ``presetn`` falls 20 ns before a frame start with an update pending. The
+       registers clear while the synchronized request is still high, so the
+       pixel side copies reset values or bits in change.
+     - medium
+     - The configuration registers take their reset values only once both
+       handshakes are idle, and ``apb_pready`` stays low until then.
+     - ``apb_reset``: ``presetn`` falling in each clock from four before to
+       four after a frame start, an access right after each release.
+   * - 6
+     - The DMA holds ``hist_in_long_valid`` low for a whole short row. Late
+       words become the next row's, and every later pixel is filtered against
+       a pixel 256 columns away.
+     - medium
+     - Every row moves exactly ROW_WIDTH/2 words each way. Missing words are
+       counted and discarded when they arrive, dropped write-back words are
+       replaced by filler words, and rows of another length are padded or cut.
+     - ``underrun`` and ``overflow``: stalls of 513 and 640 clocks on each
+       stream and a short row of 1,270 pixels, following rows bit exact.
+   * - 7
+     - After reset, software turns history on. The first frame blends toward
+       whatever the frame store holds.
+     - medium
+     - History is turned on in two steps. The first enabled frame only writes
+       back, and prefetch and filtering start with the next one.
+     - ``history_start``: the first three frames after the enable, bit exact.
+   * - 8
+     - With the ECO's link on, L(2k) above the knee and L(2k+1) below it, the
+       loop must give m_L(2k+1) = F(m_S(2k), ...). A loop that only chooses
+       between the composed two-step result and m_S(2k+1) cannot.
+     - high
+     - The loop is two table selects in series, and the short states are
+       registered a clock earlier. The ECO adds a 2-to-1 select after each
+       table select.
+     - ``make prove-loop`` (restructured against chained loop); the ECO's
+       bench run and equivalence proofs, which come with the ECO.
+   * - 9
+     - 2.561 mm2 of macros, 0.45 mm2 of cells and 0.074 mm2 of taps on a
+       3,760 by 1,880 um core is 43.6%, and the five bands add up to 1,864 um.
+     - medium
+     - The core stays 3,760 um wide and its height is derived from the
+       synthesized area, shrinking only the logic band.
+     - The floorplan script, which measures utilization at the floorplan and
+       fails outside 46% plus or minus 1; ``scripts/check_placed.tcl`` in CI.

@@ -1,0 +1,368 @@
+Kangaroo-TNR interface
+======================
+
+This document gives what is seen at the ports and registers of
+``kangaroo_tnr``. It is written so that you can verify the block from it
+alone. The arithmetic of the filters and the merge is in the specification
+(``doc/plan.rst``, section Processing).
+
+Ports
+-----
+
+Every input and output is registered next to its pin. No combinational path
+runs from an input to an output. Budgets count from the mean clock arrival at
+the registers.
+
+Pixel input (west, ``pix_clk``, input budget 6.0 ns)
+
+=====================  ====  =====  ================================================
+port                   dir   width  meaning
+=====================  ====  =====  ================================================
+``pix_clk``            in    1      Pixel clock, 75 MHz.
+``pix_rst_n``          in    1      Pixel side reset, active low, asynchronous assert.
+``pix_in_valid``       in    1      A beat is present.
+``pix_in_data``        in    24     Pixel pair: bits 11:0 pixel 2k, 23:12 pixel 2k+1.
+``pix_in_short``       in    1      1 for a short-exposure row, 0 for a long one.
+``pix_in_row``         in    10     Row index within the frame.
+``pix_in_start``       in    1      First beat of a row.
+``pix_in_end``         in    1      Last beat of a row.
+=====================  ====  =====  ================================================
+
+Merged output (east, ``pix_clk``, output budget 5.3 ns)
+
+=====================  ====  =====  ================================================
+port                   dir   width  meaning
+=====================  ====  =====  ================================================
+``mrg_out_valid``      out   1      A merged pair is present.
+``mrg_out_data``       out   32     Bits 15:0 pixel 2k, 31:16 pixel 2k+1.
+``mrg_out_row``        out   10     Row index of the short row.
+``mrg_out_start``      out   1      First pair of the row.
+``mrg_out_end``        out   1      Last pair of the row.
+=====================  ====  =====  ================================================
+
+History streams (north, ``pix_clk``, 7.3 ns both ways). There is one set for
+each exposure, ``<e>`` being ``long`` or ``short``.
+
+=========================  ====  =====  ============================================
+port                       dir   width  meaning
+=========================  ====  =====  ============================================
+``hist_in_<e>_valid``      in    1      DMA offers a word of the previous frame.
+``hist_in_<e>_data``       in    32     History word (format below).
+``hist_in_<e>_ready``      out   1      Block takes the word; driven from a register.
+``hist_out_<e>_valid``     out   1      Block offers a word of the current frame.
+``hist_out_<e>_data``      out   32     History word.
+``hist_out_<e>_ready``     in    1      DMA takes the word; goes only into a register.
+=========================  ====  =====  ============================================
+
+APB (south, ``pclk``, 16 ns both ways): ``pclk``, ``presetn``,
+``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``.
+
+Scan (south): ``scan_en``, ``scan_mode``, ``scan_in[8:0]`` and
+``scan_out[8:0]``. Hold ``scan_en`` and ``scan_mode`` at 0 in functional use.
+``scan_out`` is 0 in the RTL, where the chains are not yet stitched.
+
+A word moves on a stream at each rising edge of ``pix_clk`` at which
+``valid`` and ``ready`` are both high. The block does not require ``valid``
+to stay high until the word is taken.
+
+History word
+~~~~~~~~~~~~
+
+=======  ==================================
+bits     content
+=======  ==================================
+11:0     pixel 2k
+23:12    pixel 2k+1
+27:24    motion count of pixel 2k
+31:28    motion count of pixel 2k+1
+=======  ==================================
+
+Registers
+---------
+
+Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits wide,
+and unused bits read as 0. The configuration registers are CONTROL, ROW_WIDTH,
+STAGGER, RATIO, THRESHOLD, MERGE and KNOT0 to KNOT16.
+
+=========  ==============  ======  ========================================================
+address    register        access  fields (reset value)
+=========  ==============  ======  ========================================================
+0x000      CONTROL         RW      [0] history enable (0). [1] motion link, reserved: reads
+                                   0 and ignores writes.
+0x004      UPDATE          RW      [0] request (0). [1] acknowledge, read only (0).
+0x008      ROW_WIDTH       RW      [10:3] width in units of 8 pixels (160, that is 1,280
+                                   pixels). [2:0] read 0.
+0x00C      STAGGER         RW      [2:0] stagger in rows (4).
+0x010      RATIO           RW      [8:0] exposure ratio, unsigned 5.4 (0x100, that is 16.0).
+0x014      THRESHOLD       RW      [7:0] thr0 (0x10), [15:8] thr1 (0x20), [23:16] thr2
+                                   (0x40), each unsigned 4.4.
+0x018      MERGE           RW      [11:0] knee (3072), [23:16] slope (16), [27:24] motion
+                                   limit (8).
+0x040+4i   KNOT\ *i*       RW      [9:0] knot *i*, for *i* = 0 to 16 (16 + 4 *i*).
+0x100      STATUS          RO      Sticky flags, see below.
+0x104      STATUS_CLEAR    RW      Write: [6:0] flags to clear. Read: [6:0] flags being
+                                   cleared, [8] clear busy.
+=========  ==============  ======  ========================================================
+
+============  =================================================================
+STATUS bit    set when
+============  =================================================================
+0             A long-exposure pair had no history word (underrun).
+1             A short-exposure pair had no history word (underrun).
+2             A long-exposure write-back word was dropped (overflow).
+3             A short-exposure write-back word was dropped (overflow).
+4             Ring overrun: a long row starts more than STAGGER rows ahead of the
+              next short row, or a short row's index is not the expected one.
+5             Row length error: a gap inside a row, a row with another number of
+              pairs than ROW_WIDTH/2, a start inside an open row, or a beat
+              outside a row.
+6             Pixel side reset. Set by ``pix_rst_n`` and cleared only through
+              STATUS_CLEAR.
+============  =================================================================
+
+ROW_WIDTH must lie between 64 and 1,280 pixels. Other values are stored as
+written and give unspecified results.
+
+APB transfers
+~~~~~~~~~~~~~
+
+The slave has no wait states. ``apb_prdata`` and ``apb_pslverr`` are
+registered at the setup phase (``apb_psel`` high, ``apb_penable`` low) and hold
+through the access phase. A write takes effect at the end of the access phase.
+``apb_pready`` is low while ``presetn`` is asserted and until the register
+file has taken its reset values (see `Resets`_), and high otherwise.
+
+``apb_pslverr`` is 1, and a write changes nothing, in two cases: an address
+that the table does not list (unaligned addresses included), and a write to a
+configuration register while the update request or its acknowledge is high. A
+write to STATUS_CLEAR while the clear is busy is refused in the same way.
+Reads of listed addresses never fail, and a write to STATUS is taken without
+effect. The response and the write decision are both fixed at the setup
+phase. A read of STATUS_CLEAR returns the mask while the clear is busy and 0
+otherwise.
+
+Configuration update
+~~~~~~~~~~~~~~~~~~~~
+
+The pixel side works on shadow copies of the configuration registers. To change
+the configuration:
+
+1. Write the configuration registers.
+2. Write 1 to UPDATE[0].
+3. Wait until UPDATE[1] reads 1. The copy is then done.
+4. Write 0 to UPDATE[0] and wait until UPDATE[1] reads 0.
+
+The pixel side serves a request at the copy point of the next frame, 24 clocks
+after the edge at which the frame's first beat is sampled. At that edge every
+configuration register is copied into the shadow set, and the acknowledge
+rises. A request must reach the pixel side before the copy point to be served
+in that frame; it takes three ``pix_clk`` edges through the synchronizer. The
+new values apply from the clock after the copy point. Pairs of the previous
+frame have all left the filter and merge pipeline by then, and the frame's
+first short row cannot start earlier, because a row has at least 32 pairs.
+
+While STATUS bit 6 (pixel side reset) is set, the pixel side acknowledges every
+request at once without copying, so the handshake always returns to idle.
+After a pixel side reset, software restarts the DMA, clears bit 6 and repeats
+the update.
+
+Software must not withdraw the request before the acknowledge reads 1. If it
+does, a copy may still happen at the next copy point. A copy with CONTROL[0] = 0
+flushes the prefetch FIFOs even when history is already off.
+
+Clearing status
+~~~~~~~~~~~~~~~
+
+A write to STATUS_CLEAR starts a four-phase handshake that carries the mask to
+the pixel side, which clears the flags that the mask names and acknowledges.
+The clear is busy until the acknowledge has fallen again. A flag that is set
+on the same clock as it is cleared stays set. Software reads STATUS after the
+clear is no longer busy. A flag reaches STATUS about three ``pclk`` edges
+after it is set.
+
+Rows and frames
+---------------
+
+The receiver sends a row's beats on consecutive clocks, from the beat with
+``pix_in_start`` to the beat with ``pix_in_end`` (one beat can carry both).
+Each beat carries one pixel pair, so a row of ROW_WIDTH pixels has ROW_WIDTH/2
+beats. ``pix_in_short`` and ``pix_in_row`` are read from the start beat.
+
+A frame starts with a long-row start beat of row index 0 (the frame start). The
+rows of a frame arrive as L(0) to L(d), then S(0), L(d+1), S(1), and so on, and
+end with the short rows that remain, where ``d`` is STAGGER. The short row of
+index ``r`` is paired with the long row of index ``r`` of the same frame. Each
+short pair is merged with the long pair at the same position, and one merged
+pair leaves the east pins LAT clocks after the short pair was sampled at the
+west pins. LAT is one fixed value, the same for every pair.
+
+A pair counts when it is sampled inside a frame, inside a row and at a
+position below ROW_WIDTH/2. Only counted pairs of short rows are merged, take
+history words and give write-back words. Only short rows produce merged output. ``mrg_out_row`` is the short row's
+index, ``mrg_out_start`` marks its first pair and ``mrg_out_end`` its last.
+While ``mrg_out_valid`` is low, ``mrg_out_start`` and ``mrg_out_end`` are low
+and ``mrg_out_data`` and ``mrg_out_row`` hold the last pair's values.
+
+Gaps and row lengths
+~~~~~~~~~~~~~~~~~~~~
+
+A clock without a beat between a row's start and its end is a gap. A gap sets
+STATUS bit 5. The window treats it as a row edge (edge pixels repeat), no pair
+is sent for it, and the pairs around it keep the fixed latency. The motion
+state carries across the gap.
+
+A row of another length sets STATUS bit 5 too. In a short row, pairs beyond
+ROW_WIDTH/2 are dropped: they give no merged pair and no history traffic, and
+the pair at position ROW_WIDTH/2 - 1 carries ``mrg_out_end``. A long row is
+written only up to ROW_WIDTH/2 pairs. Where a short row is longer than its
+long row, the missing long pixels are what the ring slot held before.
+
+A start beat inside an open row ends the open row at its last beat and starts
+a new one. A beat outside any row is ignored.
+
+Ring order
+~~~~~~~~~~
+
+The block expects the next short row of a frame to have index ``n``, which is
+0 after a frame start and one more than the index of the last short row
+otherwise. A short row reads ring slot ``n mod 5``. A short row with an index
+other than ``n`` sets STATUS bit 4, still reads slot ``n mod 5``, and sets the
+next expected index to its own index plus one. A long row whose index exceeds
+``n`` + STAGGER sets STATUS bit 4 and is written all the same.
+
+History streams
+---------------
+
+History has three states. After reset it is off. A copy with CONTROL[0] = 1
+turns it from off to write-only at the copy point, and the next frame start
+turns write-only into on at the edge after the frame start beat was sampled. A copy with CONTROL[0] = 0 turns it off; the prefetch FIFOs are then
+emptied, the skip and filler counts are cleared, and words that the write-back
+FIFOs hold are still sent.
+
+=============  ===================================  =====================================
+state          prefetch (``hist_in``)               write-back (``hist_out``)
+=============  ===================================  =====================================
+off            ``ready`` low, nothing taken         nothing written
+write-only     ``ready`` low, nothing taken         current pixels, motion counts 15
+on             one word per short pair              filtered pixels and motion states
+=============  ===================================  =====================================
+
+In the write-only and on states, each short row moves exactly ROW_WIDTH/2
+words on each stream and exposure. Both exposures' streams run in lockstep with
+the short row, because the long row is read from the ring as the short row
+arrives.
+
+Prefetch FIFO
+~~~~~~~~~~~~~
+
+Each prefetch FIFO stores up to 512 words. ``hist_in_<e>_ready`` is high in
+the clock after edge ``e`` when history is on and the FIFO holds fewer than
+512 words after that edge. Every word taken is stored.
+
+The FIFO acts for a pair one edge after the pair was sampled, with the counts
+as they stand after the pair's own edge. A stored word is available to a pair
+sampled at edge ``t`` when it was taken at edge ``t - 4`` or earlier. The FIFO
+also keeps a skip count, which is zero after reset. At each edge ``t + 1``:
+
+* If a counted short pair was sampled at ``t`` in the on state, it takes the
+  head word when the skip count is zero and a word is available. Otherwise it
+  underruns: it uses no history (``h = c``, ``hc = 15``), the skip count rises
+  by one, the STATUS flag of the exposure is set, and if the skip count was
+  above zero and a word is available, the head word is discarded and the skip
+  count falls by one.
+* If no such pair was sampled at ``t``, and the skip count is above zero and a
+  word is available, the head word is discarded and the skip count falls by
+  one.
+* If the beat sampled at ``t`` was the last beat of a short row, the skip count
+  also rises by the number of pairs that the row lacked against ROW_WIDTH/2.
+
+A word that arrives late after an underrun is therefore discarded, and the
+following pairs take the words of their own positions.
+
+Write-back FIFO
+~~~~~~~~~~~~~~~
+
+Each write-back FIFO stores up to 512 words, counted from the edge at which a
+word enters until the edge at which ``hist_out`` takes it. The word of a short
+pair sampled at edge ``t`` is presented at edge ``t + 12``. The FIFO also keeps
+a filler count, which is zero after reset. At each edge ``u``, with the counts
+as they stand before the edge:
+
+* A presented word is dropped when the FIFO holds 512 words: the filler count
+  rises by one and the STATUS flag of its exposure is set. Otherwise, when the
+  filler count is above zero, a filler word (``32'hFF00_0000``) enters in its
+  place and the presented word is dropped, leaving the filler count as it was.
+  Otherwise the word enters.
+* At an edge without a presented word, when the filler count is above zero and
+  the FIFO holds fewer than 512 words, a filler word enters and the filler count
+  falls by one.
+* At edge ``e + 13``, where ``e`` is the edge of a short row's last beat, the
+  filler count rises by the number of pairs that the row lacked against
+  ROW_WIDTH/2.
+
+``hist_out_<e>_valid`` is high in the clock after edge ``u`` when the FIFO holds
+a word that entered at edge ``u - 4`` or earlier, and ``hist_out_<e>_data`` is
+then the oldest such word. Words leave in the order in which they entered.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flops on its own
+clock, so the logic behind it leaves reset at the second rising edge of its
+clock after the pin rises. A port accepts no transfer while the logic behind
+it is in reset.
+
+``pix_rst_n`` resets the pixel side alone. During it, ``hist_in_*_ready``,
+``hist_out_*_valid`` and ``mrg_out_valid`` are low, and beats are ignored.
+Pairs in the pipeline are lost, both kinds of FIFO are emptied, the skip and
+filler counts are cleared, history is off, the shadow registers take their
+reset values and STATUS bits 0 to 5 are cleared. Bit 6 is set. The ring keeps
+its contents. Beats sampled at the first two rising edges after ``pix_rst_n``
+rises are ignored, and from the third edge on the block waits for a frame
+start and ignores every beat before it. The APB side keeps running, and a
+pending update is acknowledged without a copy, as above.
+
+``presetn`` resets the APB side alone. The pixel side keeps running on its
+shadow registers. ``apb_pready`` is low during the reset. The update request
+and the status clear are withdrawn at once, but the configuration registers
+take their reset values only once both handshakes are idle, because the pixel
+side may be copying them. ``apb_pready`` rises when that is done, at the
+earliest on the fifth ``pclk`` edge after the release, and stays low while an
+acknowledge is still high. A transfer started in the first ``pclk`` cycle
+after the release waits for ``apb_pready``.
+
+A status clear that is in flight when ``pix_rst_n`` is asserted is acknowledged
+after the release without clearing, so the new bit 6 is kept.
+
+When requests meet
+------------------
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+Ring slot written and read on one clock     Cannot happen on one word: a slot is read ahead
+                                            only behind its writer.
+Long row reaches a slot not yet read        The row is written (the old row is lost) and
+                                            STATUS bit 4 is set.
+Prefetch FIFO full and a word offered       ``ready`` is already low, so it is not taken.
+Prefetch FIFO empty at a pair               Underrun, as above.
+Write-back FIFO full at a presented word    The word is dropped and a filler follows later.
+Write-back FIFO empty                       ``hist_out_<e>_valid`` is low.
+Update request against a frame start        A request seen before the copy point is served
+                                            at that frame; a later one at the next frame.
+APB write during an update                  Configuration writes are refused with
+                                            ``apb_pslverr``; UPDATE and STATUS_CLEAR writes
+                                            are taken.
+Status flag set on the clock of its clear   The flag stays set.
+``pix_rst_n`` alone                         As under Resets; the APB side is unaffected.
+``presetn`` alone                           As under Resets; the pixel path is unaffected.
+Both resets                                 Each side behaves as it does alone.
+==========================================  ==================================================
+
+Latency
+-------
+
+LAT, from a short pair at the west pins to its merged pair at the east pins,
+is one fixed value of at most 20 clocks, set at RTL freeze. The register table
+that makes it up is in the specification (Pipeline and latency).

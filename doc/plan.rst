@@ -1,0 +1,303 @@
+Kangaroo-TNR specification
+==========================
+
+Kangaroo-TNR is the HDR front end of the camera ISP. It takes line-interleaved
+long- and short-exposure rows from the sensor receiver at two 12-bit pixels per
+clock, holds each long row until its short row arrives, filters both exposures
+against the previous frame, and merges them into a 16-bit linear pixel pair for
+the tone mapper. The block is built flat in sky130hd at 75 MHz (13.333 ns) at
+the ss, 1.60 V, 100 C corner, with about 36,000 cells and nine 512x32 SRAMs
+(``sky130_sram_2kbyte_1rw1r_32x512_8``). What is seen at the ports and
+registers is specified in the interface document (``doc/interface.rst``).
+
+Data flow
+---------
+
+Long rows are written into a ring of five SRAMs as they arrive. Each slot holds
+one row, eight pixels packed into three 32-bit words, so a 1,280-pixel row uses
+480 of the 512 words. Long row ``r`` is written into slot ``r mod 5``. With a
+stagger of ``d`` rows the input order is L(r+d), S(r), L(r+d+1), S(r+1), so at
+most ``d`` + 1 long rows are held and five slots cover ``d`` up to 4.
+
+When a short row streams in, the long row of the same index is read from its
+slot in lockstep. The slot of the next short row is known when the previous
+short row ends, so its first words are read ahead into a small buffer beside
+the long filter and the buffer is kept topped up. The ring read is therefore
+off the latency path. Likewise the prefetch FIFOs keep their head words at the
+filters.
+
+Both exposures are filtered at once by two ``temporal_filter`` instances, one
+per exposure, with two pixel lanes each (lane 0 takes the even pixel of a pair,
+lane 1 the odd pixel). ``hdr_merge`` then combines the two filtered pairs and
+their motion states into one 16-bit pair. A row pair takes 640 clocks for the
+long row and 640 for the short row and gives 1,280 merged pixels, which is
+75 Mpixel/s averaged over the pair against 37 Mpixel/s needed for 1280x960 at
+30 frames/s.
+
+Units
+-----
+
+=====================  ========  ===================================================
+unit                   clock     function
+=====================  ========  ===================================================
+``pixel_input``        pix_clk   West pin registers, tag and order checks, frame
+                                 and row state, segment edges, history pop control.
+``row_reorder``        pix_clk   Ring of five SRAMs: packing, slot write, read-ahead
+                                 buffer and unpacking of the long pair.
+``history_fifo`` (x4)  pix_clk   512-word SRAM FIFOs. Two prefetch
+                                 (``hist_in_*`` to the filters) and two write-back
+                                 (filters to ``hist_out_*``).
+``temporal_filter``    pix_clk   Window SAD, noise model, weight, motion loop and
+(x2)                             recursive blend for one exposure, two lanes.
+``hdr_merge``          pix_clk   Exposure scaling, saturation and motion weights,
+                                 blend to 16 bits, east output registers.
+``apb_registers``      pclk      Register file and APB slave.
+``config_sync``        both      Update handshake and the shadow registers.
+``status_sync``        both      Sticky status flags and their clear handshake.
+=====================  ========  ===================================================
+
+The wrappers ``sram_512x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``),
+``sync_2ff`` and ``reset_sync`` hold every macro, clock gate and synchronizer
+cell.
+
+Processing
+----------
+
+This section defines the arithmetic exactly. The C++ reference model and the
+RTL both implement it bit for bit. All shifts of signed values are arithmetic
+(they round toward minus infinity). ``c`` is the current pixel and ``h`` the
+history pixel of the same exposure and position, both 12-bit unsigned.
+
+Window SAD
+~~~~~~~~~~
+
+A short row is split into segments by gaps: a segment is a run of counted
+pairs sampled on consecutive clocks inside one row. The long filter runs in
+lockstep with the short row, so both exposures use the short row's segments.
+Pairs beyond ROW_WIDTH/2 are not counted, so the window clamps at the last
+counted pair. For pixel ``x`` of a segment that covers
+pixels ``a`` to ``b``::
+
+    d(x)   = |c(x) - h(x)|
+    sad(x) = sum of d(clamp(x + i, a, b)) for i = -(W-1)/2 .. (W-1)/2
+
+The window width ``W`` is fixed at synthesis (see `Window width`_). With
+W = 5 the SAD has 15 bits.
+
+Noise model
+~~~~~~~~~~~
+
+Seventeen knots ``knot[0..16]`` (10 bits each) give the noise sigma at history
+levels 0, 256, ..., 4096::
+
+    i     = h[11:8]
+    f     = h[7:0]
+    sigma = knot[i] + (((knot[i+1] - knot[i]) * f) >> 8)
+
+The difference and product are signed. Sigma lies between the two knots, so
+it fits 10 bits. The short lanes scale it by the exposure ratio ``ratio``
+(unsigned 5.4 fixed point)::
+
+    sigma_short = min(1023, (sigma * ratio) >> 4)
+
+The long lanes use ``sigma`` as it is. The same RATIO register scales the
+short pixel in the merge. One set of knots serves all four lanes.
+
+Weight
+~~~~~~
+
+Three thresholds ``thr0``, ``thr1``, ``thr2`` (unsigned 4.4) give three
+limits, and the weight counts the limits that the SAD exceeds::
+
+    limit_j = (s * thr_j) >> 4          (s = the lane's sigma, j = 0, 1, 2)
+    w       = (sad > limit_0) + (sad > limit_1) + (sad > limit_2)
+
+Motion state
+~~~~~~~~~~~~
+
+The motion state ``m`` is 4 bits. For each pixel it is computed from the state
+of the pixel before it in the row, the pixel's weight ``w`` and the motion
+count ``hc`` that the history word carries for the pixel::
+
+    m(x) = F(m(x-1), w(x), hc(x))
+
+    F(m, 0, hc) = a > 0 ? a - 1 : 0      where a = (m + hc) >> 1
+    F(m, 1, hc) = (m + hc + 1) >> 1
+    F(m, 2, hc) = min(15, max(m, hc) + 2)
+    F(m, 3, hc) = 15
+
+``m(-1)`` is 15 at the start of every row. The state carries across a gap.
+Lane 0's pixel ``2k`` takes the state of lane 1's pixel ``2k-1``, so each
+clock applies ``F`` twice in series.
+
+The RTL evaluates ``F`` for all 16 values of the previous state ahead of the
+loop and registers the two 16-entry tables ``T0[m] = F(m, w(2k), hc(2k))`` and
+``T1[m] = F(m, w(2k+1), hc(2k+1))``. The loop register then only passes two
+table selects, ``m(2k) = T0[m(2k-1)]`` and ``m(2k+1) = T1[m(2k)]``. The loop as
+first written, with both applications of ``F`` chained, is kept as
+``rtl/reference/motion_loop_chained.v``, and ``make prove-loop`` proves the two
+equal (see `Motion loop proof`_).
+
+Recursive blend
+~~~~~~~~~~~~~~~
+
+The filtered pixel moves the history pixel toward the current one by a
+fraction that the motion state sets::
+
+    alpha = m(x) + 1
+    y(x)  = h + (((c - h) * alpha + 8) >> 4)
+
+``y`` stays between ``h`` and ``c``. With ``m`` = 15 the output is the current
+pixel.
+
+No history
+~~~~~~~~~~
+
+A pixel without a history word uses ``h = c`` and ``hc = 15``. This holds for
+every pixel while history is off or in its first (write-only) frame, and for
+each pair that underruns its prefetch FIFO. The SAD, weight and motion state
+are computed as usual from these values.
+
+Merge
+~~~~~
+
+For each lane, ``L`` and ``S`` are the filtered long and short pixels and
+``mL``, ``mS`` their motion states. ``knee`` (12 bits), ``slope`` (8 bits)
+and ``motion_limit`` (4 bits) are registers::
+
+    scaled = min(65535, (S * ratio) >> 4)
+    ws     = L <= knee ? 0 : min(16, ((L - knee) * slope) >> 8)
+    if max(mL, mS) >= motion_limit and 0 < ws < 16:
+        ws = ws >= 8 ? 16 : 0
+    out    = (L * (16 - ws) + scaled * ws + 8) >> 4
+
+The snap to one exposure avoids ghosts where either exposure sees motion.
+``out`` is 16 bits.
+
+History word
+~~~~~~~~~~~~
+
+A history word carries one pixel pair of one exposure:
+
+=======  ==================================
+bits     content
+=======  ==================================
+11:0     filtered pixel 2k
+23:12    filtered pixel 2k+1
+27:24    motion state of pixel 2k
+31:28    motion state of pixel 2k+1
+=======  ==================================
+
+In the write-only frame the motion fields are 15. A filler word is
+``32'hFF00_0000``.
+
+Ring packing
+~~~~~~~~~~~~
+
+Pairs ``4j`` to ``4j+3`` of a long row form pixels ``p0`` to ``p7``, which are
+concatenated as ``{p7, ..., p0}`` (``p0`` in bits 11:0) and stored as words
+``3j`` (bits 31:0), ``3j+1`` (bits 63:32) and ``3j+2`` (bits 95:64). A row that
+ends inside a group writes the group with its missing pairs as zero. Words
+beyond a row's end keep what the slot held before.
+
+Window width
+------------
+
+The window width moves size most: 3, 5 or 7 taps are accepted and 5 is
+planned. The throughput does not depend on it. The width is set by the
+parameter ``WINDOW`` of ``temporal_filter`` and is chosen from the first
+synthesis as the one that comes nearest to 36,000 cells.
+
+Pipeline and latency
+--------------------
+
+Edge ``t`` is the rising edge of ``pix_clk`` at which a short pair is sampled
+into the west pin registers. Every later event of that pair is given as an
+offset from ``t``.
+
+=============================  =========  ======================================
+event                          edge       note
+=============================  =========  ======================================
+pin registers                  t          ``pixel_input``
+history words taken            t + 1      decision from counts at ``t``
+window SAD ready               t + 4      needs the next pair
+noise sigma, limits            t + 5      knot select, interpolation, scale
+weight                         t + 6
+transfer tables                t + 7
+short motion loop              t + 8
+long motion loop               t + 9      one clock behind the short loop
+filtered pixels                t + 11     two blend stages
+write-back word enters FIFO    t + 12     fixed by the interface
+merge                          t + 15     four stages
+east output registers          t + LAT    ``LAT`` fixed at RTL freeze, at most 20
+=============================  =========  ======================================
+
+The table is the planned split. The interface fixes only the externally
+visible offsets: the history availability, the write-back entry at ``t + 12``
+and the merged output at ``t + LAT``. A wire gets its own register only where
+its delay needs one. At ss a buf_4 drives about 500 um of met3 in 0.42 ns, so
+even the 4 mm crossing costs about 3.5 ns.
+
+Clocks and resets
+-----------------
+
+``pix_clk`` (13.333 ns) enters at the middle of the west edge and ``pclk``
+(40 ns, asynchronous) at the middle of the south edge. Each clock has its own
+tree. The SRAM clock pins are balanced with the registers around them, because
+the half-cycle read and the write setup both see the difference. Clock gates
+with a test enable on ``scan_en`` stop the filters and the merge between
+rows, the ring write path outside long rows, and each APB register outside its
+write.
+
+Each reset is asserted asynchronously and released through a ``reset_sync`` on
+its own clock. Under ``scan_mode`` the synchronizer is bypassed so that the pin
+controls the reset. The block has no divided or generated clocks.
+
+Configuration crosses from ``pclk`` to ``pix_clk`` by a four-phase request and
+acknowledge pair through ``sync_2ff``, and the configuration registers are
+held stable while the request or the acknowledge is high, so the pixel side
+copies them as qualified data. Status flags cross the other way through
+``sync_2ff`` and are cleared by the same kind of handshake.
+
+Floorplan
+---------
+
+The core is 3,760 um wide. The five ring macros and their four 60 um channels
+need 3,655.5 um, so the width stays fixed and only the height of the logic band
+follows the synthesized area. The height is computed by the floorplan script
+for a starting utilization of 46% (cells, taps and macros over the core).
+
+===============  ============  =======================================================
+band             height (um)   contents
+===============  ============  =======================================================
+north strip      about 120     History pin registers and the FIFO pointers.
+north macro row  417           ``PF_long`` (MX), ``WB_long`` (R0), ``PF_short`` (MX),
+                               ``WB_short`` (R0), west to east, 60 um channels.
+logic band       the rest      Input at the west, the ring read capture along its
+                               south edge, the long and short filters with their
+                               loops together at the centre, merge and output at the
+                               east.
+south macro row  417           The five ring SRAMs, R0, 60 um channels. Write port
+                               toward the south strip, ``dout1`` toward the logic
+                               band.
+south strip      about 120     Ring write path, APB register file, scan pins.
+===============  ============  =======================================================
+
+The orientations put each FIFO's write port toward its source and its read port
+toward its sink, so the 64 bits of history in and out cross no macro, and the
+48 bits of pixel pairs run west to east inside the logic band.
+
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal
+straps. The met5 straps run over the SRAMs and join their met4 rings. The grid
+is fed at both the west and east ends of every met5 strap, and the static drop
+must stay within 3% per rail with 5 mW counted for each SRAM. Signals route on
+met1 to met5.
+
+Test
+----
+
+Every flop becomes a mux-D scan flop. There are eight chains on ``pix_clk`` and
+one on ``pclk``, stitched by location, with no chain crossing clocks or ending
+on a synchronizer's first stage. ``scan_mode`` holds the reset synchronizers
+bypassed and ``scan_en`` opens the clock gates. In ``shift`` both clocks run at
+50 ns with ``scan_en`` and ``scan_mode`` at 1, and in ``func`` both are 0.

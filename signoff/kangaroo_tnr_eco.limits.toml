@@ -1,0 +1,3 @@
+# Kangaroo-TNR sign-off limits, ECO revision
+
+include = "signoff/kangaroo_tnr.limits.toml"
