@@ -1,0 +1,26 @@
+# Reference model and test case generator
+
+MODEL_BUILD := build/model
+MODEL_WINDOW ?= 5
+MODEL_CXX := g++ -O2 -std=c++17 -Wall -Wextra
+MODEL_LIBRARY := model/processing.cpp model/registers.cpp model/block_model.cpp \
+	model/apb_plan.cpp model/stimulus.cpp model/scenarios.cpp
+MODEL_HEADERS := $(wildcard model/*.h)
+
+.PHONY: cases
+
+$(MODEL_BUILD):
+	mkdir -p $@
+
+$(MODEL_BUILD)/check_processing: model/check_processing.cpp model/processing.cpp \
+		model/processing.h | $(MODEL_BUILD)
+	$(MODEL_CXX) -o $@ model/check_processing.cpp model/processing.cpp
+
+$(MODEL_BUILD)/generate_cases: model/generate_cases.cpp $(MODEL_LIBRARY) $(MODEL_HEADERS) \
+		| $(MODEL_BUILD)
+	$(MODEL_CXX) -o $@ model/generate_cases.cpp $(MODEL_LIBRARY)
+
+# Check the arithmetic first, so that a failed check stops the generation
+cases: $(MODEL_BUILD)/check_processing $(MODEL_BUILD)/generate_cases
+	$(MODEL_BUILD)/check_processing
+	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out tests/cases

@@ -1,0 +1,700 @@
+// Test cases of the testbench runs
+
+#include "scenarios.h"
+
+#include "registers.h"
+
+#include <algorithm>
+
+namespace kangaroo {
+
+namespace {
+
+constexpr int64_t first_frame = 900;
+constexpr int pix_reset_length = 24;
+constexpr int apb_reset_length = 10;
+
+Config history_config(int width, int stagger)
+{
+    Config config;
+    config.history_enable = 1;
+    config.row_width = width;
+    config.stagger = stagger;
+    return config;
+}
+
+// Clear the power-up flag, write the configuration and copy it at the first frame
+void setup(ApbPlanner& apb, const Config& config)
+{
+    apb.clear(10, status_bit::pixel_reset);
+    apb.configure(0, config);
+    apb.update(0);
+}
+
+struct FrameLog {
+    std::vector<int64_t> start;
+    std::vector<int64_t> end;
+};
+
+int64_t emit(Stimulus& stimulus, FrameLog& log, const Scene& scene, int number,
+             const FrameShape& shape)
+{
+    int64_t start = stimulus.frame(scene, number, shape);
+    log.start.push_back(start);
+    log.end.push_back(stimulus.now() - 1);
+    return start;
+}
+
+// Pulse pix_rst_n inside a long row and cut the stimulus two clocks after the release
+int64_t pulse_pix_reset(Stimulus& stimulus, FrameLog& log, int64_t at)
+{
+    int64_t release = at + pix_reset_length;
+    stimulus.truncate(release + 2);
+    stimulus.pix_reset(at, pix_reset_length);
+    log.end.back() = release + 1;
+    for (int64_t t = at; t < release + 2; ++t)
+        if (!stimulus.lines[t].valid || stimulus.lines[t].is_short)
+            throw ModelError("pixel reset pulse is not inside a long row");
+    return release;
+}
+
+// Workload: full width, stagger 4, rows back to back
+
+void build_workload(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+
+    Config config = history_config(1280, 4);
+    for (int i = 0; i < knot_count; ++i)
+        config.knot[i] = 6 + 3 * i + i * i / 4;
+    config.threshold = {0x14, 0x28, 0x50};
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    FrameShape shape;
+    shape.width = 1280;
+    shape.rows = 10;
+    shape.stagger = 4;
+    shape.row_gap = 0;
+    for (int f = 0; f < 4; ++f)
+        emit(stimulus, frames, scene, f, shape);
+    stimulus.idle(50);
+
+    test.workload = true;
+    test.window_start = frames.start[1];
+    test.window_end = frames.end[3] + 1;
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+    apb.read(frames.start[1] + 3000, address::status);
+    apb.read(0, address::ratio);
+    apb.read(0, address::knot0 + 4 * 5);
+    apb.read(0, address::threshold);
+    apb.read(frames.start[2] + 5000, address::status);
+    apb.read(0, address::merge);
+    apb.read(frames.start[3] + 7000, address::status);
+    apb.read(0, address::control);
+}
+
+// Gaps inside long and short rows
+
+void build_gaps(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(256, 2);
+
+    FrameShape clean;
+    clean.width = 256;
+    clean.rows = 6;
+    clean.stagger = 2;
+    clean.row_gap = 8;
+
+    FrameShape gapped = clean;
+    gapped.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (!is_short) {
+            if (index == 1)
+                row.gaps = {{0, 1}};
+            if (index == 3)
+                row.gaps = {{60, 3}};
+            if (index == 5)
+                row.gaps = {{126, 1}};
+            return;
+        }
+        switch (index) {
+        case 0:
+            row.gaps = {{0, 1}};
+            break;
+        case 1:
+            row.gaps = {{40, 1}, {90, 4}};
+            break;
+        case 2:
+            row.gaps = {{126, 2}};
+            break;
+        case 3:
+            row.gaps = {{0, 2}, {63, 1}, {126, 1}};
+            break;
+        case 4:
+            row.gaps = {{10, 5}};
+            break;
+        default:
+            break;
+        }
+    };
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 5; ++f) {
+        emit(stimulus, frames, scene, f, f == 1 || f == 3 ? gapped : clean);
+        stimulus.idle(30);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+    apb.read(frames.start[2] + 200, address::status);
+    apb.clear(0, status_bit::row_length);
+    apb.read(frames.start[2] + 800, address::status);
+    apb.read(frames.start[4] + 300, address::status);
+    apb.clear(0, status_bit::row_length);
+    apb.read(frames.start[4] + 900, address::status);
+}
+
+// Every ring slot at stagger 0 and at stagger 4
+
+void build_slots(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config near = history_config(384, 0);
+    Config far = near;
+    far.stagger = 4;
+
+    FrameShape shape;
+    shape.width = 384;
+    shape.rows = 6;
+    shape.row_gap = 6;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 5; ++f) {
+        shape.stagger = f < 3 ? 0 : 4;
+        emit(stimulus, frames, scene, f, shape);
+        stimulus.idle(30);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, near);
+    apb.configure(frames.start[2] + 100, far);
+    apb.update(0);
+    apb.read(frames.start[4] + 500, address::status);
+}
+
+// Back-to-back frames at stagger 0, each with its own configuration
+
+void build_config_frames(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    Random random(test.seed);
+    FrameLog frames;
+
+    std::vector<Config> configs(6, history_config(256, 0));
+    for (int i = 0; i < knot_count; ++i) {
+        configs[1].knot[i] = 10 + 12 * i;
+        configs[3].knot[i] = 300 - 15 * i;
+        configs[4].knot[i] = random.below(1024);
+    }
+    configs[1].threshold = {0x08, 0x18, 0x30};
+    configs[2] = configs[1];
+    configs[2].ratio = 0x0C8;
+    configs[2].knee = 2800;
+    configs[2].slope = 40;
+    configs[2].motion_limit = 4;
+    configs[3].threshold = {0x20, 0x30, 0x60};
+    configs[3].ratio = 0x1A0;
+    configs[3].knee = 3300;
+    configs[3].slope = 200;
+    configs[3].motion_limit = 12;
+    configs[4].threshold = {random.below(256), random.below(256), random.below(256)};
+    configs[4].ratio = random.between(1, 511);
+    configs[4].knee = random.below(4096);
+    configs[4].slope = random.below(256);
+    configs[4].motion_limit = random.below(16);
+    configs[5].slope = 255;
+    configs[5].motion_limit = 0;
+
+    FrameShape shape;
+    shape.width = 256;
+    shape.rows = 4;
+    shape.stagger = 0;
+    shape.row_gap = 4;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 6; ++f)
+        emit(stimulus, frames, scene, f, shape);
+    stimulus.idle(50);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, configs[0]);
+    for (int f = 1; f < 6; ++f) {
+        apb.configure(frames.start[f - 1] + 150, configs[f]);
+        apb.update(0);
+    }
+    apb.read(frames.end[5] - 200, address::status);
+}
+
+// Pixel side reset in each phase of the update handshake
+
+void build_pix_reset(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(128, 1);
+    Config changed = config;
+    changed.threshold = {0x0C, 0x1C, 0x38};
+    changed.knee = 2900;
+
+    FrameShape shape;
+    shape.width = 128;
+    shape.rows = 6;
+    shape.stagger = 1;
+    shape.row_gap = 6;
+
+    // Rows of a frame sit 70 clocks apart, L1 at 70 and L3 at 350
+    int number = 0;
+    auto next_frame = [&]() {
+        emit(stimulus, frames, scene, number++, shape);
+        stimulus.idle(40);
+    };
+    std::vector<int64_t> release;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 3; ++f)
+        next_frame();
+    release.push_back(pulse_pix_reset(stimulus, frames, frames.start[2] + 380));
+
+    for (int f = 3; f < 7; ++f)
+        next_frame();
+    release.push_back(pulse_pix_reset(stimulus, frames, frames.start[6] + 90));
+
+    // Pulse about when the dropped request reaches the pixel side, whose acknowledge is still high
+    for (int f = 7; f < 11; ++f)
+        next_frame();
+    int64_t drop_cycle = frames.start[10] + 80;
+    release.push_back(pulse_pix_reset(stimulus, frames, frames.start[10] + 92));
+
+    for (int f = 11; f < 14; ++f)
+        next_frame();
+
+    // Hold short row 1's words in the write-back FIFOs through the last pulse
+    int64_t quiet_pulse = frames.start[13] + 380;
+    int64_t held_from = frames.start[13] + 280;
+    for (int e = 0; e < 2; ++e) {
+        stimulus.set_ready(e, held_from, quiet_pulse + pix_reset_length - held_from, false);
+        stimulus.set_allow(e, frames.start[13] + 300, 40, false);
+    }
+    release.push_back(pulse_pix_reset(stimulus, frames, quiet_pulse));
+
+    for (int f = 14; f < 17; ++f)
+        next_frame();
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+
+    // Request high, acknowledge low
+    apb.write(frames.start[2] + 150, address::update, 1);
+    apb.read(release[0], address::status);
+    apb.read(release[0] + 60, address::update);
+    apb.update(0);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(release[0] + 300);
+
+    // Both high
+    apb.configure(frames.start[5] + 150, changed);
+    apb.write(0, address::update, 1);
+    apb.read(frames.start[6] + 60, address::update);
+    apb.read(release[1], address::status);
+    apb.update(0);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(release[1] + 300);
+
+    // Request low, acknowledge high
+    apb.write(frames.start[9] + 150, address::update, 1);
+    apb.write(drop_cycle, address::update, 0);
+    apb.read(release[2], address::status);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(release[2] + 300);
+
+    // Idle handshake
+    apb.read(release[3], address::status);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(release[3] + 300);
+    apb.read(frames.start[16] + 600, address::status);
+}
+
+// APB reset around a frame start with an update request pending
+
+void build_apb_reset(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(64, 1);
+    config.ratio = 0x0C0;
+    Config last = config;
+    last.ratio = 0x150;
+
+    FrameShape shape;
+    shape.width = 64;
+    shape.rows = 4;
+    shape.stagger = 1;
+    shape.row_gap = 20;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 13; ++f) {
+        emit(stimulus, frames, scene, f, shape);
+        stimulus.idle(120);
+    }
+    std::vector<int64_t> release;
+    for (int f = 2; f <= 10; ++f) {
+        int64_t at = frames.start[f] + (f - 6);
+        stimulus.apb_reset(at, apb_reset_length);
+        release.push_back(at + apb_reset_length);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+    for (int f = 2; f <= 10; ++f) {
+        apb.write(frames.start[f - 1] + 150, address::update, 1);
+        apb.read(release[f - 2], address::ratio);
+        apb.configure(0, config);
+    }
+    apb.configure(frames.start[10] + 150, last);
+    apb.update(0);
+    apb.read(frames.start[12] + 300, address::status);
+}
+
+// History underrun: DMA stalls during short rows and a short row of 1,270 pixels
+
+void build_underrun(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(1280, 0);
+
+    FrameShape clean;
+    clean.width = 1280;
+    clean.rows = 5;
+    clean.stagger = 0;
+    clean.row_gap = 16;
+    FrameShape shortened = clean;
+    shortened.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 4)
+            row.beats = 635;
+    };
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 3; ++f) {
+        emit(stimulus, frames, scene, f, f == 1 ? shortened : clean);
+        stimulus.idle(100);
+    }
+
+    // Stalls of frame 1, whose short rows are rows 5 to 9 of the stimulus
+    const auto& rows = stimulus.short_rows;
+    stimulus.set_allow(exposure_long, rows[5].first, 513, false);
+    stimulus.set_allow(exposure_short, rows[6].first + 100, 640, false);
+    stimulus.set_allow(exposure_short, rows[7].first, 513, false);
+    stimulus.set_allow(exposure_long, rows[8].first - 50, 640, false);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+    apb.read(frames.start[2] + 200, address::status);
+    apb.clear(0, status_bit::underrun_long | status_bit::underrun_short | status_bit::row_length);
+    apb.read(frames.start[2] + 600, address::status);
+    apb.read(frames.end[2] - 100, address::status);
+}
+
+// Write-back overflow: DMA not ready during short rows
+
+void build_overflow(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(1280, 0);
+
+    FrameShape shape;
+    shape.width = 1280;
+    shape.rows = 4;
+    shape.stagger = 0;
+    shape.row_gap = 16;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 3; ++f) {
+        emit(stimulus, frames, scene, f, shape);
+        stimulus.idle(100);
+    }
+
+    // Stalls of frame 1, whose short rows are rows 4 to 7 of the stimulus
+    const auto& rows = stimulus.short_rows;
+    stimulus.set_ready(exposure_long, rows[4].first + 12, 513, false);
+    stimulus.set_ready(exposure_short, rows[5].first, 640, false);
+    stimulus.set_ready(exposure_short, rows[6].first + 100, 513, false);
+    stimulus.set_ready(exposure_long, rows[7].first + 50, 640, false);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+    apb.read(frames.start[2] + 300, address::status);
+    apb.clear(0, status_bit::overflow_long | status_bit::overflow_short);
+    apb.read(frames.start[2] + 700, address::status);
+    apb.read(frames.end[2] - 100, address::status);
+}
+
+// First frames after history is enabled, and history turned off and on again
+
+void build_history_start(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config on = history_config(128, 1);
+    Config off = on;
+    off.history_enable = 0;
+
+    FrameShape shape;
+    shape.width = 128;
+    shape.rows = 6;
+    shape.stagger = 1;
+    shape.row_gap = 6;
+
+    // Frames 1 to 2 and 5 to 6 run back to back across the write-only to on change
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 8; ++f) {
+        emit(stimulus, frames, scene, f, shape);
+        if (f != 1 && f != 5)
+            stimulus.idle(f == 3 ? 100 : 30);
+    }
+
+    // Keep the DMA off the stream while history is turned off
+    for (int e = 0; e < 2; ++e)
+        stimulus.set_allow(e, frames.start[4] + 20, 9, false);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, off);
+    apb.configure(frames.start[0] + 100, on);
+    apb.update(0);
+    apb.configure(frames.start[3] + 100, off);
+    apb.update(0);
+    apb.configure(frames.start[4] + 100, on);
+    apb.update(0);
+    apb.read(frames.end[7] - 100, address::status);
+}
+
+// Random configuration, pixels, widths, staggers and DMA timing
+
+void build_random(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    Random random(test.seed);
+    FrameLog frames;
+
+    std::vector<Config> configs;
+    std::vector<FrameShape> shapes;
+    for (int f = 0; f < 7; ++f) {
+        FrameShape shape;
+        shape.width = 8 * random.between(8, 160);
+        shape.stagger = random.below(5);
+        shape.rows = std::clamp(1280 / (shape.width / 2), shape.stagger + 1, 24);
+        shape.row_gap = random.between(0, 20);
+        shape.shape_row = [&random](bool, int, RowShape& row) {
+            row.scramble = true;
+            if (random.chance(15))
+                row.gaps = {{random.between(0, 30), random.between(1, 4)}};
+        };
+        shape.paint_row = [&random](bool, int, std::vector<int>& pixels) {
+            if (random.chance(30))
+                for (int& pixel : pixels)
+                    pixel = random.below(4096);
+        };
+        shapes.push_back(shape);
+
+        Config config = history_config(shape.width, shape.stagger);
+        for (int i = 0; i < knot_count; ++i)
+            config.knot[i] = random.below(1024);
+        config.threshold = {random.below(256), random.below(256), random.below(256)};
+        config.ratio = random.below(512);
+        config.knee = random.below(4096);
+        config.slope = random.below(256);
+        config.motion_limit = random.below(16);
+        configs.push_back(config);
+    }
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 7; ++f) {
+        emit(stimulus, frames, scene, f, shapes[f]);
+        stimulus.idle(random.between(30, 120));
+    }
+
+    // DMA jitter with short stalls
+    for (int64_t t = first_frame; t < stimulus.now(); ++t) {
+        for (int e = 0; e < 2; ++e) {
+            stimulus.set_allow(e, t, 1, random.chance(85));
+            stimulus.set_ready(e, t, 1, random.chance(85));
+        }
+        if (random.chance(1)) {
+            int e = random.below(2);
+            int64_t length = std::min<int64_t>(random.between(10, 40), stimulus.now() - t);
+            if (random.chance(50))
+                stimulus.set_allow(e, t, length, false);
+            else
+                stimulus.set_ready(e, t, length, false);
+        }
+    }
+    stimulus.scramble_idle(first_frame, stimulus.now() - 1);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, configs[0]);
+    for (int f = 1; f < 7; ++f) {
+        apb.configure(frames.start[f - 1] + 150, configs[f]);
+        apb.update(0);
+    }
+}
+
+// Ring order, row and APB errors
+
+void build_errors(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(128, 2);
+
+    FrameShape clean;
+    clean.width = 128;
+    clean.rows = 6;
+    clean.stagger = 2;
+    clean.row_gap = 10;
+    std::vector<FrameShape> shapes(8, clean);
+
+    // Long row 3 more than STAGGER ahead of short row 0
+    shapes[1].order = {{false, 0}, {false, 1}, {false, 2}, {false, 3}, {true, 0}, {true, 1},
+                       {false, 4}, {true, 2},  {false, 5}, {true, 3},  {true, 4}, {true, 5}};
+
+    // Short row 3 where 2 is expected, then again where 4 is expected
+    shapes[2].order = {{false, 0}, {false, 1}, {false, 2}, {true, 0}, {false, 3}, {true, 1},
+                       {false, 4}, {true, 3},  {false, 5}, {true, 3}, {true, 4},  {true, 5}};
+
+    // Start beats inside open rows: long row 2 and short row 2 are cut
+    shapes[3].shape_row = [](bool is_short, int index, RowShape& row) {
+        if (index != 2)
+            return;
+        row.beats = is_short ? 50 : 42;
+        row.end = false;
+        row.gap_after = 0;
+    };
+
+    // Beats outside any row
+    shapes[4].shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 1)
+            row.stray = 2;
+    };
+
+    // Rows longer than ROW_WIDTH
+    shapes[5].shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 2)
+            row.beats = 70;
+        if (!is_short && index == 3)
+            row.beats = 68;
+    };
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 8; ++f) {
+        emit(stimulus, frames, scene, f, shapes[f]);
+        stimulus.idle(300);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+
+    // Read and clear the flag of each error
+    for (int f = 1; f <= 4; ++f) {
+        apb.read(frames.end[f] + 30, address::status);
+        apb.clear(0, status_bit::ring_order | status_bit::row_length);
+        apb.read(0, address::status);
+    }
+
+    // A clear refused while the previous one is busy leaves its flag set
+    apb.read(frames.end[5] + 30, address::status);
+    apb.write(0, address::status_clear, status_bit::ring_order);
+    apb.write_refused(0, address::status_clear, status_bit::row_length);
+    apb.read(frames.end[5] + 150, address::status);
+    apb.clear(0, status_bit::row_length);
+    apb.read(0, address::status);
+
+    // Configuration writes refused during an update, and unlisted addresses
+    apb.write(frames.start[6] + 50, address::update, 1);
+    apb.write_refused(0, address::ratio, 0x155);
+    apb.read(0, address::ratio);
+    apb.write_refused(0, address::knot0 + 4 * 3, 0x3FF);
+    apb.read(0, address::update);
+    for (uint32_t unlisted : {0x01Cu, 0x020u, 0x03Cu, 0x084u, 0x0FCu, 0x108u, 0x200u, 0xFFCu})
+        apb.read_unlisted(0, unlisted);
+    for (uint32_t unlisted : {0x01Cu, 0x108u, 0x800u})
+        apb.write_refused(0, unlisted, 0xFFFFFFFF);
+    apb.update(0);
+
+    // Reserved and read-zero fields
+    apb.write(0, address::control, 0x3);
+    apb.read(0, address::control);
+    apb.write(0, address::row_width, 0x087);
+    apb.read(0, address::row_width);
+    apb.read(frames.end[7] + 30, address::status);
+}
+
+}  // namespace
+
+const std::vector<Scenario>& scenarios()
+{
+    static const std::vector<Scenario> list = {
+        {"workload", 0x57A11, build_workload},
+        {"gaps", 0x6A95, build_gaps},
+        {"slots", 0x5107, build_slots},
+        {"config_frames", 0xC0F6, build_config_frames},
+        {"pix_reset", 0x9127, build_pix_reset},
+        {"apb_reset", 0xA9B1, build_apb_reset},
+        {"underrun", 0x0D21, build_underrun},
+        {"overflow", 0x0F10, build_overflow},
+        {"history_start", 0x4157, build_history_start},
+        {"random", 0x2A7D, build_random},
+        {"errors", 0xE220, build_errors},
+    };
+    return list;
+}
+
+}  // namespace kangaroo
