@@ -219,7 +219,9 @@ written only up to ROW_WIDTH/2 pairs. Where a short row is longer than its
 long row, the missing long pixels are what the ring slot held before.
 
 A start beat inside an open row ends the open row at its last beat and starts
-a new one. A beat outside any row is ignored.
+a new one. No pair of the ended row carries ``mrg_out_end``, because its last
+pair has already left when the start beat shows that the row has ended. A beat
+outside any row is ignored.
 
 Ring order
 ~~~~~~~~~~
@@ -248,8 +250,8 @@ write-only     ``ready`` low, nothing taken         current pixels, motion count
 on             one word per short pair              filtered pixels and motion states
 =============  ===================================  =====================================
 
-In the write-only and on states, each short row moves exactly ROW_WIDTH/2
-words on each stream and exposure. Both exposures' streams run in lockstep with
+In the on state, each short row moves exactly ROW_WIDTH/2 words on each
+stream and exposure, and in the write-only state on the write-back streams. Both exposures' streams run in lockstep with
 the short row, because the long row is read from the ring as the short row
 arrives.
 

@@ -24,3 +24,12 @@ $(MODEL_BUILD)/generate_cases: model/generate_cases.cpp $(MODEL_LIBRARY) $(MODEL
 cases: $(MODEL_BUILD)/check_processing $(MODEL_BUILD)/generate_cases
 	$(MODEL_BUILD)/check_processing
 	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out tests/cases
+
+# Regenerate into the build folder and compare with the committed cases
+.PHONY: cases-check
+cases-check: $(MODEL_BUILD)/check_processing $(MODEL_BUILD)/generate_cases
+	$(MODEL_BUILD)/check_processing
+	rm -rf $(MODEL_BUILD)/cases
+	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out $(MODEL_BUILD)/cases
+	diff -r -q tests/cases $(MODEL_BUILD)/cases
+	@echo "cases-check: committed cases match the model"

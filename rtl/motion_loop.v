@@ -1,0 +1,133 @@
+// Motion loop
+
+module motion_loop #(
+  parameter INPUT_STAGES = 0
+) (
+  input clk,
+  input rst_n,
+  input in_valid,
+  input in_row_start,
+  input [1:0] in_weight0,
+  input [3:0] in_count0,
+  input [1:0] in_weight1,
+  input [3:0] in_count1,
+  output [3:0] out_motion0,
+  output [3:0] out_motion1
+);
+
+  // Apply the motion state transfer once
+  function [3:0] transfer;
+    input [3:0] state;
+    input [1:0] weight;
+    input [3:0] count;
+    reg [4:0] total;
+    reg [3:0] larger;
+    begin
+      total = state + count;
+      larger = (state > count) ? state : count;
+      case (weight)
+        2'd0: transfer = (total[4:1] == 4'd0) ? 4'd0 : total[4:1] - 4'd1;
+        2'd1: transfer = (total + 5'd1) >> 1;
+        2'd2: transfer = (larger > 4'd13) ? 4'd15 : larger + 4'd2;
+        default: transfer = 4'd15;
+      endcase
+    end
+  endfunction
+
+  wire stage_valid;
+  wire stage_row_start;
+  wire [1:0] stage_weight0;
+  wire [3:0] stage_count0;
+  wire [1:0] stage_weight1;
+  wire [3:0] stage_count1;
+
+  // Align the inputs
+  generate
+    if (INPUT_STAGES == 1) begin : delayed
+      reg valid;
+      reg row_start;
+      reg [1:0] weight0;
+      reg [3:0] count0;
+      reg [1:0] weight1;
+      reg [3:0] count1;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          valid <= 1'b0;
+        else
+          valid <= in_valid;
+      end
+
+      always @(posedge clk) begin
+        row_start <= in_row_start;
+        weight0 <= in_weight0;
+        count0 <= in_count0;
+        weight1 <= in_weight1;
+        count1 <= in_count1;
+      end
+
+      assign stage_valid = valid;
+      assign stage_row_start = row_start;
+      assign stage_weight0 = weight0;
+      assign stage_count0 = count0;
+      assign stage_weight1 = weight1;
+      assign stage_count1 = count1;
+    end else begin : direct
+      assign stage_valid = in_valid;
+      assign stage_row_start = in_row_start;
+      assign stage_weight0 = in_weight0;
+      assign stage_count0 = in_count0;
+      assign stage_weight1 = in_weight1;
+      assign stage_count1 = in_count1;
+    end
+  endgenerate
+
+  // Evaluate both transfers for every previous state
+  reg [63:0] next_table0;
+  reg [63:0] next_table1;
+  integer entry;
+
+  always @(*) begin
+    for (entry = 0; entry < 16; entry = entry + 1) begin
+      next_table0[4*entry +: 4] = transfer(entry, stage_weight0, stage_count0);
+      next_table1[4*entry +: 4] = transfer(entry, stage_weight1, stage_count1);
+    end
+  end
+
+  // Register the transfer tables
+  reg table_valid;
+  reg table_row_start;
+  reg [63:0] table0;
+  reg [63:0] table1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      table_valid <= 1'b0;
+    else
+      table_valid <= stage_valid;
+  end
+
+  always @(posedge clk) begin
+    table_row_start <= stage_row_start;
+    table0 <= next_table0;
+    table1 <= next_table1;
+  end
+
+  // Close the loop through two table selects
+  reg [3:0] motion0;
+  reg [3:0] motion1;
+  wire [3:0] previous = table_row_start ? 4'd15 : motion1;
+  wire [3:0] next0 = table0[{previous, 2'b00} +: 4];
+  wire [3:0] next1 = table1[{next0, 2'b00} +: 4];
+
+  always @(posedge clk) begin
+    if (table_valid) begin
+      motion0 <= next0;
+      motion1 <= next1;
+    end
+  end
+
+  assign out_motion0 = motion0;
+  assign out_motion1 = motion1;
+
+endmodule
