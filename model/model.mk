@@ -1,7 +1,7 @@
 # Reference model and test case generator
 
 MODEL_BUILD := build/model
-MODEL_WINDOW ?= 5
+MODEL_WINDOW ?= 7
 MODEL_CXX := g++ -O2 -std=c++17 -Wall -Wextra
 MODEL_LIBRARY := model/processing.cpp model/registers.cpp model/block_model.cpp \
 	model/apb_plan.cpp model/stimulus.cpp model/scenarios.cpp

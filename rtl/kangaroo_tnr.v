@@ -1,7 +1,7 @@
 // Kangaroo-TNR top
 
 module kangaroo_tnr #(
-  parameter WINDOW = 5
+  parameter WINDOW = 7
 ) (
   input         pix_clk,
   input         pix_rst_n,
