@@ -66,6 +66,7 @@
       "+test=underrun",
       "+test=overflow",
       "+test=history_start",
+      "+test=motion",
       "+test=random",
       "+test=errors"
     ]

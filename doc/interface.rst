@@ -337,6 +337,15 @@ after the release waits for ``apb_pready``.
 A status clear that is in flight when ``pix_rst_n`` is asserted is acknowledged
 after the release without clearing, so the new bit 6 is kept.
 
+Test mode
+---------
+
+``scan_mode`` at 1 bypasses both reset synchronizers, so the logic behind each
+reset follows its pin directly: it is in reset while the pin is low and leaves
+reset at the first rising edge of its clock after the pin rises. ``scan_en`` at
+1 makes every flop load its scan input and opens every clock gate. Both are 0 in
+functional use, and the chains are described in the specification (Test).
+
 When requests meet
 ------------------
 

@@ -213,30 +213,36 @@ Pipeline and latency
 
 Edge ``t`` is the rising edge of ``pix_clk`` at which a short pair is sampled
 into the west pin registers. Every later event of that pair is given as an
-offset from ``t``.
+offset from ``t``. The latency LAT is 16 clocks, the same for every pair, slot
+and window width.
 
-=============================  =========  ======================================
-event                          edge       note
-=============================  =========  ======================================
-pin registers                  t          ``pixel_input``
-history words taken            t + 1      decision from counts at ``t``
-window SAD ready               t + 4      needs the next pair
-noise sigma, limits            t + 5      knot select, interpolation, scale
-weight                         t + 6
-transfer tables                t + 7
-short motion loop              t + 8
-long motion loop               t + 9      one clock behind the short loop
-filtered pixels                t + 11     two blend stages
-write-back word enters FIFO    t + 12     fixed by the interface
-merge                          t + 15     four stages
-east output registers          t + LAT    ``LAT`` fixed at RTL freeze, at most 20
-=============================  =========  ======================================
+=======  ===========================================  ====================================
+edge     temporal_filter (both exposures)             other units
+=======  ===========================================  ====================================
+t                                                     west pin registers (``pixel_input``)
+t + 1    inputs: current pair, long pair, history     ring pop, history words taken
+t + 2    absolute differences, knot pair, fraction
+t + 3    window tap 1, pair sums, knot products
+t + 4    window tap 2 (pair k+2 for W = 7), sigma
+t + 5    window partial sums, scaled sigma
+t + 6    SAD, three limits
+t + 7    short: tables; long: weights and counts
+t + 8    short: loop; long: tables
+t + 9    short: state delay; long: loop
+t + 10   blend products                               write-back control
+t + 11   filtered pair, motion states, tags
+t + 12                                                merge input registers, write-back
+                                                      word enters its FIFO
+t + 13                                                scaled short pixel, knee excess
+t + 14                                                saturation weight, difference
+t + 15                                                snap and blend product
+t + 16                                                east pin registers (``hdr_merge``)
+=======  ===========================================  ====================================
 
-The table is the planned split. The interface fixes only the externally
-visible offsets: the history availability, the write-back entry at ``t + 12``
-and the merged output at ``t + LAT``. A wire gets its own register only where
-its delay needs one. At ss a buf_4 drives about 500 um of met3 in 0.42 ns, so
-even the 4 mm crossing costs about 3.5 ns.
+The interface fixes the externally visible offsets: the history availability,
+the write-back entry at ``t + 12`` and the merged output at ``t + 16``. A wire
+gets its own register only where its delay needs one. At ss a buf_4 drives
+about 500 um of met3 in 0.42 ns, so even the 4 mm crossing costs about 3.5 ns.
 
 Clocks and resets
 -----------------

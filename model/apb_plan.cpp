@@ -5,6 +5,7 @@
 #include "registers.h"
 
 #include <algorithm>
+#include <array>
 #include <cstdio>
 #include <sstream>
 
@@ -55,15 +56,26 @@ ApbPlanner::ApbPlanner(const std::vector<StimulusLine>& lines) : lines_(lines)
     };
     pix_resets_ = pulses(&StimulusLine::pix_rst_n);
     apb_resets_ = pulses(&StimulusLine::presetn);
+
+    // A pulse between two edges in scan mode releases at the edge that follows it
+    for (int64_t t = 0; t < int64_t(lines.size()); ++t)
+        if (lines[t].pix_pulse)
+            pix_resets_.push_back({t, t});
+    std::sort(pix_resets_.begin(), pix_resets_.end(),
+              [](const Pulse& a, const Pulse& b) { return a.first < b.first; });
     for (const Pulse& pulse : pix_resets_)
         flag6_.push_back({{pulse.first, pulse.first}, true});
 
     // Frame starts and copy points as the pixel side sees them
-    auto pin = [&](int64_t t) { return t >= 0 && lines[t].pix_rst_n; };
     std::vector<int64_t> starts;
+    std::array<bool, 2> pin_before = {false, false};
     for (int64_t t = 0; t < int64_t(lines.size()); ++t) {
         const StimulusLine& line = lines[t];
-        bool active = pin(t) && pin(t - 1) && pin(t - 2);
+        if (line.pix_pulse)
+            pin_before = {false, false};
+        bool active = line.pix_rst_n && (line.scan_mode || (pin_before[0] && pin_before[1]));
+        pin_before[1] = pin_before[0];
+        pin_before[0] = line.pix_rst_n;
         if (active && line.valid && line.start && !line.is_short && line.row == 0)
             starts.push_back(t);
     }
@@ -169,8 +181,9 @@ void ApbPlanner::pass_resets(int64_t until)
             ack_.push_back({{pulse.first, pulse.first}, false});
         }
         pix_pending_ = false;
+        int64_t released = pulse.release > pulse.first ? pulse.release + 2 : pulse.release;
         if (request_)
-            ack_.push_back({{pulse.release + 2, pulse.release + 6}, true});
+            ack_.push_back({{released, pulse.release + 6}, true});
     }
 }
 

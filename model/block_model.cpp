@@ -15,6 +15,7 @@ namespace {
 constexpr int fifo_words = 512;
 constexpr int copy_delay = 24;
 constexpr int writeback_delay = 12;
+constexpr int merge_delay = 16;
 constexpr int visible_delay = 4;
 constexpr int ring_slots = 5;
 
@@ -51,6 +52,8 @@ uint64_t StimulusLine::encode() const
     value |= uint64_t(ready[exposure_short]) << 41;
     value |= uint64_t(pix_rst_n) << 42;
     value |= uint64_t(presetn) << 43;
+    value |= uint64_t(scan_mode) << 44;
+    value |= uint64_t(pix_pulse) << 45;
     return value;
 }
 
@@ -95,8 +98,22 @@ void BlockModel::run(const std::vector<StimulusLine>& lines, int drain_cycles)
 
 void BlockModel::step(int64_t edge, const StimulusLine& line)
 {
-    // Logic leaves reset at the second edge after the pin rises
-    bool active = line.pix_rst_n && pin_before_[0] && pin_before_[1];
+    // A pulse between two edges resets the logic and the synchronizer flops at once
+    if (line.pix_pulse) {
+        if (!line.scan_mode || !line.pix_rst_n)
+            throw ModelError(describe(edge, "pixel reset pulse outside scan mode"));
+        reset_pixel_side(edge);
+        dma_[exposure_long].clear();
+        dma_[exposure_short].clear();
+        pin_before_ = {false, false};
+    }
+
+    // Logic leaves reset at the second edge after the pin rises, or with the pin in scan mode
+    bool synchronized = pin_before_[0] && pin_before_[1];
+    bool active = line.pix_rst_n && (line.scan_mode || synchronized);
+    if (active_before_ && line.pix_rst_n && !active)
+        throw ModelError(describe(edge, "scan mode ends before the reset synchronizer has released"));
+    active_before_ = active;
     pin_before_[1] = pin_before_[0];
     pin_before_[0] = line.pix_rst_n;
 
@@ -132,8 +149,8 @@ void BlockModel::step(int64_t edge, const StimulusLine& line)
 
 void BlockModel::reset_pixel_side(int64_t edge)
 {
-    if (edge - last_short_pair_edge_ <= 25)
-        throw ModelError(describe(edge, "pixel reset within 25 edges of a short pair"));
+    if (edge - last_short_pair_edge_ <= merge_delay)
+        throw ModelError(describe(edge, "pixel reset while a short pair is still in the pipeline"));
     if (row_ && row_->is_short)
         throw ModelError(describe(edge, "pixel reset inside a short row"));
 
@@ -361,7 +378,7 @@ void BlockModel::end_row(int64_t edge, bool cut)
     int64_t last_edge = cut ? edge - 1 : edge;
 
     if (row.is_short) {
-        if (row.last_pair >= 0)
+        if (row.last_pair >= 0 && !cut)
             pairs_[row.last_pair].last = true;
         if (lacked > 0 && history_ == HistoryState::on)
             prefetch_shortfall_[last_edge + 1] += lacked;

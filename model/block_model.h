@@ -31,6 +31,8 @@ struct StimulusLine {
     std::array<bool, 2> ready = {true, true};
     bool pix_rst_n = true;
     bool presetn = true;
+    bool scan_mode = false;
+    bool pix_pulse = false;
 
     uint64_t encode() const;
 };
@@ -180,6 +182,7 @@ class BlockModel {
 
     // reset synchronizer
     std::array<bool, 2> pin_before_ = {false, false};
+    bool active_before_ = false;
 
     // frame and row state
     bool in_frame_ = false;

@@ -5,6 +5,7 @@
 #include "registers.h"
 
 #include <algorithm>
+#include <array>
 
 namespace kangaroo {
 
@@ -45,14 +46,14 @@ int64_t emit(Stimulus& stimulus, FrameLog& log, const Scene& scene, int number,
     return start;
 }
 
-// Pulse pix_rst_n inside a long row and cut the stimulus two clocks after the release
-int64_t pulse_pix_reset(Stimulus& stimulus, FrameLog& log, int64_t at)
+// Pulse pix_rst_n inside a long row and cut the stimulus a few clocks after the release
+int64_t pulse_pix_reset(Stimulus& stimulus, FrameLog& log, int64_t at, int64_t tail = 2)
 {
     int64_t release = at + pix_reset_length;
-    stimulus.truncate(release + 2);
+    stimulus.truncate(release + tail);
     stimulus.pix_reset(at, pix_reset_length);
-    log.end.back() = release + 1;
-    for (int64_t t = at; t < release + 2; ++t)
+    log.end.back() = release + tail - 1;
+    for (int64_t t = at; t < release + tail; ++t)
         if (!stimulus.lines[t].valid || stimulus.lines[t].is_short)
             throw ModelError("pixel reset pulse is not inside a long row");
     return release;
@@ -99,7 +100,7 @@ void build_workload(TestCase& test)
     apb.read(0, address::control);
 }
 
-// Gaps inside long and short rows
+// Gaps inside long and short rows, and a short row that ends early
 
 void build_gaps(TestCase& test)
 {
@@ -146,10 +147,19 @@ void build_gaps(TestCase& test)
         }
     };
 
+    // Short row 3 ends early, right before short row 4
+    FrameShape shortened = clean;
+    shortened.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 3) {
+            row.beats = 100;
+            row.gap_after = 0;
+        }
+    };
+
     stimulus.power_up();
     stimulus.idle_until(first_frame);
     for (int f = 0; f < 5; ++f) {
-        emit(stimulus, frames, scene, f, f == 1 || f == 3 ? gapped : clean);
+        emit(stimulus, frames, scene, f, f == 1 || f == 3 ? gapped : f == 2 ? shortened : clean);
         stimulus.idle(30);
     }
 
@@ -252,7 +262,7 @@ void build_config_frames(TestCase& test)
     apb.read(frames.end[5] - 200, address::status);
 }
 
-// Pixel side reset in each phase of the update handshake
+// Pixel side reset in each phase of the update handshake, on the row marks and in scan mode
 
 void build_pix_reset(TestCase& test)
 {
@@ -309,6 +319,44 @@ void build_pix_reset(TestCase& test)
     for (int f = 14; f < 17; ++f)
         next_frame();
 
+    // Pulse while the merged pair of a one-beat short row shows both row marks
+    FrameShape lone = shape;
+    lone.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 2)
+            row.beats = 1;
+    };
+    emit(stimulus, frames, scene, number++, lone);
+    int64_t lone_pair = -1;
+    for (int64_t t = frames.start[17]; t < stimulus.now(); ++t) {
+        const StimulusLine& line = stimulus.lines[t];
+        if (line.valid && line.is_short && line.start && line.end)
+            lone_pair = t;
+    }
+    // Start a frame at the first edge after the release, which the block must ignore
+    release.push_back(pulse_pix_reset(stimulus, frames, lone_pair + 17, 0));
+
+    for (int f = 18; f < 21; ++f)
+        next_frame();
+
+    // Pulse between two edges in scan mode while the words that short row 1 lacked are discarded
+    FrameShape cut = shape;
+    cut.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 1)
+            row.beats = 8;
+    };
+    emit(stimulus, frames, scene, number++, cut);
+    stimulus.idle(40);
+    int64_t cut_end = -1;
+    for (const auto& [first, last] : stimulus.short_rows)
+        if (first > frames.start[21] && stimulus.lines[first].row == 1)
+            cut_end = last;
+    int64_t scan_pulse = cut_end + 30;
+    stimulus.set_scan_mode(scan_pulse - 10, 20);
+    stimulus.pix_reset_pulse(scan_pulse);
+
+    for (int f = 22; f < 25; ++f)
+        next_frame();
+
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
     setup(apb, config);
@@ -342,6 +390,18 @@ void build_pix_reset(TestCase& test)
     apb.clear(0, status_bit::pixel_reset);
     apb.update(release[3] + 300);
     apb.read(frames.start[16] + 600, address::status);
+
+    // Idle handshake, pulse on the row marks
+    apb.read(release[4], address::status);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(release[4] + 300);
+    apb.read(frames.start[20] + 600, address::status);
+
+    // Idle handshake, pulse in scan mode
+    apb.read(scan_pulse + 40, address::status);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(scan_pulse + 300);
+    apb.read(frames.start[24] + 600, address::status);
 }
 
 // APB reset around a frame start with an update request pending
@@ -469,7 +529,7 @@ void build_overflow(TestCase& test)
     apb.read(frames.end[2] - 100, address::status);
 }
 
-// First frames after history is enabled, and history turned off and on again
+// First frames after history is enabled, and history turned off twice and on again
 
 void build_history_start(TestCase& test)
 {
@@ -486,18 +546,25 @@ void build_history_start(TestCase& test)
     shape.stagger = 1;
     shape.row_gap = 6;
 
-    // Frames 1 to 2 and 5 to 6 run back to back across the write-only to on change
+    // Frames 1 to 2 and 6 to 7 run back to back across the write-only to on change
     stimulus.power_up();
     stimulus.idle_until(first_frame);
-    for (int f = 0; f < 8; ++f) {
+    for (int f = 0; f < 9; ++f) {
         emit(stimulus, frames, scene, f, shape);
-        if (f != 1 && f != 5)
+        if (f != 1 && f != 6)
             stimulus.idle(f == 3 ? 100 : 30);
     }
 
-    // Keep the DMA off the stream while history is turned off
+    // Leave frame 3's words with the DMA when history is turned off at frame 4, so
+    // that they wait through both copies without history and are taken in frame 7
     for (int e = 0; e < 2; ++e)
-        stimulus.set_allow(e, frames.start[4] + 20, 9, false);
+        stimulus.set_allow(e, frames.start[3], frames.start[4] + 30 - frames.start[3], false);
+
+    // Starve the first short row after the second flush
+    const auto& rows = stimulus.short_rows;
+    int64_t starved = rows[7 * shape.rows].first;
+    for (int e = 0; e < 2; ++e)
+        stimulus.set_allow(e, frames.start[7], starved + 20 - frames.start[7], false);
 
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
@@ -506,9 +573,58 @@ void build_history_start(TestCase& test)
     apb.update(0);
     apb.configure(frames.start[3] + 100, off);
     apb.update(0);
-    apb.configure(frames.start[4] + 100, on);
+    apb.update(frames.start[4] + 100);
+    apb.configure(frames.start[5] + 100, on);
     apb.update(0);
     apb.read(frames.end[7] - 100, address::status);
+    apb.clear(0, status_bit::underrun_long | status_bit::underrun_short);
+    apb.read(frames.end[8] - 100, address::status);
+}
+
+// Motion states: block noise of random strength over many frames
+
+void build_motion(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    Random random(test.seed);
+    FrameLog frames;
+
+    // Flat knots and a ratio of 1.0 give all four lanes the same sigma
+    Config config = history_config(128, 1);
+    config.ratio = 0x010;
+    config.knot.fill(16);
+    config.threshold = {0x10, 0x28, 0x50};
+
+    FrameShape shape;
+    shape.width = 128;
+    shape.rows = 6;
+    shape.stagger = 1;
+    shape.row_gap = 4;
+
+    // Change the noise strength every eight pixels, so that the weights and motion
+    // states take most of their values and the history counts follow a frame later
+    const std::array<int, 9> strength = {0, 0, 0, 1, 2, 4, 8, 16, 32};
+    shape.paint_row = [&random, &strength](bool, int, std::vector<int>& pixels) {
+        int amplitude = 0;
+        for (size_t x = 0; x < pixels.size(); ++x) {
+            if (x % 8 == 0)
+                amplitude = strength[random.below(int(strength.size()))];
+            pixels[x] = 2000 + random.between(-amplitude, amplitude);
+        }
+    };
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 48; ++f) {
+        emit(stimulus, frames, scene, f, shape);
+        stimulus.idle(30);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config);
+    apb.read(frames.end[47] - 100, address::status);
 }
 
 // Random configuration, pixels, widths, staggers and DMA timing
@@ -691,6 +807,7 @@ const std::vector<Scenario>& scenarios()
         {"underrun", 0x0D21, build_underrun},
         {"overflow", 0x0F10, build_overflow},
         {"history_start", 0x4157, build_history_start},
+        {"motion", 0x3071, build_motion},
         {"random", 0x2A7D, build_random},
         {"errors", 0xE220, build_errors},
     };

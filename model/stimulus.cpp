@@ -219,6 +219,17 @@ void Stimulus::apb_reset(int64_t first, int64_t count)
         line_at(t).presetn = false;
 }
 
+void Stimulus::set_scan_mode(int64_t first, int64_t count)
+{
+    for (int64_t t = first; t < first + count; ++t)
+        line_at(t).scan_mode = true;
+}
+
+void Stimulus::pix_reset_pulse(int64_t cycle)
+{
+    line_at(cycle).pix_pulse = true;
+}
+
 void Stimulus::scramble_idle(int64_t first, int64_t last)
 {
     for (int64_t t = first; t <= last && t < now(); ++t) {

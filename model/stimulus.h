@@ -80,6 +80,8 @@ class Stimulus {
     void set_ready(int exposure, int64_t first, int64_t count, bool value);
     void pix_reset(int64_t first, int64_t count);
     void apb_reset(int64_t first, int64_t count);
+    void set_scan_mode(int64_t first, int64_t count);
+    void pix_reset_pulse(int64_t cycle);
     void scramble_idle(int64_t first, int64_t last);
 
   private:

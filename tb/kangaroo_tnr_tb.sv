@@ -22,12 +22,21 @@ module kangaroo_tnr_tb;
 
   // Register addresses
   localparam logic [11:0] AddressUpdate = 12'h004;
+  localparam logic [11:0] AddressRowWidth = 12'h008;
+  localparam logic [11:0] AddressStatus = 12'h100;
   localparam logic [11:0] AddressStatusClear = 12'h104;
 
   // APB clock
   localparam real PclkPeriod = 40.0;
   localparam real PclkPhase = 7.0;
   localparam real ApbDriveDelay = 1.0;
+
+  // Scan mode phase at the end of every run
+  localparam int ScanResetCycles = 4;
+  localparam int ScanWaitLimit = 16;
+  localparam int ScanPollLimit = 40;
+  localparam logic [31:0] RowWidthReset = 32'h0000_0500;
+  localparam logic [31:0] PixelResetFlag = 32'h0000_0040;
 
   // Inputs held through the drain: no beat, DMA allowed and ready, resets released
   localparam logic [47:0] DrainLine = 48'h3F << 38;
@@ -160,6 +169,11 @@ module kangaroo_tnr_tb;
   logic [31:0] dma_long [$];
   logic [31:0] dma_short [$];
 
+  // Last merged pair, which the outputs hold while mrg_out_valid is low
+  bit pair_shown = 1'b0;
+  logic [31:0] shown_data;
+  logic [9:0] shown_row;
+
   // Check results
   int merged_seen = 0;
   int latency = -1;
@@ -170,6 +184,7 @@ module kangaroo_tnr_tb;
   int apb_transfers = 0;
   int apb_reads_checked = 0;
   longint interface_checks = 0;
+  bit scan_done = 1'b0;
 
   // Report and end
   function automatic string verdict(input string group, input bit complete);
@@ -191,6 +206,8 @@ module kangaroo_tnr_tb;
              verdict("apb", apb_ops_done == apb_count), apb_ops_done, apb_count, apb_transfers, apb_reads_checked);
     $display("RESULT interface: %s, %0d cycles checked",
              verdict("interface", 1'b1), interface_checks);
+    $display("RESULT scan: %s, resets in scan mode",
+             verdict("scan", scan_done));
   endtask
 
   task automatic note(input string message);
@@ -264,7 +281,7 @@ module kangaroo_tnr_tb;
     stimulus[stimulus_count - 1] = 48'hF << 44;
     stimulus[stimulus_count] = 48'hF << 44;
     $readmemh({case_dir, "/stimulus.hex"}, stimulus);
-    if (stimulus[stimulus_count - 1][47:44] != 4'h0 || stimulus[stimulus_count][47:44] != 4'hF)
+    if (stimulus[stimulus_count - 1][47:46] != 2'b00 || stimulus[stimulus_count][47:44] != 4'hF)
       fail("setup", $sformatf("%s/stimulus.hex does not hold exactly %0d lines", case_dir, stimulus_count));
     if (stimulus[0][43:42] != 2'b00)
       fail("setup", "the first stimulus line does not hold both resets low");
@@ -366,6 +383,7 @@ module kangaroo_tnr_tb;
     pix_in_end = line[37];
     hist_out_long_ready = line[40];
     hist_out_short_ready = line[41];
+    scan_mode = line[44];
 
     // Report resets and frame starts
     if (cycle > 0 && line[42] && !line_now[42])
@@ -376,6 +394,10 @@ module kangaroo_tnr_tb;
       note("presetn released");
     if (cycle > 0 && !line[43] && line_now[43])
       note("presetn asserted");
+    if (line[44] != line_now[44])
+      note($sformatf("scan_mode %0d", line[44]));
+    if (line[45])
+      note("pix_rst_n pulsed before the next edge");
     if (line[34] && line[36] && !line[35] && line[33:24] == 10'd0) begin
       frames_started++;
       note($sformatf("frame %0d starts, %0d merged pairs and %0d history words checked",
@@ -384,7 +406,7 @@ module kangaroo_tnr_tb;
     if (cycle == stimulus_count)
       note($sformatf("stimulus done, draining for %0d cycles", DrainCycles));
 
-    pix_rst_n = line[42];
+    pix_rst_n = line[42] && !line[45];
     presetn = line[43];
     line_now = line;
   endtask
@@ -414,8 +436,16 @@ module kangaroo_tnr_tb;
       fail("interface", $sformatf("output active within two edges of pix_rst_n after edge %0d: mrg_out_valid %b hist_out valid %b%b hist_in ready %b%b",
            edge_index, mrg_out_valid, hist_out_long_valid, hist_out_short_valid, hist_in_long_ready, hist_in_short_ready));
 
-    if (!mrg_out_valid)
+    // Check the marks and the held pair between pairs
+    if (!mrg_out_valid) begin
+      if (unknown({mrg_out_start, mrg_out_end}) || mrg_out_start || mrg_out_end)
+        fail("interface", $sformatf("mrg_out_start %b and mrg_out_end %b after edge %0d while mrg_out_valid is low",
+             mrg_out_start, mrg_out_end, edge_index));
+      if (pair_shown && (mrg_out_data !== shown_data || mrg_out_row !== shown_row))
+        fail("interface", $sformatf("data %h row %0d after edge %0d while mrg_out_valid is low, not the last pair's data %08h row %0d",
+             mrg_out_data, mrg_out_row, edge_index, shown_data, shown_row));
       return;
+    end
 
     // Compare the merged pair
     if (unknown({mrg_out_data, mrg_out_row, mrg_out_start, mrg_out_end}))
@@ -445,6 +475,9 @@ module kangaroo_tnr_tb;
     if (input_cycle >= window_start && input_cycle < window_end)
       window_pixels += 2;
     merged_seen++;
+    pair_shown = 1'b1;
+    shown_data = mrg_out_data;
+    shown_row = mrg_out_row;
   endtask
 
   task automatic check_history_word(input bit is_short, input logic [31:0] data, input int edge_index);
@@ -471,13 +504,14 @@ module kangaroo_tnr_tb;
 
   // Offer history words and record the transfers of the coming edge
   task automatic exchange_history(input int cycle);
+    bit pin_reset;
     bit long_in;
     bit short_in;
     bit long_out;
     bit short_out;
 
     // Empty the queues while the DMA is restarted
-    if (!pix_rst_n) begin
+    if (!pix_rst_n || line_now[45]) begin
       dma_long.delete();
       dma_short.delete();
     end
@@ -496,9 +530,13 @@ module kangaroo_tnr_tb;
            cycle, hist_in_long_ready, hist_in_short_ready, hist_out_long_valid, hist_out_short_valid));
     if (apb_reset_acted && unknown(apb_pready))
       fail("interface", $sformatf("apb_pready unknown before edge %0d", cycle));
-    if (!pix_rst_n && (mrg_out_valid || hist_out_long_valid || hist_out_short_valid || hist_in_long_ready || hist_in_short_ready))
-      fail("interface", $sformatf("output active while pix_rst_n is low before edge %0d: mrg_out_valid %b hist_out valid %b%b hist_in ready %b%b",
+    pin_reset = !pix_rst_n || line_now[45];
+    if (pin_reset && (mrg_out_valid || hist_out_long_valid || hist_out_short_valid || hist_in_long_ready || hist_in_short_ready))
+      fail("interface", $sformatf("output active after pix_rst_n fell before edge %0d: mrg_out_valid %b hist_out valid %b%b hist_in ready %b%b",
            cycle, mrg_out_valid, hist_out_long_valid, hist_out_short_valid, hist_in_long_ready, hist_in_short_ready));
+    if (pin_reset && (mrg_out_start !== 1'b0 || mrg_out_end !== 1'b0))
+      fail("interface", $sformatf("mrg_out_start %b and mrg_out_end %b after pix_rst_n fell before edge %0d",
+           mrg_out_start, mrg_out_end, cycle));
     if (apb_reset_acted && presetn_low_at(cycle) && presetn_low_at(cycle - 1) && apb_pready)
       fail("interface", $sformatf("apb_pready high while presetn is low before edge %0d", cycle));
 
@@ -550,6 +588,10 @@ module kangaroo_tnr_tb;
     if (run_over)
       return;
 
+    scan_reset_phase();
+    if (run_over)
+      return;
+
     print_summary();
     if (workload) begin
       mpixels_per_s = window_pixels * 1000.0 / ((window_end - window_start) * period_ns);
@@ -562,6 +604,87 @@ module kangaroo_tnr_tb;
     $finish;
   endtask
 
+  // Scan mode: both reset pins act on the logic without their synchronizers
+  task automatic expect_pixel_outputs_low(input string when);
+    if (mrg_out_valid !== 1'b0 || mrg_out_start !== 1'b0 || mrg_out_end !== 1'b0 ||
+        hist_out_long_valid !== 1'b0 || hist_out_short_valid !== 1'b0 ||
+        hist_in_long_ready !== 1'b0 || hist_in_short_ready !== 1'b0)
+      fail("scan", $sformatf("%s: mrg_out valid %b start %b end %b, hist_out valid %b%b, hist_in ready %b%b",
+           when, mrg_out_valid, mrg_out_start, mrg_out_end, hist_out_long_valid, hist_out_short_valid,
+           hist_in_long_ready, hist_in_short_ready));
+  endtask
+
+  task automatic scan_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    logic error;
+
+    apb_transfer(write, address, data, read_data, error, ScanWaitLimit);
+    apb_idle();
+    if (error !== 1'b0)
+      fail("scan", $sformatf("%s of %03h in scan mode: pslverr %b", write ? "write" : "read", address, error));
+  endtask
+
+  task automatic scan_reset_phase();
+    logic [31:0] read_data;
+    int polls;
+
+    note("scan_mode raised, resets now act without their synchronizers");
+    scan_mode = 1'b1;
+    repeat (2) @(posedge pclk);
+
+    // Hold presetn low for a few pclk cycles
+    @(negedge pclk);
+    presetn = 1'b0;
+    #(ApbDriveDelay);
+    for (int i = 0; i < ScanResetCycles; i++) begin
+      if (apb_pready !== 1'b0)
+        fail("scan", $sformatf("apb_pready %b while presetn is low in scan mode", apb_pready));
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+    note("presetn released in scan mode");
+
+    // Access in the first pclk cycle after the release
+    scan_access(1'b0, AddressRowWidth, 32'h0, read_data);
+    if (read_data !== RowWidthReset)
+      fail("scan", $sformatf("ROW_WIDTH reads %08h after presetn in scan mode, expected its reset value %08h",
+           read_data, RowWidthReset));
+
+    // Hold pix_rst_n low for a few pix_clk cycles
+    @(negedge pix_clk);
+    pix_rst_n = 1'b0;
+    #(step_ns);
+    expect_pixel_outputs_low("pix_rst_n low in scan mode");
+    repeat (ScanResetCycles) begin
+      @(negedge pix_clk);
+      expect_pixel_outputs_low("pix_rst_n low in scan mode");
+    end
+    pix_rst_n = 1'b1;
+    note("pix_rst_n released in scan mode");
+
+    // Read the reset flag, clear it and read STATUS again
+    repeat (6) @(posedge pclk);
+    scan_access(1'b0, AddressStatus, 32'h0, read_data);
+    if (read_data !== PixelResetFlag)
+      fail("scan", $sformatf("STATUS reads %08h after pix_rst_n in scan mode, expected %08h", read_data, PixelResetFlag));
+    scan_access(1'b1, AddressStatusClear, PixelResetFlag, read_data);
+    polls = 0;
+    do begin
+      if (polls >= ScanPollLimit)
+        fail("scan", $sformatf("status clear still busy after %0d polls in scan mode", ScanPollLimit));
+      polls++;
+      scan_access(1'b0, AddressStatusClear, 32'h0, read_data);
+    end while (read_data[8] && !run_over);
+    scan_access(1'b0, AddressStatus, 32'h0, read_data);
+    if (read_data !== 32'h0)
+      fail("scan", $sformatf("STATUS reads %08h after the clear in scan mode, expected 0", read_data));
+
+    repeat (2) @(posedge pclk);
+    scan_mode = 1'b0;
+    scan_done = 1'b1;
+    note("scan_mode phase done");
+  endtask
+
   // Pixel side: stimulus, DMA and output checks
   task automatic run_cycles();
     apply_line(0);
@@ -572,7 +695,15 @@ module kangaroo_tnr_tb;
       @(negedge pix_clk);
       check_outputs(cycle - 1);
       apply_line(cycle);
-      #(step_ns);
+
+      // End a pulse within the low phase, well before the edge
+      if (line_now[45]) begin
+        #(step_ns / 2.0);
+        pix_rst_n = 1'b1;
+        #(step_ns / 2.0);
+      end else begin
+        #(step_ns);
+      end
       exchange_history(cycle);
     end
 
@@ -595,8 +726,9 @@ module kangaroo_tnr_tb;
       apb_reset_acted <= 1'b1;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output logic error);
+                              output logic [31:0] read_data, output logic error, input int wait_limit = 0);
     bit done;
+    int waited;
 
     #(ApbDriveDelay);
     apb_psel = 1'b1;
@@ -613,7 +745,11 @@ module kangaroo_tnr_tb;
 
     // Sample mid-cycle, where the slave's outputs are settled
     done = 1'b0;
+    waited = 0;
     while (!done) begin
+      if (wait_limit > 0 && waited >= wait_limit)
+        fail("apb", $sformatf("apb_pready still low after %0d pclk cycles in a transfer to %03h", wait_limit, address));
+      waited++;
       @(negedge pclk);
       if (apb_reset_acted && unknown(apb_pready))
         fail("interface", $sformatf("apb_pready unknown in a transfer to %03h", address));
