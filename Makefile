@@ -9,6 +9,7 @@ include model/model.mk
 include tb/bench.mk
 include formal/formal.mk
 include flow/flow.mk
+include tests/four_state/four_state.mk
 
 .PHONY: all test check-early check-placed
 
