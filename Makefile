@@ -17,4 +17,4 @@ all: place
 
 # Run the test command of the README
 test:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test

@@ -1,0 +1,92 @@
+# Kangaroo-TNR sign-off configuration
+
+include = "signoff/kangaroo_tnr.limits.toml"
+design = "design.json"
+
+# Modes and their constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/kangaroo_tnr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/kangaroo_tnr.sdc"]
+
+# Layout files from the flow
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Port budgets in shift mode
+# Shift keeps the functional budgets in ns, so that every port stays timed
+# against the 50 ns shift clocks.
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "mrg_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "hist_*"
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# SRAM
+# The flow's run-time copy of the LEF gives every input pin a gate area, so
+# that antenna repair protects the nets that end on the macro.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM's Liberty limits these pins to 0.04 ns, which no cell drives; the SDC holds them to 0.5 ns, the macro's own limit on its data inputs"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the floorplan replaces every flop by its mux-D scan twin, and the chains are stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset_sync on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the pins drive every register's reset; the tester holds them inactive while shifting"
+
+# Configuration, pclk to pix_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.update_request*", "u_apb.clear_request*"]
+reason = "four-phase update and status clear requests, through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.control_history*", "u_apb.row_width*", "u_apb.stagger*", "u_apb.ratio*", "u_apb.thresholds*", "u_apb.knee*", "u_apb.slope*", "u_apb.motion_limit*", "u_apb.knot_register*", "u_apb.clear_mask*"]
+reason = "held while the request or acknowledge is high, and copied on pix_clk only at a load that follows the synchronized request"
+
+# Status, pix_clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge*", "u_status.clear_done*", "u_status.flags*"]
+reason = "update and clear acknowledges and the sticky status flags, through sync_2ff"
