@@ -43,6 +43,19 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# Scan ports: the tester has 40% of the chain clock's period on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.333]
+output_ns = [0.0, 5.333]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 # SRAM
 # The flow's run-time copy of the LEF gives every input pin a gate area, so
 # that antenna repair protects the nets that end on the macro.
