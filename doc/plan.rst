@@ -205,8 +205,42 @@ Window width
 
 The window width moves size most: 3, 5 or 7 taps are accepted and 5 is
 planned. The throughput does not depend on it. The width is set by the
-parameter ``WINDOW`` of ``temporal_filter`` and is chosen from the first
+parameter ``WINDOW`` of ``kangaroo_tnr`` and was chosen from the first
 synthesis as the one that comes nearest to 36,000 cells.
+
+The first flow synthesis at W = 5 gave 29,675 cells (nine SRAMs included).
+Synthesized alone, the two filters grow by about 280 cells from W = 5 to
+W = 7 and shrink by about 320 from W = 5 to W = 3, so W = 7 comes nearest and
+is the width of the block. The flow synthesis at W = 7 gives 30,107 cells,
+which is still 16% below the 36,000 planned. The block was sized in the plan
+from rough unit estimates, and the filters came out smaller than planned. No
+function was added or cut to move the count.
+
+Cell budget
+-----------
+
+The flow synthesizes the block flat, so the counts per unit come from each
+unit synthesized alone with the same library, and they do not add up exactly
+to the flat count.
+
+=====================  ========  =============  ===========================
+unit                   planned   synthesized    note
+=====================  ========  =============  ===========================
+``pixel_input``        1,000     803
+``row_reorder``        2,500     2,677          five SRAMs as black boxes
+``history_fifo`` (x4)  2,000     5,608          1,311 prefetch, 1,493
+                                                write-back, each
+``temporal_filter``    22,000    18,315         8,795 long, 9,520 short,
+(x2)                                            W = 7
+``hdr_merge``          4,000     3,157
+registers, crossings   3,500     1,124          ``apb_registers``,
+                                                ``config_sync``,
+                                                ``status_sync``
+block, flat            36,000    30,107         before scan and repair
+=====================  ========  =============  ===========================
+
+Placement adds about 11,000 buffers and resized cells for timing and slew, so
+the placed block holds about 41,300 cells.
 
 Pipeline and latency
 --------------------
@@ -273,21 +307,34 @@ need 3,655.5 um, so the width stays fixed and only the height of the logic band
 follows the synthesized area. The height is computed by the floorplan script
 for a starting utilization of 46% (cells, taps and macros over the core).
 
+With 0.324 mm2 of cells after scan replacement, 0.060 mm2 of taps and
+2.561 mm2 of SRAMs, 46% needs 6.40 mm2 of core, so the core is 3,760.04 by
+1,702.72 um and the die, with a 10 um margin for the pins and strap ends,
+3,780.28 by 1,724.48 um. The aspect is 2.2. The bands then come out as follows
+(y from the core's lower edge).
+
 ===============  ============  =======================================================
 band             height (um)   contents
 ===============  ============  =======================================================
-north strip      about 120     History pin registers and the FIFO pointers.
+north strip      118.6         History pin registers and the FIFO pointers.
 north macro row  417           ``PF_long`` (MX), ``WB_long`` (R0), ``PF_short`` (MX),
                                ``WB_short`` (R0), west to east, 60 um channels.
-logic band       the rest      Input at the west, the ring read capture along its
+logic band       632.0         Input at the west, the ring read capture along its
                                south edge, the long and short filters with their
                                loops together at the centre, merge and output at the
                                east.
 south macro row  417           The five ring SRAMs, R0, 60 um channels. Write port
                                toward the south strip, ``dout1`` toward the logic
                                band.
-south strip      about 120     Ring write path, APB register file, scan pins.
+south strip      119.0         Ring write path, APB register file, scan pins.
 ===============  ============  =======================================================
+
+The macro rows are 416.54 um high. The ring row spans x = 52.4 to
+3,707.6 um of the core with 59.8 um to 60.3 um channels, and the FIFO row is
+centred with 60 um channels. The rows are centred rather than flush with the
+core's side edges, because the end SRAMs have pins on their outer sides, and
+the 52 um left at each end holds tapped rows. Each SRAM's top edge lies 0.8 to
+1.5 um above a multiple of 6.9 um, which routes cleanly on this kit.
 
 The orientations put each FIFO's write port toward its source and its read port
 toward its sink, so the 64 bits of history in and out cross no macro, and the
