@@ -10,6 +10,7 @@ include tb/bench.mk
 include formal/formal.mk
 include flow/flow.mk
 include tests/four_state/four_state.mk
+include scripts/scan_check.mk
 
 .PHONY: all test check-early check-placed
 

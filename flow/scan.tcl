@@ -193,14 +193,26 @@ proc stitch_scan_chains {block chains} {
             }
 
             # Drive scan_out from the chain in place of its tie cell
-            set tie_net [$scan_out getNet]
+            # Synthesis puts a buffer between the tie cell and the port, so
+            # walk back through buffers and remove each one with the tie;
+            # a leftover driver would share the port's net name in the netlist.
+            set old_net [$scan_out getNet]
             $scan_out disconnect
-            if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-                set tie [[lindex [$tie_net getITerms] 0] getInst]
-                if {[[$tie getMaster] getName] eq $::tie_cell} {
-                    odb::dbInst_destroy $tie
-                    odb::dbNet_destroy $tie_net
+            while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+                set driver [[lindex [$old_net getITerms] 0] getInst]
+                set master [[$driver getMaster] getName]
+                if {$master eq $::tie_cell} {
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $old_net
+                    break
                 }
+                if {![string match sky130_fd_sc_hd__buf_* $master]} {
+                    error "scan: scan_out\[$chain_index\] was driven by $master, not by a tie cell"
+                }
+                set next_net [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $old_net
+                set old_net $next_net
             }
             if {[llength $order] == 0} {
                 error "scan: chain $chain_index on $source is empty"
