@@ -60,7 +60,9 @@ APB (south, ``pclk``, 16 ns both ways): ``pclk``, ``presetn``,
 
 Scan (south): ``scan_en``, ``scan_mode``, ``scan_in[8:0]`` and
 ``scan_out[8:0]``. Hold ``scan_en`` and ``scan_mode`` at 0 in functional use.
-``scan_out`` is 0 in the RTL, where the chains are not yet stitched. Chains 0
+``scan_out`` is 0 in the RTL, where the chains are not yet stitched, and in
+the netlist it carries the last flop of its chain, which has no meaning in
+functional use. Chains 0
 to 7 shift on ``pix_clk`` and chain 8 on ``pclk``. In shift mode the tester
 has 20 ns (40% of the 50 ns shift period) on each side of the block, on the
 scan inputs, outputs and both test controls.

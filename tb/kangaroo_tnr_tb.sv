@@ -428,9 +428,6 @@ module kangaroo_tnr_tb;
     if (unknown({mrg_out_valid, hist_out_long_valid, hist_out_short_valid, hist_in_long_ready, hist_in_short_ready}))
       fail("interface", $sformatf("unknown control output after edge %0d: mrg_out_valid %b hist_out valid %b%b hist_in ready %b%b",
            edge_index, mrg_out_valid, hist_out_long_valid, hist_out_short_valid, hist_in_long_ready, hist_in_short_ready));
-    if (unknown(scan_out) || scan_out != '0)
-      fail("interface", $sformatf("scan_out is %b after edge %0d, not 0", scan_out, edge_index));
-
     quiet = reset_low_at(edge_index) || reset_low_at(edge_index - 1) || reset_low_at(edge_index - 2);
     if (quiet && (mrg_out_valid || hist_out_long_valid || hist_out_short_valid || hist_in_long_ready || hist_in_short_ready))
       fail("interface", $sformatf("output active within two edges of pix_rst_n after edge %0d: mrg_out_valid %b hist_out valid %b%b hist_in ready %b%b",
