@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported nine faults, each with its failing case. Every fault is
 fixed in the specification. The last column names the test run (``+test=NAME``
-of the testbench) or the flow step that covers it, and its state at the commit
-that the README names.
+of the testbench) or the flow step that covers it. At the commit that the
+README names, every run named here passes, the loop proof passes and the
+floorplan measures 46.00%. The ECO's own run and proofs for finding 8 come with
+the ECO and do not exist yet.
 
 .. list-table::
    :header-rows: 1

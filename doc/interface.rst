@@ -380,5 +380,7 @@ Latency
 -------
 
 LAT, from a short pair at the west pins to its merged pair at the east pins,
-is one fixed value of at most 20 clocks, set at RTL freeze. The register table
-that makes it up is in the specification (Pipeline and latency).
+is 16 clocks: a pair sampled at edge ``t`` leaves the east pin registers at
+edge ``t + 16``. It is the same for every pair, slot, stagger and
+configuration, and it was fixed at RTL freeze. The register table that makes
+it up is in the specification (Pipeline and latency).

@@ -80,3 +80,142 @@ check-placed: $(FLOW_DIR)/3_place.odb
 
 check-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/kangaroo_tnr.toml --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
+
+# Clock tree, with setup and hold repair at both corners
+$(FLOW_DIR)/4_cts.digest: flow/cts.tcl $(FLOW_SESSION) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+
+# Clock figures of the tree on placement estimates
+# A figure over its limit is printed and kept in the report; the stage
+# goes on, and the final clock report judges.
+$(FLOW_DIR)/reports/4_cts_clocks.txt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
+	-set -o pipefail; STAGE=4_cts $(FLOW_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts_clocks.log
+
+# Global route, repair on its parasitics and antenna repair
+# The stage stops on any overflow, before detailed routing.
+$(FLOW_DIR)/5_1_global_route.digest: flow/global_route.tcl $(FLOW_SESSION) $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
+
+# Detailed route and fill
+$(FLOW_DIR)/5_2_route.digest: flow/route.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_1_global_route.odb FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
+
+# Repair on extracted parasitics, an ECO on the routed database
+# Slew, capacitance and hold misses that the estimates hid are repaired
+# with the routing kept, and only the nets that changed are routed again.
+$(FLOW_DIR)/5_3_eco.digest: flow/eco.tcl $(FLOW_SESSION) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route_slow.spef $(FLOW_DIR)/5_2_route_fast.spef FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
+
+# Final database, DEF, netlist and abstract, all written before extraction
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_3_eco.odb FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
+
+# Parasitics of each corner, from a routed database
+$(FLOW_DIR)/%_slow.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; STAGE=$* VIEW_CORNER=slow $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$*_extract_slow.log
+
+$(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; STAGE=$* VIEW_CORNER=fast $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$*_extract_fast.log
+
+# Liberty of each corner and the SDC of each mode, one corner to a session
+# With both corners loaded, the fast view would take the slow clock-to-output.
+$(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/6_final_func.sdc &: flow/timing_view.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=func $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_func.log
+
+$(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib: flow/timing_view.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_fast.spef
+	set -o pipefail; VIEW_CORNER=fast VIEW_MODE=func $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_fast_func.log
+
+$(FLOW_DIR)/6_final_shift.sdc: flow/timing_view.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=shift $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_shift.log
+
+# GDS, streamed by KLayout from the final DEF
+# The technology file names its LEFs relative to the DEF's folder; with
+# any other base the vias are lost with only a warning, so the stream is
+# checked for them.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_DIR)/macros/$(FLOW_SRAM).lef
+FLOW_GDS_IN := $(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(FLOW_SRAM_KIT)/gds/$(FLOW_SRAM).gds
+
+$(FLOW_DIR)/klayout.lyt: $(FLOW_PLATFORM)/sky130hd.lyt $(FLOW_LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_GDS_IN) flow/check_gds.py
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; klayout -zz -rd design_name=kangaroo_tnr -rd in_def=$(FLOW_DIR)/6_final.def \
+		-rd in_files="$(FLOW_GDS_IN)" -rd seal_file= -rd layer_map= -rd out_file=$(@:.gds=.tmp.gds) \
+		-rd tech_file=$(FLOW_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_gds.log
+	set -o pipefail; klayout -zz -rd gds=$(@:.gds=.tmp.gds) -rd def_path=$(FLOW_DIR)/6_final.def -rd top=kangaroo_tnr \
+		-r flow/check_gds.py 2>&1 | tee $(FLOW_LOGS)/6_gds_check.log
+	mv $(@:.gds=.tmp.gds) $@
+
+# Hand-off views
+.PHONY: cts route eco finish gds lef liberty netlist spef sdc views
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+lef: $(FLOW_DIR)/6_final.lef
+liberty: $(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib
+netlist: $(FLOW_DIR)/6_final.v
+spef: $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef
+sdc: $(FLOW_DIR)/6_final_func.sdc $(FLOW_DIR)/6_final_shift.sdc
+views: gds lef liberty netlist spef sdc
+
+# Clock report on the final layout with its extracted parasitics
+# Limits go on the command line as name=ns pairs, for example
+# make clock-report CLOCK_LIMITS="skew=0.3 port_offset=0.2".
+.PHONY: clock-report
+clock-report: $(FLOW_DIR)/6_final.odb spef
+	set -o pipefail; STAGE=6_final CLOCK_LIMITS="$(CLOCK_LIMITS)" $(FLOW_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_clock_report.log
+
+# Whole sign-off: every stage to GDS, the sign-off command and the
+# project's own checks. Each step runs even when an earlier one failed, and
+# the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_CORES ?= 8
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in views "signoff-run" four-state bench clock-report scan-check; do \
+		echo "signoff: make $$step"; \
+		if [ "$$step" = signoff-run ]; then \
+			signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed $$step"; \
+		else \
+			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Picture of the routed layout for the run records
+# It shows cell outlines and the signal layers met1 to met3.
+.PHONY: image
+image: runs/layout_routed.png
+
+runs/layout_routed.png: $(FLOW_DIR)/6_final.gds flow/layout_image.py
+	klayout -zz -rd gds=$< -rd layer_properties=$(FLOW_PLATFORM)/sky130hd.lyp -rd layers="235/4,68/20,69/20,70/20" \
+		-rd image=$@ -rd width=1200 -rd height=560 -r flow/layout_image.py

@@ -3,6 +3,11 @@
 include = "signoff/kangaroo_tnr.limits.toml"
 design = "design.json"
 
+# Tool time-outs
+# The layout spans 6.4 mm2 with 42,000 cells and nine SRAMs, so every tool
+# gets three times its usual time.
+patience = 3
+
 # Modes and their constraints
 [[mode]]
 name = "func"
@@ -67,6 +72,19 @@ lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits these pins to 0.04 ns, which no cell drives; the SDC holds them to 0.5 ns, the macro's own limit on its data inputs"
 
+# Unused register bits
+# No register field lies above bit 27, and unused bits read as 0, as the
+# interface specification's Registers section states.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field in bits 31 to 28, which read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 to 28, so writes to them are dropped"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -103,3 +121,14 @@ reason = "held while the request or acknowledge is high, and copied on pix_clk o
 scheme = "synchroniser"
 from = ["u_config.acknowledge*", "u_status.clear_done*", "u_status.flags*"]
 reason = "update and clear acknowledges and the sticky status flags, through sync_2ff"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field in bits 31:28, which read as 0 as the interface document gives"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31:28, so writes to them are ignored"

@@ -1,0 +1,194 @@
+# Kangaroo-TNR clock tree
+
+source flow/setup.tcl
+read_db $flow_dir/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the functional constraints, clocks still ideal
+read_constraints func
+set_wire_estimates
+set_dont_use [get_lib_cells [lmap pattern $dont_use {string cat */ $pattern}]]
+free_test_pins
+
+# Buffer each clock at its pin
+# Without it the pin drives the wire to the tree's root, over a millimetre.
+# The buffer is not a clock buffer, which the tree builder would take for
+# a tree already built and skip.
+foreach clock {pix_clk pclk} {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -net $clock -buffer_cell $clock_port_buffer -location [list $x $y] \
+        -buffer_name ${clock}_input -net_name ${clock}_buffered
+}
+
+# Give the SRAMs a tree of their own, rooted at their centre
+# The tree builder would hang them with the clock gates on one tree and
+# delay every register to match it. Their root is fed from the clock's pin
+# buffer, and is no clock buffer, which the tree builder would take for a
+# tree already built.
+set db [ord::get_db]
+set sram_pins {}
+set sram_trees {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin {clk0 clk1} {
+            dict lappend sram_pins [[[$inst findITerm $pin] getNet] getName] [$inst findITerm $pin]
+        }
+    }
+}
+foreach {feed iterms} $sram_pins {
+    set port_buffer [[[$block findNet $feed] getFirstOutput] getInst]
+    set clock [[lindex [[[$port_buffer findITerm A] getNet] getBTerms] 0] getName]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+    }
+    set root [odb::dbInst_create $block [$db findMaster $clock_port_buffer] ${clock}_sram_root]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [$block findNet $feed]
+    set net [odb::dbNet_create $block ${clock}_sram]
+    $net setSigType CLOCK
+    [$root findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set sram_trees $clock $iterms
+    puts "cts: [llength $iterms] SRAM clock pins on a tree of their own from $clock"
+}
+
+# Build one tree for each clock
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+    -repair_clock_nets
+estimate_parasitics -placement
+
+# Repeat the long wires of the SRAM tree
+# Its few sinks lie up to a millimetre from the tree's taps, which gave
+# 1 to 2 ns of slew at ss. Each pin gets a chain of its own: a buffer beside
+# its driver when that drives others too, then one every so many microns
+# along the way to the pin.
+set repeaters 0
+foreach iterms [dict values $sram_trees] {
+    foreach iterm $iterms {
+        while 1 {
+            set net [$iterm getNet]
+            set driver [[$net getFirstOutput] getInst]
+            lassign [$driver getLocation] x0 y0
+            set box [$iterm getBBox]
+            set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+            set dx [expr {$x1 - $x0}]
+            set dy [expr {$y1 - $y0}]
+            set step [expr {$sram_repeater_spacing * $dbu}]
+            if {[llength [$net getITerms]] > 2} {
+                set x $x0
+                set y $y0
+            } elseif {abs($dx) + abs($dy) <= $step} {
+                break
+            } elseif {$step <= abs($dx)} {
+                set x [expr {$x0 + ($dx < 0 ? -$step : $step)}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($step - abs($dx))}]
+            }
+            set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            insert_buffer -load_pins $load -buffer_cell $sram_repeater -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name sram_clock_repeater -net_name sram_clock_repeated
+            incr repeaters
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $repeaters repeaters on the SRAM tree"
+
+# Delay the SRAM tree to its registers' mean arrival at the slow corner
+# A chain of buffers goes in front of its root, one at a time, while that
+# brings the two means closer.
+set ::clock_tree_built 1
+foreach {clock iterms} $sram_trees {
+    set pins [get_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    for {set step 0} {$step <= $sram_delay_limit} {incr step} {
+        set target [mean_clock_arrival $clock slow]
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get [clock_latency $pin $clock] slow}]] / [llength $pins]}]
+        puts [format "cts: %s SRAMs at %.3f ns, registers at %.3f ns (ss), %d delay buffers" $clock $mean $target $step]
+        if {$mean >= $target - $sram_delay_step / 2} {
+            break
+        }
+        insert_buffer -load_pins [get_pins ${clock}_sram_root/A] -buffer_cell $sram_delay_buffer \
+            -buffer_name ${clock}_sram_delay -net_name ${clock}_sram_delayed
+        estimate_parasitics -placement
+    }
+}
+detailed_placement
+
+# Delay the port registers that the tree clocks early
+# A port budget counts from the mean arrival, so each register at a port
+# must lie near it. Those over the target early at the slow corner get a
+# buffer in front of their clock pins, one for each leaf, at the centre of
+# the pins it drives.
+set port_pins [port_registers]
+foreach clock {pix_clk pclk} {
+    set mean [mean_clock_arrival $clock slow]
+    set early {}
+    foreach name $port_pins {
+        set pin [get_pins $name]
+        set latency [clock_latency $pin $clock]
+        if {[dict exists $latency slow] && [dict get $latency slow] < $mean - $port_offset_target} {
+            dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    dict for {net pins} $early {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins] / $dbu}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins] / $dbu}]
+        }
+        insert_buffer -load_pins $pins -buffer_cell $port_delay_buffer -location [list $x $y] \
+            -buffer_name port_clock_delay -net_name port_clock_delayed
+    }
+    puts [format "cts: %s port registers at the mean %.3f ns (ss), %d early ones delayed on %d leaves" \
+        $clock $mean [llength [concat {*}[dict values $early]]] [dict size $early]]
+}
+estimate_parasitics -placement
+detailed_placement
+
+# Count the port budgets from the tree's mean arrival
+# The SDC picks its reference registers only once the tree exists, and
+# case analysis on the test pins comes back with it.
+read_constraints func
+free_test_pins
+estimate_parasitics -placement
+report_clock_skew
+puts [format "cts: before repair, setup WNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize the repair buffers
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "cts: after repair, setup WNS %.3f ns TNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Write the database
+write_db $flow_dir/4_cts.odb.tmp
+file rename -force $flow_dir/4_cts.odb.tmp $flow_dir/4_cts.odb

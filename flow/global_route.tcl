@@ -1,0 +1,74 @@
+# Kangaroo-TNR global route
+
+source flow/setup.tcl
+read_db $flow_dir/4_cts.odb
+set block [ord::get_db_block]
+
+# Read the functional constraints with the tree propagated
+set_wire_estimates
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use [get_lib_cells [lmap pattern $dont_use {string cat */ $pattern}]]
+free_test_pins
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Take the tree's non-default rules off its nets
+# Incremental routing after repair stopped on a clock net that had one
+# (GRT-0183, heap underflow).
+set rules 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+    }
+}
+puts "global_route: non-default rules taken off $rules nets"
+
+# Set the layers and the capacity kept back on each
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# Route, and stop on overflow before any detailed routing
+# The congestion report and the failed database are kept for the
+# congestion map.
+proc route_globally {pass} {
+    global report_dir flow_dir
+    set congestion $report_dir/5_1_congestion_$pass.rpt
+    if {[catch {tee -file $report_dir/5_1_global_route_$pass.txt [list global_route -congestion_report_file $congestion -verbose]} message]} {
+        write_db $flow_dir/5_1_global_route_failed.odb
+        error "global_route: $message after $pass (congestion in $congestion)"
+    }
+    puts "global_route: no overflow after $pass"
+}
+route_globally placement
+
+# Repair antennas with margin on the ratio
+# Detailed routing differs from the global estimate, so each net is held
+# 30% under the rule here. The diodes go in ahead of timing repair, which
+# then sees their load.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+
+# Repair slew, capacitance and timing on global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the repairs and route again
+# Incremental routing overflowed in the centre, where the APB register
+# clocks meet the filters, while a whole new route took 15 s and did not.
+detailed_placement
+check_placement -verbose
+route_globally repair
+check_antennas -report_file $report_dir/5_1_antennas.txt
+
+estimate_parasitics -global_routing
+puts [format "global_route: setup WNS %.3f ns TNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Write the database
+write_db $flow_dir/5_1_global_route.odb.tmp
+file rename -force $flow_dir/5_1_global_route.odb.tmp $flow_dir/5_1_global_route.odb

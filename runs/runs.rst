@@ -1,0 +1,49 @@
+Runs
+====
+
+Every flow run of the routed block, oldest first. Figures are at ss
+(setup) and ff (hold) in functional mode, from the stage's own parasitics:
+placement estimates up to the tree, global-route estimates for the route
+stages, and extracted parasitics from sign-off. Utilization counts cells,
+taps and SRAMs over the core. Runs marked as trials were copies of the
+clock tree stage on a copy of the placed database, stopped before timing
+repair (``cts-1`` went on into it), and not built by make. Whenever the flow
+settings changed, make redid synthesis, floorplan and placement, which gave
+place-2's figures each time. Every run is of 2026-12-20. The commit is the
+last one under the run, and ``+`` marks files not yet committed.
+
+==========  =========  ============  ========  ========  ========  ========  =====  ====================
+run         commit     stage         WNS       TNS       hold      overflow  DRC    cells, utilization
+==========  =========  ============  ========  ========  ========  ========  =====  ====================
+place-1     4d989f3    placement     +0.163    0.000     +0.085    0         --     41,301, 47.62%
+cts-1       4d989f3+   tree, trial   -4.195    --        --        --        --     stopped in repair
+cts-2       4d989f3+   tree, trial   --        --        --        --        --     stopped, script
+cts-3       4d989f3+   tree, trial   -1.522    --        -0.139    --        --     before repair
+cts-4       4d989f3+   tree          +0.095    0.000     +0.049    --        --     port offset 0.328
+place-2     3bec52e+   placement     +0.160    0.000     +0.086    0         --     41,339, 47.62%
+cts-5       3bec52e+   tree          +0.095    0.000     +0.049    --        --     port offset 0.203
+route-1     3bec52e+   global route  -0.129    -0.334    -0.034    0         --     stopped, DRT-0509
+route-2     3bec52e+   routed        -0.091    -0.091    +0.051    0         0      1 antenna net
+signoff-1   215c903+   sign-off      +0.481    0.000     +0.017    --        0      45,711, 48.18%
+cts-6       215c903+   tree          --        --        --        --        --     crashed, CTS
+cts-7       215c903+   tree, trial   --        --        -0.790    --        --     before repair
+cts-8       215c903+   tree, trial   --        --        --        --        --     SRAM +0.958
+cts-9       215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 2.07
+cts-10      215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 1.01
+cts-11      215c903+   tree          +0.096    0.000     +0.047    --        --     SRAM +0.681
+ROWS_AFTER
+==========  =========  ============  ========  ========  ========  ========  =====  ====================
+
+Records
+-------
+
+- ``cts-1.rst``: the stock tree, and why the test pins' paths are untimed
+  in the flow
+- ``cts-2.rst``: SRAM clock pins, from the nearest leaf to a tree of their own
+- ``cts-4.rst``: port registers delayed to the mean arrival
+- ``route-1.rst``: detailed routing's layer options, and antenna repair
+  ahead of timing repair
+- ``route-2.rst``: the first routed database and the whole sign-off on it
+
+The routed picture, ``layout_routed.png``, is written by ``make image``
+from the GDS.
