@@ -31,7 +31,7 @@ cts-8       215c903+   tree, trial   --        --        --        --        -- 
 cts-9       215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 2.07
 cts-10      215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 1.01
 cts-11      215c903+   tree          +0.096    0.000     +0.047    --        --     SRAM +0.681
-ROWS_AFTER
+
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records

@@ -28,32 +28,35 @@ The RTL is frozen at commit `3cc4c4d`: window width 7, latency 16 clocks
 Since then an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
-The block is **not signed off**. The first whole sign-off run (`route-2`,
-`signoff run signoff/kangaroo_tnr.toml` on the first routed database, with the
-flow as committed in RUN_COMMIT) ended in SIGNOFF FAIL with five checks
-open, each listed with its figure in `signoff/pending`. Every other check
-passed, DRC and LVS included.
+The block is **not signed off**. The first whole sign-off run (`signoff-1`:
+`signoff run signoff/kangaroo_tnr.toml` on the database of run `route-2`, the
+first routed one, built from the frozen RTL) ended in SIGNOFF FAIL with five checks open, each listed
+with its figure in `signoff/pending`. Every other check passed, DRC and LVS
+included. The flow scripts of that run were committed in `df48020` together
+with the first changes aimed at its open items, whose run had not finished at
+that commit; `runs/route-2.rst` records the run and the planned fixes. The
+placement figures come from run `place-1` and its repeat at `3bec52e`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.481 ns | route-2 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.017 ns | route-2 |
-| shift mode at 50 ns | slack >= 0 | setup +3.83 ns, hold +0.017 ns | route-2 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.481 ns | signoff-1 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.017 ns | signoff-1 |
+| shift mode at 50 ns | slack >= 0 | setup +3.83 ns, hold +0.017 ns | signoff-1 |
 | placed timing, before the tree | WNS no worse than -0.67 ns | +0.160 ns | place-1 |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 30,098 synthesized, 45,711 placed | route-2 |
-| starting utilization | 46% +/- 1 | 46.00% (48.2% routed) | place-1, route-2 |
+| cells | about 36,000 (at most 72,000) | 30,098 synthesized, 45,711 placed | signoff-1 |
+| starting utilization | 46% +/- 1 | 46.00% (48.2% routed) | place-1, signoff-1 |
 | outline | about 2:1, long side west to east | core 3,760.04 x 1,702.72 um (2.2) | place-1 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.6 mV) | route-2 |
-| DRC, LVS | clean | 0 violations, LVS pass | route-2 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-2 |
-| antennas | none | 1 net (SRAM clock pin) | route-2, open |
-| clock slew at tt | <= 150 ps | 703 ps, 64 of 6,035 pins | route-2, open |
-| slew and capacitance | Liberty and SDC limits | 549 pins over slew at ss (SRAM clock pins up to 1.98 ns), 9 SRAM dout1 pins over capacitance | route-2, open |
-| coverage | 90% of lines and branches | 100% and 100% | route-2 |
-| mutants | 85% and 70% caught | 100% and 100% | route-2 |
-| power, workload | (recorded) | 113 mW, 82.5 of it the SRAMs' 5 mW each plus their switching | route-2 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.6 mV) | signoff-1 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-1 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | signoff-1 |
+| antennas | none | 1 net (SRAM clock pin) | signoff-1, open |
+| clock slew at tt | <= 150 ps | 703 ps, 64 of 6,035 pins | signoff-1, open |
+| slew and capacitance | Liberty and SDC limits | 549 pins over slew at ss (SRAM clock pins up to 1.98 ns), 9 SRAM dout1 pins over capacitance | signoff-1, open |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-1 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-1 |
+| power, workload | (recorded) | 113 mW, 82.5 mW of it in the SRAMs | signoff-1 |
 
 Figures that rest on the SRAM's typical-only Liberty (its paths at ss and ff,
 with a 10% derate) are estimates.
