@@ -14,7 +14,7 @@ clock.
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture shows the placed block (run `place-1`): the four history FIFOs in
+The picture shows the placed block (run `place-2`): the four history FIFOs in
 the north macro row, the five ring SRAMs in the south row, and the logic band
 between them, coloured by unit where the cell names keep it (long filter red,
 short filter blue, merge purple, input green, ring orange, FIFOs cyan and
@@ -35,19 +35,21 @@ with its figure in `signoff/pending`. Every other check passed, DRC and LVS
 included. The flow scripts of that run were committed in `df48020` together
 with the first changes aimed at its open items, whose run had not finished at
 that commit; `runs/route-2.rst` records the run and the planned fixes. The
-placement figures come from run `place-1` and its repeat at `3bec52e`.
+placement figures come from run `place-2`, which `.ci/run` repeated on a
+clean checkout of `1399bf0` with the same figures (11 minutes for the whole
+CI script).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.481 ns | signoff-1 |
 | hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.017 ns | signoff-1 |
 | shift mode at 50 ns | slack >= 0 | setup +3.83 ns, hold +0.017 ns | signoff-1 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.160 ns | place-1 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | +0.160 ns | place-2, repeated by `.ci/run` at `1399bf0` |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
 | cells | about 36,000 (at most 72,000) | 30,098 synthesized, 45,711 placed | signoff-1 |
-| starting utilization | 46% +/- 1 | 46.00% (48.2% routed) | place-1, signoff-1 |
-| outline | about 2:1, long side west to east | core 3,760.04 x 1,702.72 um (2.2) | place-1 |
+| starting utilization | 46% +/- 1 | 46.00% (48.2% routed) | place-2, signoff-1 |
+| outline | about 2:1, long side west to east | core 3,760.04 x 1,702.72 um (2.2) | place-2 |
 | static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.6 mV) | signoff-1 |
 | DRC, LVS | clean | 0 violations, LVS pass | signoff-1 |
 | routing | met1 to met5, no violation | 0 router violations, no overflow | signoff-1 |
