@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases
-through it and reported nine faults, each with its failing case. Every fault is
+Before design work, the first draft of the specification was reviewed
+against the requirements alone. The review worked concrete cases through it
+and found nine faults, each with its failing case. Every fault is
 fixed in the specification. The last column names the test run (``+test=NAME``
 of the testbench) or the flow step that covers it. At the commit that the
 README names, every run named here passes, the loop proof passes and the

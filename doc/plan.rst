@@ -212,7 +212,7 @@ The first flow synthesis at W = 5 gave 29,675 cells (nine SRAMs included).
 Synthesized alone, the two filters grow by about 280 cells from W = 5 to
 W = 7 and shrink by about 320 from W = 5 to W = 3, so W = 7 comes nearest and
 is the width of the block. The flow synthesis at W = 7 gives 30,107 cells,
-which is still 16% below the 36,000 planned. The block was sized in the plan
+which is still 16% below the 36,000 planned. The planned size came
 from rough unit estimates, and the filters came out smaller than planned. No
 function was added or cut to move the count.
 
