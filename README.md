@@ -30,8 +30,8 @@ test, written in its commit.
 
 The block is **not signed off**. The first whole sign-off run (`signoff-1`:
 `signoff run signoff/kangaroo_tnr.toml` on the database of run `route-2`, the
-first routed one, built from the frozen RTL) ended in SIGNOFF FAIL with five checks open, each listed
-with its figure in `signoff/pending`. Every other check passed, DRC and LVS
+first routed one, built from the frozen RTL) ended in SIGNOFF FAIL with
+five checks open, each listed with its figure in `signoff/pending`. Every other check passed, DRC and LVS
 included. The flow scripts of that run were committed in `df48020` together
 with the first changes aimed at its open items, whose run had not finished at
 that commit; `runs/route-2.rst` records the run and the planned fixes. The
@@ -66,7 +66,7 @@ with a 10% derate) are estimates.
 Closed: the specification and interface, the reference model and its cases,
 the RTL, the testbench with its twelve runs, coverage and mutants, the motion
 loop proof, the four-state reset check, the scan shift check (SCAN PASS on the
-placed database), the constraints, the flow to GDS, and the first whole
+routed database of run route-2, nine chains of 354 to 712 flops), the constraints, the flow to GDS, and the first whole
 sign-off run. Open: the items in `signoff/pending`.
 
 ## Using the repository
