@@ -739,12 +739,18 @@ void build_errors(TestCase& test)
             row.stray = 2;
     };
 
-    // Rows longer than ROW_WIDTH
+    // Rows longer than ROW_WIDTH, and long rows that end inside a group
+    // Long row 5 is the frame's last, so no later long start ends it before
+    // short row 5 reads past its end.
     shapes[5].shape_row = [](bool is_short, int index, RowShape& row) {
         if (is_short && index == 2)
             row.beats = 70;
         if (!is_short && index == 3)
             row.beats = 68;
+        if (!is_short && index == 1)
+            row.beats = 41;
+        if (!is_short && index == 5)
+            row.beats = 45;
     };
 
     stimulus.power_up();
