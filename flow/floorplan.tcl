@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 set ring_count [llength $ring_slots]
 set fifo_count [expr {[llength $fifo_row] / 2}]
 if {[llength $macros] != $ring_count + $fifo_count} {
-    error "floorplan: the plan has [expr {$ring_count + $fifo_count}] SRAMs, the netlist [llength $macros]"
+    error "floorplan: the macro rows hold [expr {$ring_count + $fifo_count}] SRAMs, the netlist [llength $macros]"
 }
 set sram_master [$db findMaster $sram]
 set macro_width [expr {[$sram_master getWidth] / double($dbu)}]
@@ -121,7 +121,7 @@ foreach {fifo orientation} $fifo_row {
     incr position
 }
 if {[llength $placed] != [llength $macros]} {
-    error "floorplan: [expr {[llength $macros] - [llength $placed]}] SRAMs have no place in the plan"
+    error "floorplan: [expr {[llength $macros] - [llength $placed]}] SRAMs have no place in the macro rows"
 }
 puts [format "floorplan: south macro row at %.2f um, north macro row at %.2f um" $south_bottom $north_bottom]
 

@@ -31,6 +31,7 @@ cts-8       215c903+   tree, trial   --        --        --        --        -- 
 cts-9       215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 2.07
 cts-10      215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 1.01
 cts-11      215c903+   tree          +0.096    0.000     +0.047    --        --     SRAM +0.681
+route-3     df48020    global route  +0.031    --        +0.047    0         --     detailed route unfinished
 
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
@@ -44,6 +45,9 @@ Records
 - ``route-1.rst``: detailed routing's layer options, and antenna repair
   ahead of timing repair
 - ``route-2.rst``: the first routed database and the whole sign-off on it
+- ``cts-6.rst``: the SRAM clock tree rebuilt for slew
+- ``route-3.rst``: the tree of cts-11 through global routing, with detailed
+  routing unfinished at the last commit
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.
