@@ -31,8 +31,9 @@ cts-8       215c903+   tree, trial   --        --        --        --        -- 
 cts-9       215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 2.07
 cts-10      215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 1.01
 cts-11      215c903+   tree          +0.096    0.000     +0.047    --        --     SRAM +0.681
-route-3     df48020    global route  +0.031    --        +0.047    0         --     detailed route unfinished
-
+route-3     df48020+   routed        +0.031    0.000     +0.047    0         0      6 antenna nets
+eco-1       e9292ad+   eco, stopped  +0.377    0.000     -0.007    --        --     stopped in DRT
+signoff-2   e9292ad+   sign-off      +0.377    0.000     -0.005    --        0      47,730, 48.46%
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records
@@ -46,8 +47,8 @@ Records
   ahead of timing repair
 - ``route-2.rst``: the first routed database and the whole sign-off on it
 - ``cts-6.rst``: the SRAM clock tree rebuilt for slew
-- ``route-3.rst``: the tree of cts-11 through global routing, with detailed
-  routing unfinished at the last commit
+- ``route-3.rst``: the tree of cts-11 to the final database, the eco stage
+  stopped, and the whole sign-off on it (signoff-2)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.

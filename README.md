@@ -35,6 +35,14 @@ five checks open, each listed with its figure in `signoff/pending`. Every other 
 included. The flow scripts of that run were committed in `df48020` together
 with the first changes aimed at its open items, whose run had not finished at
 that commit; `runs/route-2.rst` records the run and the planned fixes. The
+A second whole sign-off (`signoff-2`, on the database of run `route-3`, built
+by the committed flow with the rebuilt SRAM clock tree) also failed: setup
++0.377 ns at ss, but hold -0.005 ns at ff on one endpoint, 211 slew misses,
+pix_clk port registers up to 0.559 ns from the mean (limit 0.5), 6 antenna
+nets and the record. Capacitance is clean there. `signoff/pending` and the
+path excerpts in `runs/` follow signoff-2; the table below gives signoff-1.
+The repair stage on extracted parasitics (`make eco`) was stopped before its
+route finished and is not in either run. The
 placement figures come from run `place-2`, which `.ci/run` repeated on a
 clean checkout of `1399bf0` with the same figures (11 minutes for the whole
 CI script).
