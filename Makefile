@@ -12,10 +12,15 @@ include flow/flow.mk
 include tests/four_state/four_state.mk
 include scripts/scan_check.mk
 
-.PHONY: all test check-early check-placed
+.PHONY: all test check-early check-placed derate-check
 
 all: place
 
 # Run the test command of the README
 test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+
+# Hold the SRAM derates to the kit's corner ratios
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+derate-check:
+	python3 scripts/kit_delay_ratio.py $(KIT_LIB)tt_025C_1v80.lib $(KIT_LIB)ss_100C_1v60.lib $(KIT_LIB)ff_n40C_1v95.lib constraints/kangaroo_tnr.sdc

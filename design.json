@@ -64,11 +64,11 @@
       "+test=pix_reset",
       "+test=apb_reset",
       "+test=underrun",
-      "+test=overflow",
+      "+test=writeback_stall",
       "+test=history_start",
-      "+test=motion",
       "+test=random",
-      "+test=errors"
+      "+test=missing_rows",
+      "+test=history_restart"
     ]
   },
   "spec": "doc/plan.rst",

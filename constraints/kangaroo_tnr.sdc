@@ -12,9 +12,18 @@ set_max_transition 0.5 [current_design]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# SRAM derates
+# The SRAM has a typical view only, so its delays are scaled at every
+# corner by the kit's own cell delay ratios with the 5% on top: ss over tt
+# at the 95th percentile (2.188) and ff over tt at the 5th (0.448), as
+# scripts/kit_delay_ratio.py measures them and holds this file to. Its
+# timing checks take the late ratio alone, since an early one would shrink
+# them.
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -late -cell_delay 2.30 $sram_cells
+set_timing_derate -early -cell_delay 0.42 $sram_cells
+set_timing_derate -late -cell_check 2.30 $sram_cells
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -3,8 +3,13 @@ Design review
 
 Before design work, the first draft of the specification was reviewed
 against the requirements alone. The review worked concrete cases through it
-and found nine faults, each with its failing case. Every fault is
-fixed in the specification. The last column names the test run (``+test=NAME``
+and found nine faults, each with its failing case (findings 1 to 9). A second
+review of the specification, after the first layout, read the requirements
+and the architecture again and gave five more cases (findings 10 to 14). Each
+was run as a directed test or a timing check on the design as it stood.
+Findings 10 to 12 were already handled by the specification and passed
+unchanged; findings 13 and 14 failed and were fixed. Every fault is fixed in
+the specification. The last column names the test run (``+test=NAME``
 of the testbench) or the flow step that covers it. At the commit that the
 README names, every run named here passes, the loop proof passes and the
 floorplan measures 46.00%. The ECO's own run and proofs for finding 8 come with
@@ -100,3 +105,57 @@ the ECO and do not exist yet.
        synthesized area, shrinking only the logic band.
      - The floorplan script, which measures utilization at the floorplan and
        fails outside 46% plus or minus 1; ``scripts/check_placed.tcl`` in CI.
+   * - 10
+     - The DMA's ``hist_out_*_ready`` is registered before the block uses it.
+       The block then chooses the next output word a clock before it knows
+       whether the current one was taken, so a word is lost or sent twice, and
+       the frame store is displaced from there on.
+     - high
+     - The pin's ready enters only the output registers' load enable and the
+       counts that follow them, so a word moves exactly when valid and ready
+       are high at one edge. No path runs from ready to an output pin.
+     - ``writeback_stall`` (ready low for 530 clocks, ready toggling every
+       clock), ``random`` (ready jitter), and the bench's check that an
+       offered word stays offered and unchanged until it is taken; the port
+       budget of 7.3 ns in sign-off timing.
+   * - 11
+     - History is turned off while the prefetch FIFOs hold 512 words of the
+       next frame, and on again later. The old words are taken first, and
+       every later pixel is compared with history 1,024 pixels away.
+     - high
+     - The copy that turns history off empties the prefetch FIFOs and clears
+       the skip and filler counts. Software restarts the DMA, and changes
+       ROW_WIDTH or FRAME_HEIGHT, only while history is off.
+     - ``history_restart``: full prefetch FIFOs at the copy that turns history
+       off, DMA restart, history on again, alignment checked word by word.
+   * - 12
+     - Write-back words 512 to 529 of a row are dropped, then the DMA takes one
+       word a clock. If word 530 entered before the fillers, the rest of the
+       row would be stored 18 words early.
+     - medium
+     - While fillers are owed, every presented word is replaced by a filler
+       (``32'hFF00_0000``, pixel 0, motion 15), and the owed fillers enter on
+       clocks without a presented word, so every word keeps its position.
+     - ``writeback_stall`` and ``overflow``, bit exact against the model.
+   * - 13
+     - The receiver loses short row 100. S(101) takes the history of row 100,
+       every later row of every later frame is filtered against the row above,
+       and only counts keep the streams aligned.
+     - high
+     - A FRAME_HEIGHT register. A short row that skips rows, and a frame start
+       before the frame's last short row, skip the missing rows' history words
+       and write fillers for them. Rows out of order move no history. STATUS
+       bit 4 is set.
+     - ``missing_rows``: a row lost in mid-frame, frames ending early, a
+       repeated row, a row beyond FRAME_HEIGHT, in the on and write-only
+       states, with alignment checked one frame later.
+   * - 14
+     - The SRAM's view is typical only and was derated by 10%. The kit's cells
+       slow by 1.8 times from tt to ss, so a half-cycle read that closes on
+       paper could miss in silicon.
+     - medium
+     - The macro's delays and checks are derated by the kit's measured
+       ratios: 2.30 late, 0.42 early (section SRAM timing of the
+       specification). Such figures remain estimates.
+     - ``make derate-check`` in CI; the SRAM read and write paths in
+       sign-off timing.

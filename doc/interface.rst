@@ -88,7 +88,7 @@ Registers
 
 Addresses are byte addresses on ``apb_paddr``. Every register is 32 bits wide,
 and unused bits read as 0. The configuration registers are CONTROL, ROW_WIDTH,
-STAGGER, RATIO, THRESHOLD, MERGE and KNOT0 to KNOT16.
+STAGGER, RATIO, THRESHOLD, MERGE, FRAME_HEIGHT and KNOT0 to KNOT16.
 
 =========  ==============  ======  ========================================================
 address    register        access  fields (reset value)
@@ -104,6 +104,7 @@ address    register        access  fields (reset value)
                                    (0x40), each unsigned 4.4.
 0x018      MERGE           RW      [11:0] knee (3072), [23:16] slope (16), [27:24] motion
                                    limit (8).
+0x01C      FRAME_HEIGHT    RW      [9:0] short rows in a frame (960).
 0x040+4i   KNOT\ *i*       RW      [9:0] knot *i*, for *i* = 0 to 16 (16 + 4 *i*).
 0x100      STATUS          RO      Sticky flags, see below.
 0x104      STATUS_CLEAR    RW      Write: [6:0] flags to clear. Read: [6:0] flags being
@@ -117,8 +118,9 @@ STATUS bit    set when
 1             A short-exposure pair had no history word (underrun).
 2             A long-exposure write-back word was dropped (overflow).
 3             A short-exposure write-back word was dropped (overflow).
-4             Ring overrun: a long row starts more than STAGGER rows ahead of the
-              next short row, or a short row's index is not the expected one.
+4             Row order error: a long row starts more than STAGGER rows ahead of
+              the next short row, a short row's index is not the expected one, or
+              a frame starts again before its last short row.
 5             Row length error: a gap inside a row, a row with another number of
               pairs than ROW_WIDTH/2, a start inside an open row, or a beat
               outside a row.
@@ -126,8 +128,8 @@ STATUS bit    set when
               STATUS_CLEAR.
 ============  =================================================================
 
-ROW_WIDTH must lie between 64 and 1,280 pixels. Other values are stored as
-written and give unspecified results.
+ROW_WIDTH must lie between 64 and 1,280 pixels, and FRAME_HEIGHT between 1 and
+1,023 rows. Other values are stored as written and give unspecified results.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -203,9 +205,10 @@ pair leaves the east pins LAT clocks after the short pair was sampled at the
 west pins. LAT is one fixed value, the same for every pair.
 
 A pair counts when it is sampled inside a frame, inside a row and at a
-position below ROW_WIDTH/2. Only counted pairs of short rows are merged, take
-history words and give write-back words. Only short rows produce merged output. ``mrg_out_row`` is the short row's
-index, ``mrg_out_start`` marks its first pair and ``mrg_out_end`` its last.
+position below ROW_WIDTH/2. Only counted pairs of short rows are merged, and
+only those of normal short rows (see `Ring order`_) take history words and
+give write-back words. Only short rows produce merged output.
+``mrg_out_row`` is the short row's index, ``mrg_out_start`` marks its first pair and ``mrg_out_end`` its last.
 While ``mrg_out_valid`` is low, ``mrg_out_start`` and ``mrg_out_end`` are low
 and ``mrg_out_data`` and ``mrg_out_row`` hold the last pair's values.
 
@@ -232,11 +235,26 @@ Ring order
 ~~~~~~~~~~
 
 The block expects the next short row of a frame to have index ``n``, which is
-0 after a frame start and one more than the index of the last short row
-otherwise. A short row reads ring slot ``n mod 5``. A short row with an index
-other than ``n`` sets STATUS bit 4, still reads slot ``n mod 5``, and sets the
-next expected index to its own index plus one. A long row whose index exceeds
-``n`` + STAGGER sets STATUS bit 4 and is written all the same.
+0 after a frame start. A short row reads ring slot ``n mod 5``. A short row of
+index ``r`` is handled as follows.
+
+====================================  ==========================================
+index                                 outcome
+====================================  ==========================================
+``r = n``, below FRAME_HEIGHT         Normal row. ``n`` becomes ``r + 1``.
+``n < r <`` FRAME_HEIGHT              Rows ``n`` to ``r - 1`` are missing. STATUS
+                                      bit 4 is set, the row is merged with the
+                                      long row of slot ``n mod 5``, it moves no
+                                      history words itself, and the history of
+                                      rows ``n`` to ``r`` is skipped (see
+                                      `Missing rows`_). ``n`` becomes ``r + 1``.
+``r < n``, or ``r`` at least          STATUS bit 4 is set, the row is merged with
+FRAME_HEIGHT                          the long row of slot ``n mod 5`` and moves
+                                      no history words. ``n`` stays as it is.
+====================================  ==========================================
+
+A long row whose index exceeds ``n`` + STAGGER sets STATUS bit 4 and is
+written all the same.
 
 History streams
 ---------------
@@ -255,10 +273,47 @@ write-only     ``ready`` low, nothing taken         current pixels, motion count
 on             one word per short pair              filtered pixels and motion states
 =============  ===================================  =====================================
 
-In the on state, each short row moves exactly ROW_WIDTH/2 words on each
-stream and exposure, and in the write-only state on the write-back streams. Both exposures' streams run in lockstep with
-the short row, because the long row is read from the ring as the short row
-arrives.
+In the on state, each frame moves exactly FRAME_HEIGHT x ROW_WIDTH/2 words
+on each stream and exposure, and in the write-only state on the write-back
+streams, whatever rows the receiver loses. A normal short row moves its
+ROW_WIDTH/2 words as its pairs stream. Both exposures' streams run in
+lockstep with the short row, because the long row is read from the ring as
+the short row arrives.
+
+A short row that moves no history words (see `Ring order`_) treats its
+counted pairs as in the off state: they use no history (``h = c``,
+``hc = 15``), take no prefetch words, set no underrun flag and give no
+write-back words.
+
+The streams carry no frame marker, so the DMA must start both streams of an
+exposure at the first word of a frame while history is off. To restart the
+DMA or to change ROW_WIDTH or FRAME_HEIGHT, turn history off with an update,
+make the change, and turn history on with a later update. The copy that turns
+history off empties the prefetch FIFOs, so words that the DMA sent ahead for
+a frame that no longer uses them are never taken by a pair.
+
+Missing rows
+~~~~~~~~~~~~
+
+When short rows are missing, the history of the missing rows is skipped on
+the prefetch streams and written as filler words on the write-back streams,
+so that the next rows take and give the words of their own positions. Let
+``m`` be the number of rows to skip:
+
+* At the start beat of a short row with ``n < r <`` FRAME_HEIGHT, ``m`` is
+  ``r - n + 1``, the missing rows and the row itself.
+* At a frame start beat that ends a frame, ``m`` is FRAME_HEIGHT ``- n``,
+  the rows that the frame did not deliver, when ``n`` is below FRAME_HEIGHT.
+  STATUS bit 4 is then set. Every frame start ends a frame except the first
+  one after reset.
+
+When the beat was sampled at edge ``s`` in the on state, the skip count rises
+by ``m`` x ROW_WIDTH/2 at edge ``s + 1``. When it was sampled in the on or the
+write-only state, the filler count rises by ``m`` x ROW_WIDTH/2 at edge
+``s + 13``. The rules of the two FIFOs below then discard the skipped words
+as they arrive and write the fillers where the write-back stream has room.
+The row that follows missing rows, and often the next one, therefore gets no
+history of its own.
 
 Prefetch FIFO
 ~~~~~~~~~~~~~
@@ -281,8 +336,10 @@ also keeps a skip count, which is zero after reset. At each edge ``t + 1``:
 * If no such pair was sampled at ``t``, and the skip count is above zero and a
   word is available, the head word is discarded and the skip count falls by
   one.
-* If the beat sampled at ``t`` was the last beat of a short row, the skip count
-  also rises by the number of pairs that the row lacked against ROW_WIDTH/2.
+* If the beat sampled at ``t`` was the last beat of a normal short row, the
+  skip count also rises by the number of pairs that the row lacked against
+  ROW_WIDTH/2.
+* The skip count also rises for missing rows, as given above.
 
 A word that arrives late after an underrun is therefore discarded, and the
 following pairs take the words of their own positions.
@@ -304,9 +361,10 @@ as they stand before the edge:
 * At an edge without a presented word, when the filler count is above zero and
   the FIFO holds fewer than 512 words, a filler word enters and the filler count
   falls by one.
-* At edge ``e + 13``, where ``e`` is the edge of a short row's last beat, the
-  filler count rises by the number of pairs that the row lacked against
-  ROW_WIDTH/2.
+* At edge ``e + 13``, where ``e`` is the edge of a normal short row's last
+  beat, the filler count rises by the number of pairs that the row lacked
+  against ROW_WIDTH/2.
+* The filler count also rises for missing rows, as given above.
 
 ``hist_out_<e>_valid`` is high in the clock after edge ``u`` when the FIFO holds
 a word that entered at edge ``u - 4`` or earlier, and ``hist_out_<e>_data`` is

@@ -211,8 +211,9 @@ synthesis as the one that comes nearest to 36,000 cells.
 The first flow synthesis at W = 5 gave 29,675 cells (nine SRAMs included).
 Synthesized alone, the two filters grow by about 280 cells from W = 5 to
 W = 7 and shrink by about 320 from W = 5 to W = 3, so W = 7 comes nearest and
-is the width of the block. The flow synthesis at W = 7 gives 30,107 cells,
-which is still 16% below the 36,000 planned. The planned size came
+is the width of the block. The flow synthesis at W = 7 gave 30,107 cells,
+and 31,201 once the FRAME_HEIGHT register was added, which is still 13% below
+the 36,000 planned. The planned size came
 from rough unit estimates, and the filters came out smaller than planned. No
 function was added or cut to move the count.
 
@@ -226,21 +227,24 @@ to the flat count.
 =====================  ========  =============  ===========================
 unit                   planned   synthesized    note
 =====================  ========  =============  ===========================
-``pixel_input``        1,000     803
+``pixel_input``        1,000     1,153
 ``row_reorder``        2,500     2,677          five SRAMs as black boxes
-``history_fifo`` (x4)  2,000     5,608          1,311 prefetch, 1,493
+``history_fifo`` (x4)  2,000     6,276          1,474 prefetch, 1,664
                                                 write-back, each
 ``temporal_filter``    22,000    18,315         8,795 long, 9,520 short,
 (x2)                                            W = 7
 ``hdr_merge``          4,000     3,157
-registers, crossings   3,500     1,124          ``apb_registers``,
+registers, crossings   3,500     1,177          ``apb_registers``,
                                                 ``config_sync``,
                                                 ``status_sync``
-block, flat            36,000    30,107         before scan and repair
+block, flat            36,000    31,201         before scan and repair
 =====================  ========  =============  ===========================
 
-Placement adds about 11,000 buffers and resized cells for timing and slew, so
-the placed block holds about 41,300 cells.
+The FRAME_HEIGHT register and the control for missing rows added about 1,100
+cells to the first frozen RTL (30,107 cells flat). The units that they changed
+were synthesized alone again before and after the change, and the table
+carries the difference. Placement adds about 11,500 buffers and resized cells
+for timing and slew, so the placed block holds about 42,700 cells.
 
 Pipeline and latency
 --------------------
@@ -278,6 +282,21 @@ the write-back entry at ``t + 12`` and the merged output at ``t + 16``. A wire
 gets its own register only where its delay needs one. At ss a buf_4 drives
 about 500 um of met3 in 0.42 ns, so even the 4 mm crossing costs about 3.5 ns.
 
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM has a Liberty view at the typical corner only. Its read data leaves
+after the falling edge of the clock (0.38 to 0.53 ns in that view), so the
+capture register beside the macro has half a cycle. The constraints scale the
+macro's delays at every corner by the kit's own cell delay ratios, and its
+setup and hold checks by the late ratio only: 2.30 for late arcs, the 95th percentile of the ss-to-tt ratio over
+the standard cells' delay tables (2.188) with the 5% OCV on top, and 0.42
+for early arcs, the 5th percentile of the ff-to-tt ratio (0.448) less 5%.
+``make derate-check`` measures the ratios again from the kit's Liberty files
+and fails when the constraints fall short of them. Figures of paths through
+an SRAM remain estimates, because the macro's bit lines and sense amplifiers
+need not scale like the standard cells.
+
 Clocks and resets
 -----------------
 
@@ -307,19 +326,19 @@ need 3,655.5 um, so the width stays fixed and only the height of the logic band
 follows the synthesized area. The height is computed by the floorplan script
 for a starting utilization of 46% (cells, taps and macros over the core).
 
-With 0.324 mm2 of cells after scan replacement, 0.060 mm2 of taps and
-2.561 mm2 of SRAMs, 46% needs 6.40 mm2 of core, so the core is 3,760.04 by
-1,702.72 um and the die, with a 10 um margin for the pins and strap ends,
-3,780.28 by 1,724.48 um. The aspect is 2.2. The bands then come out as follows
+With 0.335 mm2 of cells after scan replacement, 0.061 mm2 of taps and
+2.561 mm2 of SRAMs, 46% needs 6.43 mm2 of core, so the core is 3,760.04 by
+1,710.88 um and the die, with a 10 um margin for the pins and strap ends,
+3,780.28 by 1,732.64 um. The aspect is 2.2. The bands then come out as follows
 (y from the core's lower edge).
 
 ===============  ============  =======================================================
 band             height (um)   contents
 ===============  ============  =======================================================
-north strip      118.6         History pin registers and the FIFO pointers.
+north strip      120.0         History pin registers and the FIFO pointers.
 north macro row  417           ``PF_long`` (MX), ``WB_long`` (R0), ``PF_short`` (MX),
                                ``WB_short`` (R0), west to east, 60 um channels.
-logic band       632.0         Input at the west, the ring read capture along its
+logic band       638.8         Input at the west, the ring read capture along its
                                south edge, the long and short filters with their
                                loops together at the centre, merge and output at the
                                east.

@@ -54,6 +54,7 @@ uint64_t StimulusLine::encode() const
     value |= uint64_t(presetn) << 43;
     value |= uint64_t(scan_mode) << 44;
     value |= uint64_t(pix_pulse) << 45;
+    value |= uint64_t(dma_restart) << 46;
     return value;
 }
 
@@ -106,6 +107,12 @@ void BlockModel::step(int64_t edge, const StimulusLine& line)
         dma_[exposure_long].clear();
         dma_[exposure_short].clear();
         pin_before_ = {false, false};
+    }
+
+    // Empty the testbench's DMA queues on a restart, in reset or not
+    if (line.dma_restart) {
+        dma_[exposure_long].clear();
+        dma_[exposure_short].clear();
     }
 
     // Logic leaves reset at the second edge after the pin rises, or with the pin in scan mode
@@ -265,6 +272,13 @@ void BlockModel::sample(int64_t edge, const StimulusLine& line)
 
 void BlockModel::start_frame(int64_t edge)
 {
+    // End the open frame, skipping the rows that it did not deliver
+    int height = shadow().frame_height;
+    if (in_frame_ && expected_short_ < height) {
+        set_flag(edge, status_bit::ring_order);
+        skip_rows(edge, height - expected_short_);
+    }
+
     in_frame_ = true;
     expected_short_ = 0;
     frame_start_edge_ = edge;
@@ -280,10 +294,22 @@ void BlockModel::open_row(int64_t edge, const StimulusLine& line)
 
     // Check ring order
     if (row.is_short) {
-        if (row.index != expected_short_)
-            set_flag(edge, status_bit::ring_order);
+        int height = shadow().frame_height;
         row.slot = expected_short_ % ring_slots;
-        expected_short_ = row.index + 1;
+        if (row.index == expected_short_ && row.index < height) {
+            // Normal row
+            expected_short_ = row.index + 1;
+        } else if (row.index > expected_short_ && row.index < height) {
+            // Rows missing before this one
+            set_flag(edge, status_bit::ring_order);
+            row.moves_history = false;
+            skip_rows(edge, row.index - expected_short_ + 1);
+            expected_short_ = row.index + 1;
+        } else {
+            // Repeated row, or an index at or above FRAME_HEIGHT
+            set_flag(edge, status_bit::ring_order);
+            row.moves_history = false;
+        }
         rows_.push_back({row.index, {}});
         row.record = int(rows_.size()) - 1;
     } else {
@@ -348,7 +374,8 @@ void BlockModel::short_beat(int64_t edge, int position, uint32_t data, bool afte
     pair.position = position;
     pair.segment = int(record.segments.size()) - 1;
     pair.last = position == shadow().row_width / 2 - 1;
-    pair.state = history_;
+    pair.moves_history = row.moves_history;
+    pair.state = row.moves_history ? history_ : HistoryState::off;
     pair.config = shadow_;
     pair.current[exposure_short] = {int(data & 0xFFF), int(data >> 12 & 0xFFF)};
     try {
@@ -361,7 +388,7 @@ void BlockModel::short_beat(int64_t edge, int position, uint32_t data, bool afte
     row.last_pair = id;
     current_pair_ = id;
     last_short_pair_edge_ = edge;
-    if (history_ != HistoryState::off)
+    if (pair.state != HistoryState::off)
         presented_[edge + writeback_delay] = id;
 }
 
@@ -380,9 +407,9 @@ void BlockModel::end_row(int64_t edge, bool cut)
     if (row.is_short) {
         if (row.last_pair >= 0 && !cut)
             pairs_[row.last_pair].last = true;
-        if (lacked > 0 && history_ == HistoryState::on)
+        if (lacked > 0 && row.moves_history && history_ == HistoryState::on)
             prefetch_shortfall_[last_edge + 1] += lacked;
-        if (lacked > 0 && history_ != HistoryState::off)
+        if (lacked > 0 && row.moves_history && history_ != HistoryState::off)
             writeback_shortfall_[last_edge + writeback_delay + 1] += lacked;
     } else {
         if (lacked > 0 && row.beats % 4 != 0)
@@ -391,6 +418,16 @@ void BlockModel::end_row(int64_t edge, bool cut)
         if (long_row_ends_.size() > 8)
             long_row_ends_.erase(long_row_ends_.begin());
     }
+}
+
+// Skip the history of missing rows from the edge after the beat
+void BlockModel::skip_rows(int64_t edge, int rows)
+{
+    int words = rows * (shadow().row_width / 2);
+    if (history_ == HistoryState::on)
+        prefetch_shortfall_[edge + 1] += words;
+    if (history_ != HistoryState::off)
+        writeback_shortfall_[edge + writeback_delay + 1] += words;
 }
 
 // Ring
@@ -488,6 +525,7 @@ void BlockModel::writeback(int64_t edge)
                 word.value = history_word(pair.current[e][0], pair.current[e][1], 15, 15);
             else
                 word = {id, e, 0};
+            word.source = id;
 
             if (held >= fifo_words) {
                 ++filler_[e];
@@ -536,6 +574,8 @@ void BlockModel::copy_point(int64_t edge)
 
 void BlockModel::turn_history_off()
 {
+    flushes_.push_back({copy_points_.back(), {prefetch_[exposure_long].size(),
+                                              prefetch_[exposure_short].size()}});
     history_ = HistoryState::off;
     for (int e = 0; e < 2; ++e) {
         prefetch_[e].clear();
@@ -551,6 +591,37 @@ void BlockModel::update_outputs(int64_t edge)
         hist_out_valid_[e] =
             !writeback_[e].empty() && writeback_[e].front().edge <= edge - visible_delay;
     }
+}
+
+// Pairs and the history words they took
+
+std::vector<PairView> BlockModel::pair_views() const
+{
+    std::vector<PairView> views;
+    for (const PairRecord& pair : pairs_) {
+        PairView view;
+        view.edge = pair.edge;
+        view.row = rows_[pair.row_record].index;
+        view.position = pair.position;
+        view.moves_history = pair.moves_history;
+        view.wrote = pair.state != HistoryState::off;
+        for (int e = 0; e < 2; ++e) {
+            TakenWord& taken = view.history[e];
+            taken.taken = pair.has_history[e];
+            if (!taken.taken)
+                continue;
+            int64_t source = pair.history[e].source;
+            taken.filler = source < 0;
+            if (taken.filler)
+                continue;
+            const PairRecord& writer = pairs_[source];
+            taken.edge = writer.edge;
+            taken.row = rows_[writer.row_record].index;
+            taken.position = writer.position;
+        }
+        views.push_back(view);
+    }
+    return views;
 }
 
 // STATUS flags

@@ -33,6 +33,7 @@ struct StimulusLine {
     bool presetn = true;
     bool scan_mode = false;
     bool pix_pulse = false;
+    bool dma_restart = false;
 
     uint64_t encode() const;
 };
@@ -51,6 +52,29 @@ struct Withdrawal {
     int64_t edge = 0;
     bool pending = false;
     bool matches_shadow = true;
+};
+
+// A history word as a pair took it, named by the pair that wrote it
+struct TakenWord {
+    bool taken = false;
+    bool filler = false;
+    int64_t edge = -1;
+    int row = 0;
+    int position = 0;
+};
+
+struct PairView {
+    int64_t edge = 0;
+    int row = 0;
+    int position = 0;
+    bool moves_history = false;
+    bool wrote = false;
+    std::array<TakenWord, 2> history{};
+};
+
+struct Flush {
+    int64_t edge = 0;
+    std::array<size_t, 2> words = {0, 0};
 };
 
 struct ModelStatistics {
@@ -83,7 +107,9 @@ class BlockModel {
     const std::vector<int64_t>& copy_points() const { return copy_points_; }
     const std::vector<int64_t>& copies() const { return copies_; }
     const std::vector<Withdrawal>& withdrawals() const { return withdrawals_; }
+    const std::vector<Flush>& flushes() const { return flushes_; }
     const ModelStatistics& statistics() const { return statistics_; }
+    std::vector<PairView> pair_views() const;
 
     // STATUS flags as they stand after an edge; changes exclude those of STATUS_CLEAR
     uint32_t flags_after(int64_t edge) const;
@@ -91,10 +117,12 @@ class BlockModel {
     bool flag_set_between(int64_t first, int64_t last, uint32_t mask) const;
 
   private:
+    // A word refers to its pair until the pair is computed; source is -1 for a filler
     struct HistoryWord {
         int64_t pair = -1;
         int exposure = 0;
         uint32_t value = 0;
+        int64_t source = -1;
     };
 
     struct FifoEntry {
@@ -108,6 +136,7 @@ class BlockModel {
         int position = 0;
         int segment = 0;
         bool last = false;
+        bool moves_history = true;
         HistoryState state = HistoryState::off;
         int config = 0;
         std::array<std::array<int, 2>, 2> current{};
@@ -134,6 +163,7 @@ class BlockModel {
         int beats = 0;
         int slot = 0;
         bool gap = false;
+        bool moves_history = true;
         int record = -1;
         int64_t last_pair = -1;
         std::array<int, 8> group{};
@@ -152,6 +182,7 @@ class BlockModel {
     void long_beat(int position, uint32_t data);
     void short_beat(int64_t edge, int position, uint32_t data, bool after_gap);
     void end_row(int64_t edge, bool cut);
+    void skip_rows(int64_t edge, int rows);
     void prefetch(int64_t edge);
     void writeback(int64_t edge);
     void copy_point(int64_t edge);
@@ -231,6 +262,7 @@ class BlockModel {
     std::vector<int64_t> copy_points_;
     std::vector<int64_t> copies_;
     std::vector<Withdrawal> withdrawals_;
+    std::vector<Flush> flushes_;
     ModelStatistics statistics_;
 };
 

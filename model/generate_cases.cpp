@@ -159,6 +159,8 @@ int main(int argc, char** argv)
             test.apb->schedule(model);
             model.run(test.stimulus.lines, drain_cycles);
             test.apb->check(model);
+            if (test.check)
+                test.check(model);
 
             write_case(std::filesystem::path(options.output) / scenario.name, scenario.name,
                        options.window, test, model);

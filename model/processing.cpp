@@ -20,7 +20,7 @@ bool Config::operator==(const Config& other) const
     return history_enable == other.history_enable && row_width == other.row_width &&
            stagger == other.stagger && ratio == other.ratio && threshold == other.threshold &&
            knee == other.knee && slope == other.slope && motion_limit == other.motion_limit &&
-           knot == other.knot;
+           frame_height == other.frame_height && knot == other.knot;
 }
 
 int shift_down(int64_t value, int bits)

@@ -20,6 +20,7 @@ struct Config {
     int knee = 3072;
     int slope = 16;
     int motion_limit = 8;
+    int frame_height = 960;
     std::array<int, knot_count> knot = reset_knots();
 
     static std::array<int, knot_count> reset_knots();

@@ -9,7 +9,8 @@ namespace {
 std::vector<uint32_t> config_addresses()
 {
     std::vector<uint32_t> list = {address::control, address::row_width, address::stagger,
-                                  address::ratio,   address::threshold, address::merge};
+                                  address::ratio,   address::threshold, address::merge,
+                                  address::frame_height};
     for (int i = 0; i < knot_count; ++i)
         list.push_back(address::knot0 + 4 * i);
     return list;
@@ -48,6 +49,8 @@ uint32_t config_read(const Config& config, uint32_t address)
     case address::merge:
         return uint32_t(config.knee) | uint32_t(config.slope) << 16 |
                uint32_t(config.motion_limit) << 24;
+    case address::frame_height:
+        return uint32_t(config.frame_height);
     default:
         return uint32_t(config.knot[(address - address::knot0) / 4]);
     }
@@ -76,6 +79,9 @@ Config config_write(const Config& config, uint32_t address, uint32_t data)
         next.knee = int(data & 0xFFF);
         next.slope = int(data >> 16 & 0xFF);
         next.motion_limit = int(data >> 24 & 0xF);
+        break;
+    case address::frame_height:
+        next.frame_height = int(data & 0x3FF);
         break;
     default:
         next.knot[(address - address::knot0) / 4] = int(data & 0x3FF);

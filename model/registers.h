@@ -18,6 +18,7 @@ constexpr uint32_t stagger = 0x00C;
 constexpr uint32_t ratio = 0x010;
 constexpr uint32_t threshold = 0x014;
 constexpr uint32_t merge = 0x018;
+constexpr uint32_t frame_height = 0x01C;
 constexpr uint32_t knot0 = 0x040;
 constexpr uint32_t status = 0x100;
 constexpr uint32_t status_clear = 0x104;

@@ -6,6 +6,9 @@
 
 #include <algorithm>
 #include <array>
+#include <cstdio>
+#include <set>
+#include <sstream>
 
 namespace kangaroo {
 
@@ -15,12 +18,13 @@ constexpr int64_t first_frame = 900;
 constexpr int pix_reset_length = 24;
 constexpr int apb_reset_length = 10;
 
-Config history_config(int width, int stagger)
+Config history_config(int width, int stagger, int height)
 {
     Config config;
     config.history_enable = 1;
     config.row_width = width;
     config.stagger = stagger;
+    config.frame_height = height;
     return config;
 }
 
@@ -46,6 +50,106 @@ int64_t emit(Stimulus& stimulus, FrameLog& log, const Scene& scene, int number,
     return start;
 }
 
+using RowOrder = std::vector<std::pair<bool, int>>;
+
+std::pair<bool, int> long_row(int index)
+{
+    return {false, index};
+}
+
+std::pair<bool, int> short_row(int index)
+{
+    return {true, index};
+}
+
+// Drop rows from a frame's order, as a receiver that loses them
+RowOrder without(RowOrder order, const RowOrder& lost)
+{
+    for (const auto& row : lost) {
+        auto found = std::find(order.begin(), order.end(), row);
+        if (found == order.end())
+            throw ModelError("a row to drop is not in the frame");
+        order.erase(found);
+    }
+    return order;
+}
+
+RowOrder insert_after(RowOrder order, std::pair<bool, int> before, std::pair<bool, int> row)
+{
+    auto found = std::find(order.begin(), order.end(), before);
+    if (found == order.end())
+        throw ModelError("a row to insert after is not in the frame");
+    order.insert(found + 1, row);
+    return order;
+}
+
+// Check that every history word taken from frame first on was written for the same row
+// and position in the frame before. A filler may stand only where that frame wrote no
+// word, and the frames listed in full leave no pair of a normal short row without one.
+void check_alignment(const BlockModel& model, const FrameLog& frames, int first,
+                     const std::vector<int>& full)
+{
+    std::vector<PairView> pairs = model.pair_views();
+    auto frame_of = [&frames](int64_t edge) {
+        int frame = -1;
+        for (size_t f = 0; f < frames.start.size(); ++f)
+            if (edge >= frames.start[f])
+                frame = int(f);
+        return frame;
+    };
+    auto fail = [](const PairView& pair, int exposure, const std::string& text) {
+        std::ostringstream message;
+        message << "alignment: " << (exposure == exposure_long ? "long" : "short")
+                << " pair of row " << pair.row << " position " << pair.position << " at edge "
+                << pair.edge << " " << text;
+        throw ModelError(message.str());
+    };
+
+    // Collect the positions that gave a write-back word
+    std::vector<std::set<std::pair<int, int>>> written(frames.start.size());
+    for (const PairView& pair : pairs) {
+        int frame = frame_of(pair.edge);
+        if (frame >= 0 && pair.wrote)
+            written[frame].insert({pair.row, pair.position});
+    }
+
+    for (int f = std::max(first, 1); f < int(frames.start.size()); ++f) {
+        bool covered = std::find(full.begin(), full.end(), f) != full.end();
+        int64_t words = 0;
+        int64_t fillers = 0;
+        for (const PairView& pair : pairs) {
+            if (frame_of(pair.edge) != f)
+                continue;
+            for (int e = 0; e < 2; ++e) {
+                const TakenWord& taken = pair.history[e];
+                if (!taken.taken) {
+                    if (covered && pair.moves_history)
+                        fail(pair, e, "takes no history word");
+                    continue;
+                }
+                if (taken.filler) {
+                    if (written[f - 1].count({pair.row, pair.position}))
+                        fail(pair, e, "takes a filler where the frame before wrote a word");
+                    ++fillers;
+                    continue;
+                }
+                if (frame_of(taken.edge) != f - 1 || taken.row != pair.row ||
+                    taken.position != pair.position) {
+                    std::ostringstream text;
+                    text << "takes the word of row " << taken.row << " position "
+                         << taken.position << " written at edge " << taken.edge;
+                    fail(pair, e, text.str());
+                }
+                ++words;
+            }
+        }
+        std::printf("  alignment: frame %d takes %lld words and %lld fillers, each of its own "
+                    "position%s\n",
+                    f, (long long)words, (long long)fillers,
+                    covered ? ", and no normal pair goes without" : "");
+    }
+}
+
 // Pulse pix_rst_n inside a long row and cut the stimulus a few clocks after the release
 int64_t pulse_pix_reset(Stimulus& stimulus, FrameLog& log, int64_t at, int64_t tail = 2)
 {
@@ -67,7 +171,7 @@ void build_workload(TestCase& test)
     Scene scene(test.seed);
     FrameLog frames;
 
-    Config config = history_config(1280, 4);
+    Config config = history_config(1280, 4, 10);
     for (int i = 0; i < knot_count; ++i)
         config.knot[i] = 6 + 3 * i + i * i / 4;
     config.threshold = {0x14, 0x28, 0x50};
@@ -107,7 +211,7 @@ void build_gaps(TestCase& test)
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
     FrameLog frames;
-    Config config = history_config(256, 2);
+    Config config = history_config(256, 2, 6);
 
     FrameShape clean;
     clean.width = 256;
@@ -181,7 +285,7 @@ void build_slots(TestCase& test)
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
     FrameLog frames;
-    Config near = history_config(384, 0);
+    Config near = history_config(384, 0, 6);
     Config far = near;
     far.stagger = 4;
 
@@ -215,7 +319,7 @@ void build_config_frames(TestCase& test)
     Random random(test.seed);
     FrameLog frames;
 
-    std::vector<Config> configs(6, history_config(256, 0));
+    std::vector<Config> configs(6, history_config(256, 0, 4));
     for (int i = 0; i < knot_count; ++i) {
         configs[1].knot[i] = 10 + 12 * i;
         configs[3].knot[i] = 300 - 15 * i;
@@ -269,7 +373,7 @@ void build_pix_reset(TestCase& test)
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
     FrameLog frames;
-    Config config = history_config(128, 1);
+    Config config = history_config(128, 1, 6);
     Config changed = config;
     changed.threshold = {0x0C, 0x1C, 0x38};
     changed.knee = 2900;
@@ -411,7 +515,7 @@ void build_apb_reset(TestCase& test)
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
     FrameLog frames;
-    Config config = history_config(64, 1);
+    Config config = history_config(64, 1, 4);
     config.ratio = 0x0C0;
     Config last = config;
     last.ratio = 0x150;
@@ -455,7 +559,7 @@ void build_underrun(TestCase& test)
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
     FrameLog frames;
-    Config config = history_config(1280, 0);
+    Config config = history_config(1280, 0, 5);
 
     FrameShape clean;
     clean.width = 1280;
@@ -491,52 +595,16 @@ void build_underrun(TestCase& test)
     apb.read(frames.end[2] - 100, address::status);
 }
 
-// Write-back overflow: DMA not ready during short rows
-
-void build_overflow(TestCase& test)
-{
-    Stimulus& stimulus = test.stimulus;
-    Scene scene(test.seed);
-    FrameLog frames;
-    Config config = history_config(1280, 0);
-
-    FrameShape shape;
-    shape.width = 1280;
-    shape.rows = 4;
-    shape.stagger = 0;
-    shape.row_gap = 16;
-
-    stimulus.power_up();
-    stimulus.idle_until(first_frame);
-    for (int f = 0; f < 3; ++f) {
-        emit(stimulus, frames, scene, f, shape);
-        stimulus.idle(100);
-    }
-
-    // Stalls of frame 1, whose short rows are rows 4 to 7 of the stimulus
-    const auto& rows = stimulus.short_rows;
-    stimulus.set_ready(exposure_long, rows[4].first + 12, 513, false);
-    stimulus.set_ready(exposure_short, rows[5].first, 640, false);
-    stimulus.set_ready(exposure_short, rows[6].first + 100, 513, false);
-    stimulus.set_ready(exposure_long, rows[7].first + 50, 640, false);
-
-    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
-    ApbPlanner& apb = *test.apb;
-    setup(apb, config);
-    apb.read(frames.start[2] + 300, address::status);
-    apb.clear(0, status_bit::overflow_long | status_bit::overflow_short);
-    apb.read(frames.start[2] + 700, address::status);
-    apb.read(frames.end[2] - 100, address::status);
-}
-
-// First frames after history is enabled, and history turned off twice and on again
+// First frames after history is enabled, history turned off twice and on again,
+// then motion states over many frames
 
 void build_history_start(TestCase& test)
 {
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
+    Random random(test.seed);
     FrameLog frames;
-    Config on = history_config(128, 1);
+    Config on = history_config(128, 1, 6);
     Config off = on;
     off.history_enable = 0;
 
@@ -566,6 +634,30 @@ void build_history_start(TestCase& test)
     for (int e = 0; e < 2; ++e)
         stimulus.set_allow(e, frames.start[7], starved + 20 - frames.start[7], false);
 
+    // Flat knots and a ratio of 1.0 give all four lanes the same sigma
+    Config motion = on;
+    motion.ratio = 0x010;
+    motion.knot.fill(16);
+    motion.threshold = {0x10, 0x28, 0x50};
+
+    // Change the noise strength every eight pixels, so that the weights and motion
+    // states take most of their values and the history counts follow a frame later
+    FrameShape noisy = shape;
+    noisy.row_gap = 4;
+    const std::array<int, 9> strength = {0, 0, 0, 1, 2, 4, 8, 16, 32};
+    noisy.paint_row = [&random, &strength](bool, int, std::vector<int>& pixels) {
+        int amplitude = 0;
+        for (size_t x = 0; x < pixels.size(); ++x) {
+            if (x % 8 == 0)
+                amplitude = strength[random.below(int(strength.size()))];
+            pixels[x] = 2000 + random.between(-amplitude, amplitude);
+        }
+    };
+    for (int f = 9; f < 57; ++f) {
+        emit(stimulus, frames, scene, f, noisy);
+        stimulus.idle(30);
+    }
+
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
     setup(apb, off);
@@ -578,53 +670,10 @@ void build_history_start(TestCase& test)
     apb.update(0);
     apb.read(frames.end[7] - 100, address::status);
     apb.clear(0, status_bit::underrun_long | status_bit::underrun_short);
+    apb.configure(frames.start[8] + 100, motion);
     apb.read(frames.end[8] - 100, address::status);
-}
-
-// Motion states: block noise of random strength over many frames
-
-void build_motion(TestCase& test)
-{
-    Stimulus& stimulus = test.stimulus;
-    Scene scene(test.seed);
-    Random random(test.seed);
-    FrameLog frames;
-
-    // Flat knots and a ratio of 1.0 give all four lanes the same sigma
-    Config config = history_config(128, 1);
-    config.ratio = 0x010;
-    config.knot.fill(16);
-    config.threshold = {0x10, 0x28, 0x50};
-
-    FrameShape shape;
-    shape.width = 128;
-    shape.rows = 6;
-    shape.stagger = 1;
-    shape.row_gap = 4;
-
-    // Change the noise strength every eight pixels, so that the weights and motion
-    // states take most of their values and the history counts follow a frame later
-    const std::array<int, 9> strength = {0, 0, 0, 1, 2, 4, 8, 16, 32};
-    shape.paint_row = [&random, &strength](bool, int, std::vector<int>& pixels) {
-        int amplitude = 0;
-        for (size_t x = 0; x < pixels.size(); ++x) {
-            if (x % 8 == 0)
-                amplitude = strength[random.below(int(strength.size()))];
-            pixels[x] = 2000 + random.between(-amplitude, amplitude);
-        }
-    };
-
-    stimulus.power_up();
-    stimulus.idle_until(first_frame);
-    for (int f = 0; f < 48; ++f) {
-        emit(stimulus, frames, scene, f, shape);
-        stimulus.idle(30);
-    }
-
-    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
-    ApbPlanner& apb = *test.apb;
-    setup(apb, config);
-    apb.read(frames.end[47] - 100, address::status);
+    apb.update(0);
+    apb.read(frames.end[56] - 100, address::status);
 }
 
 // Random configuration, pixels, widths, staggers and DMA timing
@@ -656,7 +705,7 @@ void build_random(TestCase& test)
         };
         shapes.push_back(shape);
 
-        Config config = history_config(shape.width, shape.stagger);
+        Config config = history_config(shape.width, shape.stagger, shape.rows);
         for (int i = 0; i < knot_count; ++i)
             config.knot[i] = random.below(1024);
         config.threshold = {random.below(256), random.below(256), random.below(256)};
@@ -700,94 +749,97 @@ void build_random(TestCase& test)
     }
 }
 
-// Ring order, row and APB errors
 
-void build_errors(TestCase& test)
+// Ring order, row and APB errors at 128 pixels and stagger 2, one frame shape each
+
+FrameShape error_frame(int number)
 {
-    Stimulus& stimulus = test.stimulus;
-    Scene scene(test.seed);
-    FrameLog frames;
-    Config config = history_config(128, 2);
+    FrameShape shape;
+    shape.width = 128;
+    shape.rows = 6;
+    shape.stagger = 2;
+    shape.row_gap = 10;
 
-    FrameShape clean;
-    clean.width = 128;
-    clean.rows = 6;
-    clean.stagger = 2;
-    clean.row_gap = 10;
-    std::vector<FrameShape> shapes(8, clean);
-
-    // Long row 3 more than STAGGER ahead of short row 0
-    shapes[1].order = {{false, 0}, {false, 1}, {false, 2}, {false, 3}, {true, 0}, {true, 1},
-                       {false, 4}, {true, 2},  {false, 5}, {true, 3},  {true, 4}, {true, 5}};
-
-    // Short row 3 where 2 is expected, then again where 4 is expected
-    shapes[2].order = {{false, 0}, {false, 1}, {false, 2}, {true, 0}, {false, 3}, {true, 1},
-                       {false, 4}, {true, 3},  {false, 5}, {true, 3}, {true, 4},  {true, 5}};
-
-    // Start beats inside open rows: long row 2 and short row 2 are cut
-    shapes[3].shape_row = [](bool is_short, int index, RowShape& row) {
-        if (index != 2)
-            return;
-        row.beats = is_short ? 50 : 42;
-        row.end = false;
-        row.gap_after = 0;
-    };
-
-    // Beats outside any row
-    shapes[4].shape_row = [](bool is_short, int index, RowShape& row) {
-        if (is_short && index == 1)
-            row.stray = 2;
-    };
-
-    // Rows longer than ROW_WIDTH, and long rows that end inside a group
-    // Long row 5 is the frame's last, so no later long start ends it before
-    // short row 5 reads past its end.
-    shapes[5].shape_row = [](bool is_short, int index, RowShape& row) {
-        if (is_short && index == 2)
-            row.beats = 70;
-        if (!is_short && index == 3)
-            row.beats = 68;
-        if (!is_short && index == 1)
-            row.beats = 41;
-        if (!is_short && index == 5)
-            row.beats = 45;
-    };
-
-    stimulus.power_up();
-    stimulus.idle_until(first_frame);
-    for (int f = 0; f < 8; ++f) {
-        emit(stimulus, frames, scene, f, shapes[f]);
-        stimulus.idle(300);
+    switch (number) {
+    case 1:
+        // Long row 3 more than STAGGER ahead of short row 0
+        shape.order = {long_row(0),  long_row(1),  long_row(2),  long_row(3),
+                       short_row(0), short_row(1), long_row(4),  short_row(2),
+                       long_row(5),  short_row(3), short_row(4), short_row(5)};
+        break;
+    case 2:
+        // Short row 3 where 2 is expected, then again where 4 is expected
+        shape.order = {long_row(0),  long_row(1),  long_row(2),  short_row(0),
+                       long_row(3),  short_row(1), long_row(4),  short_row(3),
+                       long_row(5),  short_row(3), short_row(4), short_row(5)};
+        break;
+    case 3:
+        // Start beats inside open rows: long row 2 and short row 2 are cut
+        shape.shape_row = [](bool is_short, int index, RowShape& row) {
+            if (index != 2)
+                return;
+            row.beats = is_short ? 50 : 42;
+            row.end = false;
+            row.gap_after = 0;
+        };
+        break;
+    case 4:
+        // Beats outside any row
+        shape.shape_row = [](bool is_short, int index, RowShape& row) {
+            if (is_short && index == 1)
+                row.stray = 2;
+        };
+        break;
+    case 5:
+        // Rows longer than ROW_WIDTH, and long rows that end inside a group
+        // Long row 5 is the frame's last, so no later long start ends it before
+        // short row 5 reads past its end.
+        shape.shape_row = [](bool is_short, int index, RowShape& row) {
+            if (is_short && index == 2)
+                row.beats = 70;
+            if (!is_short && index == 3)
+                row.beats = 68;
+            if (!is_short && index == 1)
+                row.beats = 41;
+            if (!is_short && index == 5)
+                row.beats = 45;
+        };
+        break;
+    default:
+        break;
     }
+    return shape;
+}
 
-    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
-    ApbPlanner& apb = *test.apb;
-    setup(apb, config);
+// Read and clear the flags of the error frames, which start at frame first of the log
+void check_errors(ApbPlanner& apb, const FrameLog& frames, int first)
+{
+    auto start = [&](int f) { return frames.start[first + f]; };
+    auto end = [&](int f) { return frames.end[first + f]; };
 
-    // Read and clear the flag of each error
     for (int f = 1; f <= 4; ++f) {
-        apb.read(frames.end[f] + 30, address::status);
+        apb.read(end(f) + 30, address::status);
         apb.clear(0, status_bit::ring_order | status_bit::row_length);
         apb.read(0, address::status);
     }
 
     // A clear refused while the previous one is busy leaves its flag set
-    apb.read(frames.end[5] + 30, address::status);
+    apb.read(end(5) + 30, address::status);
     apb.write(0, address::status_clear, status_bit::ring_order);
     apb.write_refused(0, address::status_clear, status_bit::row_length);
-    apb.read(frames.end[5] + 150, address::status);
+    apb.read(end(5) + 150, address::status);
     apb.clear(0, status_bit::row_length);
     apb.read(0, address::status);
 
     // Configuration writes refused during an update, and unlisted addresses
-    apb.write(frames.start[6] + 50, address::update, 1);
+    apb.write(start(6) + 50, address::update, 1);
     apb.write_refused(0, address::ratio, 0x155);
     apb.read(0, address::ratio);
     apb.write_refused(0, address::knot0 + 4 * 3, 0x3FF);
     apb.read(0, address::update);
-    for (uint32_t unlisted : {0x01Cu, 0x020u, 0x03Cu, 0x084u, 0x0FCu, 0x108u, 0x200u, 0xFFCu})
+    for (uint32_t unlisted : {0x020u, 0x024u, 0x03Cu, 0x084u, 0x0FCu, 0x108u, 0x200u, 0xFFCu})
         apb.read_unlisted(0, unlisted);
-    for (uint32_t unlisted : {0x01Cu, 0x108u, 0x800u})
+    for (uint32_t unlisted : {0x024u, 0x108u, 0x800u})
         apb.write_refused(0, unlisted, 0xFFFFFFFF);
     apb.update(0);
 
@@ -796,7 +848,210 @@ void build_errors(TestCase& test)
     apb.read(0, address::control);
     apb.write(0, address::row_width, 0x087);
     apb.read(0, address::row_width);
-    apb.read(frames.end[7] + 30, address::status);
+    apb.write(0, address::frame_height, 0xFFFFFC07);
+    apb.read(0, address::frame_height);
+    apb.read(end(7) + 30, address::status);
+}
+
+// Missing rows at full width, with a short row lost in mid-frame, frames that end
+// early, a repeated short row and short rows at or above FRAME_HEIGHT, then ring order,
+// row and APB errors at 128 pixels
+
+void build_missing_rows(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    constexpr int height = 6;
+    constexpr int stagger = 2;
+    Config on = history_config(1280, stagger, height);
+    Config off = on;
+    off.history_enable = 0;
+
+    FrameShape full;
+    full.width = 1280;
+    full.rows = height;
+    full.stagger = stagger;
+    full.row_gap = 16;
+    RowOrder order = standard_order(height, stagger);
+    std::vector<FrameShape> shapes(11, full);
+
+    // Lose S(2) with L(4), the long row sent beside it
+    shapes[2].order = without(order, {long_row(4), short_row(2)});
+
+    // End two short rows early
+    shapes[3].order = without(order, {short_row(4), short_row(5)});
+
+    // Repeat S(1), and send S(6) after the last row
+    shapes[4].order = insert_after(order, short_row(1), short_row(1));
+    shapes[4].order.push_back(short_row(6));
+
+    // Send S(9) in mid-frame, and end one short row early
+    shapes[5].order = insert_after(without(order, {short_row(5)}), short_row(2), short_row(9));
+
+    // End one short row early in the write-only frame
+    shapes[8].order = without(order, {short_row(5)});
+
+    // Send only S(0) in the frames without history, which need no more
+    RowOrder first_row(order.begin(), order.begin() + stagger + 2);
+    shapes[7].order = first_row;
+    shapes[10].order = first_row;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 11; ++f) {
+        emit(stimulus, frames, scene, f, shapes[f]);
+        stimulus.idle(300);
+    }
+
+    // Restart the DMA while history is off in frames 7 and 10
+    stimulus.restart_dma(frames.start[7] + 1000);
+    stimulus.restart_dma(frames.start[10] + 1000);
+
+    // Ring order, row and APB errors follow at 128 pixels from frame 11
+    constexpr int errors = 11;
+    Config narrow = history_config(128, 2, 6);
+    for (int f = 0; f < 8; ++f) {
+        emit(stimulus, frames, scene, errors + f, error_frame(f));
+        stimulus.idle(300);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    uint32_t order_flags = status_bit::ring_order | status_bit::underrun_long |
+                           status_bit::underrun_short;
+    setup(apb, on);
+    for (int f = 2; f <= 6; ++f) {
+        apb.read(frames.start[f] + 200, address::status);
+        apb.clear(0, order_flags);
+    }
+    apb.configure(frames.start[6] + 400, off);
+    apb.update(0);
+    apb.configure(frames.start[7] + 2000, on);
+    apb.update(0);
+    for (int f = 8; f <= 9; ++f) {
+        apb.read(frames.start[f] + 200, address::status);
+        apb.clear(0, order_flags);
+    }
+
+    // Change the width only while history is off
+    apb.configure(frames.start[9] + 400, off);
+    apb.update(0);
+    apb.read(frames.start[10] + 200, address::status);
+    apb.clear(0, order_flags);
+    apb.configure(frames.start[10] + 2000, narrow);
+    apb.update(0);
+    apb.read(frames.start[errors] + 200, address::status);
+    apb.clear(0, order_flags);
+    check_errors(apb, frames, errors);
+
+    // Check every history word taken against its position
+    test.check = [frames](const BlockModel& model) {
+        check_alignment(model, frames, 1, {1, 3, 4, 5, 6, 9});
+    };
+}
+
+// History turned off with full prefetch FIFOs, the DMA restarted, and history on again
+
+void build_history_restart(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config on = history_config(1280, 1, 4);
+    Config off = on;
+    off.history_enable = 0;
+
+    FrameShape shape;
+    shape.width = 1280;
+    shape.rows = 4;
+    shape.stagger = 1;
+    shape.row_gap = 16;
+
+    // Send only S(0) in frame 3, which runs without history
+    FrameShape first_row = shape;
+    first_row.order = {long_row(0), long_row(1), short_row(0)};
+
+    // Blanking after each frame lets the prefetch FIFOs fill for the next one
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 7; ++f) {
+        emit(stimulus, frames, scene, f, f == 3 ? first_row : shape);
+        stimulus.idle(600);
+    }
+    stimulus.restart_dma(frames.start[3] + 1000);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, on);
+    apb.configure(frames.start[2] + 300, off);
+    apb.update(0);
+    apb.configure(frames.start[3] + 1500, on);
+    apb.update(0);
+    apb.read(frames.start[4] + 200, address::status);
+    apb.clear(0, status_bit::ring_order);
+    apb.read(frames.end[6] - 100, address::status);
+
+    // Frame 3's copy must empty 512 words from each prefetch FIFO
+    test.check = [frames](const BlockModel& model) {
+        const std::vector<Flush>& flushes = model.flushes();
+        if (flushes.size() != 1 || flushes[0].edge != frames.start[3] + 24)
+            throw ModelError("history restart: expected one flush, at frame 3's copy point");
+        for (int e = 0; e < 2; ++e)
+            if (flushes[0].words[e] != 512)
+                throw ModelError("history restart: a prefetch FIFO is not full when flushed");
+        std::printf("  flush at edge %lld empties 512 words from each prefetch FIFO\n",
+                    (long long)flushes[0].edge);
+        check_alignment(model, frames, 1, {1, 2, 5, 6});
+    };
+}
+
+// Write-back stalls at full width: stalls of 513 and 640 clocks that overflow, ready
+// low into a full short row, ready toggling every clock, and a stall ending in mid-row
+
+void build_writeback_stall(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(1280, 0, 4);
+
+    FrameShape shape;
+    shape.width = 1280;
+    shape.rows = 4;
+    shape.stagger = 0;
+    shape.row_gap = 16;
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 5; ++f) {
+        emit(stimulus, frames, scene, f, shape);
+        stimulus.idle(100);
+    }
+
+    // Stalls of frame 1, whose short rows are rows 4 to 7 of the stimulus
+    const auto& rows = stimulus.short_rows;
+    stimulus.set_ready(exposure_long, rows[4].first + 12, 513, false);
+    stimulus.set_ready(exposure_short, rows[5].first, 640, false);
+    stimulus.set_ready(exposure_short, rows[6].first + 100, 513, false);
+    stimulus.set_ready(exposure_long, rows[7].first + 50, 640, false);
+
+    // Stalls of frame 3, whose short rows are rows 12 to 15
+    stimulus.set_ready(exposure_long, rows[13].first, 530, false);
+    for (int k = 0; k < 640; ++k)
+        stimulus.set_ready(exposure_short, rows[13].first + 12 + k, 1, k % 2 == 0);
+    stimulus.set_ready(exposure_short, rows[15].first - 100, 420, false);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    uint32_t overflow_flags = status_bit::overflow_long | status_bit::overflow_short;
+    setup(apb, config);
+    apb.read(frames.start[2] + 300, address::status);
+    apb.clear(0, overflow_flags);
+    apb.read(frames.start[2] + 700, address::status);
+    apb.read(frames.start[4] + 300, address::status);
+    apb.clear(0, overflow_flags);
+    apb.read(frames.end[4] - 100, address::status);
 }
 
 }  // namespace
@@ -811,11 +1066,11 @@ const std::vector<Scenario>& scenarios()
         {"pix_reset", 0x9127, build_pix_reset},
         {"apb_reset", 0xA9B1, build_apb_reset},
         {"underrun", 0x0D21, build_underrun},
-        {"overflow", 0x0F10, build_overflow},
+        {"writeback_stall", 0x0F10, build_writeback_stall},
         {"history_start", 0x4157, build_history_start},
-        {"motion", 0x3071, build_motion},
         {"random", 0x2A7D, build_random},
-        {"errors", 0xE220, build_errors},
+        {"missing_rows", 0x3155, build_missing_rows},
+        {"history_restart", 0x4E57, build_history_restart},
     };
     return list;
 }

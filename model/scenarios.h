@@ -6,6 +6,7 @@
 #include "stimulus.h"
 
 #include <cstdint>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -21,6 +22,7 @@ struct TestCase {
     bool workload = false;
     int64_t window_start = 0;
     int64_t window_end = 0;
+    std::function<void(const BlockModel& model)> check;
 };
 
 struct Scenario {

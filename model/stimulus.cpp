@@ -230,6 +230,11 @@ void Stimulus::pix_reset_pulse(int64_t cycle)
     line_at(cycle).pix_pulse = true;
 }
 
+void Stimulus::restart_dma(int64_t cycle)
+{
+    line_at(cycle).dma_restart = true;
+}
+
 void Stimulus::scramble_idle(int64_t first, int64_t last)
 {
     for (int64_t t = first; t <= last && t < now(); ++t) {

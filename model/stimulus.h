@@ -82,6 +82,7 @@ class Stimulus {
     void apb_reset(int64_t first, int64_t count);
     void set_scan_mode(int64_t first, int64_t count);
     void pix_reset_pulse(int64_t cycle);
+    void restart_dma(int64_t cycle);
     void scramble_idle(int64_t first, int64_t last);
 
   private:

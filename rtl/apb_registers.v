@@ -20,6 +20,7 @@ module apb_registers (
   output reg [11:0]  knee,
   output reg [7:0]   slope,
   output reg [3:0]   motion_limit,
+  output reg [9:0]   frame_height,
   output     [169:0] knots,
   output reg         update_request,
   input              update_acknowledge,
@@ -37,9 +38,10 @@ module apb_registers (
   localparam RATIO = 4;
   localparam THRESHOLD = 5;
   localparam MERGE = 6;
-  localparam STATUS_CLEAR = 7;
-  localparam KNOT0 = 8;
-  localparam SELECTS = 25;
+  localparam FRAME_HEIGHT = 7;
+  localparam STATUS_CLEAR = 8;
+  localparam KNOT0 = 9;
+  localparam SELECTS = 26;
 
   // Address decode
   wire [9:0] word = apb_paddr[11:2];
@@ -52,6 +54,7 @@ module apb_registers (
   wire hit_ratio = aligned & (word == 10'h004);
   wire hit_threshold = aligned & (word == 10'h005);
   wire hit_merge = aligned & (word == 10'h006);
+  wire hit_frame_height = aligned & (word == 10'h007);
   wire hit_status = aligned & (word == 10'h040);
   wire hit_status_clear = aligned & (word == 10'h041);
 
@@ -65,7 +68,7 @@ module apb_registers (
     end
   endgenerate
 
-  wire hit_config = hit_control | hit_row_width | hit_stagger | hit_ratio | hit_threshold | hit_merge | (|hit_knot);
+  wire hit_config = hit_control | hit_row_width | hit_stagger | hit_ratio | hit_threshold | hit_merge | hit_frame_height | (|hit_knot);
   wire listed = hit_config | hit_update | hit_status | hit_status_clear;
 
   // Refuse unlisted addresses and writes that would disturb a handshake
@@ -76,6 +79,7 @@ module apb_registers (
   wire [SELECTS-1:0] hit_write = {
     hit_knot,
     hit_status_clear,
+    hit_frame_height,
     hit_merge,
     hit_threshold,
     hit_ratio,
@@ -98,6 +102,7 @@ module apb_registers (
     if (hit_ratio) read_value = {23'd0, ratio};
     if (hit_threshold) read_value = {8'd0, thresholds};
     if (hit_merge) read_value = {4'd0, motion_limit, slope, 4'd0, knee};
+    if (hit_frame_height) read_value = {22'd0, frame_height};
     if (hit_status) read_value = {25'd0, status_flags};
     if (hit_status_clear) read_value = {23'd0, clear_busy, 1'b0, clear_mask & {7{clear_busy}}};
     for (k = 0; k < 17; k = k + 1) begin
@@ -194,6 +199,7 @@ module apb_registers (
   wire ratio_clk;
   wire threshold_clk;
   wire merge_clk;
+  wire frame_height_clk;
   wire clear_mask_clk;
 
   clock_gate u_control_gate (
@@ -262,6 +268,17 @@ module apb_registers (
     knee <= load_defaults ? 12'd3072 : write_data[11:0];
     slope <= load_defaults ? 8'd16 : write_data[23:16];
     motion_limit <= load_defaults ? 4'd8 : write_data[27:24];
+  end
+
+  clock_gate u_frame_height_gate (
+    .clk(clk),
+    .enable(write_enable[FRAME_HEIGHT] | load_defaults),
+    .test_enable(scan_en),
+    .gated_clk(frame_height_clk)
+  );
+
+  always @(posedge frame_height_clk) begin
+    frame_height <= load_defaults ? 10'd960 : write_data[9:0];
   end
 
   generate

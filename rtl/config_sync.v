@@ -14,6 +14,7 @@ module config_sync (
   input      [11:0] knee,
   input      [7:0]  slope,
   input      [3:0]  motion_limit,
+  input      [9:0]  frame_height,
   input             frame_start_sampled,
   input             frame_start,
   input             pixel_reset_flag,
@@ -24,6 +25,7 @@ module config_sync (
   output reg [11:0] cfg_knee,
   output reg [7:0]  cfg_slope,
   output reg [3:0]  cfg_motion_limit,
+  output reg [9:0]  cfg_frame_height,
   output reg        history_on,
   output reg        history_write_only,
   output            history_flush
@@ -92,6 +94,7 @@ module config_sync (
       cfg_knee <= 12'd3072;
       cfg_slope <= 8'd16;
       cfg_motion_limit <= 4'd8;
+      cfg_frame_height <= 10'd960;
     end else if (cfg_load) begin
       cfg_width <= row_width;
       cfg_stagger <= stagger;
@@ -99,6 +102,7 @@ module config_sync (
       cfg_knee <= knee;
       cfg_slope <= slope;
       cfg_motion_limit <= motion_limit;
+      cfg_frame_height <= frame_height;
     end
   end
 

@@ -6,7 +6,9 @@ module history_fifo #(
   input clk,
   input rst_n,
 
-  // History state from config_sync, frame start beat from pixel_input
+  // History state and row width from config_sync, frame start beat from
+  // pixel_input
+  input [7:0] cfg_width,
   input history_on,
   input history_write_only,
   input history_flush,
@@ -17,19 +19,23 @@ module history_fifo #(
   input [31:0] hist_in_data,
   output hist_in_ready,
 
-  // Prefetch: pair command during t..t+1, shortfall and head word at t+1
+  // Prefetch: pair command during t..t+1, shortfall, skipped rows and head
+  // word at t+1
   input prefetch_request,
   input [10:0] prefetch_shortfall,
+  input [9:0] prefetch_skip_rows,
   output history_valid,
   output [31:0] history_word,
   output underrun,
 
-  // Write-back: filter output at t+11, mode at t+10, shortfall at e+12
+  // Write-back: filter output at t+11, mode at t+10, shortfall and skipped
+  // rows at e+12
   input word_valid,
   input [31:0] word_data,
   input word_write,
   input word_force,
   input [10:0] writeback_shortfall,
+  input [9:0] writeback_skip_rows,
   output overflow,
 
   // Write-back: north pins
@@ -40,6 +46,8 @@ module history_fifo #(
 
   localparam DEPTH = PREFETCH ? 5 : 6;
   localparam [31:0] FILLER_WORD = 32'hFF00_0000;
+
+  wire [20:0] row_words = {11'd0, cfg_width, 2'b00};
 
   // Write port, driven by the branch below
   wire ram_write_enable;
@@ -162,21 +170,35 @@ module history_fifo #(
       // Count held words except the one taken at the last edge
       reg [9:0] held;
 
-      // Keep the skip count, with the step and the row shortfall of the last
-      // edge still to add
-      // A shortfall registered at the flush edge belongs to the emptied state.
-      reg [19:0] skip_count;
+      // Keep the skip count, with the step, the row shortfall and the
+      // skipped rows of the last edge still to add
+      // A shortfall or rows registered at the flush edge belong to the
+      // emptied state.
+      reg [20:0] skip_count;
+      reg [10:0] pending_rows;
       reg skip_up;
       reg skip_down;
       reg flushed;
       wire [10:0] shortfall = flushed ? 11'd0 : prefetch_shortfall;
-      wire [19:0] skip_stepped = skip_count + {19'd0, skip_up} - {19'd0, skip_down};
-      wire [19:0] skip_total = skip_stepped + {9'd0, shortfall};
+      wire [9:0] new_rows = flushed ? 10'd0 : prefetch_skip_rows;
+
+      // Move skipped rows into the count one row a clock
+      // A row moves at every edge at which any are due, so a discard made
+      // against pending rows never takes the count below zero. The row
+      // length is read as the rows move, because ROW_WIDTH changes only while
+      // history is off and the copy that turns it off clears them.
+      wire rows_due = (pending_rows != 11'd0) | (new_rows != 10'd0);
+      wire [10:0] pending_next = pending_rows + {1'b0, new_rows} - {10'd0, rows_due};
+      wire [20:0] rows_moved = rows_due ? row_words : 21'd0;
+
+      wire [20:0] skip_stepped = skip_count + {20'd0, skip_up} - {20'd0, skip_down};
+      wire [20:0] skip_total = skip_stepped + {10'd0, shortfall} + rows_moved;
 
       // Serve the pair sampled at t
-      // Both terms are counts, so the shortfall from pixel_input enters the
-      // zero test by itself rather than through the sum.
-      wire skip_zero = (skip_stepped == 20'd0) & (shortfall == 11'd0);
+      // Every term is a count, so the shortfall and the rows from
+      // pixel_input enter the zero test by themselves rather than through
+      // the sum.
+      wire skip_zero = (skip_stepped == 21'd0) & (shortfall == 11'd0) & ~rows_due;
       wire word_available = available != 10'd0;
       wire take = prefetch_request & skip_zero & word_available;
       wire miss = prefetch_request & ~(skip_zero & word_available);
@@ -205,7 +227,8 @@ module history_fifo #(
           taken_delay <= 3'd0;
           available <= 10'd0;
           held <= 10'd0;
-          skip_count <= 20'd0;
+          skip_count <= 21'd0;
+          pending_rows <= 11'd0;
           skip_up <= 1'b0;
           skip_down <= 1'b0;
           head_valid <= 1'b0;
@@ -218,7 +241,8 @@ module history_fifo #(
           taken_delay <= 3'd0;
           available <= 10'd0;
           held <= 10'd0;
-          skip_count <= 20'd0;
+          skip_count <= 21'd0;
+          pending_rows <= 11'd0;
           skip_up <= 1'b0;
           skip_down <= 1'b0;
           head_valid <= take;
@@ -232,6 +256,7 @@ module history_fifo #(
           available <= remove ? available_after - 10'd1 : available_after;
           held <= remove ? held_before - 10'd1 : held_before;
           skip_count <= skip_total;
+          pending_rows <= pending_next;
           skip_up <= miss & ~discard;
           skip_down <= discard & ~miss;
           head_valid <= take;
@@ -276,15 +301,24 @@ module history_fifo #(
       reg held_at_513;
       reg [9:0] visible;
       reg [3:0] entered;
-      reg [19:0] filler_count;
+      reg [20:0] filler_count;
       reg [10:0] filler_shortfall;
+      reg [9:0] filler_rows;
+      reg [10:0] pending_rows;
+      reg [9:0] row_fillers;
       reg out_valid;
       reg [31:0] out_data;
       reg drop_pulse;
 
       wire [9:0] held_now = held - {9'd0, taken};
       wire full = taken ? held_at_513 : held_at_512;
-      wire filler_due = (filler_count != 20'd0) | (filler_shortfall != 11'd0);
+
+      // Move skipped rows into the filler count one row a clock
+      // A row passes through row_fillers for one edge on its way, which
+      // keeps the row test off the count's adder.
+      wire rows_due = (pending_rows != 11'd0) | (filler_rows != 10'd0);
+      wire [10:0] pending_next = pending_rows + {1'b0, filler_rows} - {10'd0, rows_due};
+      wire filler_due = (filler_count != 21'd0) | (filler_shortfall != 11'd0) | rows_due | (row_fillers != 10'd0);
 
       // Enter, replace or drop the presented word
       wire presented = word_valid & word_writing;
@@ -295,8 +329,8 @@ module history_fifo #(
       wire [31:0] forced_word = {word_forcing ? 8'hFF : word_data[31:24], word_data[23:0]};
       wire [9:0] held_next = held_now + {9'd0, enter};
 
-      wire [19:0] filler_total = filler_count + {9'd0, filler_shortfall};
-      wire [19:0] filler_next = drop ? filler_total + 20'd1 : (enter_filler ? filler_total - 20'd1 : filler_total);
+      wire [20:0] filler_total = filler_count + {10'd0, filler_shortfall} + {11'd0, row_fillers};
+      wire [20:0] filler_next = drop ? filler_total + 21'd1 : (enter_filler ? filler_total - 21'd1 : filler_total);
 
       // Offer after edge u the words that entered at u-4 or earlier
       wire [9:0] visible_now = visible - {9'd0, taken} + {9'd0, entered[3]};
@@ -315,8 +349,11 @@ module history_fifo #(
           held_at_513 <= 1'b0;
           visible <= 10'd0;
           entered <= 4'd0;
-          filler_count <= 20'd0;
+          filler_count <= 21'd0;
           filler_shortfall <= 11'd0;
+          filler_rows <= 10'd0;
+          pending_rows <= 11'd0;
+          row_fillers <= 10'd0;
           out_valid <= 1'b0;
           drop_pulse <= 1'b0;
         end else begin
@@ -328,8 +365,11 @@ module history_fifo #(
           held_at_513 <= held_next == 10'd513;
           visible <= visible_now;
           entered <= {entered[2:0], enter};
-          filler_count <= history_flush ? 20'd0 : filler_next;
+          filler_count <= history_flush ? 21'd0 : filler_next;
           filler_shortfall <= history_flush ? 11'd0 : writeback_shortfall;
+          filler_rows <= history_flush ? 10'd0 : writeback_skip_rows;
+          pending_rows <= history_flush ? 11'd0 : pending_next;
+          row_fillers <= (history_flush | ~rows_due) ? 10'd0 : row_words[9:0];
           out_valid <= (visible_now > 10'd1) | ((visible_now == 10'd1) & ~transfer);
           drop_pulse <= drop;
         end

@@ -90,6 +90,7 @@ module kangaroo_tnr #(
   wire [11:0]  knee;
   wire [7:0]   slope;
   wire [3:0]   motion_limit;
+  wire [9:0]   frame_height;
   wire [169:0] knots;
   wire         update_request;
   wire         update_acknowledge;
@@ -106,6 +107,7 @@ module kangaroo_tnr #(
   wire [11:0]  cfg_knee;
   wire [7:0]   cfg_slope;
   wire [3:0]   cfg_motion_limit;
+  wire [9:0]   cfg_frame_height;
   wire         history_on;
   wire         history_write_only;
   wire         history_flush;
@@ -129,9 +131,11 @@ module kangaroo_tnr #(
   wire [2:0]   ring_read_slot;
   wire         prefetch_request;
   wire [10:0]  prefetch_shortfall;
+  wire [9:0]   prefetch_skip_rows;
   wire         writeback_write;
   wire         writeback_force;
   wire [10:0]  writeback_shortfall;
+  wire [9:0]   writeback_skip_rows;
   wire         ring_overrun;
   wire         row_length_error;
 
@@ -199,6 +203,7 @@ module kangaroo_tnr #(
     .knee(knee),
     .slope(slope),
     .motion_limit(motion_limit),
+    .frame_height(frame_height),
     .knots(knots),
     .update_request(update_request),
     .update_acknowledge(update_acknowledge),
@@ -223,6 +228,7 @@ module kangaroo_tnr #(
     .knee(knee),
     .slope(slope),
     .motion_limit(motion_limit),
+    .frame_height(frame_height),
     .frame_start_sampled(frame_start_sampled),
     .frame_start(frame_start),
     .pixel_reset_flag(pixel_reset_flag),
@@ -233,6 +239,7 @@ module kangaroo_tnr #(
     .cfg_knee(cfg_knee),
     .cfg_slope(cfg_slope),
     .cfg_motion_limit(cfg_motion_limit),
+    .cfg_frame_height(cfg_frame_height),
     .history_on(history_on),
     .history_write_only(history_write_only),
     .history_flush(history_flush)
@@ -269,6 +276,7 @@ module kangaroo_tnr #(
     .pix_in_end(pix_in_end),
     .cfg_width(cfg_width),
     .cfg_stagger(cfg_stagger),
+    .cfg_frame_height(cfg_frame_height),
     .history_on(history_on),
     .history_write_only(history_write_only),
     .frame_start(frame_start),
@@ -288,9 +296,11 @@ module kangaroo_tnr #(
     .ring_read_slot(ring_read_slot),
     .prefetch_request(prefetch_request),
     .prefetch_shortfall(prefetch_shortfall),
+    .prefetch_skip_rows(prefetch_skip_rows),
     .writeback_write(writeback_write),
     .writeback_force(writeback_force),
     .writeback_shortfall(writeback_shortfall),
+    .writeback_skip_rows(writeback_skip_rows),
     .ring_overrun(ring_overrun),
     .row_length_error(row_length_error)
   );
@@ -320,6 +330,7 @@ module kangaroo_tnr #(
   ) u_prefetch_long (
     .clk(pix_clk),
     .rst_n(pixel_reset_n),
+    .cfg_width(cfg_width),
     .history_on(history_on),
     .history_write_only(history_write_only),
     .history_flush(history_flush),
@@ -329,6 +340,7 @@ module kangaroo_tnr #(
     .hist_in_ready(hist_in_long_ready),
     .prefetch_request(prefetch_request),
     .prefetch_shortfall(prefetch_shortfall),
+    .prefetch_skip_rows(prefetch_skip_rows),
     .history_valid(long_history_valid),
     .history_word(long_history_word),
     .underrun(long_underrun),
@@ -337,6 +349,7 @@ module kangaroo_tnr #(
     .word_write(1'b0),
     .word_force(1'b0),
     .writeback_shortfall(11'd0),
+    .writeback_skip_rows(10'd0),
     .overflow(prefetch_long_overflow),
     .hist_out_valid(prefetch_long_out_valid),
     .hist_out_data(prefetch_long_out_data),
@@ -348,6 +361,7 @@ module kangaroo_tnr #(
   ) u_prefetch_short (
     .clk(pix_clk),
     .rst_n(pixel_reset_n),
+    .cfg_width(cfg_width),
     .history_on(history_on),
     .history_write_only(history_write_only),
     .history_flush(history_flush),
@@ -357,6 +371,7 @@ module kangaroo_tnr #(
     .hist_in_ready(hist_in_short_ready),
     .prefetch_request(prefetch_request),
     .prefetch_shortfall(prefetch_shortfall),
+    .prefetch_skip_rows(prefetch_skip_rows),
     .history_valid(short_history_valid),
     .history_word(short_history_word),
     .underrun(short_underrun),
@@ -365,6 +380,7 @@ module kangaroo_tnr #(
     .word_write(1'b0),
     .word_force(1'b0),
     .writeback_shortfall(11'd0),
+    .writeback_skip_rows(10'd0),
     .overflow(prefetch_short_overflow),
     .hist_out_valid(prefetch_short_out_valid),
     .hist_out_data(prefetch_short_out_data),
@@ -424,6 +440,7 @@ module kangaroo_tnr #(
   ) u_writeback_long (
     .clk(pix_clk),
     .rst_n(pixel_reset_n),
+    .cfg_width(cfg_width),
     .history_on(history_on),
     .history_write_only(history_write_only),
     .history_flush(history_flush),
@@ -433,6 +450,7 @@ module kangaroo_tnr #(
     .hist_in_ready(writeback_long_in_ready),
     .prefetch_request(1'b0),
     .prefetch_shortfall(11'd0),
+    .prefetch_skip_rows(10'd0),
     .history_valid(writeback_long_history_valid),
     .history_word(writeback_long_history_word),
     .underrun(writeback_long_underrun),
@@ -441,6 +459,7 @@ module kangaroo_tnr #(
     .word_write(writeback_write),
     .word_force(writeback_force),
     .writeback_shortfall(writeback_shortfall),
+    .writeback_skip_rows(writeback_skip_rows),
     .overflow(long_overflow),
     .hist_out_valid(hist_out_long_valid),
     .hist_out_data(hist_out_long_data),
@@ -452,6 +471,7 @@ module kangaroo_tnr #(
   ) u_writeback_short (
     .clk(pix_clk),
     .rst_n(pixel_reset_n),
+    .cfg_width(cfg_width),
     .history_on(history_on),
     .history_write_only(history_write_only),
     .history_flush(history_flush),
@@ -461,6 +481,7 @@ module kangaroo_tnr #(
     .hist_in_ready(writeback_short_in_ready),
     .prefetch_request(1'b0),
     .prefetch_shortfall(11'd0),
+    .prefetch_skip_rows(10'd0),
     .history_valid(writeback_short_history_valid),
     .history_word(writeback_short_history_word),
     .underrun(writeback_short_underrun),
@@ -469,6 +490,7 @@ module kangaroo_tnr #(
     .word_write(writeback_write),
     .word_force(writeback_force),
     .writeback_shortfall(writeback_shortfall),
+    .writeback_skip_rows(writeback_skip_rows),
     .overflow(short_overflow),
     .hist_out_valid(hist_out_short_valid),
     .hist_out_data(hist_out_short_data),

@@ -15,6 +15,7 @@ module pixel_input (
   // Shadow configuration and history state
   input [7:0] cfg_width,
   input [2:0] cfg_stagger,
+  input [9:0] cfg_frame_height,
   input history_on,
   input history_write_only,
 
@@ -41,14 +42,17 @@ module pixel_input (
   output reg ring_read_restart,
   output [2:0] ring_read_slot,
 
-  // Prefetch commands: the pair decided during t..t+1, the shortfall at t+1
+  // Prefetch commands: the pair decided during t..t+1, the shortfall and
+  // skipped rows at t+1
   output prefetch_request,
   output reg [10:0] prefetch_shortfall,
+  output reg [9:0] prefetch_skip_rows,
 
-  // Write-back mode at t+10, shortfall at e+12
+  // Write-back mode at t+10, shortfall and skipped rows at e+12
   output writeback_write,
   output writeback_force,
   output [10:0] writeback_shortfall,
+  output [9:0] writeback_skip_rows,
 
   // Status set pulses
   output reg ring_overrun,
@@ -109,10 +113,12 @@ module pixel_input (
   reg frame_active;
   reg row_open;
   reg row_short;
+  reg row_history;
   reg [9:0] row_index;
   reg [9:0] row_count;
   reg [9:0] expected_row;
   reg [2:0] expected_slot;
+  reg expected_full;
 
   wire [9:0] row_pairs = {cfg_width, 2'b00};
   wire [9:0] last_position = row_pairs - 10'd1;
@@ -135,6 +141,15 @@ module pixel_input (
   wire last_counted = counted & (pin_end | at_last_position);
   wire row_ends = (start_beat | next_beat) & pin_end;
 
+  // Classify a short row against the expected index
+  wire [10:0] index_ahead = {1'b0, pin_row} - {1'b0, expected_row};
+  wire in_order = pin_row == expected_row;
+  wire below_height = pin_row < cfg_frame_height;
+  wire advances = short_start & below_height & ~index_ahead[10];
+  wire normal_start = advances & in_order;
+  wire skipping_start = advances & ~in_order;
+  wire beat_history = pin_start ? normal_start : row_history;
+
   // Decide short pairs without the frame start compare
   // A frame start beat is a long row, so the short-pair commands that go
   // straight to the ring and the prefetch FIFOs skip the row-zero compare.
@@ -142,12 +157,28 @@ module pixel_input (
   wire short_start_now = pin_valid & pin_start & pin_short & frame_active;
   wire short_pair = short_start_now | (pin_valid & ~pin_start & row_open & row_short & row_has_room);
 
+  // Decide history pairs with the equality compare alone
+  // The start pair takes its height test from expected_full, which follows a
+  // new FRAME_HEIGHT one edge after the copy. The height changes only while
+  // history is off, so no request sees the stale flag.
+  wire history_start = short_start_now & in_order & ~expected_full;
+  wire history_pair = history_start | (pin_valid & ~pin_start & row_open & row_history & row_has_room);
+
   wire [2:0] row_slot = modulo_five(pin_row);
   wire [2:0] next_slot = (row_slot == 3'd4) ? 3'd0 : row_slot + 3'd1;
 
-  // Count the pairs lacked by a short row that ends here or is closed here
-  wire lacks_at_end = row_ends & beat_short & below_width;
-  wire lacks_at_close = closes_row & row_short & (row_count < row_pairs);
+  // Count the rows skipped by a short row past the expected one, or by a
+  // frame start before the last short row
+  wire [10:0] height_left = {1'b0, cfg_frame_height} - {1'b0, expected_row};
+  wire frame_ends = frame_start_beat & frame_active & ~height_left[10] & (height_left[9:0] != 10'd0);
+  wire [9:0] rows_to_index = index_ahead[9:0] + 10'd1;
+  wire [9:0] rows_to_height = height_left[9:0];
+  wire [9:0] skip_rows = skipping_start ? rows_to_index : (frame_ends ? rows_to_height : 10'd0);
+
+  // Count the pairs lacked by a normal short row that ends here or is
+  // closed here
+  wire lacks_at_end = row_ends & beat_history & below_width;
+  wire lacks_at_close = closes_row & row_history & (row_count < row_pairs);
   wire [10:0] lacked_at_end = lacks_at_end ? {1'b0, last_position - position} : 11'd0;
   wire [10:0] lacked_at_close = lacks_at_close ? {1'b0, row_pairs - row_count} : 11'd0;
   wire [10:0] short_lacked = lacked_at_end + lacked_at_close;
@@ -155,7 +186,7 @@ module pixel_input (
   // Detect status conditions
   wire length_error = gap | closes_row | stray_beat | (row_ends & ~at_last_position) | (next_beat & ~below_width);
   wire [10:0] row_limit = {1'b0, expected_row} + {8'd0, cfg_stagger};
-  wire order_error = (short_start & (pin_row != expected_row)) | (long_start & ({1'b0, pin_row} > row_limit));
+  wire order_error = (short_start & ~normal_start) | frame_ends | (long_start & ({1'b0, pin_row} > row_limit));
 
   // Update frame and row state
   always @(posedge clk or negedge rst_n) begin
@@ -163,6 +194,7 @@ module pixel_input (
       frame_active <= 1'b0;
       row_open <= 1'b0;
       row_short <= 1'b0;
+      row_history <= 1'b0;
       row_index <= 10'd0;
       row_count <= 10'd0;
     end else begin
@@ -172,6 +204,7 @@ module pixel_input (
       if (start_beat) begin
         row_open <= ~pin_end;
         row_short <= pin_short;
+        row_history <= normal_start;
         row_index <= pin_row;
         row_count <= 10'd1;
       end else if (next_beat) begin
@@ -185,17 +218,22 @@ module pixel_input (
     end
   end
 
-  // Track the expected short row
+  // Track the expected short row and whether it has reached the height
+  wire [9:0] expected_row_next = frame_start_beat ? 10'd0 : (advances ? pin_row + 10'd1 : expected_row);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_row <= 10'd0;
       expected_slot <= 3'd0;
-    end else if (frame_start_beat) begin
-      expected_row <= 10'd0;
-      expected_slot <= 3'd0;
-    end else if (short_start) begin
-      expected_row <= pin_row + 10'd1;
-      expected_slot <= next_slot;
+      expected_full <= 1'b0;
+    end else begin
+      expected_row <= expected_row_next;
+      expected_full <= expected_row_next >= cfg_frame_height;
+      if (frame_start_beat) begin
+        expected_slot <= 3'd0;
+      end else if (advances) begin
+        expected_slot <= next_slot;
+      end
     end
   end
 
@@ -214,6 +252,7 @@ module pixel_input (
       ring_overrun <= 1'b0;
       row_length_error <= 1'b0;
       prefetch_shortfall <= 11'd0;
+      prefetch_skip_rows <= 10'd0;
       ring_read_restart <= 1'b0;
     end else begin
       frame_start <= frame_start_beat;
@@ -231,6 +270,7 @@ module pixel_input (
       ring_overrun <= order_error;
       row_length_error <= length_error;
       prefetch_shortfall <= history_on ? short_lacked : 11'd0;
+      prefetch_skip_rows <= history_on ? skip_rows : 10'd0;
     end
   end
 
@@ -243,9 +283,9 @@ module pixel_input (
   assign ring_read_pop = short_pair;
   assign ring_read_swap = short_start_now;
   assign ring_read_slot = expected_slot;
-  assign prefetch_request = short_pair & history_on;
+  assign prefetch_request = history_pair & history_on;
 
-  // Delay the write-back mode to t+10
+  // Delay the write-back mode of the pair to t+10
   // The FIFO registers it once more beside the filter outputs, so the long
   // wire to the north row ends at a flop.
   wire writing = history_on | history_write_only;
@@ -255,7 +295,7 @@ module pixel_input (
     if (!rst_n) begin
       mode_delay <= 20'd0;
     end else begin
-      mode_delay <= {mode_delay[17:0], history_write_only, writing};
+      mode_delay <= {mode_delay[17:0], history_write_only, writing & beat_history};
     end
   end
 
@@ -275,5 +315,19 @@ module pixel_input (
   end
 
   assign writeback_shortfall = shortfall_delay[131:121];
+
+  // Delay the write-back skipped rows to s+12 in the same way
+  wire [9:0] writeback_rows = writing ? skip_rows : 10'd0;
+  reg [119:0] skip_rows_delay;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_rows_delay <= 120'd0;
+    end else begin
+      skip_rows_delay <= {skip_rows_delay[109:0], writeback_rows};
+    end
+  end
+
+  assign writeback_skip_rows = skip_rows_delay[119:110];
 
 endmodule

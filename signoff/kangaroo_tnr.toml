@@ -113,7 +113,7 @@ reason = "four-phase update and status clear requests, through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.control_history*", "u_apb.row_width*", "u_apb.stagger*", "u_apb.ratio*", "u_apb.thresholds*", "u_apb.knee*", "u_apb.slope*", "u_apb.motion_limit*", "u_apb.knot_register*", "u_apb.clear_mask*"]
+from = ["u_apb.control_history*", "u_apb.row_width*", "u_apb.stagger*", "u_apb.ratio*", "u_apb.thresholds*", "u_apb.knee*", "u_apb.slope*", "u_apb.motion_limit*", "u_apb.frame_height*", "u_apb.knot_register*", "u_apb.clear_mask*"]
 reason = "held while the request or acknowledge is high, and copied on pix_clk only at a load that follows the synchronized request"
 
 # Status, pix_clk to pclk
@@ -121,14 +121,3 @@ reason = "held while the request or acknowledge is high, and copied on pix_clk o
 scheme = "synchroniser"
 from = ["u_config.acknowledge*", "u_status.clear_done*", "u_status.flags*"]
 reason = "update and clear acknowledges and the sticky status flags, through sync_2ff"
-
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
-reason = "no register has a field in bits 31:28, which read as 0 as the interface document gives"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no register has a field in bits 31:28, so writes to them are ignored"

@@ -7,7 +7,8 @@ BENCH_THREADS := 4
 BENCH_PERIOD_NS := 13.333
 BENCH_SECONDS := 40
 BENCH_CASES ?= tests/cases
-BENCH_TESTS ?= workload gaps slots config_frames pix_reset apb_reset underrun overflow history_start motion random errors
+BENCH_TESTS ?= workload gaps slots config_frames pix_reset apb_reset underrun writeback_stall \
+	history_start random missing_rows history_restart
 BENCH_DESIGN ?= -f rtl/files.f tb/sram_model.v
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SOURCES := tb/kangaroo_tnr_tb.sv $(wildcard rtl/*.v rtl/files.f tb/sram_model.v)

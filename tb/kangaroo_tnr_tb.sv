@@ -169,6 +169,12 @@ module kangaroo_tnr_tb;
   logic [31:0] dma_long [$];
   logic [31:0] dma_short [$];
 
+  // Write-back words offered before an edge and not taken at it
+  bit held_long = 1'b0;
+  bit held_short = 1'b0;
+  logic [31:0] held_long_data;
+  logic [31:0] held_short_data;
+
   // Last merged pair, which the outputs hold while mrg_out_valid is low
   bit pair_shown = 1'b0;
   logic [31:0] shown_data;
@@ -184,6 +190,7 @@ module kangaroo_tnr_tb;
   int apb_transfers = 0;
   int apb_reads_checked = 0;
   longint interface_checks = 0;
+  longint held_checks = 0;
   bit scan_done = 1'b0;
 
   // Report and end
@@ -204,8 +211,8 @@ module kangaroo_tnr_tb;
              verdict("hist_out_short", short_seen == short_count), short_seen, short_count);
     $display("RESULT apb: %s, %0d of %0d ops, %0d transfers, %0d reads compared",
              verdict("apb", apb_ops_done == apb_count), apb_ops_done, apb_count, apb_transfers, apb_reads_checked);
-    $display("RESULT interface: %s, %0d cycles checked",
-             verdict("interface", 1'b1), interface_checks);
+    $display("RESULT interface: %s, %0d cycles checked, %0d words held on hist_out",
+             verdict("interface", 1'b1), interface_checks, held_checks);
     $display("RESULT scan: %s, resets in scan mode",
              verdict("scan", scan_done));
   endtask
@@ -281,7 +288,7 @@ module kangaroo_tnr_tb;
     stimulus[stimulus_count - 1] = 48'hF << 44;
     stimulus[stimulus_count] = 48'hF << 44;
     $readmemh({case_dir, "/stimulus.hex"}, stimulus);
-    if (stimulus[stimulus_count - 1][47:46] != 2'b00 || stimulus[stimulus_count][47:44] != 4'hF)
+    if (stimulus[stimulus_count - 1][47] != 1'b0 || stimulus[stimulus_count][47:44] != 4'hF)
       fail("setup", $sformatf("%s/stimulus.hex does not hold exactly %0d lines", case_dir, stimulus_count));
     if (stimulus[0][43:42] != 2'b00)
       fail("setup", "the first stimulus line does not hold both resets low");
@@ -398,6 +405,8 @@ module kangaroo_tnr_tb;
       note($sformatf("scan_mode %0d", line[44]));
     if (line[45])
       note("pix_rst_n pulsed before the next edge");
+    if (line[46])
+      note("DMA restarted, its queued words dropped");
     if (line[34] && line[36] && !line[35] && line[33:24] == 10'd0) begin
       frames_started++;
       note($sformatf("frame %0d starts, %0d merged pairs and %0d history words checked",
@@ -424,6 +433,17 @@ module kangaroo_tnr_tb;
     if (!pix_reset_acted)
       return;
     interface_checks++;
+
+    // Check that a word offered and not taken is offered again, unchanged
+    if (!reset_low_at(edge_index)) begin
+      if (held_long && (hist_out_long_valid !== 1'b1 || hist_out_long_data !== held_long_data))
+        fail("interface", $sformatf("hist_out_long word %08h not taken at edge %0d, then valid %b data %08h",
+             held_long_data, edge_index, hist_out_long_valid, hist_out_long_data));
+      if (held_short && (hist_out_short_valid !== 1'b1 || hist_out_short_data !== held_short_data))
+        fail("interface", $sformatf("hist_out_short word %08h not taken at edge %0d, then valid %b data %08h",
+             held_short_data, edge_index, hist_out_short_valid, hist_out_short_data));
+      held_checks += held_long + held_short;
+    end
 
     if (unknown({mrg_out_valid, hist_out_long_valid, hist_out_short_valid, hist_in_long_ready, hist_in_short_ready}))
       fail("interface", $sformatf("unknown control output after edge %0d: mrg_out_valid %b hist_out valid %b%b hist_in ready %b%b",
@@ -507,8 +527,12 @@ module kangaroo_tnr_tb;
     bit long_out;
     bit short_out;
 
+    // Forget the words held at the last edge
+    held_long = 1'b0;
+    held_short = 1'b0;
+
     // Empty the queues while the DMA is restarted
-    if (!pix_rst_n || line_now[45]) begin
+    if (!pix_rst_n || line_now[45] || line_now[46]) begin
       dma_long.delete();
       dma_short.delete();
     end
@@ -541,6 +565,14 @@ module kangaroo_tnr_tb;
     short_in = hist_in_short_valid && hist_in_short_ready;
     long_out = hist_out_long_valid && hist_out_long_ready;
     short_out = hist_out_short_valid && hist_out_short_ready;
+
+    // Note the words offered and not taken at the coming edge
+    if (!pin_reset) begin
+      held_long = hist_out_long_valid && !hist_out_long_ready;
+      held_short = hist_out_short_valid && !hist_out_short_ready;
+      held_long_data = hist_out_long_data;
+      held_short_data = hist_out_short_data;
+    end
 
     if (long_out)
       check_history_word(1'b0, hist_out_long_data, cycle);
