@@ -101,15 +101,18 @@ set sram_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_delay_step 0.25
 set sram_delay_limit 12
 
+# Leaf buffer for registers that the tree hangs on its branches
+set branch_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+
 # Port registers earlier than this at ss are delayed by one buffer
 set port_offset_target 0.15
 set port_delay_buffer sky130_fd_sc_hd__clkbuf_8
 
 # Timing repair after the tree
 # The hold margin covers the step from estimated to extracted parasitics
-# at the fast corner.
+# at the fast corner, which took 0.054 ns from the worst endpoint.
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.1
 
 # Slew and capacitance are repaired 20% inside their limits, since the
 # SRAM address pins and read data came out 40% and 20% over them once

@@ -70,6 +70,67 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
+
+# Give the registers on the tree's branches a leaf buffer of their own
+# Global routing keeps a clock net on the clock layers only when no register
+# hangs on it. A branch with one register on it went on met1 and met2 for
+# 1.7 mm and gave its leaf buffers 1.2 ns of slew at ss once routed. The
+# registers there were also a leaf buffer early, which the new buffer makes up.
+set branch_buffers 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact [concat $clock_buffers $clock_root_buffer] [[[$driver getInst] getMaster] getName]] < 0} {
+        continue
+    }
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $clock_buffers $master] >= 0 && ![string match clkload* [$inst getName]]} {
+            incr branches
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* $master]} {
+            lappend registers $iterm
+        }
+    }
+    if {$branches == 0 || [llength $registers] == 0} {
+        continue
+    }
+    set groups {}
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index 0] x0 y0
+            if {abs($x - $x0) + abs($y - $y0) <= $clock_cluster_diameter * $dbu} {
+                lset groups $index end+1 $iterm
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list [list $x $y] $iterm]
+        }
+    }
+    foreach group $groups {
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm [lrange $group 1 end] {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / ([llength $group] - 1) / $dbu}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / ([llength $group] - 1) / $dbu}]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -load_pins $pins -buffer_cell $branch_leaf_buffer -location [list $x $y] \
+            -buffer_name branch_leaf -net_name branch_leaf_clock
+        incr branch_buffers
+    }
+}
+puts "cts: $branch_buffers leaf buffers for registers on the tree's branches"
 estimate_parasitics -placement
 
 # Repeat the long wires of the SRAM tree
