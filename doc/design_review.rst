@@ -78,8 +78,9 @@ the ECO and do not exist yet.
      - Every row moves exactly ROW_WIDTH/2 words each way. Missing words are
        counted and discarded when they arrive, dropped write-back words are
        replaced by filler words, and rows of another length are padded or cut.
-     - ``underrun`` and ``overflow``: stalls of 513 and 640 clocks on each
-       stream and a short row of 1,270 pixels, following rows bit exact.
+     - ``underrun`` and ``writeback_stall``: stalls of 513 and 640 clocks on
+       each stream and a short row of 1,270 pixels, following rows bit
+       exact.
    * - 7
      - After reset, software turns history on. The first frame blends toward
        whatever the frame store holds.
@@ -136,7 +137,7 @@ the ECO and do not exist yet.
      - While fillers are owed, every presented word is replaced by a filler
        (``32'hFF00_0000``, pixel 0, motion 15), and the owed fillers enter on
        clocks without a presented word, so every word keeps its position.
-     - ``writeback_stall`` and ``overflow``, bit exact against the model.
+     - ``writeback_stall``, bit exact against the model.
    * - 13
      - The receiver loses short row 100. S(101) takes the history of row 100,
        every later row of every later frame is filtered against the row above,

@@ -304,8 +304,9 @@ so that the next rows take and give the words of their own positions. Let
   ``r - n + 1``, the missing rows and the row itself.
 * At a frame start beat that ends a frame, ``m`` is FRAME_HEIGHT ``- n``,
   the rows that the frame did not deliver, when ``n`` is below FRAME_HEIGHT.
-  STATUS bit 4 is then set. Every frame start ends a frame except the first
-  one after reset.
+  STATUS bit 4 is then set, in every history state. Every frame start ends
+  a frame except the first one after a pixel side reset, and FRAME_HEIGHT is
+  the value in force at the frame start beat.
 
 When the beat was sampled at edge ``s`` in the on state, the skip count rises
 by ``m`` x ROW_WIDTH/2 at edge ``s + 1``. When it was sampled in the on or the

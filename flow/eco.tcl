@@ -23,24 +23,7 @@ proc report_state {when} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Each net's pins, with their cells' masters and places
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
 report_state "before repair"
-set before [net_pins $block]
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -58,8 +41,8 @@ repair_timing -hold -hold_margin $hold_margin
 report_state "after repair"
 
 # Legalize only the new and resized cells
-# Every other cell is locked, so that its wires stay where they were and
-# only the nets of new and resized cells are routed again.
+# Every other cell is locked, so that the global routes of its nets stay
+# as they were.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -76,65 +59,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take up the wires of every net whose pins changed or moved
-proc destroy_wires {block names} {
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-set after [net_pins $block]
-set changed {}
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        lappend changed $name
-    }
-}
-destroy_wires $block $changed
-puts "eco: [llength $changed] nets to route again"
-
-# Route the changed nets
-# A pin left without an access point (DRT-1231) sits on a net that was
-# not taken up; that net's wires are taken up as well and routed again on
-# the guides it has.
+# Route every signal net again on the guides
+# Kept wires over the gaps that the new and resized cells filled gave
+# 19,837 router violations, 10,738 of them met1 shorts, which fell by only
+# a sixth an iteration. A whole detailed route on the guides converges as
+# the first one did.
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-proc route_changed {pass} {
-    global block report_dir route_iterations
-    set log $report_dir/5_3_eco_route_$pass.log
-    tee -file $log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-    set nets {}
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-        if {![string match *DRT-1231* $line]} {
-            continue
-        }
-        foreach token [split [regsub -all {[(){},:]} $line " "]] {
-            set token [string trimright $token .]
-            set net [$block findNet $token]
-            set slash [string last / $token]
-            if {$net eq "NULL" && $slash > 0} {
-                set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-                if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]] ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] 1
-            }
-        }
+set taken 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
     }
-    close $file
-    return [dict keys $nets]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+    }
 }
-set unreached [route_changed changed]
-if {[llength $unreached] > 0} {
-    puts "eco: [llength $unreached] nets with pins out of reach (DRT-1231), routed again"
-    destroy_wires $block $unreached
-    route_changed unreached
-}
+puts "eco: wires of $taken nets taken up"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
     puts "eco: antenna repair, round $round"
     repair_antennas $antenna_diode -iterations 1

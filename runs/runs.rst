@@ -34,6 +34,11 @@ cts-11      215c903+   tree          +0.096    0.000     +0.047    --        -- 
 route-3     df48020+   routed        +0.031    0.000     +0.047    0         0      6 antenna nets
 eco-1       e9292ad+   eco, stopped  +0.377    0.000     -0.007    --        --     stopped in DRT
 signoff-2   e9292ad+   sign-off      +0.377    0.000     -0.005    --        0      47,730, 48.46%
+place-3     d553a18    placement     +0.433    0.000     +0.087    0         --     42,744, 47.54%
+cts-12      71fb9ac    tree          +0.212    0.000     +0.092    --        --     port offset 0.212
+route-4     71fb9ac    routed        -0.206    -1.053    +0.098    0         0      0 antenna nets
+eco-2       71fb9ac    eco, stopped  +0.188    0.000     +0.100    --        --     stopped in DRT
+signoff-3   71fb9ac+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records
@@ -49,6 +54,9 @@ Records
 - ``cts-6.rst``: the SRAM clock tree rebuilt for slew
 - ``route-3.rst``: the tree of cts-11 to the final database, the eco stage
   stopped, and the whole sign-off on it (signoff-2)
+- ``route-4.rst``: the FRAME_HEIGHT RTL from synthesis (place-3, cts-12,
+  route-4), the eco stage rewritten after eco-2, and the sign-off of
+  route-4's database without it (signoff-3)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.

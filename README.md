@@ -14,7 +14,7 @@ clock.
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture shows the placed block (run `place-2`): the four history FIFOs in
+The picture shows the placed block (run `place-3`): the four history FIFOs in
 the north macro row, the five ring SRAMs in the south row, and the logic band
 between them, coloured by unit where the cell names keep it (long filter red,
 short filter blue, merge purple, input green, ring orange, FIFOs cyan and
@@ -22,60 +22,56 @@ olive, registers brown).
 
 ## Status
 
-The RTL is frozen at commit `3cc4c4d`: window width 7, latency 16 clocks
-(stated in `doc/interface.rst`), 30,107 cells at synthesis, core 3,760.04 by
-1,702.72 um and die 3,780.28 by 1,724.48 um at 46.00% starting utilization.
-Since then an RTL change needs a reason from a report, a review or a failing
-test, written in its commit.
+The RTL was first frozen at `3cc4c4d` and changed once since, at `d553a18`,
+for two findings of a second design review (`doc/design_review.rst`,
+findings 13 and 14): a FRAME_HEIGHT register with the handling of missing
+short rows, and SRAM derates taken from the kit's corner ratios. Latency
+stayed 16 clocks (`doc/interface.rst`). The block now synthesizes to
+31,201 cells, and the floorplan derives a core of 3,760.04 by 1,710.88 um
+and a die of 3,780.28 by 1,732.64 um at 45.96%.
 
-The block is **not signed off**. The first whole sign-off run (`signoff-1`:
-`signoff run signoff/kangaroo_tnr.toml` on the database of run `route-2`, the
-first routed one, built from the frozen RTL) ended in SIGNOFF FAIL with
-five checks open, each listed with its figure in `signoff/pending`. Every other check passed, DRC and LVS
-included. The flow scripts of that run were committed in `df48020` together
-with the first changes aimed at its open items, whose run had not finished at
-that commit; `runs/route-2.rst` records the run and the planned fixes. The
-A second whole sign-off (`signoff-2`, on the database of run `route-3`, built
-by the committed flow with the rebuilt SRAM clock tree) also failed: setup
-+0.377 ns at ss, but hold -0.005 ns at ff on one endpoint, 211 slew misses,
-pix_clk port registers up to 0.559 ns from the mean (limit 0.5), 6 antenna
-nets and the record. Capacitance is clean there. `signoff/pending` and the
-path excerpts in `runs/` follow signoff-2; the table below gives signoff-1.
-The repair stage on extracted parasitics (`make eco`) was stopped before its
-route finished and is not in either run. The
-placement figures come from run `place-2`, which `.ci/run` repeated on a
-clean checkout of `1399bf0` with the same figures (11 minutes for the whole
-CI script).
+The block is **not signed off**. The latest whole sign-off, `signoff-3`,
+ran on the database of run `route-4` (this RTL, the flow of `71fb9ac`,
+finished without the eco stage, which had not converged) through a copy of
+the configuration that differs only in where the files lie. It passed 25
+checks, DRC, LVS, equivalence, setup, hold, port skew and antennas
+included, and failed only slew: 588 pins over 0.5 ns at ss (diodes on nets
+repaired before antenna repair, clock leaf inputs, SRAM address pins) and
+37 register clock pins over 150 ps at tt. `signoff/pending` lists them with
+their causes, and `runs/route-4.rst` records the runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.481 ns | signoff-1 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.017 ns | signoff-1 |
-| shift mode at 50 ns | slack >= 0 | setup +3.83 ns, hold +0.017 ns | signoff-1 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.160 ns | place-2, repeated by `.ci/run` at `1399bf0` |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.188 ns | signoff-3 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.066 ns | signoff-3 |
+| shift mode at 50 ns | slack >= 0 | setup +3.31 ns, hold +0.066 ns | signoff-3 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | +0.433 ns | place-3, repeated by `.ci/run` at `71fb9ac` |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 30,098 synthesized, 45,711 placed | signoff-1 |
-| starting utilization | 46% +/- 1 | 46.00% (48.2% routed) | place-2, signoff-1 |
-| outline | about 2:1, long side west to east | core 3,760.04 x 1,702.72 um (2.2) | place-2 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.6 mV) | signoff-1 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-1 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | signoff-1 |
-| antennas | none | 1 net (SRAM clock pin) | signoff-1, open |
-| clock slew at tt | <= 150 ps | 703 ps, 64 of 6,035 pins | signoff-1, open |
-| slew and capacitance | Liberty and SDC limits | 549 pins over slew at ss (SRAM clock pins up to 1.98 ns), 9 SRAM dout1 pins over capacitance | signoff-1, open |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-1 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-1 |
-| power, workload | (recorded) | 113 mW, 82.5 mW of it in the SRAMs | signoff-1 |
+| cells | about 36,000 (at most 72,000) | 31,201 synthesized, 47,101 routed | place-3, signoff-3 |
+| starting utilization | 46% +/- 1 | 45.96% (48.3% routed) | place-3, signoff-3 |
+| outline | about 2:1, long side west to east | core 3,760.04 x 1,710.88 um (2.2) | place-3 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.7 mV) | signoff-3 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-3 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | signoff-3 |
+| antennas | none | 0 nets | signoff-3 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.452 ns | signoff-3 |
+| clock slew at tt | <= 150 ps | 430 ps, 37 of 6,262 pins | signoff-3, open |
+| slew and capacitance | Liberty and SDC limits | 588 pins over slew at ss, capacitance clean | signoff-3, open |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-3 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-3 |
+| power, workload | (recorded) | 115.5 mW, 82.5 mW of it in the SRAMs | signoff-3 |
 
-Figures that rest on the SRAM's typical-only Liberty (its paths at ss and ff,
-with a 10% derate) are estimates.
+Figures of paths through an SRAM rest on its typical-only Liberty, derated
+by 2.30 late and 0.42 early (specification, section SRAM timing), and are
+estimates.
 
-Closed: the specification and interface, the reference model and its cases,
-the RTL, the testbench with its twelve runs, coverage and mutants, the motion
-loop proof, the four-state reset check, the scan shift check (SCAN PASS on the
-routed database of run route-2, nine chains of 354 to 712 flops), the constraints, the flow to GDS, and the first whole
-sign-off run. Open: the items in `signoff/pending`.
+Closed: the specification and interface, the reference model and its
+cases, the RTL, the testbench with its twelve runs, coverage and mutants,
+the motion loop proof, the four-state reset check, the SRAM derate check,
+the scan shift check (SCAN PASS on the routed database of run route-2; not
+yet run on route-4), the constraints, and the flow to GDS. Open: the items
+in `signoff/pending` and the record run.
 
 ## Using the repository
 
@@ -90,9 +86,10 @@ sign-off run. Open: the items in `signoff/pending`.
 | `make check-placed` | Holds the placed design to the floorplan and scan targets |
 | `make check-early` | `signoff run --early` on the placed database |
 | `make scan-check` | Shifts a pattern through all nine scan chains of the netlist |
+| `make derate-check` | Holds the SRAM derates of the constraints to the kit's corner ratios |
 
-`.ci/run` runs the cases check, the loop proof, the test command, the flow
-through placement and the two placed-design checks. Make `build/` a link to a
+`.ci/run` runs the cases check, the loop proof, the derate check, the test
+command, the flow through placement and the two placed-design checks. Make `build/` a link to a
 folder outside the checkout before a long run.
 
 The project needs these installed tools: `signoff` (the sign-off command, which
