@@ -109,8 +109,9 @@ fails:
 
 - ``electrical``: 588 pins over 0.5 ns at ss. 380 are antenna diodes on
   nets whose drivers were sized at global route before the diodes went in
-  (worst 0.905 ns), 75 are clock leaf buffer inputs (up to 0.596 ns), and
-  91 are ring SRAM address pins (up to 0.666 ns).
+  (worst 0.905 ns), 75 are clock leaf buffer inputs (up to 0.596 ns), 11
+  are ring SRAM address pins (up to 0.666 ns), and the rest are data and
+  clock pins elsewhere.
 - ``clocks``: 37 of 6,262 register clock pins over 150 ps at tt, the worst
   430 ps at ``u_reorder.write_data[15]``.
 
