@@ -131,4 +131,6 @@ cells, utilization                     47,730,      47,101,      --
                                        48.46%       48.32%
 =====================================  ===========  ===========  =========
 
-The scan shift check and the clock report were not run on this database.
+On the same database ``make scan-check`` shifted through all nine chains
+(726 to 748 flops on pix_clk, 365 on pclk) and printed SCAN PASS, and
+``make four-state`` passed on the RTL. The clock report was not run on it.

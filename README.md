@@ -69,8 +69,8 @@ estimates.
 Closed: the specification and interface, the reference model and its
 cases, the RTL, the testbench with its twelve runs, coverage and mutants,
 the motion loop proof, the four-state reset check, the SRAM derate check,
-the scan shift check (SCAN PASS on the routed database of run route-2; not
-yet run on route-4), the constraints, and the flow to GDS. Open: the items
+the scan shift check (SCAN PASS on route-4's final database, nine chains of
+365 to 748 flops), the constraints, and the flow to GDS. Open: the items
 in `signoff/pending` and the record run.
 
 ## Using the repository
