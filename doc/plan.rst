@@ -293,9 +293,11 @@ setup and hold checks by the late ratio only: 2.30 for late arcs, the 95th perce
 the standard cells' delay tables (2.188) with the 5% OCV on top, and 0.42
 for early arcs, the 5th percentile of the ff-to-tt ratio (0.448) less 5%.
 ``make derate-check`` measures the ratios again from the kit's Liberty files
-and fails when the constraints fall short of them. Figures of paths through
-an SRAM remain estimates, because the macro's bit lines and sense amplifiers
-need not scale like the standard cells.
+and fails when the constraints fall short of them. With these derates the
+half-cycle read into the capture registers kept 1.67 ns of slack at ss and
+the SRAM inputs 4.84 ns (sign-off parasitics of run signoff-3). Figures of
+paths through an SRAM remain estimates, because the macro's bit lines and
+sense amplifiers need not scale like the standard cells.
 
 Clocks and resets
 -----------------
