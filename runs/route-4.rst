@@ -87,9 +87,34 @@ With the unchanged cells locked and only the changed nets taken up, the
 detailed route still started from 19,837 violations, 10,738 of them met1
 shorts, where the new and resized cells filled gaps under kept wires. It
 fell to 11,160 in three iterations of about 4 to 13 minutes and was
-stopped. The stage now takes up every signal wire after legalization and
-routes the block again on the kept global routes, as the first detailed
-route did (eco-3).
+stopped. The stage was then changed to take up every signal wire after
+legalization and route the block again on the kept global routes, as the
+first detailed route had done (eco-3).
+
+Eco stage (eco-3, stopped)
+--------------------------
+
+eco-3 repeated eco-2's repair with the same figures and then routed all
+43,889 signal nets again. It started from 23,218 violations (the first
+detailed route from 19,017) and fell fast at first, but its last iterations
+ran on one thread for 9 minutes each over a few dense spots of met1::
+
+    eco: wires of 43889 nets taken up
+    [INFO DRT-0199]   Number of violations = 23218.
+    [INFO DRT-0199]   Number of violations = 12383.
+    [INFO DRT-0199]   Number of violations = 1690.
+    [INFO DRT-0199]   Number of violations = 364.
+    [INFO DRT-0199]   Number of violations = 364.
+
+It was stopped after 14 iterations and 67 minutes of routing, with 364
+violations left (315 of them met1 shorts and spacing), so that the session
+could land. The first detailed route of the same placement reached 0 in 15
+iterations and 25 minutes, so the 615 new and resized cells, legalized into
+the gaps between locked cells, are the likely cause; that was not measured.
+Two ways remain open: give the repair a placement padding so that new cells
+do not pack against their neighbours, or move the slew repair of the
+diodes' nets ahead of detailed routing by repairing again after antenna
+repair at global route.
 
 signoff-3
 ---------

@@ -32,8 +32,9 @@ and a die of 3,780.28 by 1,732.64 um at 45.96%.
 
 The block is **not signed off**. The latest whole sign-off, `signoff-3`,
 ran on the database of run `route-4` (this RTL, the flow of `71fb9ac`,
-finished without the eco stage, which had not converged) through a copy of
-the configuration that differs only in where the files lie. It passed 25
+finished without the eco stage, whose two attempts did not converge)
+through a copy of the configuration that differs only in where the files
+lie. It passed 25
 checks, DRC, LVS, equivalence, setup, hold, port skew and antennas
 included, and failed only slew: 588 pins over 0.5 ns at ss (diodes on nets
 repaired before antenna repair, clock leaf inputs, SRAM address pins) and
