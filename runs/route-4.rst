@@ -159,3 +159,16 @@ cells, utilization                     47,730,      47,101,      --
 On the same database ``make scan-check`` shifted through all nine chains
 (726 to 748 flops on pix_clk, 365 on pclk) and printed SCAN PASS, and
 ``make four-state`` passed on the RTL. The clock report was not run on it.
+
+signoff-4
+---------
+
+The final files of signoff-3's folder were then copied into the flow's
+folder and signed off with the committed configuration and ``--record``,
+which wrote ``runs/signoff.csv``. The run took 27 minutes at 14 cores and
+gave signoff-3's figures::
+
+    SIGNOFF FAIL kangaroo_tnr (not signed off): 27 passed; failed: record; open: clocks, electrical
+
+``record`` failed only on its own pending row, which has been removed with
+the file written. Slew at ss and clock slew at tt remain open.

@@ -40,6 +40,7 @@ route-4     71fb9ac    routed        -0.206    -1.053    +0.098    0         0  
 eco-2       71fb9ac    eco, stopped  +0.188    0.000     +0.100    --        --     stopped in DRT
 signoff-3   71fb9ac+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
 eco-3       c726271    eco, stopped  +0.188    0.000     +0.100    --        --     364 DRT left
+signoff-4   7ac3a83+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records
@@ -57,7 +58,7 @@ Records
   stopped, and the whole sign-off on it (signoff-2)
 - ``route-4.rst``: the FRAME_HEIGHT RTL from synthesis (place-3, cts-12,
   route-4), two eco stages that did not converge (eco-2, eco-3), and the
-  sign-off of route-4's database without them (signoff-3)
+  sign-offs of route-4's database without them (signoff-3, signoff-4)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.
