@@ -83,58 +83,13 @@ set strap5_pitch 60.0
 # much above 68% did not route on this kit.
 set place_density 0.55
 
-# Clock tree
-set clock_port_buffer sky130_fd_sc_hd__buf_16
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size 20
-set clock_cluster_diameter 60.0
-
-# Long branches of every tree get a buffer every 600 um
-set clock_buffer_distance 600.0
-
-# The SRAM tree is repeated every 600 um, and delayed to the registers in
-# steps of one buffer, about 0.25 ns at ss
-set sram_repeater sky130_fd_sc_hd__clkbuf_16
-set sram_repeater_spacing 600.0
-set sram_delay_buffer sky130_fd_sc_hd__clkbuf_4
-set sram_delay_step 0.25
-set sram_delay_limit 12
-
-# Leaf buffer for registers that the tree hangs on its branches
-set branch_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-
-# Port registers earlier than this at ss are delayed by one buffer
-set port_offset_target 0.15
-set port_delay_buffer sky130_fd_sc_hd__clkbuf_8
-
-# Timing repair after the tree
-# The hold margin covers the step from estimated to extracted parasitics
-# at the fast corner, which took 0.054 ns from the worst endpoint.
-set setup_margin 0.05
-set hold_margin 0.1
-
-# Slew and capacitance are repaired 20% inside their limits, since the
-# SRAM address pins and read data came out 40% and 20% over them once
-# extracted.
-set slew_margin 20
-set cap_margin 20
-
-# Routing
+# Routing layers
+# The placement report and check read them too.
 set min_routing_layer met1
 set max_routing_layer met5
 set clock_min_layer met3
-set antenna_diode sky130_fd_sc_hd__diode_2
-set route_iterations 64
-set antenna_rounds 3
-set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Capacity kept back for global routing: met1 loses most to rails and cell
 # pins, met2 to pin access; met4 and met5 lose theirs to the power straps,
 # which the router already sees.
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.0 met5 0.0}
-
-# Views
-set liberty_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set extraction_rules [list slow $rules_dir/rules.openrcx.sky130A.max.calibre fast $rules_dir/rules.openrcx.sky130A.min.calibre]

@@ -174,23 +174,129 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $repeaters repeaters on the SRAM tree"
 
-# Delay the SRAM tree to its registers' mean arrival at the slow corner
-# A chain of buffers goes in front of its root, one at a time, while that
-# brings the two means closer.
+# Upsize the clock buffers that drive slow edges
+# Clock pins may see 150 ps at tt, about 0.27 ns at ss by the kit's delay
+# ratio. A buffer whose loads see more than the target at ss on placement
+# estimates takes the next size, a size a pass.
+set_propagated_clock [all_clocks]
+set upsized 0
+for {set pass 1} {$pass < [llength $clock_buffers]} {incr pass} {
+    set slow {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $clock_buffers] - 1} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $clock_slew_target} {
+                lappend slow [list $inst [lindex $clock_buffers [expr {$size + 1}]]]
+                break
+            }
+        }
+    }
+    foreach pair $slow {
+        lassign $pair inst master
+        $inst swapMaster [$db findMaster $master]
+    }
+    incr upsized [llength $slow]
+    estimate_parasitics -placement
+    if {[llength $slow] == 0} {
+        break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set slow_pins 0
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_target} {
+        incr slow_pins
+    }
+}
+puts [format "cts: %d clock buffers upsized for slew, %d register clock pins over %.2f ns (ss), worst %.3f ns" \
+    $upsized $slow_pins $clock_slew_target $worst]
+
+# Delay each SRAM clock pin to the registers around it at the slow corner
+# The half-cycle read and the write both see the offset between an SRAM's
+# clock and the registers within the neighbourhood that its paths reach. A
+# chain of buffers goes in front of the tree's root while every pin is
+# early by more than half a step, then in front of each pin while that pin
+# still is. With the root alone, the west ring SRAM lay 0.661 ns after its
+# registers.
 set ::clock_tree_built 1
+set registers {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match *dlclkp* [get_name [[$pin instance] cell]]]} {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        lappend registers [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# The registers' arrivals do not change while the SRAM tree is delayed,
+# so each pin's target is measured once.
+proc sram_offsets {clock iterms} {
+    global registers sram_neighbourhood dbu sram_targets
+    set offsets {}
+    foreach iterm $iterms {
+        if {![info exists sram_targets($iterm)]} {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set around {}
+            foreach register $registers {
+                lassign $register pin rx ry
+                if {abs($rx - $x) + abs($ry - $y) <= $sram_neighbourhood * $dbu} {
+                    set latency [clock_latency $pin $clock]
+                    if {[dict exists $latency slow]} {
+                        lappend around [dict get $latency slow]
+                    }
+                }
+            }
+            set sram_targets($iterm) [expr {[llength $around] > 0 ? [tcl::mathop::+ {*}$around] / [llength $around] : [mean_clock_arrival $clock slow]}]
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        sta::worst_slack_cmd max
+        lappend offsets [expr {[dict get [clock_latency $pin $clock] slow] - $sram_targets($iterm)}]
+    }
+    return $offsets
+}
 foreach {clock iterms} $sram_trees {
-    set pins [get_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
     for {set step 0} {$step <= $sram_delay_limit} {incr step} {
-        set target [mean_clock_arrival $clock slow]
-        set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get [clock_latency $pin $clock] slow}]] / [llength $pins]}]
-        puts [format "cts: %s SRAMs at %.3f ns, registers at %.3f ns (ss), %d delay buffers" $clock $mean $target $step]
-        if {$mean >= $target - $sram_delay_step / 2} {
+        set offsets [sram_offsets $clock $iterms]
+        set latest [tcl::mathfunc::max {*}$offsets]
+        puts [format "cts: %s SRAM pins %.3f to %+.3f ns from their registers (ss), %d root delay buffers" \
+            $clock [tcl::mathfunc::min {*}$offsets] $latest $step]
+        if {$latest >= -$sram_delay_step / 2} {
             break
         }
         insert_buffer -load_pins [get_pins ${clock}_sram_root/A] -buffer_cell $sram_delay_buffer \
             -buffer_name ${clock}_sram_delay -net_name ${clock}_sram_delayed
         estimate_parasitics -placement
     }
+    set pin_buffers 0
+    foreach iterm $iterms {
+        for {set step 0} {$step < $sram_delay_limit} {incr step} {
+            if {[lindex [sram_offsets $clock [list $iterm]] 0] >= -$sram_delay_step / 2} {
+                break
+            }
+            set box [$iterm getBBox]
+            insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+                -buffer_cell $sram_delay_buffer -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name ${clock}_sram_pin_delay -net_name ${clock}_sram_pin_delayed
+            estimate_parasitics -placement
+            incr pin_buffers
+        }
+    }
+    set offsets [sram_offsets $clock $iterms]
+    puts [format "cts: %s SRAM pins %+.3f to %+.3f ns from their registers (ss), %d pin delay buffers" \
+        $clock [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $pin_buffers]
 }
 detailed_placement
 

@@ -1,6 +1,7 @@
 # Kangaroo-TNR parasitics
 
 source flow/setup.tcl
+source flow/config_route.tcl
 set stage $::env(STAGE)
 set corner $::env(VIEW_CORNER)
 read_db $flow_dir/$stage.odb

@@ -14,7 +14,12 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 # Stage inputs
 FLOW_RTL := $(RTL_FILE_LIST) $(shell sed -e 's://.*::' -e 's:\#.*::' -e '/^ *+/d' $(RTL_FILE_LIST) 2>/dev/null)
 FLOW_VIEWS := $(FLOW_DIR)/macros/$(FLOW_SRAM).lef $(FLOW_DIR)/macros/$(FLOW_SRAM)_TT_1p8V_25C.lib
-FLOW_SESSION := flow/config.tcl flow/setup.tcl $(FLOW_VIEWS) $(FLOW_CELL_LIBS)
+# Synthesis, floorplan and placement read flow/config.tcl; the later
+# stages read flow/config_late.tcl as well, and the routing and view
+# stages flow/config_route.tcl.
+FLOW_SESSION_EARLY := flow/config.tcl flow/setup.tcl $(FLOW_VIEWS) $(FLOW_CELL_LIBS)
+FLOW_SESSION := $(FLOW_SESSION_EARLY) flow/config_late.tcl
+FLOW_ROUTE_SESSION := $(FLOW_SESSION) flow/config_route.tcl
 FLOW_SDC := constraints/func.sdc constraints/shift.sdc constraints/kangaroo_tnr.sdc /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan place FORCE
@@ -48,7 +53,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.digest
 	set -o pipefail; $(FLOW_ENV) yosys -c flow/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_synth.log
 
 # Floorplan, scan flops and power grid
-$(FLOW_DIR)/2_floorplan.digest: flow/floorplan.tcl flow/scan.tcl $(FLOW_SESSION) $(FLOW_DIR)/1_synth.v FORCE
+$(FLOW_DIR)/2_floorplan.digest: flow/floorplan.tcl flow/scan.tcl $(FLOW_SESSION_EARLY) $(FLOW_DIR)/1_synth.v FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.digest
@@ -56,7 +61,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.digest
 	set -o pipefail; $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
 
 # Placement, scan chains and timing repair
-$(FLOW_DIR)/3_place.digest: flow/place.tcl flow/scan.tcl $(FLOW_SESSION) $(FLOW_SDC) $(FLOW_DIR)/2_floorplan.odb FORCE
+$(FLOW_DIR)/3_place.digest: flow/place.tcl flow/scan.tcl $(FLOW_SESSION_EARLY) $(FLOW_SDC) $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.digest
@@ -97,7 +102,7 @@ $(FLOW_DIR)/reports/4_cts_clocks.txt: $(FLOW_DIR)/4_cts.odb scripts/clock_report
 
 # Global route, repair on its parasitics and antenna repair
 # The stage stops on any overflow, before detailed routing.
-$(FLOW_DIR)/5_1_global_route.digest: flow/global_route.tcl $(FLOW_SESSION) $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/5_1_global_route.digest: flow/global_route.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.digest
@@ -105,25 +110,15 @@ $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.digest
 	set -o pipefail; $(FLOW_OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_global_route.log
 
 # Detailed route and fill
-$(FLOW_DIR)/5_2_route.digest: flow/route.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_1_global_route.odb FORCE
+$(FLOW_DIR)/5_2_route.digest: flow/route.tcl $(FLOW_ROUTE_SESSION) $(FLOW_DIR)/5_1_global_route.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.digest
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
-# Repair on extracted parasitics, an ECO on the routed database
-# Slew, capacitance and hold misses that the estimates hid are repaired
-# with the routing kept, and only the nets that changed are routed again.
-$(FLOW_DIR)/5_3_eco.digest: flow/eco.tcl $(FLOW_SESSION) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route_slow.spef $(FLOW_DIR)/5_2_route_fast.spef FORCE
-	$(call flow_digest,openroad -version)
-
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.digest
-	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; $(FLOW_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
-
 # Final database, DEF, netlist and abstract, all written before extraction
-$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_3_eco.odb FORCE
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_2_route.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
@@ -131,23 +126,23 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 	set -o pipefail; $(FLOW_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
 
 # Parasitics of each corner, from a routed database
-$(FLOW_DIR)/%_slow.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+$(FLOW_DIR)/%_slow.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config_route.tcl
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; STAGE=$* VIEW_CORNER=slow $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$*_extract_slow.log
 
-$(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+$(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config_route.tcl
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; STAGE=$* VIEW_CORNER=fast $(FLOW_OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$*_extract_fast.log
 
 # Liberty of each corner and the SDC of each mode, one corner to a session
 # With both corners loaded, the fast view would take the slow clock-to-output.
-$(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/6_final_func.sdc &: flow/timing_view.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+$(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/6_final_func.sdc &: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
 	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=func $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_func.log
 
-$(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib: flow/timing_view.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_fast.spef
+$(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_fast.spef
 	set -o pipefail; VIEW_CORNER=fast VIEW_MODE=func $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_fast_func.log
 
-$(FLOW_DIR)/6_final_shift.sdc: flow/timing_view.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+$(FLOW_DIR)/6_final_shift.sdc: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
 	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=shift $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_shift.log
 
 # GDS, streamed by KLayout from the final DEF
@@ -172,10 +167,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_
 	mv $(@:.gds=.tmp.gds) $@
 
 # Hand-off views
-.PHONY: cts route eco finish gds lef liberty netlist spef sdc views
+.PHONY: cts route finish gds lef liberty netlist spef sdc views
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 lef: $(FLOW_DIR)/6_final.lef
@@ -192,18 +186,24 @@ views: gds lef liberty netlist spef sdc
 clock-report: $(FLOW_DIR)/6_final.odb spef
 	set -o pipefail; STAGE=6_final CLOCK_LIMITS="$(CLOCK_LIMITS)" $(FLOW_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_clock_report.log
 
+# Motion loop paths on the final layout with its extracted parasitics
+.PHONY: loop-report
+loop-report: $(FLOW_DIR)/6_final.odb spef
+	set -o pipefail; STAGE=6_final $(FLOW_OPENROAD) scripts/loop_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_loop_report.log
+
 # Whole sign-off: every stage to GDS, the sign-off command and the
 # project's own checks. Each step runs even when an earlier one failed, and
 # the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in views "signoff-run" four-state bench clock-report scan-check; do \
+	for step in views "signoff-run" four-state bench clock-report scan-check derate-check check-placed loop-report; do \
 		echo "signoff: make $$step"; \
 		if [ "$$step" = signoff-run ]; then \
-			signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed $$step"; \
+			signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed $$step"; \
 		else \
 			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 		fi; \

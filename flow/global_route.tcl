@@ -1,6 +1,7 @@
 # Kangaroo-TNR global route
 
 source flow/setup.tcl
+source flow/config_route.tcl
 read_db $flow_dir/4_cts.odb
 set block [ord::get_db_block]
 
@@ -42,6 +43,18 @@ proc route_globally {pass} {
     }
     puts "global_route: no overflow after $pass"
 }
+
+proc count_diodes {} {
+    global antenna_diode
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $antenna_diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
 route_globally placement
 
 # Repair slew, capacitance and timing on global-route parasitics
@@ -62,17 +75,34 @@ route_globally repair
 # 30% under the rule here. Repaired before the last route, 387 nets broke
 # the rule again and took three rounds of detailed routing.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+
+# Repair slew against the diodes' load, and route and repair antennas again
+# Drivers sized before the diodes went in left 380 diode pins over the slew
+# limit once extracted. Each round sizes and buffers the nets that gained
+# diodes, legalizes, routes the whole block again and repairs the antennas
+# that the new route made, until a round adds no diode.
+for {set round 1} {$round <= $global_antenna_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    detailed_placement
+    route_globally "antenna round $round"
+    set before [count_diodes]
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    set added [expr {[count_diodes] - $before}]
+    puts "global_route: antenna round $round added $added diodes"
+    if {$added == 0} {
+        break
+    }
+}
 check_antennas -report_file $report_dir/5_1_antennas.txt
 check_placement -verbose
 
 # Count the diodes, and those on clock nets, which no later repair mends
-set diodes 0
 set clock_diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $antenna_diode} {
         continue
     }
-    incr diodes
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -80,12 +110,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "global_route: $diodes antenna diodes, $clock_diodes on clock nets"
+puts "global_route: [count_diodes] antenna diodes, $clock_diodes on clock nets"
 
 estimate_parasitics -global_routing
 puts [format "global_route: setup WNS %.3f ns TNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+puts [format "global_route: %d slew and %d capacitance misses on global-route parasitics" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_1_electrical.txt
 
 # Write the database
 write_db $flow_dir/5_1_global_route.odb.tmp

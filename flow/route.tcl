@@ -1,6 +1,7 @@
 # Kangaroo-TNR detailed route
 
 source flow/setup.tcl
+source flow/config_route.tcl
 read_db $flow_dir/5_1_global_route.odb
 set block [ord::get_db_block]
 

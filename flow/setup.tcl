@@ -1,6 +1,7 @@
 # Kangaroo-TNR session setup
 
 source flow/config.tcl
+source flow/config_late.tcl
 set_thread_count $threads
 set report_dir $flow_dir/reports
 file mkdir $report_dir

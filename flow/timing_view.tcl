@@ -3,6 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 source flow/setup.tcl
+source flow/config_route.tcl
 read_db $flow_dir/6_final.odb
 read_spef $flow_dir/6_final_$corner.spef
 

@@ -25,31 +25,12 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
 }
 
 # Load the layout with the tree propagated
-# An SRAM clock pin is compared with the registers within this many
-# microns of it, which its read and write paths reach.
-set sram_neighbourhood 300.0
-read_db $database
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# An SRAM clock pin is compared with the registers within
+# sram_neighbourhood microns of it, which its read and write paths reach.
+source scripts/read_stage.tcl
 set ::clock_tree_built 1
-read_constraints func
-set spef_files {}
-foreach corner {slow fast} {
-    set spef $flow_dir/${stage}_$corner.spef
-    if {[file exists $spef]} {
-        dict set spef_files $corner $spef
-    }
-}
-if {[dict size $spef_files] == 2} {
-    dict for {corner spef} $spef_files {
-        puts "clock_report: reading $spef"
-        read_spef -corner $corner $spef
-    }
-    set parasitics extracted
-} else {
-    set_wire_estimates
-    estimate_parasitics -placement
-    set parasitics "placement estimates"
-}
+set parasitics [read_stage $stage]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 puts "clock_report: $stage, $parasitics"
 
 # Collect the clock pins of the registers and the SRAMs, clock gates left out

@@ -75,3 +75,9 @@ min = 75.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: the die that 46% starting utilization gives,
+# 3,780.28 x 1,732.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 6.56e6
