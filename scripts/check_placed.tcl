@@ -1,6 +1,7 @@
 # Placed design against the floorplan and scan targets
 
 source flow/config.tcl
+source scripts/scan_chains.tcl
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$flow_dir/3_place.odb"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$flow_dir/2_floorplan.odb"}]
 set failures 0
@@ -218,28 +219,6 @@ foreach {name side} {pix_clk west pclk south} {
 }
 
 # Scan chains
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set next ""
-        foreach pin {CLK A} {
-            if {[$inst findITerm $pin] ne "NULL"} {
-                set next [[$inst findITerm $pin] getNet]
-                break
-            }
-        }
-        set net $next
-    }
-    return ""
-}
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
@@ -256,38 +235,6 @@ verdict scan_flops [expr {$plain_flops == 0}] "[dict size $scan_flops] scan flop
 set expected_chains 0
 dict for {clock count} $planned_chains {
     incr expected_chains $count
-}
-# SCD pins and output ports that a net reaches through buffers
-proc reached {net} {
-    global scan_flops
-    set found {}
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || [dict exists $seen $net]} {
-            continue
-        }
-        dict set seen $net 1
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found port [$bterm getName]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD" && [dict exists $scan_flops $inst]} {
-                lappend found flop $inst
-            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    return $found
 }
 
 # Nets that scan_en reaches through buffers
@@ -308,59 +255,43 @@ while {[llength $queue] > 0} {
     }
 }
 
+# Fault a flop whose SCE is not on scan_en
+proc enable_fault {flop} {
+    global enable_nets
+    if {![dict exists $enable_nets [[$flop findITerm SCE] getNet]]} {
+        return [list enable "[$flop getName] has SCE off scan_en"]
+    }
+    return {}
+}
+
+# Trace each chain
 set chained 0
 set chain_clocks {}
 set successors {}
+set on_chain {}
 for {set chain 0} {$chain < $expected_chains} {incr chain} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    if {$scan_in eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    set trace [trace_chain $block $chain on_chain enable_fault]
+    set fault [dict get $trace fault]
+    if {$fault eq "no_port"} {
         verdict chains 0 "chain $chain has no scan_in or scan_out port"
         continue
     }
-    set net [$scan_in getNet]
-    set clocks {}
-    set length 0
-    set problem ""
-    set end ""
-    while {$problem eq ""} {
-        set flops {}
-        set ports {}
-        foreach {kind object} [reached $net] {
-            if {$kind eq "flop"} {
-                lappend flops $object
-            } else {
-                lappend ports $object
-            }
-        }
-        if {[llength $flops] > 1} {
-            set problem "the chain branches after $length flops"
-            break
-        }
-        if {[llength $flops] == 0} {
-            set end $ports
-            break
-        }
-        set next [lindex $flops 0]
-        if {$length > 0} {
-            dict set successors $previous $next
-        }
-        if {[dict get $scan_flops $next]} {
-            set problem "[$next getName] is on a chain twice"
-            break
-        }
-        dict set scan_flops $next 1
-        incr length
-        if {![dict exists $enable_nets [[$next findITerm SCE] getNet]]} {
-            set problem "[$next getName] has SCE off scan_en"
-        }
-        lappend clocks [clock_port [$next findITerm CLK]]
-        set net [[$next findITerm Q] getNet]
-        set previous $next
-    }
-    set clocks [lsort -unique $clocks]
-    if {$problem eq "" && ($length == 0 || "scan_out\[$chain\]" ni $end)} {
+    set flops [dict get $trace flops]
+    set length [llength $flops]
+    set problem [expr {$fault eq "none" ? "" : [dict get $trace detail]}]
+    if {$fault in {crossing open} || ($fault eq "none" && $length == 0)} {
         set problem "scan_out\[$chain\] is not driven by the chain's last flop"
     }
+
+    # Note each flop's successor and the clocks of the chain
+    foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+        dict set successors $flop $next
+    }
+    set clocks {}
+    foreach flop $flops {
+        lappend clocks [clock_port [$flop findITerm CLK]]
+    }
+    set clocks [lsort -unique $clocks]
     if {$problem eq "" && [llength $clocks] != 1} {
         set problem "it crosses clocks: $clocks"
     }

@@ -1,6 +1,7 @@
 # Scan chain trace
 
 source flow/config.tcl
+source scripts/scan_chains.tcl
 set scan_input $::env(SCAN_INPUT)
 set scan_dir $::env(SCAN_DIR)
 file mkdir $scan_dir
@@ -46,68 +47,12 @@ if {[file extension $scan_input] eq ".odb"} {
     puts "scan: wrote $scan_dir/$design.v without [join $physical {, }]"
 }
 
-# Clock port that reaches a pin through buffers and clock gates
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return "none"
-        }
-        set inst [$driver getInst]
-        set next "NULL"
-        foreach pin {CLK A} {
-            if {[$inst findITerm $pin] ne "NULL"} {
-                set next [[$inst findITerm $pin] getNet]
-                break
-            }
-        }
-        set net $next
-    }
-    return "none"
-}
-
-# SCD pins and output ports that a net reaches through buffers
-proc shift_loads {net} {
-    set found {}
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || [dict exists $seen $net]} {
-            continue
-        }
-        dict set seen $net 1
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found port [$bterm getName]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend found flop $inst
-            } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
-                lappend queue [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    return $found
-}
-
 # Count the scan flops of each clock
-set scan_flops {}
+set scan_flop_count 0
 set domain_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
-        dict set scan_flops $inst 0
+        incr scan_flop_count
         dict incr domain_flops [clock_port [$inst findITerm CLK]]
     }
 }
@@ -123,64 +68,27 @@ dict for {clock count} $scan_chains {
     }
 }
 
+# Fault a flop clocked from another port than its chain's
+proc planned_clock {planned flop} {
+    set clock [clock_port [$flop findITerm CLK]]
+    if {$clock ne $planned} {
+        return [list clock "[$flop getName] is clocked from $clock, not $planned"]
+    }
+    return {}
+}
+
 # Trace each chain from scan_in to scan_out
 # A fault is written as one word for the bench and explained here.
 set lines {}
 set faults 0
 set chained {}
+set on_chain {}
 for {set chain 0} {$chain < [llength $planned_clocks]} {incr chain} {
     set planned [lindex $planned_clocks $chain]
-    set length 0
-    set fault none
-    set detail ""
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    if {$scan_in eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
-        set fault no_port
-        set detail "scan_in\[$chain\] or scan_out\[$chain\] is missing"
-        set net "NULL"
-    } else {
-        set net [$scan_in getNet]
-    }
-    set last ""
-    while {$fault eq "none"} {
-        set flops {}
-        set ports {}
-        foreach {kind object} [shift_loads $net] {
-            if {$kind eq "flop"} {
-                lappend flops $object
-            } else {
-                lappend ports $object
-            }
-        }
-        if {[llength $flops] > 1} {
-            set fault branch
-            set detail "the chain branches to [llength $flops] flops after $length"
-        } elseif {[llength $flops] == 1} {
-            set next [lindex $flops 0]
-            if {![dict exists $scan_flops $next] || [dict get $scan_flops $next]} {
-                set fault loop
-                set detail "[$next getName] is reached a second time after $length flops"
-                continue
-            }
-            dict set scan_flops $next 1
-            incr length
-            set clock [clock_port [$next findITerm CLK]]
-            if {$clock ne $planned} {
-                set fault clock
-                set detail "[$next getName] is clocked from $clock, not $planned"
-            }
-            set net [[$next findITerm Q] getNet]
-            set last [$next getName]
-        } elseif {"scan_out\[$chain\]" in $ports} {
-            break
-        } elseif {[llength $ports] > 0} {
-            set fault crossing
-            set detail "the chain ends at [join $ports {, }] after $length flops"
-        } else {
-            set fault open
-            set detail "the chain ends after $length flops, at [expr {$last eq "" ? "scan_in\[$chain\]" : $last}]"
-        }
-    }
+    set trace [trace_chain $block $chain on_chain [list planned_clock $planned]]
+    set length [llength [dict get $trace flops]]
+    set fault [dict get $trace fault]
+    set detail [dict get $trace detail]
 
     # Check that the written netlist cannot join another driver to scan_out
     # A net that only shares the port's name is written as that port bit.
@@ -224,12 +132,7 @@ dict for {clock count} $domain_flops {
         incr faults
     }
 }
-set unchained 0
-dict for {inst on_chain} $scan_flops {
-    if {!$on_chain} {
-        incr unchained
-    }
-}
+set unchained [expr {$scan_flop_count - [dict size $on_chain]}]
 if {$unchained > 0} {
     puts "scan: $unchained scan flops are on no chain"
 }
