@@ -11,6 +11,7 @@ include formal/formal.mk
 include flow/flow.mk
 include tests/four_state/four_state.mk
 include scripts/scan_check.mk
+include eco/eco.mk
 
 .PHONY: all test check-early check-placed derate-check
 

@@ -12,8 +12,9 @@ unchanged; findings 13 and 14 failed and were fixed. Every fault is fixed in
 the specification. The last column names the test run (``+test=NAME``
 of the testbench) or the flow step that covers it. At the commit that the
 README names, every run named here passes, the loop proof passes and the
-floorplan measures 46.00%. The ECO's own run and proofs for finding 8 come with
-the ECO and do not exist yet.
+floorplan measures 46.00%. For finding 8 the ECO revision adds its own bench
+run and loop proof; its netlist equivalence proofs come with the ECO's layout
+and do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +97,12 @@ the ECO and do not exist yet.
      - The loop is two table selects in series, and the short states are
        registered a clock earlier. The ECO adds a 2-to-1 select after each
        table select.
-     - ``make prove-loop`` (restructured against chained loop); the ECO's
-       bench run and equivalence proofs, which come with the ECO.
+     - ``make prove-loop`` (restructured against chained loop);
+       ``make eco-prove-loop`` (restructured against chained loop, both with
+       the link), which fails with the select wired to the wrong lane;
+       ``motion_link`` on the ECO revision (``make eco-bench``), which
+       catches ten planted link faults (``make eco-faults``), among them
+       the odd table select fed from the unlinked even state.
    * - 9
      - 2.561 mm2 of macros, 0.45 mm2 of cells and 0.074 mm2 of taps on a
        3,760 by 1,880 um core is 43.6%, and the five bands add up to 1,864 um.

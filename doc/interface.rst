@@ -93,8 +93,10 @@ STAGGER, RATIO, THRESHOLD, MERGE, FRAME_HEIGHT and KNOT0 to KNOT16.
 =========  ==============  ======  ========================================================
 address    register        access  fields (reset value)
 =========  ==============  ======  ========================================================
-0x000      CONTROL         RW      [0] history enable (0). [1] motion link, reserved: reads
-                                   0 and ignores writes.
+0x000      CONTROL         RW      [0] history enable (0). [1] motion link enable (0) in
+                                   the ECO revision (see `ECO revision`_). In the base
+                                   revision bit 1 is reserved, so it reads 0 and ignores
+                                   writes.
 0x004      UPDATE          RW      [0] request (0). [1] acknowledge, read only (0).
 0x008      ROW_WIDTH       RW      [10:3] width in units of 8 pixels (160, that is 1,280
                                    pixels). [2:0] read 0.
@@ -443,3 +445,44 @@ is 16 clocks: a pair sampled at edge ``t`` leaves the east pin registers at
 edge ``t + 16``. It is the same for every pair, slot, stagger and
 configuration, and it was fixed at RTL freeze. The register table that makes
 it up is in the specification (Pipeline and latency).
+
+ECO revision
+------------
+
+The block is built in two revisions. Everything above describes the base
+revision. The ECO revision adds a motion link between the exposures for
+scenes such as a flickering LED, where the long exposure saturates and only
+the short exposure sees the change. Its ports, latency and other registers
+are those of the base revision.
+
+Motion link
+~~~~~~~~~~~
+
+While the link is on, a long-exposure pixel whose current value lies above
+the knee takes the motion state of the short-exposure pixel at the same
+position. Here ``c`` is the long pixel as it enters the long filter (the pixel
+read from the ring), ``knee`` is the knee field of MERGE, and ``F``, ``w`` and
+``hc`` are those of the specification (section Motion state)::
+
+    mL(x) = mS(x)                        if the link is on and c(x) > knee
+    mL(x) = F(mL(x-1), w(x), hc(x))      otherwise
+
+A pixel at the knee is not linked. The linked state stands for the long state
+everywhere it is used: in the long blend, in the motion field of the long
+history word, in the merge, and as the previous state of the next long pixel
+in the row. When only pixel 2k of a pair lies above the knee, pixel 2k+1
+therefore starts from mS(2k). The short exposure is not affected, and with
+the link off both exposures are filtered exactly as in the base revision.
+
+Switching the link
+~~~~~~~~~~~~~~~~~~
+
+CONTROL bit 1 is a configuration field and follows the rules of the others.
+It resets to 0, reads back as written, and a write to CONTROL while the update
+request or its acknowledge is high is refused with ``apb_pslverr`` and changes
+neither bit. A new value reaches the pixel side only through a configuration
+update, at the copy point of a frame, so the link is switched between frames
+and uses the knee that was copied with it. After ``pix_rst_n`` the link is off
+until the next copy. ``presetn`` clears bit 1 with the other registers, while
+the pixel side keeps the link that it last copied.
+

@@ -299,6 +299,34 @@ the SRAM inputs 4.84 ns (sign-off parasitics of run signoff-3). Figures of
 paths through an SRAM remain estimates, because the macro's bit lines and
 sense amplifiers need not scale like the standard cells.
 
+An SRAM's clock pin is balanced against the registers within 300 um of it,
+which its read and write paths reach, rather than against the block's mean.
+Each of its budgets bounds the offset between the two:
+
+=====================  ==========================  ================================================
+offset                 budget that it spends       bound
+=====================  ==========================  ================================================
+SRAM late, ss          half-cycle read             6.667 ns less 0.4 ns uncertainty, 1.22 ns
+                                                   clock-to-output (0.529 ns x 2.30), and the wire
+                                                   and setup to the capture register (2.72 ns in
+                                                   signoff-3): 2.3 ns
+SRAM late, ss and ff   write hold at the SRAM      the launching flop's least clock-to-output with
+                                                   the 5% early derate, plus the SRAM's 0.056 ns
+                                                   negative hold, less 0.05 ns uncertainty:
+                                                   0.50 ns at ss (0.523 ns) and 0.165 ns at ff
+                                                   (0.167 ns)
+SRAM early, ss         write setup at the SRAM     13.333 ns less uncertainty, launch, wire and
+                                                   0.24 ns setup: over 4 ns (4.84 ns of slack
+                                                   in signoff-3)
+=====================  ==========================  ================================================
+
+The write hold binds. It is budgeted with no wire and no hold buffer, so that
+none of the 50 inputs of an SRAM needs a delay cell, and it is held at both
+corners in either direction: 0.50 ns at ss and 0.165 ns at ff.
+``scripts/clock_report.tcl`` judges every SRAM clock pin against these
+bounds, and the clock tree stage delays each SRAM pin to its registers in
+steps of one buffer.
+
 Clocks and resets
 -----------------
 
@@ -340,10 +368,8 @@ band             height (um)   contents
 north strip      120.0         History pin registers and the FIFO pointers.
 north macro row  417           ``PF_long`` (MX), ``WB_long`` (R0), ``PF_short`` (MX),
                                ``WB_short`` (R0), west to east, 60 um channels.
-logic band       638.8         Input at the west, the ring read capture along its
-                               south edge, the long and short filters with their
-                               loops together at the centre, merge and output at the
-                               east.
+logic band       638.8         Every unit's logic, placed by the tool in the
+                               middle third of the band (see `Unit placement`_).
 south macro row  417           The five ring SRAMs, R0, 60 um channels. Write port
                                toward the south strip, ``dout1`` toward the logic
                                band.
@@ -361,6 +387,42 @@ The orientations put each FIFO's write port toward its source and its read port
 toward its sink, so the 64 bits of history in and out cross no macro, and the
 48 bits of pixel pairs run west to east inside the logic band.
 
+Unit placement
+~~~~~~~~~~~~~~
+
+The placer is given the pins and the macros and no region for any unit.
+It gathers the logic between x = 1,190 and 2,430 um of the 3,760 um core,
+about 1.8 mm from the end SRAMs of both rows. The table gives where each
+unit's cells lie in run place-4 (10th, 50th and 90th percentile of x) against
+the macros that it uses.
+
+==================  ======  ========================  ==========================================
+unit                cells   x, p10 / p50 / p90 (um)   macros and pins that it uses, x (um)
+==================  ======  ========================  ==========================================
+``u_input``         417     1,735 / 1,805 / 1,919     pixel pins at x = 0
+``u_reorder``       695     1,353 / 1,533 / 1,946     ring SRAMs at 63 to 3,718 (centre 1,890)
+``u_filter_long``   1,364   1,191 / 1,386 / 1,686     ``PF_long`` 434 to 1,117, ``WB_long``
+                                                      1,177 to 1,860
+``u_filter_short``  1,495   1,890 / 2,241 / 2,429     ``PF_short`` 1,920 to 2,603, ``WB_short``
+                                                      2,663 to 3,347
+``u_merge``         374     1,822 / 2,057 / 2,168     merged pins at x = 3,780
+``u_apb``           371     1,741 / 1,783 / 1,844     APB pins in the middle third of the south
+                                                      edge
+==================  ======  ========================  ==========================================
+
+This is the right place for each unit. Each filter lies between its prefetch
+and write-back SRAMs, so both history streams stay under 700 um. The ring's
+write address, data and enables go to all five SRAMs and their 160 read data
+bits come back to one selection, so the ring logic belongs at the ring's
+centre, where its longest bus is 1.8 mm. It sits 360 um west of the centre,
+pulled by the long filter that takes its read data. The 48 bits of pixel
+pairs cross 1.8 mm from the west pins and the 32 merged bits 1.7 mm to the
+east pins whichever side of the band the input and merge units take, since
+the ring and both filters need the pixel pairs and the merge needs both
+filters. Placement found 580 nets over 500 um long, which the repair
+buffers. These long nets are what antenna repair and slew repair work on,
+and they meet their port budgets, so no unit is given a region.
+
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal
 straps. The met5 straps run over the SRAMs and join their met4 rings. The grid
 is fed at both the west and east ends of every met5 strap, and the static drop
@@ -375,3 +437,158 @@ one on ``pclk``, stitched by location, with no chain crossing clocks or ending
 on a synchronizer's first stage. ``scan_mode`` holds the reset synchronizers
 bypassed and ``scan_en`` opens the clock gates. In ``shift`` both clocks run at
 50 ns with ``scan_en`` and ``scan_mode`` at 1, and in ``func`` both are 0.
+
+Motion loop proof
+-----------------
+
+The restructured loop and the loop as first written are proved equal by
+sequential equivalence from a common reset state, the method of
+"时序逻辑等效性的RTL设计和验证流程介绍" (Introduction to the RTL design and
+verification flow with sequential equivalence), section 设计验证 (design
+verification). A restructured pipeline needs this kind of proof rather than
+a combinational one, as "别再手动对比RTL和网表了!用Formality做形式等价验证(FEV)的完整避坑指南"
+(Formality formal equivalence verification guide) states in section 3.1
+流水线重组验证 (verifying pipeline restructuring). ``make prove-loop`` builds
+a miter of the two loops with Yosys for each configuration (``INPUT_STAGES``
+0 for the short filter, 1 for the long one), checks 12 clocks from reset, and
+then closes the proof by induction in at most 4 steps. An induction that does
+not close in 4 steps counts as a failure. Counterexamples are written to
+``build/formal``.
+
+ECO revision
+------------
+
+The ECO revision adds the cross-exposure motion link that the interface
+document specifies (section ECO revision). The link waits for the customer's
+image-quality approval on LED-flicker scenes, so both revisions ship. The
+base sources stay as they are and still build the frozen database. The RTL,
+model, generator and proof changes of the ECO are kept as one patch,
+``eco/motion_link.patch``, which make applies to a copy of the tree in
+``build/eco/tree``.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The link lands in the long filter's motion loop. The loop already passes two
+table selects in series, ``m(2k) = T0[m(2k-1)]`` and ``m(2k+1) = T1[m(2k)]``,
+and the ECO places a 2-to-1 select after each of them that passes the short
+state in place of the table entry. The short filter loads its loop register
+at ``t + 8``, a clock before the long filter at ``t + 9``, so both short
+states of the pair are in registers while the long loop runs (design review,
+finding 8).
+
+The knee comparisons work on registered values outside the loop. The long
+filter carries the current pixel no further than ``t + 1``, so at ``t + 8``
+the pixel is rebuilt as ``h + (c - h)`` from the taps of its history and
+difference delay lines, which hold the pair at that edge, and compared with
+the shadow knee. Each lane's result is gated with the shadow enable and
+drives that lane's select. Each comparison therefore costs a 12-bit adder as
+well as the comparator, and no flops.
+
+The ECO adds two flops: ``u_apb.control_link`` on ``pclk`` (CONTROL bit 1,
+behind the CONTROL clock gate) and ``u_config.cfg_link`` on ``pix_clk``, its
+shadow, loaded at ``cfg_load`` with the other shadow registers. The copy is a
+qualified crossing like the rest of the configuration. The latency stays at
+16 clocks.
+
+The flow's synthesis script gives 31,201 cells for the base RTL and 31,367
+for the patched RTL, with one more ``dfrtp`` and one more ``dfxtp``. The link
+logic alone, synthesized with the same mapping, gives 173 cells, so the 166
+added cells are almost all the two adders, comparators and selects. That is
+about twice the 80 gates planned, because of the adders, and leaves 84 of the
+250 cells that the ECO may add or move before placement adds any buffers.
+
+Building and checking the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every target below starts from ``make eco-tree``, which rebuilds
+``build/eco/tree`` from the checkout.
+
+==============================  ==============================================================
+command                         what it does
+==============================  ==============================================================
+``make eco-tree``               Copies ``rtl``, ``model``, ``tb``, ``formal``, ``tests`` and
+                                ``design.json`` into ``build/eco/tree`` and applies the
+                                patch. It fails when a hunk does not apply without fuzz.
+``make eco-patch``              Writes the patch again from an edited ``build/eco/tree``.
+                                After a change to the base, ``make eco-tree eco-patch``
+                                carries the patch over.
+``make eco-cases``              Builds the patched model and writes ``tests/eco_cases``.
+``make eco-cases-check``        Regenerates every case with the patched model and compares
+                                it with the committed cases.
+``make eco-bench``              Runs every base run with the link off and the ECO run on the
+                                patched RTL.
+``make eco-faults``             Plants ten faults in the link, one at a time, and requires
+                                the ``motion_link`` run to fail on each. ``ECO_FAULTS``
+                                picks some of them by name.
+``make eco-prove-loop``         Proves the patched loop equal to the patched chained loop.
+``make eco-prove-loop-fault``   Wires the even pixel's select to the odd short state and
+                                requires the proof to fail.
+``make eco-test``               Runs the function checks of
+                                ``signoff/kangaroo_tnr_eco.toml``.
+==============================  ==============================================================
+
+The sign-off configuration of the revision, ``signoff/kangaroo_tnr_eco.toml``,
+reads ``build/eco/tree/design.json``, so you run ``make eco-tree`` before
+``signoff run``.
+
+Cases and runs
+~~~~~~~~~~~~~~
+
+The patched generator writes two cases to ``tests/eco_cases``. The
+``motion_link`` case sends 16 frames of 256 pixels at stagger 1. Its rows hold
+four bands of 64 pixels: a flickering LED (saturated long pixels over short
+pixels that switch on and off from frame to frame), long pixels within two of
+the knee in every pairing of the two lanes, a long block that moves, mostly
+below the knee, over a still short exposure, and random pixels. The link is
+off in frames 0 and 1, on in frames 2 to 5 with the knee raised from 2048 to
+3000 in frame 5, off in frame 6 and on again from frame 7. In frame 3 a write
+to CONTROL is refused while an update is pending. ``pix_rst_n`` falls in
+frame 8 with the link on, and an access follows its release at once. The
+block ignores frame 9, which starts at the first edge after the release, runs
+frame 10 on the reset values and takes the link again from frame 11.
+``presetn`` falls in frames 12 and 15 while the pixel side keeps its link.
+The first release is followed by an access in its first cycle, and the
+second by none for 300 clocks, with bit 1 of the last write data set, so that
+only the reset can clear the bit. In the model's count, 4,919 long pixels
+take the short state, 3,161 of them with a change, and 1,315 pairs have one
+pixel above the knee and the other not.
+
+The second case is the revision's own ``missing_rows``. That run writes 0x3
+to CONTROL and reads it back, which gives 3 in the ECO revision and 1 in the
+base. All other base cases come out of the patched model byte for byte with
+the link off, and ``make eco-cases-check`` holds them to that.
+
+The sign-off bench takes at most twelve runs, so the revision's
+``design.json`` lists the base runs without ``slots``, with ``missing_rows``
+from ``tests/eco_cases``, and adds ``motion_link``. ``slots`` is left out
+because the ECO does not touch the ring, and ``make eco-bench`` still runs it
+with all other base runs.
+
+The faults of ``make eco-faults`` cover the selects (the even select fed
+from the odd short state, the odd select left out, the odd table select fed
+from the unlinked even state), the comparisons (true at the knee, the odd
+lane's taken from the even lane, taps a clock early, the enable ignored) and
+the register (copy, read back and reset value). The reset value of the shadow ``cfg_link`` is left
+out, because no output can show it. After ``pix_rst_n`` history stays off
+until the next copy, which loads the bit, and without history both
+exposures pass through the same motion states.
+
+Results
+~~~~~~~
+
+========================================  ====================================================
+check                                     result
+========================================  ====================================================
+``make eco-cases-check``                  11 base cases byte for byte, 2 ECO cases match
+``make eco-bench``                        13 of 13 runs pass, latency 16 clocks for every pair
+``make eco-test`` (12 runs)               coverage 100% of 684 lines and 382 branches,
+                                          mutants 30 of 30 and 20 of 20 caught
+``make eco-faults``                       10 of 10 faults caught by the ``motion_link`` run
+``make eco-prove-loop``                   both configurations pass, bounded and by induction
+``make eco-prove-loop-fault``             counterexample from reset in both configurations
+========================================  ====================================================
+
+None of the mutants that sign-off drew lies in the link logic, which is why
+the faults above were planted by hand. The layout checks of the revision,
+its equivalence proofs and its gate-level runs are not part of these results.

@@ -11,8 +11,10 @@ if {![file exists $database]} {
 # Read the limits from the command line, as name=ns pairs
 # Without one, a port register may lie 3% of the period or 500 ps from
 # its clock's mean, whichever is larger, the specification's bound for a
-# block with macros. An SRAM is held to the same against the registers
-# around it.
+# block with macros. An SRAM clock pin may lie from the registers around
+# it by the write hold budget of the plan's SRAM timing section, 0.50 ns
+# at ss and 0.165 ns at ff.
+set macro_bounds {slow 0.50 fast 0.165}
 set limits {}
 if {[info exists ::env(CLOCK_LIMITS)]} {
     foreach pair $::env(CLOCK_LIMITS) {
@@ -82,8 +84,8 @@ foreach clock {pix_clk pclk} {
     }
     set period [get_property [get_clocks $clock] period]
     set bound [expr {max(0.03 * $period, 0.5)}]
-    set clock_limits [dict merge [list port_offset $bound macro_offset $bound] $limits]
     foreach corner {slow fast} {
+        set clock_limits [dict merge [list port_offset $bound macro_offset [dict get $macro_bounds $corner]] $limits]
         set values {}
         set ports {}
         dict for {pin latency} [dict get $sinks $clock] {
