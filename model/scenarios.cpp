@@ -267,6 +267,54 @@ void build_gaps(TestCase& test)
         stimulus.idle(30);
     }
 
+    // Long rows of a few beats at stagger 0, each followed by its short row
+    // after a few idle clocks. A row is listed as {index, beats, idle clocks}.
+    Config tight = history_config(128, 0, 6);
+    FrameShape narrow;
+    narrow.width = 128;
+    narrow.rows = 6;
+    narrow.stagger = 0;
+    narrow.row_gap = 6;
+    auto short_long_rows = [&narrow](std::vector<std::array<int, 3>> rows) {
+        FrameShape shape = narrow;
+        shape.shape_row = [rows](bool is_short, int index, RowShape& row) {
+            for (const auto& listed : rows) {
+                if (!is_short && index == listed[0]) {
+                    row.beats = listed[1];
+                    row.gap_after = listed[2];
+                }
+            }
+        };
+        return shape;
+    };
+
+    // Take the new configuration in a frame of full rows
+    emit(stimulus, frames, scene, 5, narrow);
+    stimulus.idle(40);
+    emit(stimulus, frames, scene, 6, short_long_rows({{1, 4, 4}, {2, 6, 1}, {3, 6, 2}, {4, 6, 4}, {5, 8, 0}}));
+    stimulus.idle(40);
+
+    // L0 goes into the slot that the previous frame's last short row read
+    emit(stimulus, frames, scene, 7,
+         short_long_rows({{0, 8, 0}, {1, 8, 1}, {2, 8, 2}, {3, 8, 4}, {4, 1, 6}, {5, 2, 5}}));
+    stimulus.idle(40);
+
+    // Start a frame with a short L0 right after a pixel reset
+    emit(stimulus, frames, scene, 8, narrow);
+    int64_t second_long = -1;
+    for (int64_t t = frames.start[8]; t < stimulus.now(); ++t) {
+        const StimulusLine& line = stimulus.lines[t];
+        if (line.valid && !line.is_short && line.start && line.row == 1)
+            second_long = t;
+    }
+    int64_t release = pulse_pix_reset(stimulus, frames, second_long + 10);
+    emit(stimulus, frames, scene, 9, short_long_rows({{0, 8, 0}, {2, 7, 0}, {3, 4, 3}}));
+    stimulus.idle(40);
+    emit(stimulus, frames, scene, 10, narrow);
+    stimulus.idle(40);
+    emit(stimulus, frames, scene, 11, short_long_rows({{0, 7, 0}, {1, 2, 5}, {2, 8, 0}}));
+    stimulus.idle(40);
+
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
     setup(apb, config);
@@ -276,6 +324,12 @@ void build_gaps(TestCase& test)
     apb.read(frames.start[4] + 300, address::status);
     apb.clear(0, status_bit::row_length);
     apb.read(frames.start[4] + 900, address::status);
+    apb.configure(0, tight);
+    apb.update(0);
+    apb.read(frames.start[7] + 500, address::status);
+    apb.read(release + 100, address::status);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(0);
 }
 
 // Every ring slot at stagger 0 and at stagger 4

@@ -232,9 +232,11 @@ module row_reorder (
   wire [9:0] row_words = {1'b0, cfg_width, 1'b0} + {2'd0, cfg_width};
 
   // Empty a buffer when it changes slot or its slot starts a new long row
+  // A long row start leaves the current buffer alone. Its short row has
+  // ended, and refilling it would take read cycles from the next buffer.
   wire starting = write_valid & write_first;
-  wire clear_a = (read_swap & ~current_is_b) | (read_restart & current_is_b) | (starting & (write_slot == slot_a));
-  wire clear_b = (read_swap & current_is_b) | (read_restart & ~current_is_b) | (starting & (write_slot == slot_b));
+  wire clear_a = (read_swap & ~current_is_b) | (read_restart & current_is_b) | (starting & current_is_b & (write_slot == slot_a));
+  wire clear_b = (read_swap & current_is_b) | (read_restart & ~current_is_b) | (starting & ~current_is_b & (write_slot == slot_b));
 
   // Read only behind the writer of the same slot
   wire row_context = row_active | flush_pending;
@@ -272,7 +274,9 @@ module row_reorder (
       captured_buffer <= 1'b0;
       address_a <= 10'd0;
       address_b <= 10'd0;
-      credit_a <= DEPTH;
+      // A is the current buffer after reset but serves no row, so it starts
+      // without credit to leave the read port to B.
+      credit_a <= 3'd0;
       credit_b <= DEPTH;
     end else begin
       credit_a <= clear_a ? DEPTH : credit_a - {2'd0, issue_a} + {2'd0, pop_lag_a};
