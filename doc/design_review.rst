@@ -5,13 +5,18 @@ Before design work, the first draft of the specification was reviewed
 against the requirements alone. The review worked concrete cases through it
 and found nine faults, each with its failing case (findings 1 to 9). A second
 review of the specification, after the first layout, read the requirements
-and the architecture again and gave five more cases (findings 10 to 14). Each
+and the architecture again and gave five more cases (findings 10 to 14).
+Finding 15 came from a directed probe of short long rows during the
+mutant work. Findings 16 and 17 came from probes of short rows at stagger 1
+after finding 15. Both are open. The RTL fails them, and their cases are
+listed misses, which ``make bench-misses`` expects to fail. Each
 was run as a directed test or a timing check on the design as it stood.
 Findings 10 to 12 were already handled by the specification and passed
 unchanged; findings 13 and 14 failed and were fixed. Every fault is fixed in
 the specification. The last column names the test run (``+test=NAME``
 of the testbench) or the flow step that covers it. At the commit that the
-README names, every run named here passes, the loop proof passes and the
+README names, every run named here passes except the listed misses of
+findings 16 and 17, which fail where they are listed to, the loop proof passes and the
 floorplan measures 46.00%. For finding 8 the ECO revision adds its own bench
 run and loop proof; its netlist equivalence proofs come with the ECO's layout
 and do not exist yet.
@@ -165,3 +170,56 @@ and do not exist yet.
        specification). Such figures remain estimates.
      - ``make derate-check`` in CI; the SRAM read and write paths in
        sign-off timing.
+   * - 15
+     - Stagger 0, 128 pixels. A long row of 8 beats, a row length error, is
+       followed at once by its short row, in the frame after a frame of six
+       rows or in the first frame after a pixel side reset. The merged pair
+       at position 4 carries old long pixels of ring slot 0.
+     - low
+     - A long row start no longer empties the current read-ahead buffer,
+       and buffer A leaves reset without read credit. Before, the buffer of
+       the short row that had just ended was refilled from the new row's
+       slot and took the SRAM read port first, so the next buffer fell 2 to
+       5 clocks behind.
+     - ``gaps``: long rows of 1 to 8 beats at stagger 0 followed by their
+       short row after 0 to 6 idle clocks with B + g of at least 7, the
+       frame after a six-row frame and the first frame after a pixel side
+       reset, bit exact. Shorter ones are unspecified (interface, Gaps and
+       row lengths), and the model refuses a case that would compare them.
+   * - 16
+     - Stagger 1, 128 pixels. Short row S(1) of 8 beats, long row L(3) of
+       1 beat and short row S(2) follow each other without idle clocks.
+       S(2) reads ring slot 2, which L(2) filled in full long before, but
+       its pairs from position 2 on carry stale long pixels.
+     - low
+     - Open. The buffer that reads ahead the next short row's slot is
+       emptied and given that slot only at the start beat of the short row
+       before it. It gets the SRAM read port only in clocks where that row's
+       own buffer does not refill, and its first word takes 4 clocks from
+       issue to buffer. In a sweep at stagger 1, 2 and 4, S(n+1) failed
+       whenever it started fewer than 5 + P clocks after S(n), P being the
+       words that S(n) used up (0 for 1 beat, 3 for 4, 6 for 8). No S(n) of
+       10 or more beats failed. A fix must have the next slot's first words
+       in the buffer by the next short row's start beat however short the
+       rows between, for example with a third buffer that reads two short
+       rows ahead, or with the first group of each slot held in flops.
+     - ``read_ahead_late``, a listed miss in ``tests/misses``. ``make
+       bench-misses`` expects it to fail within S(2)'s merged pairs (840 to
+       903), and it fails at pair 842.
+   * - 17
+     - Stagger 1, 128 pixels. Long row L(0) of 9 beats ends one pair into a
+       group, and L(1) of 1 beat follows at once. The full-length S(0)
+       should see long pixels of 0 at pairs 9 to 11, but pair 9 carries the
+       previous frame's pixels.
+     - low
+     - Open. A long row that ends inside a group writes its part-filled word
+       at once and leaves the group's zero words pending. Their count and
+       address are kept once for the whole ring, and they are written only
+       in clocks without a packed word. When the next long row ends inside
+       its own group first, its part-filled word overwrites them, and the
+       zero words are never written. A fix needs the pending zero words kept
+       for each slot, or written before the next part-filled word replaces
+       them, with the read-ahead waiting behind each slot's pending zeros.
+     - ``zero_words_lost``, a listed miss in ``tests/misses``. ``make
+       bench-misses`` expects it to fail within S(0)'s merged pairs (768 to
+       831), and it fails at pair 777.

@@ -226,7 +226,17 @@ A row of another length sets STATUS bit 5 too. In a short row, pairs beyond
 ROW_WIDTH/2 are dropped: they give no merged pair and no history traffic, and
 the pair at position ROW_WIDTH/2 - 1 carries ``mrg_out_end``. A long row is
 written only up to ROW_WIDTH/2 pairs. Where a short row is longer than its
-long row, the missing long pixels are what the ring slot held before.
+long row, the missing long pixels are 0 up to the next multiple of four
+pairs, and beyond that they are what the ring slot held before.
+
+The ring is read ahead through its SRAMs, so the first pairs of a long row
+reach the ring read no earlier than 7 clocks after its start beat. Let the
+long row last written into the slot that a short row reads (see
+`Ring order`_) have B beats, and let g clocks lie between its last beat and
+the short row's start beat (g is 0 when the start beat follows at once).
+When B + g is less than 7, the long pixels of that short row are
+unspecified. A long row of ROW_WIDTH/2 beats always meets this limit, and a
+shorter one has already set STATUS bit 5.
 
 A start beat inside an open row ends the open row at its last beat and starts
 a new one. No pair of the ended row carries ``mrg_out_end``, because its last

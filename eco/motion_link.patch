@@ -115,7 +115,7 @@ diff -ru --unidirectional-new-file a/formal/prove_loop.tcl b/formal/prove_loop.t
 diff -ru --unidirectional-new-file a/model/block_model.cpp b/model/block_model.cpp
 --- a/model/block_model.cpp
 +++ b/model/block_model.cpp
-@@ -724,7 +724,8 @@
+@@ -752,7 +752,8 @@
      int first_pixel = 2 * first_position;
      int last_pixel = 2 * pairs_[segment.last].position + 1;
  
@@ -125,7 +125,7 @@ diff -ru --unidirectional-new-file a/model/block_model.cpp b/model/block_model.c
          // Differences around the pair, clamped to its segment
          std::vector<int> difference(last_pixel + 1, 0);
          int near_first = std::max(first_pixel, 2 * pair.position - window_ / 2);
-@@ -755,9 +756,20 @@
+@@ -783,9 +784,20 @@
                  previous = pairs_[id - 1].motion[e][1];
  
              pair.motion[e][lane] = motion_step(previous, weight, count);
@@ -167,10 +167,10 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
      int window = 5;
      std::string output = "tests/cases";
 +    std::string eco_output = "tests/eco_cases";
+     std::string misses_output;
      std::string only;
  };
- 
-@@ -41,10 +42,11 @@
+@@ -42,10 +43,11 @@
  }
  
  void write_case(const std::filesystem::path& directory, const std::string& name, int window,
@@ -184,7 +184,7 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
                           std::to_string(window) + "). Do not edit.";
  
      const std::vector<StimulusLine>& lines = test.stimulus.lines;
-@@ -101,6 +103,11 @@
+@@ -127,6 +129,11 @@
                  (long long)statistics.drops[0], (long long)statistics.drops[1],
                  (long long)statistics.fillers[0], (long long)statistics.fillers[1],
                  (long long)statistics.segments, model.copies().size());
@@ -196,40 +196,51 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
  
      if (test.apb->copy_lead() >= 0)
          std::printf("  updates reach the pixel side at least %lld cycles before their copy point\n",
-@@ -132,10 +139,13 @@
+@@ -158,12 +165,14 @@
              options.window = std::atoi(argv[++i]);
          else if (argument == "--out" && i + 1 < argc)
              options.output = argv[++i];
 +        else if (argument == "--eco-out" && i + 1 < argc)
 +            options.eco_output = argv[++i];
+         else if (argument == "--misses-out" && i + 1 < argc)
+             options.misses_output = argv[++i];
          else if (argument == "--only" && i + 1 < argc)
              options.only = argv[++i];
          else
--            throw ModelError("usage: generate_cases [--window 3|5|7] [--out DIR] [--only CASE]");
+-            throw ModelError("usage: generate_cases [--window 3|5|7] [--out DIR] "
 +            throw ModelError("usage: generate_cases [--window 3|5|7] [--out DIR] [--eco-out DIR] "
-+                             "[--only CASE]");
+                              "[--misses-out DIR] [--only CASE]");
      }
      return options;
- }
-@@ -162,13 +172,14 @@
-             if (test.check)
-                 test.check(model);
+@@ -186,7 +195,7 @@
+         test.check(model);
  
--            write_case(std::filesystem::path(options.output) / scenario.name, scenario.name,
--                       options.window, test, model);
-+            std::string folder = scenario.eco ? options.eco_output : options.output;
-+            write_case(std::filesystem::path(folder) / scenario.name, scenario.name,
-+                       options.window, scenario.eco, test, model);
-             report(scenario.name, test, model);
-             total += int64_t(test.stimulus.lines.size()) + drain_cycles;
-         }
+     std::filesystem::path directory = std::filesystem::path(folder) / scenario.name;
+-    write_case(directory, scenario.name, options.window, test, model);
++    write_case(directory, scenario.name, options.window, scenario.eco, test, model);
+     report(scenario.name, test, model);
+     if (miss)
+         write_miss(directory, scenario.name, options.window, test, model);
+@@ -200,11 +209,14 @@
+     try {
+         Options options = parse(argc, argv);
+         int64_t total = 0;
+-        for (const Scenario& scenario : scenarios())
+-            if (options.only.empty() || options.only == scenario.name)
+-                total += generate(scenario, options.output, false, options);
 -        std::printf("cases written to %s, %lld cycles with drains\n", options.output.c_str(),
 -                    (long long)total);
++        for (const Scenario& scenario : scenarios()) {
++            if (!options.only.empty() && options.only != scenario.name)
++                continue;
++            std::string folder = scenario.eco ? options.eco_output : options.output;
++            total += generate(scenario, folder, false, options);
++        }
 +        std::printf("cases written to %s and %s, %lld cycles with drains\n",
 +                    options.output.c_str(), options.eco_output.c_str(), (long long)total);
-     } catch (const std::exception& error) {
-         std::fprintf(stderr, "generate_cases: %s\n", error.what());
-         return 1;
+ 
+         // Listed misses only when a folder is given for them
+         if (options.misses_output.empty())
 diff -ru --unidirectional-new-file a/model/processing.cpp b/model/processing.cpp
 --- a/model/processing.cpp
 +++ b/model/processing.cpp
@@ -277,7 +288,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1054,6 +1054,141 @@
+@@ -1200,6 +1200,141 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -419,7 +430,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1069,8 +1204,10 @@
+@@ -1215,8 +1350,10 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},
@@ -434,7 +445,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.h b/model/scenarios.h
 --- a/model/scenarios.h
 +++ b/model/scenarios.h
-@@ -25,10 +25,12 @@
+@@ -28,10 +28,12 @@
      std::function<void(const BlockModel& model)> check;
  };
  

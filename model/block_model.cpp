@@ -18,6 +18,7 @@ constexpr int writeback_delay = 12;
 constexpr int merge_delay = 16;
 constexpr int visible_delay = 4;
 constexpr int ring_slots = 5;
+constexpr int read_ahead_clocks = 7;
 
 std::string describe(int64_t edge, const std::string& text)
 {
@@ -162,11 +163,16 @@ void BlockModel::reset_pixel_side(int64_t edge)
         throw ModelError(describe(edge, "pixel reset inside a short row"));
 
     // Mark ring rows whose last writes may be lost
+    std::vector<int> lost;
     if (row_)
-        ring_known_[row_->slot].fill(false);
+        lost.push_back(row_->slot);
     for (const auto& [end_edge, slot] : long_row_ends_)
         if (edge - end_edge <= 16)
-            ring_known_[slot].fill(false);
+            lost.push_back(slot);
+    for (int slot : lost) {
+        ring_known_[slot].fill(false);
+        ring_unknown_cause_[slot] = "a pixel side reset may have lost its last writes";
+    }
 
     // Clear the pipeline and both kinds of FIFO
     current_pair_ = -1;
@@ -296,6 +302,7 @@ void BlockModel::open_row(int64_t edge, const StimulusLine& line)
     if (row.is_short) {
         int height = shadow().frame_height;
         row.slot = expected_short_ % ring_slots;
+        limit_read_ahead(edge, row.slot);
         if (row.index == expected_short_ && row.index < height) {
             // Normal row
             expected_short_ = row.index + 1;
@@ -414,6 +421,7 @@ void BlockModel::end_row(int64_t edge, bool cut)
     } else {
         if (lacked > 0 && row.beats % 4 != 0)
             write_group(row.slot, row.beats / 4, row.group);
+        slot_writer_[row.slot] = {last_edge, row.beats};
         long_row_ends_.emplace_back(edge, row.slot);
         if (long_row_ends_.size() > 8)
             long_row_ends_.erase(long_row_ends_.begin());
@@ -431,6 +439,24 @@ void BlockModel::skip_rows(int64_t edge, int rows)
 }
 
 // Ring
+
+// Give up the long pixels of a short row that starts too soon after its long row
+// The whole slot is marked unknown, so a later short row that reads it before
+// the next long row writes it is refused as well.
+void BlockModel::limit_read_ahead(int64_t edge, int slot)
+{
+    const LongRowEnd& writer = slot_writer_[slot];
+    int64_t between = edge - writer.last_beat - 1;
+    if (writer.beats + between >= read_ahead_clocks)
+        return;
+
+    std::ostringstream cause;
+    cause << "the short row starts " << between << " clocks after the last beat of its long row of "
+          << writer.beats << " beats, so the read-ahead limit B + g >= " << read_ahead_clocks
+          << " is not met";
+    ring_known_[slot].fill(false);
+    ring_unknown_cause_[slot] = cause.str();
+}
 
 void BlockModel::write_group(int slot, int group, const std::array<int, 8>& pixels)
 {
@@ -451,6 +477,8 @@ std::array<int, 2> BlockModel::read_ring(int slot, int position) const
             std::ostringstream message;
             message << "short pair " << position << " reads ring slot " << slot << " word "
                     << address << ", which holds no known data";
+            if (!ring_unknown_cause_[slot].empty())
+                message << " (" << ring_unknown_cause_[slot] << ")";
             throw ModelError(message.str());
         }
         words[k] = ring_[slot][address];

@@ -157,6 +157,11 @@ class BlockModel {
         std::vector<Segment> segments;
     };
 
+    struct LongRowEnd {
+        int64_t last_beat = -1000;
+        int beats = 0;
+    };
+
     struct OpenRow {
         bool is_short = false;
         int index = 0;
@@ -189,6 +194,7 @@ class BlockModel {
     void turn_history_off();
     void update_outputs(int64_t edge);
 
+    void limit_read_ahead(int64_t edge, int slot);
     void write_group(int slot, int group, const std::array<int, 8>& pixels);
     std::array<int, 2> read_ring(int slot, int position) const;
 
@@ -229,6 +235,8 @@ class BlockModel {
     // ring of five slots, 512 words each
     std::array<std::array<uint32_t, 512>, 5> ring_{};
     std::array<std::array<bool, 512>, 5> ring_known_{};
+    std::array<std::string, 5> ring_unknown_cause_;
+    std::array<LongRowEnd, 5> slot_writer_{};
 
     // history streams
     HistoryState history_ = HistoryState::off;

@@ -332,6 +332,98 @@ void build_gaps(TestCase& test)
     apb.update(0);
 }
 
+// Listed misses: ring cases that the RTL gets wrong
+
+// Find the cycles of the first short row of an index from a cycle on
+std::pair<int64_t, int64_t> short_row_cycles(const Stimulus& stimulus, int64_t from, int index)
+{
+    for (const auto& row : stimulus.short_rows)
+        if (row.first >= from && stimulus.lines[row.first].row == index)
+            return row;
+    throw ModelError("the short row of a listed miss is not in the stimulus");
+}
+
+// At stagger 1, S(1) of 8 beats, L(3) of 1 beat and S(2) follow each other at
+// once. The read-ahead of S(2)'s slot starts only at S(1)'s start beat and
+// yields the read port to S(1)'s own buffer, so S(2) begins with stale long pixels.
+void build_read_ahead_late(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(128, 1, 6);
+
+    FrameShape shape;
+    shape.width = 128;
+    shape.rows = 6;
+    shape.stagger = 1;
+    shape.row_gap = 6;
+
+    FrameShape close = shape;
+    close.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short && index == 1) {
+            row.beats = 8;
+            row.gap_after = 0;
+        }
+        if (!is_short && index == 3) {
+            row.beats = 1;
+            row.gap_after = 0;
+        }
+    };
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 3; ++f) {
+        emit(stimulus, frames, scene, f, f < 2 ? shape : close);
+        stimulus.idle(40);
+    }
+    test.missed_row = short_row_cycles(stimulus, frames.start[2], 2);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    setup(*test.apb, config);
+}
+
+// At stagger 1, L(0) of 9 beats leaves two zero words of its last group
+// pending, and L(1) of 1 beat follows at once and ends inside its own group.
+// L(1)'s part-filled word overwrites the pending count, so S(0) reads the
+// previous frame's pixels where L(0) has zeros.
+void build_zero_words_lost(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    FrameLog frames;
+    Config config = history_config(128, 1, 6);
+
+    FrameShape shape;
+    shape.width = 128;
+    shape.rows = 6;
+    shape.stagger = 1;
+    shape.row_gap = 6;
+
+    FrameShape cut = shape;
+    cut.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (is_short)
+            return;
+        if (index == 0) {
+            row.beats = 9;
+            row.gap_after = 0;
+        }
+        if (index == 1)
+            row.beats = 1;
+    };
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 3; ++f) {
+        emit(stimulus, frames, scene, f, f < 2 ? shape : cut);
+        stimulus.idle(40);
+    }
+    test.missed_row = short_row_cycles(stimulus, frames.start[2], 0);
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    setup(*test.apb, config);
+}
+
 // Every ring slot at stagger 0 and at stagger 4
 
 void build_slots(TestCase& test)
@@ -1125,6 +1217,16 @@ const std::vector<Scenario>& scenarios()
         {"random", 0x2A7D, build_random},
         {"missing_rows", 0x3155, build_missing_rows},
         {"history_restart", 0x4E57, build_history_restart},
+    };
+    return list;
+}
+
+// Cases that the RTL fails, kept apart from the cases that the bench runs
+const std::vector<Scenario>& misses()
+{
+    static const std::vector<Scenario> list = {
+        {"read_ahead_late", 0x4EAD, build_read_ahead_late},
+        {"zero_words_lost", 0x2E05, build_zero_words_lost},
     };
     return list;
 }
