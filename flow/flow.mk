@@ -102,7 +102,7 @@ $(FLOW_DIR)/reports/4_cts_clocks.txt: $(FLOW_DIR)/4_cts.odb scripts/clock_report
 
 # Global route, repair on its parasitics and antenna repair
 # The stage stops on any overflow, before detailed routing.
-$(FLOW_DIR)/5_1_global_route.digest: flow/global_route.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/5_1_global_route.digest: flow/global_route.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.digest
