@@ -179,6 +179,13 @@ spef: $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef
 sdc: $(FLOW_DIR)/6_final_func.sdc $(FLOW_DIR)/6_final_shift.sdc
 views: gds lef liberty netlist spef sdc
 
+# Pin order by edge for chip integration, kept under doc/
+.PHONY: pin-order
+pin-order: doc/pin_order.txt
+
+doc/pin_order.txt: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
+	set -o pipefail; PIN_DATABASE=$< PIN_ORDER=$@ $(FLOW_OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(FLOW_LOGS)/6_pin_order.log
+
 # Clock report on the final layout with its extracted parasitics
 # Limits go on the command line as name=ns pairs, for example
 # make clock-report CLOCK_LIMITS="skew=0.3 port_offset=0.2".
@@ -210,6 +217,14 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Picture of the final database's cells, coloured by unit
+.PHONY: image-cells
+image-cells: runs/layout_cells.png
+
+runs/layout_cells.png: $(FLOW_DIR)/6_final.odb scripts/dump_placement.tcl scripts/render_placement.py
+	LAYOUT_DATABASE=$(FLOW_DIR)/6_final.odb LAYOUT_DUMP=$(FLOW_DIR)/6_final_cells.txt openroad -no_init -exit scripts/dump_placement.tcl
+	python3 scripts/render_placement.py $(FLOW_DIR)/6_final_cells.txt $@ 1200
 
 # Picture of the routed layout for the run records
 # It shows cell outlines and the signal layers met1 to met3.

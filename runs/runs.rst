@@ -9,7 +9,8 @@ taps and SRAMs over the core. Runs marked as trials were copies of the
 clock tree stage on a copy of the placed database, stopped before timing
 repair (``cts-1`` went on into it), and not built by make. Whenever the flow
 settings changed, make redid synthesis, floorplan and placement, which gave
-place-2's figures each time. Every run is of 2026-12-20. The commit is the
+place-2's figures each time, until the settings after placement moved to
+files of their own (place-4). Every run is of 2026-12-20. The commit is the
 last one under the run, and ``+`` marks files not yet committed.
 
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
@@ -41,6 +42,19 @@ eco-2       71fb9ac    eco, stopped  +0.188    0.000     +0.100    --        -- 
 signoff-3   71fb9ac+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
 eco-3       c726271    eco, stopped  +0.188    0.000     +0.100    --        --     364 DRT left
 signoff-4   7ac3a83+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
+place-4     2f786fd+   placement     +0.433    0.000     +0.087    0         --     42,744, 47.54%
+cts-13      2f786fd+   tree          --        --        --        --        --     stopped, script edited
+cts-14      2f786fd+   tree          --        --        --        --        --     crashed, latency read
+cts-15      2f786fd+   tree          --        --        --        --        --     stopped, settings split
+cts-16      23587e2    tree          +0.212    0.000     +0.094    --        --     SRAM offset 0.255
+route-5     23587e2+   global route  --        --        --        0         --     stopped in repair
+route-6     23587e2+   global route  --        --        --        0         --     crashed, EST-0104
+route-7     23587e2+   global route  --        --        --        0         --     crashed, EST-0104
+place-5     541fe92    placement     +0.004    0.000     +0.087    0         --     43,051, 47.55%
+cts-17      541fe92    tree          +0.134    0.000     +0.098    --        --     SRAM offset 0.159
+route-8     541fe92+   global route  -0.375    -1.982    +0.099    0         --     diode round -2.282
+diode-9     685f4f9+   diode repair  -0.848    -10.336   +0.095    0         --     taken out
+route-10    bea6ce7    routed        --        --        --        --        --     running
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records
@@ -59,6 +73,10 @@ Records
 - ``route-4.rst``: the FRAME_HEIGHT RTL from synthesis (place-3, cts-12,
   route-4), two eco stages that did not converge (eco-2, eco-3), and the
   sign-offs of route-4's database without them (signoff-3, signoff-4)
+- ``route-10.rst``: the clock tree's buffer distance and per-SRAM delays
+  (cts-13 to cts-17), the RTL fix of finding 15 (place-5), three repairs
+  of the diodes' nets that were taken out (route-5 to route-8, diode-9),
+  and the database that ``make`` builds (route-10, signoff-5)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.
