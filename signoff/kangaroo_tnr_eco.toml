@@ -18,7 +18,34 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/kangaroo_tnr.sdc"]
 
 # Layout files of the ECO database
-# [files] and [frozen] go here, against the routed databases.
+# make eco-synth, eco-layout and eco-views write them; the patched synthesis
+# is the netlist that the layout must match.
+[files]
+synth = "build/eco/flow/1_synth.v"
+odb = "build/eco/flow/6_final.odb"
+gds = "build/eco/flow/6_final.gds"
+
+# What the ECO keeps from the base database
+# The met5 straps of the power grid and the via4 cuts under them are
+# compared shape for shape. A rerouted signal net that changes its own
+# wiring on met5 or via4 fails the comparison too.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["met5", "via4"]
+except = ["u_apb.control_link*", "u_config.cfg_link*"]
+reason = "The two new flops join the clock tree as sinks and change none of its cells. u_apb.control_link hangs on the net of the CONTROL clock gate beside control_history, and u_config.cfg_link on the pix_clk leaf of the nearest u_config register."
+
+# Cells that the ECO adds, moves or resizes, and the latency it must keep
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved + cells_resized"
+max = 250
+
+[[goal]]
+figure = "bench_latency_cycles"
+min = 16
+max = 16
 
 # Port budgets in shift mode
 # Shift keeps the functional budgets in ns, so that every port stays timed

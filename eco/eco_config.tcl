@@ -1,0 +1,25 @@
+# Kangaroo-TNR ECO settings
+
+# Threads, 4 unless the make target passes its own
+set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+
+# Cells that the ECO may add, move or resize, all counted together
+set eco_cell_limit 250
+
+# Sites kept free on each side of a new cell when it is legalized
+# Cells legalized tight between locked ones left pins that the router
+# could not reach without tearing up its neighbours' wires.
+set eco_padding 2
+
+# Rounds of moving each new cell to the middle of its pins
+set eco_spread_rounds 30
+
+# A dead gate takes over a new gate of its cell within this distance (um)
+set eco_reuse_distance 200.0
+
+# Slew that a new gate may give its net at ss on placement estimates,
+# inside the 0.5 ns that the constraints allow
+set eco_slew_target 0.4
+
+# Rounds of timing repair and legalization of the changed paths
+set eco_repair_rounds 3

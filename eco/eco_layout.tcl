@@ -1,0 +1,837 @@
+# Kangaroo-TNR ECO revision, layout
+
+source flow/setup.tcl
+source flow/config_route.tcl
+source flow/routing.tcl
+source flow/scan.tcl
+source eco/eco_config.tcl
+set_thread_count $eco_threads
+set base_db $::env(ECO_BASE)
+set eco_synth $::env(ECO_SYNTH)
+
+# Clear the outputs of an earlier run, so that a failed run leaves none
+foreach suffix {odb def v lef gds} {
+    file delete -force $flow_dir/6_final.$suffix
+}
+
+puts "eco: base database $base_db, ECO synthesis $eco_synth"
+read_db $base_db
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Physical cells, left out of the counts
+proc physical_cell {inst} {
+    return [regexp {__(fill|decap|tapvpwrvgnd)_} [[$inst getMaster] getName]]
+}
+
+# Each signal net's pins, with their cells' masters and places
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# Record the base cells and nets
+set before_cells {}
+foreach inst [$block getInsts] {
+    if {![physical_cell $inst]} {
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+}
+set before_nets [net_pins $block]
+puts "eco: base has [dict size $before_cells] cells besides fill and taps, [dict size $before_nets] signal nets"
+
+# Dump the base netlist and work out the patch
+set dump_file $flow_dir/eco_base_netlist.txt
+set dump [open $dump_file w]
+foreach bterm [$block getBTerms] {
+    puts $dump "B\t[$bterm getName]\t[[$bterm getNet] getName]\t[$bterm getIoType]"
+}
+foreach inst [$block getInsts] {
+    if {[physical_cell $inst]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    puts $dump "I\t[$inst getName]\t[[$inst getMaster] getName]\t$x\t$y"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            puts $dump "P\t[[$iterm getMTerm] getName]\t[$net getName]\t[$iterm getIoType]"
+        }
+    }
+}
+close $dump
+exec python3 eco/eco_cones.py --base $dump_file --eco $eco_synth --liberty $slow_lib \
+    --out $flow_dir/eco_patch.tcl --work $flow_dir/eco_cones >@ stdout 2>@ stderr
+source $flow_dir/eco_patch.tcl
+
+# Read the constraints and open the global routes for changes
+read_routed_constraints
+set_routing_resources
+remove_fillers
+global_route -start_incremental
+
+# Make the patch's nets
+set new_nets {}
+proc patch_net {kind name} {
+    global block new_nets
+    if {$kind eq "base"} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: base net $name is missing"
+        }
+        return $net
+    }
+    if {![dict exists $new_nets $name]} {
+        if {[$block findNet $name] ne "NULL"} {
+            error "eco: net $name exists already"
+        }
+        dict set new_nets $name [odb::dbNet_create $block $name]
+    }
+    return [dict get $new_nets $name]
+}
+
+# Make the new cells, first at the middle of the changed registers
+set anchor_x 0
+set anchor_y 0
+foreach rewire $eco_rewires {
+    lassign [[$block findInst [lindex $rewire 0]] getLocation] x y
+    incr anchor_x [expr {$x / [llength $eco_rewires]}]
+    incr anchor_y [expr {$y / [llength $eco_rewires]}]
+}
+set new_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master source pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach pin $pins {
+        lassign $pin pin_name kind net_name
+        [$inst findITerm $pin_name] connect [patch_net $kind $net_name]
+    }
+    $inst setLocation $anchor_x $anchor_y
+    lappend new_cells $inst
+}
+
+# Make the new flops as scan flops
+set new_flops {}
+foreach flop $eco_flops {
+    lassign $flop name master peers pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach pin $pins {
+        lassign $pin pin_name kind net_name
+        [$inst findITerm $pin_name] connect [patch_net $kind $net_name]
+    }
+    $inst setLocation $anchor_x $anchor_y
+    dict set new_flops $inst $peers
+    lappend new_cells $inst
+}
+
+# Rewire the changed registers
+set released {}
+foreach rewire $eco_rewires {
+    lassign $rewire name pin kind net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    lappend released [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [patch_net $kind $net_name]
+}
+puts "eco: [llength $eco_cells] cells and [dict size $new_flops] flops added, [llength $eco_rewires] register pins rewired"
+
+# Sweep the gates that no longer drive anything, from the released nets back
+# Each dead gate is cut loose and kept aside for reuse; antenna diodes on a
+# dead net go with the net. Registers, clock gates and macros stay.
+proc live_net {net} {
+    global antenna_diode
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+            return 1
+        }
+    }
+    return 0
+}
+set dead_cells {}
+set dead_diodes 0
+while {[llength $released] > 0} {
+    set net [$block findNet [lindex $released 0]]
+    set released [lrange $released 1 end]
+    if {$net eq "NULL" || [live_net $net]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        set dead 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_net [$iterm getNet]]} {
+                set dead 0
+            }
+        }
+        if {!$dead} {
+            continue
+        }
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {$input eq "NULL" || [$input getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend outputs $input
+            } else {
+                lappend released [$input getName]
+            }
+        }
+        lappend dead_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                $iterm disconnect
+            }
+        }
+    } else {
+        set outputs [list $net]
+    }
+    foreach output $outputs {
+        foreach iterm [$output getITerms] {
+            incr dead_diodes
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $output
+    }
+}
+puts "eco: [llength $dead_cells] dead gates and $dead_diodes antenna diodes cut loose"
+
+# Place each new cell at the middle of the pins that it connects
+# Base pins stay where they are; new cells follow each other, so a few
+# rounds settle the cone between its registers.
+proc pin_spot {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc spread {cells rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $cells {
+            set x 0.0
+            set y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {SCD SCE CLK RESET_B SET_B}} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    set others [$net getITerms]
+                } else {
+                    set driver [$net getFirstOutput]
+                    set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
+                }
+                foreach other $others {
+                    if {[$other getInst] eq $inst} {
+                        continue
+                    }
+                    lassign [pin_spot $other] px py
+                    set x [expr {$x + $px}]
+                    set y [expr {$y + $py}]
+                    incr count
+                }
+            }
+            if {$count > 0} {
+                $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+            }
+        }
+    }
+}
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+spread $new_cells $eco_spread_rounds
+
+# Put each new flop beside the nearest register of its unit with the same clock and gating, on its leaf
+# The flop then sits where its leaf already runs, and the gates spread again
+# between it and the changed registers. Registers of other units serve only
+# when its unit has none on that clock.
+dict for {inst peers} $new_flops {
+    set unit [lindex [split [$inst getName] .] 0]
+    set own [lsearch -all -inline -glob $peers "$unit.*"]
+    if {[llength $own] > 0} {
+        set peers $own
+    }
+    set spot [$inst getLocation]
+    set best ""
+    foreach peer $peers {
+        set peer_inst [$block findInst $peer]
+        set length [distance $spot [$peer_inst getLocation]]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $peer_inst]
+        }
+    }
+    lassign $best length peer_inst
+    set leaf [[$peer_inst findITerm CLK] getNet]
+    lassign [$peer_inst getLocation] x y
+    $inst setLocation $x $y
+    [$inst findITerm CLK] connect $leaf
+    puts [format "eco: %s clocked from %s by leaf %s, beside %s (%.1f um from the middle of its pins)" [$inst getName] \
+        [clock_source [$inst findITerm CLK]] [$leaf getName] [$peer_inst getName] [expr {$length / double($dbu)}]]
+}
+set new_gates [lmap inst $new_cells {expr {[dict exists $new_flops $inst] ? [continue] : $inst}}]
+spread $new_gates $eco_spread_rounds
+
+# Reuse dead gates of the same function near where new gates want to be
+# A dead gate that takes over a new gate's pins keeps its own size and
+# place, so the placement around it does not change. The nearest pairs go
+# first, and a gate of the same size wins a tie.
+proc cell_family {inst} {
+    return [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
+}
+proc cell_size {inst} {
+    return [regsub {^.*_} [[$inst getMaster] getName] ""]
+}
+proc reuse_pairs {cells {weakest 0}} {
+    global dead_cells eco_reuse_distance dbu
+    set pairs {}
+    foreach inst $cells {
+        foreach dead $dead_cells {
+            if {[cell_family $dead] eq [cell_family $inst] && (!$weakest || [cell_size $dead] >= [cell_size $inst])} {
+                set length [distance [$inst getLocation] [$dead getLocation]]
+                if {$length <= $eco_reuse_distance * $dbu} {
+                    lappend pairs [list [expr {$length + ([$dead getMaster] eq [$inst getMaster] ? 0 : 1)}] $inst $dead]
+                }
+            }
+        }
+    }
+    return [lsort -integer -index 0 $pairs]
+}
+set pairs [reuse_pairs $new_gates]
+set taken {}
+set reused {}
+foreach pair $pairs {
+    lassign $pair length inst dead
+    if {[dict exists $taken $inst] || [dict exists $taken $dead]} {
+        continue
+    }
+    dict set taken $inst 1
+    dict set taken $dead 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            [$dead findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    lappend reused $dead
+}
+set new_cells [lmap inst $new_cells {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
+set new_gates [lmap inst $new_gates {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
+set dead_cells [lmap dead $dead_cells {expr {[dict exists $taken $dead] ? [continue] : $dead}}]
+puts "eco: [llength $reused] dead gates reused in place, [llength $new_cells] new cells left to place"
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+}
+
+# Stitch each new flop into a chain of its clock, between two close flops
+# A pair whose first flop also feeds the second's D is a synchronizer or
+# shift run that the chains keep together, so it is not split.
+dict for {inst peers} $new_flops {
+    set source [clock_source [$inst findITerm CLK]]
+    set spot [$inst getLocation]
+    set best ""
+    foreach follower [$block getInsts] {
+        set shift_in [$follower findITerm SCD]
+        if {$shift_in eq "NULL" || $follower eq $inst} {
+            continue
+        }
+        set net [$shift_in getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+            continue
+        }
+        set leader [$driver getInst]
+        if {[$leader findITerm SCD] eq "NULL" || [[$follower findITerm D] getNet] eq $net} {
+            continue
+        }
+        set cost [expr {[distance $spot [$leader getLocation]] + [distance $spot [$follower getLocation]] \
+            - [distance [$leader getLocation] [$follower getLocation]]}]
+        if {($best eq "" || $cost < [lindex $best 0]) && [clock_source [$follower findITerm CLK]] eq $source \
+            && [clock_source [$leader findITerm CLK]] eq $source} {
+            set best [list $cost $leader $follower]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no chain pair on $source for [$inst getName]"
+    }
+    lassign $best cost leader follower
+    set shift_in [$follower findITerm SCD]
+    set shift_net [$shift_in getNet]
+    [$inst findITerm SCD] connect $shift_net
+    [$inst findITerm SCE] connect [[$follower findITerm SCE] getNet]
+    $shift_in disconnect
+    $shift_in connect [[$inst findITerm Q] getNet]
+    puts [format "eco: %s stitched between %s and %s, %.1f um longer" [$inst getName] [$leader getName] \
+        [$follower getName] [expr {$cost / double($dbu)}]]
+}
+
+# Legalize the new cells, padded, with every other cell locked
+# Locked cells keep their wires. The padding keeps new cells off their
+# neighbours' pins, since cells legalized tight between locked ones left
+# pins that the router reached only by tearing up its neighbours' wires.
+proc legalize_new {} {
+    global block new_set eco_padding
+    set names {}
+    foreach inst [dict keys $new_set] {
+        lappend names [$inst getName]
+    }
+    set_placement_padding -instances [get_cells $names] -left $eco_padding -right $eco_padding
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] cells locked, [dict size $new_set] new ones to legalize"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+set new_set {}
+foreach inst $new_cells {
+    dict set new_set $inst 1
+}
+legalize_new
+
+# Keep repair to the nets of the new and reused gates and the cells on them
+# A buffer in front of a load needs the load's cell free as well.
+set free_nets {}
+foreach inst [concat $new_cells $reused] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
+            dict set free_nets [$iterm getNet] 1
+        }
+    }
+}
+set free_cells {}
+foreach net [dict keys $free_nets] {
+    foreach iterm [$net getITerms] {
+        dict set free_cells [$iterm getInst] 1
+    }
+}
+proc hold_base {touch} {
+    global block free_cells free_nets
+    foreach inst [$block getInsts] {
+        if {![dict exists $free_cells $inst]} {
+            $inst setDoNotTouch $touch
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $free_nets $net]} {
+            $net setDoNotTouch $touch
+        }
+    }
+}
+hold_base 1
+
+# Time the changed paths on placement estimates
+set endpoints {}
+foreach rewire $eco_rewires {
+    lappend endpoints [get_pins [lindex $rewire 0]/[lindex $rewire 1]]
+}
+dict for {inst peers} $new_flops {
+    lappend endpoints [get_pins [$inst getName]/D]
+}
+proc endpoint_slacks {} {
+    global endpoints
+    set setup {}
+    set hold {}
+    foreach pin $endpoints {
+        lappend setup [get_property $pin slack_max]
+        lappend hold [get_property $pin slack_min]
+    }
+    return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+proc report_endpoints {when} {
+    lassign [endpoint_slacks] setup hold
+    puts [format "eco: %s, changed endpoints setup slack %.3f ns, hold slack %.3f ns" $when $setup $hold]
+    return [list $setup $hold]
+}
+estimate_parasitics -placement
+report_endpoints "before repair"
+
+# Size the new gates up until each drives its net within the slew target
+# Synthesis leaves the copied gates at their smallest sizes, and the link
+# logic spans the long filter, the configuration registers and the short
+# filter's loop; sizing costs no cells where buffering would.
+proc cell_sizes {} {
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [$master getName] -> family size]} {
+                dict lappend sizes $family [list $size $master]
+            }
+        }
+    }
+    return [dict map {family list} $sizes {lsort -integer -index 0 $list}]
+}
+proc size_for_slew {cells target} {
+    global dont_use
+    set sizes [cell_sizes]
+    set resized 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                    if {[get_property $pin slew_max] > $target} {
+                        lappend slow $inst
+                        break
+                    }
+                }
+            }
+        }
+        set swapped 0
+        foreach inst $slow {
+            regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [[$inst getMaster] getName] -> family size
+            foreach candidate [dict get $sizes $family] {
+                lassign $candidate next master
+                set banned 0
+                foreach pattern $dont_use {
+                    if {[string match $pattern [$master getName]]} {
+                        set banned 1
+                    }
+                }
+                if {$next > $size && !$banned} {
+                    $inst swapMaster $master
+                    incr swapped
+                    break
+                }
+            }
+        }
+        incr resized $swapped
+        if {$swapped == 0} {
+            break
+        }
+    }
+    return $resized
+}
+
+# Repair the new gates by size, then their timing, and legalize after each round
+# New buffers and every resized cell go to the legalizer; a resized cell
+# counts as changed whether it moves or not.
+proc collect_changed {} {
+    global block new_set before_cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new_set $inst]} {
+            continue
+        }
+        if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+            dict set new_set $inst 1
+        }
+    }
+}
+set before_repair [llength [$block getInsts]]
+set sized [size_for_slew $new_cells $eco_slew_target]
+puts "eco: $sized sizes raised for slew"
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+    collect_changed
+    legalize_new
+    estimate_parasitics -placement
+    lassign [report_endpoints "repair round $round"] setup_slack hold_slack
+    if {$setup_slack >= 0 && $hold_slack >= 0} {
+        break
+    }
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+hold_base 0
+
+# Let dead buffers stand in for the buffers that repair added, then sweep the rest
+# The dead buffers still hold their sites, so a repair buffer with a dead
+# buffer of at least its strength within reach hands its pins over and is
+# removed.
+set repair_buffers {}
+foreach inst [dict keys $new_set] {
+    if {![dict exists $before_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+        lappend repair_buffers $inst
+    }
+}
+set taken {}
+foreach pair [reuse_pairs $repair_buffers 1] {
+    lassign $pair length inst dead
+    if {[dict exists $taken $inst] || [dict exists $taken $dead]} {
+        continue
+    }
+    dict set taken $inst 1
+    dict set taken $dead 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            [$dead findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    dict unset new_set $inst
+    odb::dbInst_destroy $inst
+    lappend reused $dead
+}
+set swept 0
+foreach dead $dead_cells {
+    if {![dict exists $taken $dead]} {
+        odb::dbInst_destroy $dead
+        incr swept
+    }
+}
+puts "eco: [expr {[dict size $taken] / 2}] repair buffers taken over by dead buffers, $swept dead gates swept"
+
+# Give resized cells of the base back their own size where the changed paths keep their slack
+# Repair upsized some base and reused gates on the changed paths, and each
+# one counts as changed.
+estimate_parasitics -placement
+set floor [tcl::mathfunc::min 0.0 [lindex [report_endpoints "before sizes are given back"] 0]]
+set given_back 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        continue
+    }
+    lassign [dict get $before_cells $name] original location orient
+    set current [$inst getMaster]
+    if {$original eq [$current getName]} {
+        continue
+    }
+    $inst swapMaster [$db findMaster $original]
+    if {[lindex [endpoint_slacks] 0] < $floor} {
+        $inst swapMaster $current
+    } else {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        set_placement_padding -instances [get_cells $name] -left 0 -right 0
+        dict unset new_set $inst
+        incr given_back
+    }
+}
+puts "eco: $given_back resized cells given back their base size"
+
+# Size the new cells once more, with every other cell held
+# Without buffering no load has to be free, so the base and reused cells
+# can all stay as they are now.
+set free_cells {}
+foreach inst [dict keys $new_set] {
+    if {![dict exists $before_cells [$inst getName]]} {
+        dict set free_cells $inst 1
+    }
+}
+set free_nets {}
+foreach net [$block getNets] {
+    dict set free_nets $net 1
+}
+hold_base 1
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+hold_base 0
+legalize_new
+estimate_parasitics -placement
+lassign [report_endpoints "after repair"] setup_slack hold_slack
+foreach pin $endpoints {
+    if {[get_property $pin slack_max] == $setup_slack} {
+        report_checks -path_delay max -to $pin -format full_clock_expanded -fields {slew cap fanout}
+        break
+    }
+}
+
+# Count the slew misses on the nets that new and reused gates drive
+set slew_misses 0
+foreach net [dict keys $free_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $before_cells [[$driver getInst] getName]] && [lsearch -exact $reused [$driver getInst]] < 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 0.5} {
+            incr slew_misses
+        }
+    }
+}
+puts "eco: $slew_misses pins on nets of new and reused gates over 0.5 ns of slew on placement estimates"
+
+# Count the cells added, removed, resized and moved against the base
+# A resized cell that also moved counts twice, as the sign-off figures do.
+proc count_changes {when} {
+    global block before_cells eco_cell_limit
+    set added 0
+    set resized 0
+    set moved 0
+    set present {}
+    foreach inst [$block getInsts] {
+        if {[physical_cell $inst]} {
+            continue
+        }
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $before_cells $name]} {
+            incr added
+            continue
+        }
+        lassign [dict get $before_cells $name] master location
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+        if {$location ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    set removed 0
+    dict for {name record} $before_cells {
+        if {![dict exists $present $name]} {
+            incr removed
+        }
+    }
+    set changes [expr {$added + $moved + $resized}]
+    puts "eco: $when, cells added $added, removed $removed, resized $resized, moved $moved"
+    puts "eco: $when, $changes cells added, moved or resized, against a limit of $eco_cell_limit"
+    return $changes
+}
+# Keep a result over the limit aside, with its netlist, and stop
+proc reject {why} {
+    global flow_dir
+    set physical {}
+    foreach pattern {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*} {
+        lappend physical {*}[get_lib_cells -quiet */$pattern]
+    }
+    write_db $flow_dir/eco_rejected.odb
+    write_verilog -remove_cells [lsort -unique [lmap cell $physical {get_name $cell}]] $flow_dir/eco_rejected.v
+    error "eco: $why; the result is in $flow_dir/eco_rejected.odb"
+}
+
+# Stop before routing when the placed change is over the limit already
+# Routing only adds antenna diodes.
+set changes [count_changes "before routing"]
+if {$changes > $eco_cell_limit} {
+    reject "$changes cells changed before routing, over the limit of $eco_cell_limit"
+}
+
+# Take up the wires of every net whose pins changed or moved
+set after_nets [net_pins $block]
+set rerouted {}
+dict for {name pins} $after_nets {
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+        lappend rerouted $name
+    }
+}
+proc destroy_wires {names} {
+    global block
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+destroy_wires $rerouted
+puts "eco: [llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Route the changed nets
+# A pin left without an access point (DRT-1231) can sit on a net that was
+# not taken up; that net's wires are taken up too and it is routed again.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+proc route_changed {pass} {
+    global block report_dir route_iterations
+    set log $report_dir/eco_route_$pass.log
+    tee -file $log [list detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+    set nets {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach token [split [regsub -all {[(){},:]} $line " "]] {
+            set token [string trimright $token .]
+            set net [$block findNet $token]
+            set slash [string last / $token]
+            if {$net eq "NULL" && $slash > 0} {
+                set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+                if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]] ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $nets]
+}
+set unreached [route_changed changed]
+if {[llength $unreached] > 0} {
+    puts "eco: [llength $unreached] nets with pins out of reach (DRT-1231), routed again"
+    destroy_wires $unreached
+    lappend rerouted {*}$unreached
+    route_changed unreached
+}
+
+# Repair the antennas that the new wires made, and route again
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+    puts "eco: antenna repair, round $round"
+    repair_antennas $antenna_diode -iterations 1
+    route_changed antenna_$round
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+
+# Fill the rows again and connect the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Count what the router left
+set markers 0
+if {[file exists $report_dir/eco_route_drc.rpt]} {
+    set drc [open $report_dir/eco_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
+puts "eco: $markers router violations, $antenna_nets nets with antenna violations"
+
+set changes [count_changes "after routing"]
+puts "eco: [llength [lsort -unique $rerouted]] nets rerouted"
+
+# Write the database, DEF, netlist and abstract
+# The flow's view rules take the four files as the finished stage.
+if {$changes > $eco_cell_limit || $markers > 0} {
+    reject "$changes cells changed (limit $eco_cell_limit), $markers router violations"
+}
+set physical {}
+foreach pattern {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*} {
+    lappend physical {*}[get_lib_cells -quiet */$pattern]
+}
+write_db $flow_dir/6_final.odb.tmp
+file rename -force $flow_dir/6_final.odb.tmp $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog -remove_cells [lsort -unique [lmap cell $physical {get_name $cell}]] $flow_dir/6_final.v
+write_abstract_lef -bloat_occupied_layers $flow_dir/6_final.lef
+puts "eco: database, DEF, netlist and abstract written"
