@@ -1,5 +1,5 @@
 route-10: the clock tree, antenna and SRAM clock work on the fixed RTL
-=====================================================================
+======================================================================
 
 signoff-4 left three classes open on route-4's database: 588 slew misses
 at ss, 37 register clock pins over 150 ps at tt, and the project's clock
@@ -44,17 +44,17 @@ through. The bound of the clock report for an SRAM now comes from the
 write hold budget (specification, SRAM timing): 0.50 ns at ss and
 0.165 ns at ff.
 
-==========================  ==========  ==========  ==========
-figure, placement estimates cts-12      cts-16      cts-17
-==========================  ==========  ==========  ==========
-setup WNS, ss               +0.212 ns   +0.212 ns   +0.134 ns
-hold WNS, ff                +0.092 ns   +0.094 ns   +0.098 ns
-pix_clk mean insertion, ss  3.363 ns    3.688 ns    3.800 ns
-pix_clk skew, ss            0.545 ns    0.587 ns    0.542 ns
-port registers off mean, ss 0.212 ns    0.215 ns    0.185 ns
-SRAM off its registers, ss  0.661 ns    0.255 ns    0.159 ns
-SRAM off its registers, ff  --          0.109 ns    0.056 ns
-==========================  ==========  ==========  ==========
+============================  ==========  ==========  ==========
+figure, placement estimates   cts-12      cts-16      cts-17
+============================  ==========  ==========  ==========
+setup WNS, ss                 +0.212 ns   +0.212 ns   +0.134 ns
+hold WNS, ff                  +0.092 ns   +0.094 ns   +0.098 ns
+pix_clk mean insertion, ss    3.363 ns    3.688 ns    3.800 ns
+pix_clk skew, ss              0.545 ns    0.587 ns    0.542 ns
+port registers off mean, ss   0.212 ns    0.215 ns    0.185 ns
+SRAM off its registers, ss    0.661 ns    0.255 ns    0.159 ns
+SRAM off its registers, ff    --          0.109 ns    0.056 ns
+============================  ==========  ==========  ==========
 
 RTL fix (place-5)
 -----------------
@@ -119,4 +119,61 @@ Detailed route (route-10)
 -------------------------
 
 route-10 routes route-8's global route database in detail, with the three
-antenna rounds of the route stage.
+antenna rounds of the route stage. Detailed routing reached 0 violations
+after 17 iterations and 80 minutes, against 15 iterations and 25 minutes in
+route-4; its last iterations ran on few threads over met1 spacing and
+shorts. Of 2,106 mm of signal wire, 844 mm lie on met1 and 620 mm on met2,
+against 131 mm on met4 and 28 mm on met5. The antenna rounds left two
+nets, where route-4 left none::
+
+    [INFO ANT-0002] Found 105 net violations.
+    [INFO ANT-0002] Found 12 net violations.
+    [INFO ANT-0002] Found 4 net violations.
+    [INFO ANT-0002] Found 2 net violations.
+    route: 0 router violations
+
+signoff-5
+---------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` then wrote the
+views and ran ``signoff run signoff/kangaroo_tnr.toml --record`` on the
+final database. Setup at ss missed on two endpoints of the short prefetch
+FIFO's count, the path that place-5 met by 0.004 ns; antenna repair left
+two nets; slew at ss and clock slew at tt improved but stay open::
+
+    FAIL  antenna      2 nets break an antenna rule: net26508 on met3 at u_reorder.u_slot4.u_macro/csb1, net28783 on met5 at u_input.pin_data[21]$_DFF_P_/D
+    OPEN  electrical   slew/func/ss_100C_1v60: 434 pins over; worst _43153_/Y 0.769 ns (at most 0.5)
+    FAIL  slack        setup/func/ss_100C_1v60: -0.168 ns, u_prefetch_short.prefetch.flushed$_DFF_PN0_/Q to u_prefetch_short.prefetch.available[9]$_DFF_PN0_/D; 2 of 13038 endpoints miss
+    OPEN  clocks       slew/func/tt_025C_1v80: 332.68 ps (at most 150), u_reorder.write_data[15]$_SDFF_PP0_/CLK; 29 of 6262 pins over
+
+The project's clock report on the same parasitics put every SRAM clock pin
+within its bounds (0.346 ns at ss, 0.120 ns at ff) and the pix_clk port
+registers within 0.320 ns of the mean. The motion loops keep 5.94 ns (long
+filter) and 6.02 ns (short filter) of setup slack at ss; the long loop's
+worst path runs 6.76 ns from its state register back to itself.
+
+==================================  ===========  ===========  =========
+figure                              signoff-4    signoff-5    limit
+==================================  ===========  ===========  =========
+setup slack, ss                     +0.188 ns    -0.168 ns    0
+hold slack, ff                      +0.066 ns    +0.037 ns    0
+slew misses, ss                     588          434          0
+capacitance misses, ss              0            0            0
+clock pins over 150 ps, tt          37 (430 ps)  29 (333 ps)  0
+antenna nets                        0            2            0
+static IR drop                      0.54%        0.54%        3%
+==================================  ===========  ===========  =========
+
+On the clock report's own figures, the SRAM clock pin furthest from its
+registers moved from 0.661 ns (cts-12, placement estimates) to 0.346 ns
+(route-10, extracted), within the 0.50 ns bound at ss, and 0.120 ns at ff
+against 0.165 ns.
+
+The DRC deck (KLayout) had run for 50 minutes without ending when the
+session closed, so signoff-5 gave no verdict line, did not write
+``runs/signoff.csv``, and ``make signoff`` never reached the project's own
+checks that follow the sign-off command (four-state, bench, scan shift,
+derate, placed design). The clock report and the loop report were run by
+hand on the final database with the flow's extracted parasitics. Every
+other check of the sign-off command finished; the lines above are all
+that did not pass.

@@ -12,68 +12,94 @@ in sky130hd at 75 MHz (13.333 ns at ss, 1.60 V, 100 C), with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and an APB register file on its own
 clock.
 
-![Placed layout](runs/layout_placed.png)
+![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the placed block (run `place-3`): the four history FIFOs in
-the north macro row, the five ring SRAMs in the south row, and the logic band
-between them, coloured by unit where the cell names keep it (long filter red,
-short filter blue, merge purple, input green, ring orange, FIFOs cyan and
-olive, registers brown).
+The picture shows the cells of the final database (run `route-10`): the four
+history FIFOs in the north macro row, the five ring SRAMs in the south row,
+and the logic band between them, coloured by unit where the cell names keep
+it (long filter red, short filter blue, merge purple, input green, ring
+orange, FIFOs cyan and olive, registers brown). `runs/layout_routed.png`
+shows its routing on met1 to met3.
 
 ## Status
 
-The RTL was first frozen at `3cc4c4d` and changed once since, at `d553a18`,
-for finding 13 of a second design review (`doc/design_review.rst`): a
-FRAME_HEIGHT register with the handling of missing short rows. The same
-commit raised the SRAM derates to the kit's corner ratios (finding 14).
-Latency stayed 16 clocks (`doc/interface.rst`). The block now synthesizes to
-31,201 cells, and the floorplan derives a core of 3,760.04 by 1,710.88 um
-and a die of 3,780.28 by 1,732.64 um at 45.96%.
+The RTL was first frozen at `3cc4c4d`. It changed at `d553a18` for finding
+13 of the second design review (`doc/design_review.rst`), a FRAME_HEIGHT
+register with the handling of missing short rows, and at `541fe92` for
+finding 15, a read-ahead fault on short long rows that a directed probe
+found. Latency stayed 16 clocks (`doc/interface.rst`). The block now
+synthesizes to 31,308 cells, and the floorplan derives a core of 3,760.04
+by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.96%.
 
-The block is **not signed off**. The latest whole sign-off, `signoff-4`,
-ran `signoff run signoff/kangaroo_tnr.toml --record` on the final database
-of run `route-4` (this RTL and the flow of `71fb9ac`, finished without the
-eco stage, whose two attempts did not converge; `make` would run that
-stage). It passed 27 checks, DRC, LVS, equivalence, setup, hold, port skew
-and antennas included, wrote `runs/signoff.csv`, and left two checks open:
-588 pins over 0.5 ns of slew at ss (diodes on nets repaired before antenna
-repair, clock leaf inputs, SRAM address pins) and 37 register clock pins
-over 150 ps at tt. `signoff/pending` lists them with their causes, and
-`runs/route-4.rst` records the runs. `signoff-3`, the same database signed
-off from a folder of its own, gave the same figures.
+The block is **not signed off**. Every figure below comes from commit
+`b56ab40` (flow and RTL as at `bea6ce7`): `make signoff
+SIGNOFF_FLAGS=--record` built the database from synthesis (runs place-5,
+cts-17, route-8's global route, route-10) and ran `signoff run
+signoff/kangaroo_tnr.toml --record` on it (run signoff-5), so the database
+judged is the one that `make` builds. Its DRC deck had run 50 minutes
+without ending when the session closed, so signoff-5 has no verdict line,
+its project checks after the sign-off command did not run, and
+`runs/signoff.csv` still holds signoff-4's figures. The clock and loop
+reports below were run by hand on the same database. The eco stage of earlier runs is no
+longer in the flow. signoff-5 fails on setup at ss (-0.168 ns on two
+endpoints of a prefetch FIFO count path that the RTL fix of finding 15
+mapped differently) and on two antenna nets that three repair rounds left,
+and leaves slew at ss and clock slew at tt open. `signoff/pending` lists
+each with its figure, cause and attempts, and `runs/route-10.rst` records
+the runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.188 ns | signoff-4 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.066 ns | signoff-4 |
-| shift mode at 50 ns | slack >= 0 | setup +3.31 ns, hold +0.066 ns | signoff-4 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.433 ns | place-3, repeated by `.ci/run` at `71fb9ac` |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | -0.168 ns (2 of 13,038 endpoints) | signoff-5, open |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.037 ns | signoff-5 |
+| shift mode at 50 ns | slack >= 0 | setup +3.61 ns, hold +0.037 ns | signoff-5 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | +0.004 ns | place-5 |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 31,201 synthesized, 47,101 routed | place-3, signoff-4 |
-| starting utilization | 46% +/- 1 | 45.96% (48.3% routed) | place-3, signoff-4 |
-| outline | about 2:1, long side west to east | core 3,760.04 x 1,710.88 um (2.2) | place-3 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.7 mV) | signoff-4 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-4 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | signoff-4 |
-| antennas | none | 0 nets | signoff-4 |
-| pix_clk port registers | within 0.5 ns of the mean | 0.452 ns | signoff-4 |
-| clock slew at tt | <= 150 ps | 430 ps, 37 of 6,262 pins | signoff-4, open |
-| slew and capacitance | Liberty and SDC limits | 588 pins over slew at ss, capacitance clean | signoff-4, open |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-4 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-4 |
-| power, workload | (recorded) | 115.5 mW, 82.5 mW of it in the SRAMs | signoff-4 |
+| cells | about 36,000 (at most 72,000) | 31,308 synthesized | place-5 |
+| starting utilization | 46% +/- 1 | 45.96% | place-5 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | place-5 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.8 mV) | signoff-5 |
+| DRC, LVS | clean | DRC of signoff-5 did not finish before the session ended (0 in signoff-4 on route-4); LVS pass | signoff-5, open |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-10, signoff-5 |
+| antennas | none | 2 nets | signoff-5, open |
+| pix_clk port registers | within 0.5 ns of the mean | 0.320 ns at ss | clock report on route-10 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.346 ns and 0.120 ns | clock report on route-10 |
+| clock slew at tt | <= 150 ps | 333 ps, 29 of 6,262 pins | signoff-5, open |
+| slew and capacitance | Liberty and SDC limits | 434 pins over slew at ss, capacitance clean | signoff-5, open |
+| motion loops, setup at ss | room for the ECO's selects | +5.94 ns long, +6.02 ns short | loop report on route-10 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-5 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-5 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
 estimates.
 
 Closed: the specification and interface, the reference model and its
-cases, the RTL, the testbench with its twelve runs, coverage and mutants,
-the motion loop proof, the four-state reset check, the SRAM derate check,
-the scan shift check (SCAN PASS on route-4's final database, nine chains of
-365 to 748 flops), the constraints, and the flow to GDS. Open: the items
-in `signoff/pending`.
+cases, the RTL apart from the two listed misses below, the testbench with
+its twelve runs, coverage and mutants, the motion loop and prefetch FIFO
+proofs, the four-state reset check, the SRAM derate check, the clock
+report, the constraints, the flow to GDS that `make` runs, and the
+integration notes (`doc/integration.rst`). Open: the items in
+`signoff/pending`, the listed misses, and the ECO's layout.
+
+Two cases that the RTL gets wrong remain open as listed misses (findings
+16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
+`make cases` writes them to `tests/misses/`, which `make bench` and the
+sign-off bench leave out. `make bench-misses` passes while each still fails
+within the merged pairs that its `miss.txt` names, and fails once a miss
+starts to pass. With `--seed 2`, the mutant draw leaves `u_filter_short`'s
+clock gate enable `valid[10]` stuck at 1 alive; the gate then opens every
+clock, which no port shows, and no proof of that was run.
+
+The ECO revision (the cross-exposure motion link on CONTROL bit 1) is a
+patch in `eco/` with its own cases, bench run (`make eco-bench`, 13 runs
+pass) and loop proof. Its layout stage (`make eco-layout`) is written but
+not closed: on a copy of route-8's global route it changed 280 cells
+against the 250 allowed and missed setup by 0.448 ns on placement
+estimates, so its routing has not run. The link-off proof
+(`make eco-prove-link-off`) passed on those placed netlists and failed with
+the link held on.
 
 ## Using the repository
 
@@ -81,16 +107,22 @@ in `signoff/pending`.
 |---|---|
 | `make test` | The test command: `signoff run signoff/kangaroo_tnr.toml --only lock,design,bench,coverage,mutants` |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
-| `make cases` | Rebuilds the C++ reference model and regenerates `tests/cases/` |
+| `make cases` | Rebuilds the C++ reference model and regenerates `tests/cases/` and the listed misses in `tests/misses/` |
+| `make bench-misses` | Runs the listed misses and passes only while each still fails where its `miss.txt` says |
 | `make prove-loop` | Proves the restructured motion loop equal to the loop as first written |
+| `make prove-fifo` | Proves that a prefetch FIFO never holds more than 512 words |
 | `make four-state` | Four-state reset check of the RTL in Icarus |
 | `make place` | Synthesis, scan flops, floorplan, power grid, placement with timing repair and scan stitching, into `build/flow/` |
 | `make check-placed` | Holds the placed design to the floorplan and scan targets |
 | `make check-early` | `signoff run --early` on the placed database |
 | `make scan-check` | Shifts a pattern through all nine scan chains of the netlist |
 | `make derate-check` | Holds the SRAM derates of the constraints to the kit's corner ratios |
+| `make route`, `make views` | The clock tree, global and detailed routing, then GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make clock-report`, `make loop-report` | Clock arrival figures and the motion loops' worst paths on the final database |
+| `make signoff` | Every stage to GDS, `signoff run` on the final database and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco-tree`, `make eco-bench`, `make eco-prove-loop` | Applies the ECO patch to a copy in `build/eco/tree`, runs the base runs and `motion_link` on it, and proves its loop |
 
-`.ci/run` runs the cases check, the loop proof, the derate check, the test
+`.ci/run` runs the cases check, the loop and FIFO proofs, the derate check, the test
 command, the flow through placement and the two placed-design checks. Make `build/` a link to a
 folder outside the checkout before a long run.
 
@@ -108,8 +140,9 @@ sky130hd platform files in `$FLOW_HOME`.
 | `rtl/` | The RTL, one module per file; `rtl/reference/` holds the motion loop as first written |
 | `model/` | The C++ reference model and the generator of `tests/cases/` |
 | `tb/` | The self-checking testbench and the SRAM simulation model |
-| `tests/` | Generated cases, the four-state check and the scan bench |
-| `formal/` | The motion loop proof |
+| `tests/` | Generated cases (`cases/`, `eco_cases/`), the listed misses (`misses/`), the four-state check and the scan bench |
+| `formal/` | The motion loop and prefetch FIFO proofs |
+| `eco/` | The ECO revision's patch and its make targets |
 | `constraints/` | The SDC files by mode |
 | `flow/` | The block's Tcl flow, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks and the layout picture |
