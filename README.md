@@ -31,12 +31,13 @@ found. Latency stayed 16 clocks (`doc/interface.rst`). The block now
 synthesizes to 31,308 cells, and the floorplan derives a core of 3,760.04
 by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.96%.
 
-The block is **not signed off**. Every figure below comes from commit
-`b56ab40` (flow and RTL as at `bea6ce7`): `make signoff
-SIGNOFF_FLAGS=--record` built the database from synthesis (runs place-5,
-cts-17, route-8's global route, route-10) and ran `signoff run
-signoff/kangaroo_tnr.toml --record` on it (run signoff-5), so the database
-judged is the one that `make` builds. Its DRC deck had run 50 minutes
+The block is **not signed off**. Every figure below comes from one build
+folder that `make` filled from synthesis with the flow and RTL of
+`bea6ce7` (runs place-5, cts-17, route-8's global route, route-10).
+`make signoff SIGNOFF_FLAGS=--record` at `462eb66` found every stage up to
+date, wrote the views and ran `signoff run signoff/kangaroo_tnr.toml
+--record` on that database (run signoff-5), so the database judged is the
+one that `make` builds. Its DRC deck had run 50 minutes
 without ending when the session closed, so signoff-5 has no verdict line,
 its project checks after the sign-off command did not run, and
 `runs/signoff.csv` still holds signoff-4's figures. The clock and loop
