@@ -162,6 +162,9 @@ capacitance misses, ss              0            0            0
 clock pins over 150 ps, tt          37 (430 ps)  29 (333 ps)  0
 antenna nets                        0            2            0
 static IR drop                      0.54%        0.54%        3%
+port registers off the mean         0.452 ns     0.404 ns     0.5 ns
+DRC markers                         0            0            0
+power, workload                     115.5 mW     116.2 mW     --
 ==================================  ===========  ===========  =========
 
 On the clock report's own figures, the SRAM clock pin furthest from its
@@ -169,11 +172,13 @@ registers moved from 0.661 ns (cts-12, placement estimates) to 0.346 ns
 (route-10, extracted), within the 0.50 ns bound at ss, and 0.120 ns at ff
 against 0.165 ns.
 
-The DRC deck (KLayout) had run for 50 minutes without ending when the
-session closed, so signoff-5 gave no verdict line, did not write
-``runs/signoff.csv``, and ``make signoff`` never reached the project's own
-checks that follow the sign-off command (four-state, bench, scan shift,
-derate, placed design). The clock report and the loop report were run by
-hand on the final database with the flow's extracted parasitics. Every
-other check of the sign-off command finished; the lines above are all
-that did not pass.
+The DRC deck took 49 minutes and found nothing. The run ended::
+
+    SIGNOFF FAIL kangaroo_tnr (not signed off): 25 passed; failed: antenna, slack; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``. Slack and antenna are listed in
+``signoff/pending`` since, so the same database now reads as open. The
+project's checks that ``make signoff`` runs after the sign-off command all
+passed on the same database: FOUR-STATE PASS, the twelve bench runs, the
+clock report, SCAN PASS through all nine chains, the derate check, the
+placed-design check and the loop report.

@@ -55,7 +55,7 @@ cts-17      541fe92    tree          +0.134    0.000     +0.098    --        -- 
 route-8     541fe92+   global route  -0.375    -1.982    +0.099    0         --     diode round -2.282
 diode-9     685f4f9+   diode repair  -0.848    -10.336   +0.095    0         --     taken out
 route-10    bea6ce7    routed        --        --        --        0         0      2 antenna nets
-signoff-5   b56ab40    sign-off      -0.168    -0.329    +0.037    --        --     DRC unfinished
+signoff-5   462eb66    sign-off      -0.168    -0.329    +0.037    --        0      47,300, 48.34%
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records

@@ -37,11 +37,14 @@ folder that `make` filled from synthesis with the flow and RTL of
 `make signoff SIGNOFF_FLAGS=--record` at `462eb66` found every stage up to
 date, wrote the views and ran `signoff run signoff/kangaroo_tnr.toml
 --record` on that database (run signoff-5), so the database judged is the
-one that `make` builds. Its DRC deck had run 50 minutes
-without ending when the session closed, so signoff-5 has no verdict line,
-its project checks after the sign-off command did not run, and
-`runs/signoff.csv` still holds signoff-4's figures. The clock and loop
-reports below were run by hand on the same database. The eco stage of earlier runs is no
+one that `make` builds. It wrote `runs/signoff.csv` and ended
+`SIGNOFF FAIL kangaroo_tnr (not signed off): 25 passed; failed: antenna,
+slack; open: clocks, electrical`. Both failures are listed in
+`signoff/pending` now, with slew at ss and clock slew at tt. The project's
+checks that `make signoff` ran after it passed on the same database:
+FOUR-STATE PASS, twelve bench runs, the clock report, SCAN PASS through
+all nine chains, the derate check, the placed-design check and the loop
+report. The eco stage of earlier runs is no
 longer in the flow. signoff-5 fails on setup at ss (-0.168 ns on two
 endpoints of a prefetch FIFO count path that the RTL fix of finding 15
 mapped differently) and on two antenna nets that three repair rounds left,
@@ -57,20 +60,21 @@ the runs.
 | placed timing, before the tree | WNS no worse than -0.67 ns | +0.004 ns | place-5 |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 31,308 synthesized | place-5 |
-| starting utilization | 46% +/- 1 | 45.96% | place-5 |
+| cells | about 36,000 (at most 72,000) | 31,308 synthesized, 47,300 routed | place-5, signoff-5 |
+| starting utilization | 46% +/- 1 | 45.96% (48.3% routed) | place-5, signoff-5 |
 | outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | place-5 |
 | static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.8 mV) | signoff-5 |
-| DRC, LVS | clean | DRC of signoff-5 did not finish before the session ended (0 in signoff-4 on route-4); LVS pass | signoff-5, open |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-5 |
 | routing | met1 to met5, no violation | 0 router violations, no overflow | route-10, signoff-5 |
 | antennas | none | 2 nets | signoff-5, open |
-| pix_clk port registers | within 0.5 ns of the mean | 0.320 ns at ss | clock report on route-10 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.404 ns | signoff-5 |
 | SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.346 ns and 0.120 ns | clock report on route-10 |
 | clock slew at tt | <= 150 ps | 333 ps, 29 of 6,262 pins | signoff-5, open |
 | slew and capacitance | Liberty and SDC limits | 434 pins over slew at ss, capacitance clean | signoff-5, open |
 | motion loops, setup at ss | room for the ECO's selects | +5.94 ns long, +6.02 ns short | loop report on route-10 |
 | coverage | 90% of lines and branches | 100% and 100% | signoff-5 |
 | mutants | 85% and 70% caught | 100% and 100% | signoff-5 |
+| power, workload | (recorded) | 116.2 mW, 82.5 mW of it in the SRAMs | signoff-5 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
