@@ -479,11 +479,18 @@ finding 8).
 
 The knee comparisons work on registered values outside the loop. The long
 filter carries the current pixel no further than ``t + 1``, so at ``t + 8``
-the pixel is rebuilt as ``h + (c - h)`` from the taps of its history and
+the pixel is taken as ``h + (c - h)`` from the taps of its history and
 difference delay lines, which hold the pair at that edge, and compared with
-the shadow knee. Each lane's result is gated with the shadow enable and
-drives that lane's select. Each comparison therefore costs a 12-bit adder as
-well as the comparator, and no flops.
+the shadow knee. The sum is never formed. The pixel is above the knee when
+``h + d - k - 1`` is not negative, so each lane adds ``h``, ``d`` and
+``~k`` in carry-save form (one parity and one majority gate a bit) and
+resolves only the carry into the sign bit. That carry runs through
+majority gates in two halves of six bits, the upper half once for each
+carry out of the lower half, and the lower half's carry picks the result.
+A ripple through all twelve bits left the loop 4.7 ns short at ss on
+placement estimates, with each majority gate taking about 0.7 ns, and a
+four-level prefix tree cost 36 more cells than the two halves. Each lane's result is gated with the shadow enable and drives that
+lane's select. The comparisons add no flops.
 
 The ECO adds two flops: ``u_apb.control_link`` on ``pclk`` (CONTROL bit 1,
 behind the CONTROL clock gate) and ``u_config.cfg_link`` on ``pix_clk``, its
@@ -491,12 +498,15 @@ shadow, loaded at ``cfg_load`` with the other shadow registers. The copy is a
 qualified crossing like the rest of the configuration. The latency stays at
 16 clocks.
 
-The flow's synthesis script gives 31,201 cells for the base RTL and 31,367
-for the patched RTL, with one more ``dfrtp`` and one more ``dfxtp``. The link
-logic alone, synthesized with the same mapping, gives 173 cells, so the 166
-added cells are almost all the two adders, comparators and selects. That is
-about twice the 80 gates planned, because of the adders, and leaves 84 of the
-250 cells that the ECO may add or move before placement adds any buffers.
+The patched RTL keeps the two table selects, the second state's hold and
+the link selects after them as named nets. The ECO stage finds the base's
+own nets for the first select and for the hold by simulation and proves
+each by SAT, moves their logic onto a new net, and lets the link select
+drive the old net and every load on it. The second table select and both
+state registers then need no copy. This takes the patch from 223 cells,
+where the loop's cones were copied, to 168 cells and the two flops
+(``eco/eco_cones.py`` on the route-10 database), which is still twice the
+80 gates planned, because of the comparisons.
 
 Building and checking the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

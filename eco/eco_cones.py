@@ -370,6 +370,8 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rectify", action="append", default=[],
+                        help="SELECT:NEXT, ECO buses whose NEXT takes the place of the base's SELECT nets")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -383,6 +385,25 @@ def main():
             if inst["master"] not in library:
                 pins = {pin: (direction, None) for pin, direction in directions.get(inst["master"], {}).items()}
                 library[inst["master"]] = {"sequential": True, "pins": pins}
+
+    # Give a register whose cell type changed its base name
+    # The type follows the name (u_loop.state$_DFFE_PP_ becomes
+    # u_loop.state$_DFF_P_ when the ECO moves an enable into the logic).
+    def stem(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    def registers(instances):
+        return {name for name, inst in instances.items() if library[inst["master"]]["sequential"]}
+    base_registers = registers(base_instances)
+    eco_registers = registers(eco_instances)
+    base_stems = defaultdict(list)
+    for name in base_registers - eco_registers:
+        base_stems[stem(name)].append(name)
+    for name in sorted(eco_registers - base_registers):
+        found = base_stems.get(stem(name), [])
+        if stem(name) != name and len(found) == 1:
+            eco_instances[found[0]] = eco_instances.pop(name)
+            log(f"register {name} of the ECO synthesis takes the base name {found[0]}")
 
     # Port nets, both sides keyed by port name
     base_port_nets = {}
@@ -451,6 +472,209 @@ def main():
     log(f"registers: {len(added)} added ({', '.join(added)}), {len(dropped)} without a counterpart in the ECO synthesis")
     for name in dropped:
         log(f"  base only: {name} ({base.instances[name]['master']})")
+
+    # Place a cell's net by the base net that it can reuse, preferring the nearest driver
+    def location(name):
+        inst = base.instances.get(name)
+        return (inst["x"], inst["y"]) if inst else None
+
+    def nearest(candidates, target):
+        def distance(net):
+            if net in base.driver:
+                spot = location(base.driver[net][0])
+            else:
+                spot = None
+            if spot is None or target is None:
+                return 0
+            return abs(spot[0] - target[0]) + abs(spot[1] - target[1])
+        return min(candidates, key=lambda net: (distance(net), len(base.loads[net]), net))
+
+    def index_values(values):
+        found = defaultdict(list)
+        for net, value in values.items():
+            if net in base.driver or net in base.port_nets:
+                found[value].append(net)
+        return found
+
+    # Walk ECO cones back to nets that the base already has
+    # Forced nets take the given base net without a search or a proof.
+    def walk(targets, forced, work):
+        refused = set()
+        while True:
+            new_cells = {}
+            reuse = {}
+            pending = []
+            stack = list(reversed(targets))
+            visited = set()
+            while stack:
+                net, target = stack.pop()
+                if net in visited:
+                    continue
+                visited.add(net)
+                if net in forced:
+                    reuse[net] = forced[net]
+                    continue
+                if net in ("const0", "const1"):
+                    raise SystemExit(f"eco_cones: a changed pin is tied to {net}, which the patch does not handle")
+                value = eco_values.get(net, 0)
+                if net in eco.driver and eco.driver[net][0] in added and eco.is_cut(eco.driver[net][0]):
+                    continue
+                match = None
+                if varies(value):
+                    for candidate, inverted in ((value, False), (value ^ MASK, True)):
+                        allowed = [base_net for base_net in by_value.get(candidate, []) if (net, base_net) not in refused]
+                        if allowed:
+                            match = (nearest(allowed, target), inverted)
+                            break
+                if match is None and net in eco.driver and eco.is_cut(eco.driver[net][0]):
+                    cut = eco.driver[net]
+                    base_pin_net = base.instances.get(eco.alias.get(cut[0], cut[0]), {}).get("pins", {}).get(cut[1])
+                    if base_pin_net is None:
+                        raise SystemExit(f"eco_cones: {cut[0]}/{cut[1]} has no counterpart in the base")
+                    match = (base_pin_net, False)
+                if match is not None:
+                    reuse[net] = match
+                    if match[1]:
+                        pending.append((net, match[0], True))
+                    elif not (net in eco.driver and eco.is_cut(eco.driver[net][0])):
+                        pending.append((net, match[0], False))
+                    continue
+                if net in eco.port_nets:
+                    raise SystemExit(f"eco_cones: port {net} has no net in the base")
+                if net not in eco.driver:
+                    raise SystemExit(f"eco_cones: {net} has no driver in the ECO synthesis")
+                name, pin = eco.driver[net]
+                new_cells[name] = eco.instances[name]
+                for input_pin, input_net in eco.instances[name]["pins"].items():
+                    if library[eco.instances[name]["master"]]["pins"].get(input_pin, ("input",))[0] == "input":
+                        stack.append((input_net, target))
+
+            # Prove every reused net equal to its ECO net
+            failed = prove_matches(pending, eco, base, library, work)
+            log(f"{len(pending)} reused nets proved by SAT, {len(failed)} refused")
+            if not failed:
+                return new_cells, reuse
+            for eco_net, base_net, inverted in failed:
+                log(f"  refused: {eco_net} = {'~' if inverted else ''}{base_net}")
+                refused.add((eco_net, base_net))
+
+    # Put each ECO select in place of the base's select nets
+    # A select net that does not depend on the new logic, or only through
+    # the groups before it, has a base net of the same function. The logic
+    # of that net is moved to a new net, and the ECO's next net, built from
+    # it, drives the base net and every load on it. The loads then need no
+    # copy, however much logic they are (the long loop's second table
+    # select). The groups go in order, each on the base as the ones before
+    # it left it, and the nets of the new cells are named eco_new:NET.
+    rect_cells = []
+    rect_roots = []
+    rect_merges = []
+    if arguments.rectify:
+        for name in added:
+            inst = eco.instances[name]
+            base.instances[name] = {"master": inst["master"], "x": 0, "y": 0,
+                                    "pins": {pin: f"eco_new:{net}" for pin, net in inst["pins"].items()
+                                             if pin in ("Q", "Q_N")}}
+    for group, pair in enumerate(arguments.rectify):
+        select_bus, next_bus = pair.split(":")
+        bits = []
+        for bit in range(64):
+            select_net, next_net = f"{select_bus}\\[{bit}\\]", f"{next_bus}\\[{bit}\\]"
+            if select_net not in eco.driver or next_net not in eco.driver:
+                break
+            bits.append((select_net, next_net))
+        if not bits:
+            raise SystemExit(f"eco_cones: the ECO synthesis has no nets {select_bus} and {next_bus}")
+        base = Netlist(base.instances, library, base.port_nets)
+        base_values = base.simulate(cut_values, constants)
+        by_value = index_values(base_values)
+        forced = {}
+        outputs = []
+        for select_net, next_net in bits:
+            value = eco_values.get(select_net, 0)
+            candidates = [(net, False) for net in by_value.get(value, [])] + \
+                         [(net, True) for net in by_value.get(value ^ MASK, [])]
+            names = {net for net, inverted in candidates}
+            roots = []
+            for net, inverted in candidates:
+                if net not in base.driver or base.is_cut(base.driver[net][0]):
+                    continue
+                inst = base.instances[base.driver[net][0]]
+                if not any(other in names for other in inst["pins"].values() if other != net):
+                    roots.append((net, inverted))
+            failed = prove_matches([(select_net, net, inverted) for net, inverted in roots], eco, base, library,
+                                   Path(arguments.work) / f"rectify_{group}")
+            roots = sorted((root for root in roots if (select_net, root[0], root[1]) not in failed),
+                           key=lambda root: (root[1], root[0]))
+            if not roots:
+                log(f"{select_net} has no base net, so the cones that read it are copied")
+                continue
+            root, inverted = roots[0]
+            source = f"eco_source:{root}"
+            forced[select_net] = (source, inverted)
+            outputs.append((next_net, root, inverted))
+            log(f"{next_net} takes the place of base net {'~' if inverted else ''}{root} "
+                f"({len(base.loads[root])} loads, driven by {base.driver[root][0]})")
+
+            # Give a second root of the same select the first one's loads, or its complement
+            # Synthesis can build a select twice, once inverted; the copy is
+            # left without loads.
+            for other, other_inverted in roots[1:]:
+                if other_inverted == inverted:
+                    for name, pin in base.loads[other]:
+                        base.instances[name]["pins"][pin] = root
+                    rect_merges.append((other, root))
+                    log(f"  {other} hands its {len(base.loads[other])} loads to {root}")
+                else:
+                    driver, pin = base.driver[other]
+                    base.instances[driver]["pins"][pin] = f"eco_source:{other}"
+                    rect_roots.append((other, f"eco_source:{other}"))
+                    inverter = f"eco_inverter:{other}"
+                    base.instances[inverter] = {"master": "sky130_fd_sc_hd__inv_2", "x": 0, "y": 0,
+                                                "pins": {"A": root, "Y": other}}
+                    rect_cells.append(inverter)
+                    log(f"  {other}, its complement, is driven from {root} by an inverter")
+        if not outputs:
+            continue
+        targets = [(next_net, location(base.driver[root][0])) for next_net, root, inverted in outputs]
+        new_cells, reuse = walk(targets, forced, Path(arguments.work) / f"rectify_{group}")
+
+        # Apply the group to the base
+        def base_net(net):
+            if net in reuse:
+                target, inverted = reuse[net]
+                if inverted:
+                    inverter = f"eco_inverter:{target}"
+                    if inverter not in base.instances:
+                        base.instances[inverter] = {"master": "sky130_fd_sc_hd__inv_2", "x": 0, "y": 0,
+                                                    "pins": {"A": target, "Y": f"eco_inverted:{target}"}}
+                        rect_cells.append(inverter)
+                    return f"eco_inverted:{target}"
+                return target
+            return f"eco_new:{net}"
+        for next_net, root, inverted in outputs:
+            driver, pin = base.driver[root]
+            base.instances[driver]["pins"][pin] = f"eco_source:{root}"
+            rect_roots.append((root, f"eco_source:{root}"))
+        renamed = {}
+        for next_net, root, inverted in outputs:
+            if inverted:
+                inverter = f"eco_inverter:{next_net}"
+                base.instances[inverter] = {"master": "sky130_fd_sc_hd__inv_2", "x": 0, "y": 0,
+                                            "pins": {"A": f"eco_new:{next_net}", "Y": root}}
+                rect_cells.append(inverter)
+            else:
+                renamed[f"eco_new:{next_net}"] = root
+        for name, inst in new_cells.items():
+            pins = {pin: base_net(net) for pin, net in inst["pins"].items()}
+            pins = {pin: renamed.get(net, net) for pin, net in pins.items()}
+            base.instances[f"eco_cell:{name}"] = {"master": inst["master"], "x": 0, "y": 0, "pins": pins}
+            rect_cells.append(f"eco_cell:{name}")
+        log(f"rectified {select_bus} with {len(new_cells)} cells")
+    if arguments.rectify:
+        base = Netlist(base.instances, library, base.port_nets)
+        base_values = base.simulate(cut_values, constants)
+        by_value = index_values(base_values)
 
     # Endpoints whose function changed: register data and reset pins, and output ports
     changed = []
@@ -534,110 +758,55 @@ def main():
     log(f"{len(changed)} register pins changed: {', '.join(f'{n}/{p}' for n, p in changed)}")
 
 
-    # Place a cell's net by the base net that it can reuse, preferring the nearest driver
-    def location(name):
-        inst = base.instances.get(name)
-        return (inst["x"], inst["y"]) if inst else None
-
-    def nearest(candidates, target):
-        def distance(net):
-            if net in base.driver:
-                spot = location(base.driver[net][0])
-            else:
-                spot = None
-            if spot is None or target is None:
-                return 0
-            return abs(spot[0] - target[0]) + abs(spot[1] - target[1])
-        return min(candidates, key=lambda net: (distance(net), len(base.loads[net]), net))
-
     # Walk each changed cone back to nets that the base already has
-    refused = set()
-    while True:
-        new_cells = {}
-        reuse = {}
-        pending = []
-        targets = []
-        for name, pin in changed:
-            targets.append((eco.instances[name]["pins"][pin], location(name)))
-        for (name, pin), (link_net, side_net, inverted) in or_patches.items():
-            targets.append((side_net, location(name)))
-        for name in added:
-            unit = name.split(".")[0] + "."
-            clock = eco.instances[name]["pins"].get("CLK")
-            beside = [location(load) for load, pin in eco.loads.get(clock, [])
-                      if pin == "CLK" and load.startswith(unit) and location(load)]
-            for pin in data_pins(library[eco.instances[name]["master"]]):
-                net = eco.instances[name]["pins"].get(pin)
-                if net is not None:
-                    targets.append((net, beside[0] if beside else None))
-        stack = list(reversed(targets))
-        visited = set()
-        while stack:
-            net, target = stack.pop()
-            if net in visited:
-                continue
-            visited.add(net)
-            if net in ("const0", "const1"):
-                raise SystemExit(f"eco_cones: a changed pin is tied to {net}, which the patch does not handle")
-            value = eco_values.get(net, 0)
-            if net in eco.driver and eco.driver[net][0] in added and eco.is_cut(eco.driver[net][0]):
-                continue
-            match = None
-            if varies(value):
-                for candidate, inverted in ((value, False), (value ^ MASK, True)):
-                    allowed = [base_net for base_net in by_value.get(candidate, []) if (net, base_net) not in refused]
-                    if allowed:
-                        match = (nearest(allowed, target), inverted)
-                        break
-            if match is None and net in eco.driver and eco.is_cut(eco.driver[net][0]):
-                cut = eco.driver[net]
-                base_pin_net = base.instances.get(eco.alias.get(cut[0], cut[0]), {}).get("pins", {}).get(cut[1])
-                if base_pin_net is None:
-                    raise SystemExit(f"eco_cones: {cut[0]}/{cut[1]} has no counterpart in the base")
-                match = (base_pin_net, False)
-            if match is not None:
-                reuse[net] = match
-                if match[1]:
-                    pending.append((net, match[0], True))
-                elif not (net in eco.driver and eco.is_cut(eco.driver[net][0])):
-                    pending.append((net, match[0], False))
-                continue
-            if net in eco.port_nets:
-                raise SystemExit(f"eco_cones: port {net} has no net in the base")
-            if net not in eco.driver:
-                raise SystemExit(f"eco_cones: {net} has no driver in the ECO synthesis")
-            name, pin = eco.driver[net]
-            new_cells[name] = eco.instances[name]
-            for input_pin, input_net in eco.instances[name]["pins"].items():
-                if library[eco.instances[name]["master"]]["pins"].get(input_pin, ("input",))[0] == "input":
-                    stack.append((input_net, target))
-
-        # Prove every reused net equal to its ECO net
-        failed = prove_matches(pending, eco, base, library, Path(arguments.work))
-        log(f"{len(pending)} reused nets proved by SAT, {len(failed)} refused")
-        if not failed:
-            break
-        for eco_net, base_net, inverted in failed:
-            log(f"  refused: {eco_net} = {'~' if inverted else ''}{base_net}")
-            refused.add((eco_net, base_net))
+    targets = []
+    for name, pin in changed:
+        targets.append((eco.instances[name]["pins"][pin], location(name)))
+    for (name, pin), (link_net, side_net, inverted) in or_patches.items():
+        targets.append((side_net, location(name)))
+    for name in added:
+        unit = name.split(".")[0] + "."
+        clock = eco.instances[name]["pins"].get("CLK")
+        beside = [location(load) for load, pin in eco.loads.get(clock, [])
+                  if pin == "CLK" and load.startswith(unit) and location(load)]
+        for pin in data_pins(library[eco.instances[name]["master"]]):
+            net = eco.instances[name]["pins"].get(pin)
+            if net is not None:
+                targets.append((net, beside[0] if beside else None))
+    new_cells, reuse = walk(targets, {}, Path(arguments.work))
 
     # Name the new cells and nets
     inverters = sorted({match[0] for match in reuse.values() if match[1]})
     net_names = {}
 
+    def new_net(key):
+        if key not in net_names:
+            net_names[key] = f"eco_net_{len(net_names)}"
+        return ("new", net_names[key])
+
     def net_ref(eco_net):
         if eco_net in reuse:
             base_net, inverted = reuse[eco_net]
-            return ("inv" if inverted else "base", base_net)
-        if eco_net not in net_names:
-            net_names[eco_net] = f"eco_net_{len(net_names)}"
-        return ("new", net_names[eco_net])
+            return ("inv", base_net) if inverted else base_ref(base_net)
+        return new_net(eco_net)
+
+    # Nets that the selects put into the base are new nets of the patch
+    def base_ref(net):
+        if net.startswith("eco_new:"):
+            return new_net(net[len("eco_new:"):])
+        if net.startswith(("eco_source:", "eco_inverted:")):
+            return new_net(net)
+        return ("base", net)
 
     lines = ["# Generated by eco/eco_cones.py from the base database and the ECO synthesis; do not edit", ""]
     cells = []
     inverter_nets = {}
     for index, base_net in enumerate(inverters):
         inverter_nets[base_net] = f"eco_inverted_{index}"
+    for name in rect_cells:
+        inst = base.instances[name]
+        pins = [(pin, *base_ref(net)) for pin, net in sorted(inst["pins"].items())]
+        cells.append((f"eco_cell_{len(cells)}", inst["master"], name.split(":", 1)[1], pins))
     for name in sorted(new_cells):
         inst = new_cells[name]
         pins = []
@@ -649,7 +818,7 @@ def main():
         cells.append((f"eco_cell_{len(cells)}", inst["master"], name, pins))
     for base_net in inverters:
         cells.append((f"eco_cell_{len(cells)}", "sky130_fd_sc_hd__inv_2", "inverter",
-                      [("A", "base", base_net), ("Y", "new", inverter_nets[base_net])]))
+                      [("A", *base_ref(base_net)), ("Y", "new", inverter_nets[base_net])]))
 
     flops = []
     for name in added:
@@ -705,12 +874,21 @@ def main():
         peer_list = " ".join(tcl(peer) for peer in peers)
         lines.append(f"    {{{tcl(name)} {master} {{{peer_list}}} {{{pin_list}}}}}")
     lines.append("}")
+    lines.append("set eco_rectify {")
+    for root, source in rect_roots:
+        lines.append(f"    {{{tcl(root)} {tcl(base_ref(source)[1])}}}")
+    lines.append("}")
+    lines.append("set eco_merges {")
+    for other, root in rect_merges:
+        lines.append(f"    {{{tcl(other)} {tcl(root)}}}")
+    lines.append("}")
     lines.append("set eco_rewires {")
     for name, pin, kind, value in rewires:
         lines.append(f"    {{{tcl(name)} {pin} {kind} {tcl(value)}}}")
     lines.append("}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     log(f"patch: {len(cells)} new cells ({len(inverters)} inverters), {len(flops)} new flops, "
+        f"{len(rect_roots)} select nets taken over, "
         f"{len(rewires)} pins rewired, {len(net_names) + len(inverters)} new nets, "
         f"{sum(1 for m in reuse.values() if not m[1])} base nets reused")
 

@@ -22,4 +22,12 @@ set eco_reuse_distance 200.0
 set eco_slew_target 0.4
 
 # Rounds of timing repair and legalization of the changed paths
-set eco_repair_rounds 3
+set eco_repair_rounds 6
+
+# ECO nets that take the place of base nets, in order, as SELECT:NEXT
+# Each link select then drives the base's own select net, and the long
+# loop's second table select and state register need no copy.
+set eco_rectify_groups {
+    u_filter_long.u_motion_loop.select0:u_filter_long.u_motion_loop.next0
+    u_filter_long.u_motion_loop.held1:u_filter_long.u_motion_loop.next1
+}

@@ -4,6 +4,7 @@ source flow/setup.tcl
 source flow/config_route.tcl
 source flow/routing.tcl
 source flow/scan.tcl
+source flow/incremental.tcl
 source eco/eco_config.tcl
 set_thread_count $eco_threads
 set base_db $::env(ECO_BASE)
@@ -20,35 +21,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Physical cells, left out of the counts
-proc physical_cell {inst} {
-    return [regexp {__(fill|decap|tapvpwrvgnd)_} [[$inst getMaster] getName]]
-}
-
-# Each signal net's pins, with their cells' masters and places
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
-
 # Record the base cells and nets
-set before_cells {}
-foreach inst [$block getInsts] {
-    if {![physical_cell $inst]} {
-        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-}
+set before_cells [record_cells $block]
 set before_nets [net_pins $block]
 puts "eco: base has [dict size $before_cells] cells besides fill and taps, [dict size $before_nets] signal nets"
 
@@ -72,13 +46,30 @@ foreach inst [$block getInsts] {
     }
 }
 close $dump
+set rectify_args {}
+foreach group $eco_rectify_groups {
+    lappend rectify_args --rectify $group
+}
 exec python3 eco/eco_cones.py --base $dump_file --eco $eco_synth --liberty $slow_lib \
-    --out $flow_dir/eco_patch.tcl --work $flow_dir/eco_cones >@ stdout 2>@ stderr
+    --out $flow_dir/eco_patch.tcl --work $flow_dir/eco_cones {*}$rectify_args >@ stdout 2>@ stderr
 source $flow_dir/eco_patch.tcl
 
+# Keep the base's nets on met5 and via4 out of the router's rip-up
+# Sign-off holds those layers shape for shape.
+exec python3 eco/wired_nets.py [file rootname $base_db].def --layers met5 M4M5_PR via4 \
+    --out $flow_dir/eco_kept_nets.txt >@ stdout 2>@ stderr
+set kept_file [open $flow_dir/eco_kept_nets.txt]
+foreach name [split [string trim [read $kept_file]] \n] {
+    dict set kept_nets $name 1
+}
+close $kept_file
+
 # Read the constraints and open the global routes for changes
+# The ECO's nets get global routes on met1 to met4 only, so that no new
+# wire reaches met5; detailed routing keeps met5 for the base's wires.
 read_routed_constraints
 set_routing_resources
+set_routing_layers -signal $min_routing_layer-met4 -clock $clock_min_layer-met4
 remove_fillers
 global_route -start_incremental
 
@@ -102,13 +93,43 @@ proc patch_net {kind name} {
     return [dict get $new_nets $name]
 }
 
-# Make the new cells, first at the middle of the changed registers
+# Move the select logic off the base nets that the link selects take over
+set anchors {}
+set sources {}
+foreach pair $eco_rectify {
+    lassign $pair root source
+    set driver [[patch_net base $root] getFirstOutput]
+    lappend anchors [$driver getInst]
+    $driver disconnect
+    $driver connect [patch_net new $source]
+    lappend sources $source
+}
+
+# Hand the loads of a second copy of a select to the first
+set merged {}
+foreach pair $eco_merges {
+    lassign $pair other root
+    set target [patch_net base $root]
+    foreach iterm [[patch_net base $other] getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $target
+        }
+    }
+    lappend merged $other
+}
+puts "eco: [llength $eco_rectify] base select nets taken over, [llength $merged] copies merged"
+
+# Make the new cells, first at the middle of the select logic or the changed registers
+if {[llength $anchors] == 0} {
+    set anchors [lmap rewire $eco_rewires {$block findInst [lindex $rewire 0]}]
+}
 set anchor_x 0
 set anchor_y 0
-foreach rewire $eco_rewires {
-    lassign [[$block findInst [lindex $rewire 0]] getLocation] x y
-    incr anchor_x [expr {$x / [llength $eco_rewires]}]
-    incr anchor_y [expr {$y / [llength $eco_rewires]}]
+foreach inst $anchors {
+    lassign [$inst getLocation] x y
+    incr anchor_x [expr {$x / [llength $anchors]}]
+    incr anchor_y [expr {$y / [llength $anchors]}]
 }
 set new_cells {}
 foreach cell $eco_cells {
@@ -137,7 +158,9 @@ foreach flop $eco_flops {
 }
 
 # Rewire the changed registers
-set released {}
+# The select logic of a base net whose complement a link select now drives
+# is left without loads, and goes with the dead gates below.
+set released [concat $merged $sources]
 foreach rewire $eco_rewires {
     lassign $rewire name pin kind net_name
     set iterm [[$block findInst $name] findITerm $pin]
@@ -261,7 +284,20 @@ proc distance {a b} {
     lassign $b bx by
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-spread $new_cells $eco_spread_rounds
+# Put each link select at the place of the select logic whose net it takes over
+# The selects then drive the loop's existing wiring from where it began,
+# and only the compare and the link's inputs spread.
+set fixed {}
+foreach pair $eco_rectify anchor $anchors {
+    set driver [[patch_net base [lindex $pair 0]] getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] >= 0} {
+        [$driver getInst] setLocation {*}[$anchor getLocation]
+        dict set fixed [$driver getInst] 1
+    }
+}
+puts "eco: [dict size $fixed] link selects placed at the select logic that they follow"
+set movable [lmap inst $new_cells {expr {[dict exists $fixed $inst] ? [continue] : $inst}}]
+spread $movable $eco_spread_rounds
 
 # Put each new flop beside the nearest register of its unit with the same clock and gating, on its leaf
 # The flop then sits where its leaf already runs, and the gates spread again
@@ -291,7 +327,7 @@ dict for {inst peers} $new_flops {
         [clock_source [$inst findITerm CLK]] [$leaf getName] [$peer_inst getName] [expr {$length / double($dbu)}]]
 }
 set new_gates [lmap inst $new_cells {expr {[dict exists $new_flops $inst] ? [continue] : $inst}}]
-spread $new_gates $eco_spread_rounds
+spread [lmap inst $new_gates {expr {[dict exists $fixed $inst] ? [continue] : $inst}}] $eco_spread_rounds
 
 # Reuse dead gates of the same function near where new gates want to be
 # A dead gate that takes over a new gate's pins keeps its own size and
@@ -437,6 +473,24 @@ foreach net [dict keys $free_nets] {
         dict set free_cells [$iterm getInst] 1
     }
 }
+
+# Free the other nets of the base cells on those nets too, and the cells on them
+# Repair that buffers in front of such a cell moves its pin to a new net,
+# which stops with ODB-0372 when the pin's net is held, and with RSZ-3006
+# when a load on it is.
+foreach inst [dict keys $free_cells] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set free_nets $net 1
+        }
+    }
+}
+foreach net [dict keys $free_nets] {
+    foreach iterm [$net getITerms] {
+        dict set free_cells [$iterm getInst] 1
+    }
+}
 proc hold_base {touch} {
     global block free_cells free_nets
     foreach inst [$block getInsts] {
@@ -453,13 +507,54 @@ proc hold_base {touch} {
 hold_base 1
 
 # Time the changed paths on placement estimates
+# The changed paths end at the register and macro pins that the new cells
+# reach, the long loop's state registers among them, and at the new flops.
+proc reached_pins {cells} {
+    set stack {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend stack [$iterm getNet]
+            }
+        }
+    }
+    set seen {}
+    set pins {}
+    while {[llength $stack] > 0} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
+                    dict set pins [$inst getName]/[[$iterm getMTerm] getName] 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend stack [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $pins]
+}
 set endpoints {}
-foreach rewire $eco_rewires {
-    lappend endpoints [get_pins [lindex $rewire 0]/[lindex $rewire 1]]
+foreach name [reached_pins $new_cells] {
+    lappend endpoints [get_pins $name]
 }
 dict for {inst peers} $new_flops {
     lappend endpoints [get_pins [$inst getName]/D]
 }
+puts "eco: [llength $endpoints] endpoints on the changed paths"
 proc endpoint_slacks {} {
     global endpoints
     set setup {}
@@ -477,6 +572,8 @@ proc report_endpoints {when} {
 }
 estimate_parasitics -placement
 report_endpoints "before repair"
+report_checks -path_delay max -through [get_pins [lmap inst $new_cells {string cat [$inst getName] /*}]] \
+    -format full_clock_expanded -fields {slew cap fanout}
 
 # Size the new gates up until each drives its net within the slew target
 # Synthesis leaves the copied gates at their smallest sizes, and the link
@@ -552,13 +649,25 @@ proc collect_changed {} {
         }
     }
 }
+# Repair timing with the base held, going on where the repair stops at a held cell
+# A move that would cut a held base cell's pin from its net stops the
+# repair (ODB-0372, RSZ-3006) instead of passing that move over; the moves
+# made up to then stand, and the next round goes on from them.
+proc held_repair {args} {
+    if {[catch {repair_timing {*}$args} message]} {
+        if {![regexp {ODB-0372|RSZ-3006} $message]} {
+            error $message
+        }
+        puts "eco: repair_timing $args stopped at a held cell: $message"
+    }
+}
 set before_repair [llength [$block getInsts]]
 set sized [size_for_slew $new_cells $eco_slew_target]
 puts "eco: $sized sizes raised for slew"
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin
+    held_repair -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
+    held_repair -hold -hold_margin $hold_margin
     collect_changed
     legalize_new
     estimate_parasitics -placement
@@ -651,7 +760,7 @@ foreach net [$block getNets] {
 }
 hold_base 1
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+held_repair -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 hold_base 0
 legalize_new
 estimate_parasitics -placement
@@ -734,73 +843,8 @@ if {$changes > $eco_cell_limit} {
     reject "$changes cells changed before routing, over the limit of $eco_cell_limit"
 }
 
-# Take up the wires of every net whose pins changed or moved
-set after_nets [net_pins $block]
-set rerouted {}
-dict for {name pins} $after_nets {
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
-        lappend rerouted $name
-    }
-}
-proc destroy_wires {names} {
-    global block
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-destroy_wires $rerouted
-puts "eco: [llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Route the changed nets
-# A pin left without an access point (DRT-1231) can sit on a net that was
-# not taken up; that net's wires are taken up too and it is routed again.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-proc route_changed {pass} {
-    global block report_dir route_iterations
-    set log $report_dir/eco_route_$pass.log
-    tee -file $log [list detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-    set nets {}
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-        if {![string match *DRT-1231* $line]} {
-            continue
-        }
-        foreach token [split [regsub -all {[(){},:]} $line " "]] {
-            set token [string trimright $token .]
-            set net [$block findNet $token]
-            set slash [string last / $token]
-            if {$net eq "NULL" && $slash > 0} {
-                set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-                if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]] ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] 1
-            }
-        }
-    }
-    close $file
-    return [dict keys $nets]
-}
-set unreached [route_changed changed]
-if {[llength $unreached] > 0} {
-    puts "eco: [llength $unreached] nets with pins out of reach (DRT-1231), routed again"
-    destroy_wires $unreached
-    lappend rerouted {*}$unreached
-    route_changed unreached
-}
-
-# Repair the antennas that the new wires made, and route again
-for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-    puts "eco: antenna repair, round $round"
-    repair_antennas $antenna_diode -iterations 1
-    route_changed antenna_$round
-}
+# Route every net whose pins changed or moved again, then repair its antennas
+set rerouted [reroute $block [changed_nets $before_nets [net_pins $block]] eco]
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
 
 # Fill the rows again and connect the supplies
@@ -809,16 +853,11 @@ global_connect
 check_placement -verbose
 
 # Count what the router left
-set markers 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-    set drc [open $report_dir/eco_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-}
+set markers [router_markers $report_dir/eco_route_drc.rpt]
 puts "eco: $markers router violations, $antenna_nets nets with antenna violations"
 
 set changes [count_changes "after routing"]
-puts "eco: [llength [lsort -unique $rerouted]] nets rerouted"
+puts "eco: [llength $rerouted] nets rerouted"
 
 # Write the database, DEF, netlist and abstract
 # The flow's view rules take the four files as the finished stage.

@@ -16,11 +16,11 @@ chosen=" $* "
 faults=$(cat <<'EOF'
 wrong_lane|rtl/motion_loop.v|s#link0 ? link_motion0 : select0#link0 ? link_motion1 : select0#
 composed_select|rtl/motion_loop.v|s#table1\[{next0, 2'b00} +: 4\]#table1[{select0, 2'b00} +: 4]#
-no_odd_select|rtl/motion_loop.v|s#link1 ? link_motion1 : select1#select1#
-knee_inclusive|rtl/temporal_filter.v|s#current0 > cfg_knee#current0 >= cfg_knee#
-odd_compares_even|rtl/temporal_filter.v|s#{current1 > cfg_knee, current0#{current0 > cfg_knee, current0#
-early_tap|rtl/temporal_filter.v|s#history_stages\[144 +: 12\] + difference_stages\[156 +: 12\]#history_stages[120 +: 12] + difference_stages[130 +: 12]#
-enable_ignored|rtl/temporal_filter.v|s#{2{cfg_link}} & ##
+no_odd_select|rtl/motion_loop.v|s#(table_valid \& link1) ? link_motion1 : held1#held1#
+knee_inclusive|rtl/temporal_filter.v|s#assign carry_low\[2\] = sum\[1\] \& carry\[1\];#assign carry_low[2] = (sum[1] \& carry[1]) | ((sum[1] | carry[1]) \& ~(history_tap[0] ^ difference_tap[0] ^ cfg_knee[0]));#
+odd_compares_even|rtl/temporal_filter.v|s#history_stages\[144 + 12 \* lane +: 12\]#history_stages[144 +: 12]#; s#difference_stages\[156 + 13 \* lane +: 13\]#difference_stages[156 +: 13]#
+early_tap|rtl/temporal_filter.v|s#history_stages\[144 + 12 \* lane +: 12\]#history_stages[120 + 12 * lane +: 12]#; s#difference_stages\[156 + 13 \* lane +: 13\]#difference_stages[130 + 13 * lane +: 13]#
+enable_ignored|rtl/temporal_filter.v|s#= cfg_link \& above;#= above;#
 copy_dropped|rtl/config_sync.v|s#cfg_link <= control_link;#cfg_link <= 1'b0;#
 readback_dropped|rtl/apb_registers.v|s#{30'd0, control_link, control_history}#{31'd0, control_history}#
 default_dropped|rtl/apb_registers.v|s#control_link <= load_defaults ? 1'b0 : write_data\[1\];#control_link <= write_data[1];#

@@ -658,25 +658,37 @@ diff -ru --unidirectional-new-file a/rtl/motion_loop.v b/rtl/motion_loop.v
    output [3:0] out_motion0,
    output [3:0] out_motion1
  );
-@@ -113,12 +117,15 @@
+@@ -113,18 +117,24 @@
      table1 <= next_table1;
    end
  
 -  // Close the loop through two table selects
 +  // Close the loop through two table selects, each followed by the link select
 +  // The link inputs belong to the table stage and bypass the input stage.
++  // The selects and the second state's hold are kept as nets, so that the
++  // ECO can put the link selects on the base's own nets. The hold is
++  // written without a mux, so that synthesis keeps it out of the register.
    reg [3:0] motion0;
    reg [3:0] motion1;
    wire [3:0] previous = table_row_start ? 4'd15 : motion1;
 -  wire [3:0] next0 = table0[{previous, 2'b00} +: 4];
 -  wire [3:0] next1 = table1[{next0, 2'b00} +: 4];
-+  wire [3:0] select0 = table0[{previous, 2'b00} +: 4];
-+  wire [3:0] next0 = link0 ? link_motion0 : select0;
-+  wire [3:0] select1 = table1[{next0, 2'b00} +: 4];
-+  wire [3:0] next1 = link1 ? link_motion1 : select1;
++  (* keep *) wire [3:0] select0 = table0[{previous, 2'b00} +: 4];
++  (* keep *) wire [3:0] next0 = link0 ? link_motion0 : select0;
++  (* keep *) wire [3:0] select1 = table1[{next0, 2'b00} +: 4];
++  (* keep *) wire [3:0] held1 = (select1 & {4{table_valid}}) | (motion1 & {4{~table_valid}});
++  (* keep *) wire [3:0] next1 = (table_valid & link1) ? link_motion1 : held1;
  
    always @(posedge clk) begin
-     if (table_valid) begin
+-    if (table_valid) begin
++    if (table_valid)
+       motion0 <= next0;
+-      motion1 <= next1;
+-    end
++    motion1 <= next1;
+   end
+ 
+   assign out_motion0 = motion0;
 diff -ru --unidirectional-new-file a/rtl/reference/motion_loop_chained.v b/rtl/reference/motion_loop_chained.v
 --- a/rtl/reference/motion_loop_chained.v
 +++ b/rtl/reference/motion_loop_chained.v
@@ -732,7 +744,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
  );
  
    // Track the pairs in the pipeline
-@@ -175,6 +179,24 @@
+@@ -175,6 +179,72 @@
      .out_data({row_start_6, count_6})
    );
  
@@ -747,17 +759,65 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
 +    if (SHORT) begin : no_link
 +      assign link = 2'b00;
 +    end else begin : knee_link
-+      wire [11:0] current0 = history_stages[144 +: 12] + difference_stages[156 +: 12];
-+      wire [11:0] current1 = history_stages[156 +: 12] + difference_stages[169 +: 12];
++      genvar lane;
++      genvar bit_index;
 +
-+      assign link = {2{cfg_link}} & {current1 > cfg_knee, current0 > cfg_knee};
++      for (lane = 0; lane < 2; lane = lane + 1) begin : lanes
++        wire [11:0] history_tap = history_stages[144 + 12 * lane +: 12];
++        wire [12:0] difference_tap = difference_stages[156 + 13 * lane +: 13];
++
++        // Add h + d + ~k in carry-save form and resolve the sign alone
++        // A pixel h + d is above the knee k when h + d - k - 1 is not
++        // negative. Only the carry into the sign is formed, by majority
++        // gates in two halves: the upper half runs for both carries out of
++        // the lower half, and the lower half's carry picks one, since a
++        // ripple through all twelve bits does not fit the loop's clock.
++        // The kept nets hold synthesis to that structure, with no sum or
++        // comparator, so that the ECO stays within its cell count. The
++        // lowest bit never carries into the sign, and bit 12 of the sum is
++        // ~d[12].
++        wire [12:1] sum;
++        (* keep *) wire [12:1] carry;
++        (* keep *) wire [7:2] carry_low;
++        (* keep *) wire [13:8] carry_clear;
++        (* keep *) wire [13:8] carry_set;
++        wire above;
++
++        for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin : bits
++          assign carry[bit_index + 1] = (history_tap[bit_index] & difference_tap[bit_index])
++            | (history_tap[bit_index] & ~cfg_knee[bit_index]) | (difference_tap[bit_index] & ~cfg_knee[bit_index]);
++          if (bit_index > 0) begin : parity
++            assign sum[bit_index] = ~(history_tap[bit_index] ^ difference_tap[bit_index] ^ cfg_knee[bit_index]);
++          end
++        end
++        assign sum[12] = ~difference_tap[12];
++
++        assign carry_low[2] = sum[1] & carry[1];
++        for (bit_index = 2; bit_index < 7; bit_index = bit_index + 1) begin : low_half
++          assign carry_low[bit_index + 1] = (sum[bit_index] & carry[bit_index])
++            | ((sum[bit_index] | carry[bit_index]) & carry_low[bit_index]);
++        end
++
++        assign carry_clear[8] = sum[7] & carry[7];
++        assign carry_set[8] = sum[7] | carry[7];
++        for (bit_index = 8; bit_index < 13; bit_index = bit_index + 1) begin : high_half
++          assign carry_clear[bit_index + 1] = (sum[bit_index] & carry[bit_index])
++            | ((sum[bit_index] | carry[bit_index]) & carry_clear[bit_index]);
++          assign carry_set[bit_index + 1] = (sum[bit_index] & carry[bit_index])
++            | ((sum[bit_index] | carry[bit_index]) & carry_set[bit_index]);
++        end
++
++        assign above = carry_low[7] ? carry_set[13] : carry_clear[13];
++
++        assign link[lane] = cfg_link & above;
++      end
 +    end
 +  endgenerate
 +
    // Run the motion loop, at edge t+8 for the short exposure and t+9 for the long
    wire [3:0] loop_motion0;
    wire [3:0] loop_motion1;
-@@ -190,6 +212,10 @@
+@@ -190,6 +260,10 @@
      .in_count0(count_6[3:0]),
      .in_weight1(weight1),
      .in_count1(count_6[7:4]),
@@ -768,7 +828,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
      .out_motion0(loop_motion0),
      .out_motion1(loop_motion1)
    );
-@@ -222,7 +248,8 @@
+@@ -222,7 +296,8 @@
    ) u_difference_delay (
      .clk(pipe_clk),
      .in_data({difference1, difference0}),
@@ -778,7 +838,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
    );
  
    delay_line #(
-@@ -231,7 +258,8 @@
+@@ -231,7 +306,8 @@
    ) u_history_delay (
      .clk(pipe_clk),
      .in_data(history),
@@ -788,7 +848,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
    );
  
    // Scale the differences by the blend fraction
-@@ -271,5 +299,6 @@
+@@ -271,5 +347,6 @@
    assign out_valid = valid[11];
    assign out_pixels = pixels;
    assign out_motion = motion;

@@ -117,8 +117,18 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.digest
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
+# Post-route repair on the routed database's own parasitics
+# Only the nets that the repair changes are routed again.
+$(FLOW_DIR)/5_3_repair.digest: flow/repair.tcl flow/incremental.tcl flow/config_repair.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) \
+		$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route_slow.spef $(FLOW_DIR)/5_2_route_fast.spef FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
+
 # Final database, DEF, netlist and abstract, all written before extraction
-$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_2_route.odb FORCE
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_3_repair.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
@@ -141,6 +151,10 @@ $(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/6_final_func.sdc &: flow/t
 
 $(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_fast.spef
 	set -o pipefail; VIEW_CORNER=fast VIEW_MODE=func $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_fast_func.log
+
+# Typical corner, extracted and written in a session of its own
+$(FLOW_DIR)/kangaroo_tnr_tt_025C_1v80.lib $(FLOW_DIR)/6_final_typical.spef &: flow/typical_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final.odb
+	set -o pipefail; $(FLOW_OPENROAD) flow/typical_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_typical.log
 
 $(FLOW_DIR)/6_final_shift.sdc: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
 	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=shift $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_shift.log
@@ -167,15 +181,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_
 	mv $(@:.gds=.tmp.gds) $@
 
 # Hand-off views
-.PHONY: cts route finish gds lef liberty netlist spef sdc views
+.PHONY: cts route repair finish gds lef liberty netlist spef sdc views
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
 route: $(FLOW_DIR)/5_2_route.odb
+repair: $(FLOW_DIR)/5_3_repair.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 lef: $(FLOW_DIR)/6_final.lef
-liberty: $(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib
+liberty: $(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib $(FLOW_DIR)/kangaroo_tnr_tt_025C_1v80.lib $(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib
 netlist: $(FLOW_DIR)/6_final.v
-spef: $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef
+spef: $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_typical.spef $(FLOW_DIR)/6_final_fast.spef
 sdc: $(FLOW_DIR)/6_final_func.sdc $(FLOW_DIR)/6_final_shift.sdc
 views: gds lef liberty netlist spef sdc
 
@@ -199,15 +214,17 @@ loop-report: $(FLOW_DIR)/6_final.odb spef
 	set -o pipefail; STAGE=6_final $(FLOW_OPENROAD) scripts/loop_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_loop_report.log
 
 # Whole sign-off: every stage to GDS, the sign-off command and the
-# project's own checks. Each step runs even when an earlier one failed, and
-# the target fails if any did.
+# project's own checks, then the same for the ECO revision on the final
+# database. Each step runs even when an earlier one failed, and the target
+# fails if any did.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in views "signoff-run" four-state bench clock-report scan-check derate-check check-placed loop-report; do \
+	for step in views "signoff-run" four-state bench clock-report scan-check derate-check check-placed loop-report \
+		eco-signoff; do \
 		echo "signoff: make $$step"; \
 		if [ "$$step" = signoff-run ]; then \
 			signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed $$step"; \

@@ -1,0 +1,281 @@
+# Kangaroo-TNR changes to a routed database
+#
+# The post-route repair stage and the ECO stage change a routed database
+# in place in the same way: they record its cells and nets, add, resize or
+# rewire a few cells, legalize only those with every other cell locked,
+# take up the wires of each net whose pins changed or moved, and route
+# those nets again with the rest of the wiring kept.
+
+# Physical cells, left out of the counts
+proc physical_cell {inst} {
+    return [regexp {__(fill|decap|tapvpwrvgnd)_} [[$inst getMaster] getName]]
+}
+
+# Each cell's master, place and orientation, fill and taps left out
+proc record_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![physical_cell $inst]} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $cells
+}
+
+# Each signal net's pins, with their cells' masters and places
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# Cells that are new or have another master than they had
+proc changed_cells {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[physical_cell $inst] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Legalize the given cells, padded, with every other cell locked
+# Locked cells keep their places and so their wires. The padding keeps the
+# legalized cells off their neighbours' pins, since cells legalized tight
+# between locked ones left pins that the router reached only by tearing up
+# its neighbours' wires.
+proc legalize_cells {block cells padding tag} {
+    set free {}
+    foreach inst $cells {
+        dict set free $inst 1
+        if {[$inst getPlacementStatus] eq "UNPLACED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    if {[llength $cells] > 0} {
+        set_placement_padding -instances [get_cells [lmap inst $cells {$inst getName}]] -left $padding -right $padding
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "$tag: [llength $locked] cells locked, [dict size $free] to legalize"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Names of the nets whose pins changed or moved, and of new nets
+proc changed_nets {before after} {
+    set names {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Take up the wires of the named nets
+proc destroy_wires {block names} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Signal nets of the cells within a row of a cell, its own included
+# A pin stays out of reach when the kept wires of its neighbours' nets
+# cover every access point, so those nets are taken up with it.
+proc neighbour_nets {block inst} {
+    global kept_nets
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set nets {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $kept_nets [$net getName]]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Route the nets without wires, keeping the rest
+# Returns the nets that DRT-1231 named, and those of the cells around every
+# pin of such a net: a pin without an access point can sit on a net that
+# was not taken up, and the router stops on it, one pin at a time. Those
+# nets have to be taken up as well, and the route run again.
+# Iterations of each incremental route
+# Violations against kept wires stay after the first few iterations, and
+# the rip-up below clears them faster than more iterations would.
+set incremental_iterations 10
+
+proc route_changed {block tag pass} {
+    global report_dir incremental_iterations
+    set log $report_dir/${tag}_route_$pass.log
+    set failed [catch {tee -file $log [list detailed_route -output_drc $report_dir/${tag}_route_drc.rpt \
+        -droute_end_iter $incremental_iterations -verbose 1]} message]
+    if {$failed && ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set nets {}
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach token [split [regsub -all {[(){},:]} $line " "]] {
+            set token [string trimright $token .]
+            set net [$block findNet $token]
+            set slash [string last / $token]
+            if {$net eq "NULL" && $slash > 0} {
+                set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+                if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]] ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+            if {$net ne "NULL" && $slash > 0} {
+                foreach iterm [$net getITerms] {
+                    foreach name [neighbour_nets $block [$iterm getInst]] {
+                        dict set nets $name 1
+                    }
+                }
+            }
+        }
+    }
+    close $file
+    if {$failed && [dict size $nets] == 0} {
+        error "$tag: the router stopped on a pin without access ($message), and its net was not found"
+    }
+    return [dict keys $nets]
+}
+
+# Route until every pin is reached, taking up each net that DRT-1231 names
+# Returns the nets that were taken up on the way.
+proc route_reaching {block tag pass} {
+    set taken {}
+    set unreached [route_changed $block $tag $pass]
+    for {set attempt 1} {[llength $unreached] > 0} {incr attempt} {
+        if {$attempt > 6} {
+            error "$tag: pins still out of reach after six attempts: $unreached"
+        }
+        puts "$tag: [llength $unreached] nets with pins out of reach (DRT-1231), taken up and routed again"
+        destroy_wires $block $unreached
+        lappend taken {*}$unreached
+        set unreached [route_changed $block $tag ${pass}_$attempt]
+    }
+    return $taken
+}
+
+# Nets that the rip-up below must leave as they are, by name
+# The ECO stage fills it with the base's nets on met5 and via4, which its
+# sign-off holds shape for shape.
+set kept_nets {}
+
+# Nets named in the router's violations, supplies and kept nets left out
+proc violation_nets {block report} {
+    global kept_nets
+    set nets {}
+    if {![file exists $report]} {
+        return {}
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach token [regexp -all -inline {net:\S+} $line] {
+            set net [$block findNet [string range $token 4 end]]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $kept_nets [$net getName]]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $nets]
+}
+
+# Route, then take up every net in a violation that is left and route again
+# The router keeps the wires that it did not lay itself, so a violation
+# between a new wire and a kept one stays through every iteration. Both
+# nets are taken up and routed once more.
+proc route_clean {block tag pass} {
+    global report_dir
+    set taken [route_reaching $block $tag $pass]
+    for {set round 1} {$round <= 4} {incr round} {
+        set markers [router_markers $report_dir/${tag}_route_drc.rpt]
+        if {$markers == 0} {
+            break
+        }
+        set involved [violation_nets $block $report_dir/${tag}_route_drc.rpt]
+        puts "$tag: $markers router violations left, [llength $involved] nets in them taken up and routed again"
+        destroy_wires $block $involved
+        lappend taken {*}$involved
+        lappend taken {*}[route_reaching $block $tag ${pass}_clean_$round]
+    }
+    return $taken
+}
+
+# Route the changed nets again, then repair their antennas
+# Returns every net that was routed again.
+proc reroute {block names tag} {
+    global report_dir antenna_rounds antenna_diode min_routing_layer max_routing_layer clock_min_layer
+    destroy_wires $block $names
+    puts "$tag: [llength $names] nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+    lappend names {*}[route_clean $block $tag changed]
+    for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+        puts "$tag: antenna repair, round $round"
+        repair_antennas $antenna_diode -iterations 1
+        lappend names {*}[route_clean $block $tag antenna_$round]
+    }
+    return [lsort -unique $names]
+}
+
+# Count the markers that the router's last pass left
+proc router_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set drc [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+    return $markers
+}
