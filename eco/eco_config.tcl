@@ -31,3 +31,11 @@ set eco_rectify_groups {
     u_filter_long.u_motion_loop.select0:u_filter_long.u_motion_loop.next0
     u_filter_long.u_motion_loop.held1:u_filter_long.u_motion_loop.next1
 }
+
+# Cells within this distance (um) of a changed cell have their nets routed
+# again with the changed ones, so that the router has the neighbourhood to
+# work in
+set eco_route_reach 10.0
+
+# Rounds of antenna repair after the ECO's route, each with a route of its own
+set antenna_rounds 1

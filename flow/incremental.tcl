@@ -235,10 +235,12 @@ proc violation_nets {block report} {
 # The router keeps the wires that it did not lay itself, so a violation
 # between a new wire and a kept one stays through every iteration. Both
 # nets are taken up and routed once more.
+set clean_rounds 2
+
 proc route_clean {block tag pass} {
-    global report_dir
+    global report_dir clean_rounds
     set taken [route_reaching $block $tag $pass]
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= $clean_rounds} {incr round} {
         set markers [router_markers $report_dir/${tag}_route_drc.rpt]
         if {$markers == 0} {
             break
@@ -250,6 +252,56 @@ proc route_clean {block tag pass} {
         lappend taken {*}[route_reaching $block $tag ${pass}_clean_$round]
     }
     return $taken
+}
+
+# Signal nets of every cell within reach (um) of the given cells
+# Taken up with the changed nets, they give the router the whole
+# neighbourhood of the change to work in, since it does not move the wires
+# that it did not lay. Clock nets and kept nets stay.
+proc region_nets {block cells reach} {
+    global kept_nets
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach * $dbu)}]
+    set grid [expr {50 * $dbu}]
+    set buckets {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+            for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+                dict lappend buckets $gx,$gy [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set key [expr {[$box xMin] / $grid}],[expr {[$box yMin] / $grid}]
+        if {![dict exists $buckets $key]} {
+            continue
+        }
+        set inside 0
+        foreach area [dict get $buckets $key] {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $kept_nets [$net getName]]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
 }
 
 # Route the changed nets again, then repair their antennas

@@ -2,7 +2,7 @@
 
 FORMAL_BUILD ?= build/formal
 
-.PHONY: prove-loop prove-fifo
+.PHONY: prove-loop prove-fifo prove-gate
 
 # Prove the restructured motion loop equal to the chained one
 prove-loop: rtl/motion_loop.v rtl/reference/motion_loop_chained.v formal/prove_loop.tcl
@@ -15,3 +15,15 @@ FIFO_BOUND ?= 512
 prove-fifo: rtl/history_fifo.v rtl/word_buffer.v rtl/sram_512x32.v formal/fifo_bound_check.sv formal/prove_fifo_bound.tcl
 	mkdir -p $(FORMAL_BUILD)
 	FORMAL_BUILD=$(FORMAL_BUILD) FIFO_BOUND=$(FIFO_BOUND) yosys -q -l $(FORMAL_BUILD)/prove_fifo.log -c formal/prove_fifo_bound.tcl
+
+# Prove that the short filter's gate enable term valid[10] stuck at 1 changes
+# no output of the merge or of the short write-back FIFO
+# GATE_STUCK=0 and GATE_FREE=always must each fail, which shows that the proof can.
+GATE_STUCK ?= 1
+GATE_FREE ?= idle
+prove-gate: rtl/temporal_filter.v rtl/clock_gate.v rtl/window_sad.v rtl/noise_model.v rtl/motion_loop.v \
+		rtl/delay_line.v rtl/hdr_merge.v rtl/history_fifo.v rtl/word_buffer.v rtl/sram_512x32.v \
+		formal/gate_cell_enable.v formal/gate_filter_check.sv formal/gate_merge_check.sv \
+		formal/gate_fifo_check.sv formal/prove_gate.tcl
+	mkdir -p $(FORMAL_BUILD)
+	FORMAL_BUILD=$(FORMAL_BUILD) GATE_STUCK=$(GATE_STUCK) GATE_FREE=$(GATE_FREE) yosys -q -l $(FORMAL_BUILD)/prove_gate.log -c formal/prove_gate.tcl
