@@ -39,3 +39,7 @@ set eco_route_reach 10.0
 
 # Rounds of antenna repair after the ECO's route, each with a route of its own
 set antenna_rounds 1
+
+# One rip-up of the nets of the violations that a route leaves
+# The violations that two rip-ups left in link-9 were the same ten.
+set clean_rounds 1

@@ -861,6 +861,9 @@ set rerouted [reroute $block [lsort -unique [concat $changed $around]] eco]
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
 
 # Fill the rows again and connect the supplies
+# The new cells' padding served their legalization only; left on, the
+# placement check fails on every filler beside them.
+set_placement_padding -instances [get_cells [lmap inst [dict keys $new_set] {$inst getName}]] -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -56,6 +56,22 @@ route-8     541fe92+   global route  -0.375    -1.982    +0.099    0         -- 
 diode-9     685f4f9+   diode repair  -0.848    -10.336   +0.095    0         --     taken out
 route-10    bea6ce7    routed        --        --        --        0         0      2 antenna nets
 signoff-5   462eb66    sign-off      -0.168    -0.329    +0.037    --        0      47,300, 48.34%
+link-1      b56ab40    ECO layout    -0.448    --        --        --        --     280 cells, not routed
+repair-1    db800ec+   repair        --        --        --        --        --     script error
+repair-2    db800ec+   repair        +0.136    0.000     +0.101    --        --     stopped, DRT-1231
+repair-3    db800ec+   repair        +0.136    0.000     +0.101    --        --     stopped, DRT-1231
+repair-4    db800ec+   repair        +0.136    0.000     +0.101    --        8,619  stopped, not converging
+signoff-6   db800ec+   sign-off      -0.168    -0.329    +0.037    --        0      OPEN, route-10 database
+repair-5    db800ec+   repair        +0.136    0.000     +0.101    --        10,793 stopped for link-8
+link-2      db800ec+   ECO layout    -9.451    --        --        --        --     stopped, ODB-0372
+link-3      db800ec+   ECO layout    -4.664    --        +0.287    --        532    stalled, stopped
+link-4      db800ec+   ECO layout    -3.898    --        --        --        --     stopped, RSZ-3006
+link-5      db800ec+   ECO layout    -0.078    --        +0.287    --        --     194 cells, stopped
+link-6      db800ec+   ECO layout    --        --        --        --        --     script edited, stopped
+link-7      db800ec+   ECO layout    -0.078    --        +0.287    --        848    stopped
+link-8      db800ec+   ECO layout    -0.160    --        +0.287    --        817    stalled, stopped
+link-9      e03e71b    ECO layout    -0.160    --        +0.287    --        10     stopped at placement check
+link-10     e03e71b+   ECO layout    LINK10
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records
@@ -78,6 +94,12 @@ Records
   (cts-13 to cts-17), the RTL fix of finding 15 (place-5), three repairs
   of the diodes' nets that were taken out (route-5 to route-8, diode-9),
   and the database that ``make`` builds (route-10, signoff-5)
+- ``repair.rst``: the repair of the routed database on its own extracted
+  parasitics (repair-1 to repair-5), whose incremental routes did not
+  converge, and signoff-6 on route-10's database
+- ``eco-layout.rst``: the ECO revision's layout on route-10's database
+  (link-1 to link-10): the select takeover, the knee comparison's
+  structure, and the neighbourhood route that converged
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.

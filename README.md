@@ -31,50 +31,55 @@ found. Latency stayed 16 clocks (`doc/interface.rst`). The block now
 synthesizes to 31,308 cells, and the floorplan derives a core of 3,760.04
 by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.96%.
 
-The block is **not signed off**. Every figure below comes from one build
-folder that `make` filled from synthesis with the flow and RTL of
-`bea6ce7` (runs place-5, cts-17, route-8's global route, route-10).
-`make signoff SIGNOFF_FLAGS=--record` at `462eb66` found every stage up to
-date, wrote the views and ran `signoff run signoff/kangaroo_tnr.toml
---record` on that database (run signoff-5), so the database judged is the
-one that `make` builds. It wrote `runs/signoff.csv` and ended
-`SIGNOFF FAIL kangaroo_tnr (not signed off): 25 passed; failed: antenna,
-slack; open: clocks, electrical`. Both failures are listed in
-`signoff/pending` now, with slew at ss and clock slew at tt. The project's
-checks that `make signoff` ran after it passed on the same database:
-FOUR-STATE PASS, twelve bench runs, the clock report, SCAN PASS through
-all nine chains, the derate check, the placed-design check and the loop
-report. The eco stage of earlier runs is no
-longer in the flow. signoff-5 fails on setup at ss (-0.168 ns on two
-endpoints of a prefetch FIFO count path that the RTL fix of finding 15
-mapped differently) and on two antenna nets that three repair rounds left,
-and leaves slew at ss and clock slew at tt open. `signoff/pending` lists
-each with its figure, cause and attempts, and `runs/route-10.rst` records
-the runs.
+Neither revision is **signed off**.
+
+### Base revision
+
+Every base figure below comes from one build folder that `make` filled
+from synthesis with the flow and RTL of `bea6ce7` (runs place-5, cts-17,
+route-8's global route, route-10). `make signoff SIGNOFF_FLAGS=--record`
+at `462eb66` ran `signoff run signoff/kangaroo_tnr.toml --record` on that
+database (signoff-5), and `signoff run signoff/kangaroo_tnr.toml --record`
+ran again on the unchanged database at `db800ec` (signoff-6), which wrote
+the same `runs/signoff.csv` and ended `SIGNOFF OPEN kangaroo_tnr (not signed off): 25 passed; open:
+antenna, slack, clocks, electrical`. Every open check is a row of
+`signoff/pending` with its figure, cause and attempts: setup at ss misses
+by 0.168 ns on two endpoints of a prefetch FIFO count path, two antenna
+nets remain, 434 pins are over 0.5 ns of slew at ss, and 29 register clock
+pins are over 150 ps at tt. The project's checks that `make signoff` ran
+after signoff-5 passed on the same database: FOUR-STATE PASS, twelve bench
+runs, the clock report, SCAN PASS through all nine chains, the derate
+check, the placed-design check and the loop report.
+
+This session's attempt on all four classes, a repair of the routed
+database on its own extracted parasitics with incremental routing of the
+changed nets, fixed them on the routed parasitics but did not get its 429
+changed nets routed (repair-1 to repair-5, `runs/repair.rst`), so it is out
+of the flow and the database stays route-10's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | -0.168 ns (2 of 13,038 endpoints) | signoff-5, open |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.037 ns | signoff-5 |
-| shift mode at 50 ns | slack >= 0 | setup +3.61 ns, hold +0.037 ns | signoff-5 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | -0.168 ns (2 of 13,038 endpoints) | signoff-6, open |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.037 ns | signoff-6 |
+| shift mode at 50 ns | slack >= 0 | setup +3.61 ns, hold +0.037 ns | signoff-6 |
 | placed timing, before the tree | WNS no worse than -0.67 ns | +0.004 ns | place-5 |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 31,308 synthesized, 47,300 routed | place-5, signoff-5 |
-| starting utilization | 46% +/- 1 | 45.96% (48.3% routed) | place-5, signoff-5 |
+| cells | about 36,000 (at most 72,000) | 31,308 synthesized, 47,300 routed | place-5, signoff-6 |
+| starting utilization | 46% +/- 1 | 45.96% (48.3% routed) | place-5, signoff-6 |
 | outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | place-5 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.8 mV) | signoff-5 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-5 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-10, signoff-5 |
-| antennas | none | 2 nets | signoff-5, open |
-| pix_clk port registers | within 0.5 ns of the mean | 0.404 ns | signoff-5 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.8 mV) | signoff-6 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-6 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-10, signoff-6 |
+| antennas | none | 2 nets | signoff-6, open |
+| pix_clk port registers | within 0.5 ns of the mean | 0.404 ns | signoff-6 |
 | SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.346 ns and 0.120 ns | clock report on route-10 |
-| clock slew at tt | <= 150 ps | 333 ps, 29 of 6,262 pins | signoff-5, open |
-| slew and capacitance | Liberty and SDC limits | 434 pins over slew at ss, capacitance clean | signoff-5, open |
+| clock slew at tt | <= 150 ps | 333 ps, 29 of 6,262 pins | signoff-6, open |
+| slew and capacitance | Liberty and SDC limits | 434 pins over slew at ss, capacitance clean | signoff-6, open |
 | motion loops, setup at ss | room for the ECO's selects | +5.94 ns long, +6.02 ns short | loop report on route-10 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-5 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-5 |
-| power, workload | (recorded) | 116.2 mW, 82.5 mW of it in the SRAMs | signoff-5 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-6 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-6 |
+| power, workload | (recorded) | 116.2 mW, 82.5 mW of it in the SRAMs | signoff-6 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
@@ -82,11 +87,12 @@ estimates.
 
 Closed: the specification and interface, the reference model and its
 cases, the RTL apart from the two listed misses below, the testbench with
-its twelve runs, coverage and mutants, the motion loop and prefetch FIFO
-proofs, the four-state reset check, the SRAM derate check, the clock
-report, the constraints, the flow to GDS that `make` runs, and the
-integration notes (`doc/integration.rst`). Open: the items in
-`signoff/pending`, the listed misses, and the ECO's layout.
+its twelve runs, coverage and mutants, the motion loop, prefetch FIFO and
+clock gate proofs, the four-state reset check, the SRAM derate check, the
+clock report, the constraints, the flow to GDS that `make` runs, the
+ECO revision's function, and the integration notes
+(`doc/integration.rst`). Open: the items in `signoff/pending`, the listed
+misses, and the ECO revision's layout and sign-off.
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
 16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
@@ -94,17 +100,53 @@ Two cases that the RTL gets wrong remain open as listed misses (findings
 sign-off bench leave out. `make bench-misses` passes while each still fails
 within the merged pairs that its `miss.txt` names, and fails once a miss
 starts to pass. With `--seed 2`, the mutant draw leaves `u_filter_short`'s
-clock gate enable `valid[10]` stuck at 1 alive; the gate then opens every
-clock, which no port shows, and no proof of that was run.
+clock gate enable `valid[10]` stuck at 1 alive. The sign-off command does
+not prove clock gates, so it stays a survivor there (the bar holds), and
+`make prove-gate` proves that it changes no output of the merge or the
+short write-back FIFO, the only readers of the filter. The proof fails with
+the term stuck at 0 and with free data in valid cycles.
+
+### ECO revision
 
 The ECO revision (the cross-exposure motion link on CONTROL bit 1) is a
-patch in `eco/` with its own cases, bench run (`make eco-bench`, 13 runs
-pass) and loop proof. Its layout stage (`make eco-layout`) is written but
-not closed: on a copy of route-8's global route it changed 280 cells
-against the 250 allowed and missed setup by 0.448 ns on placement
-estimates, so its routing has not run. The link-off proof
-(`make eco-prove-link-off`) passed on those placed netlists and failed with
-the link held on.
+patch in `eco/` that `make eco-tree` applies to a copy of the tree. Its
+function is closed: `make eco-bench` passes its 13 runs with latency 16
+for every pair, `make eco-faults` catches all ten planted link faults,
+`make eco-prove-loop` proves the patched loop and fails with a select on
+the wrong lane, and the revision's sign-off configuration passed lock,
+design, bench, coverage and mutants on the patched tree.
+
+Its layout stage, `make eco-layout`, takes over the base's own select
+nets with the link selects (`eco/eco_cones.py --rectify`), so that the
+loop's second table select and state registers need no copy, and compares
+the knee in carry-save form with a carry-select sign. On route-10's
+database the patch is 168 cells and two flops, and the placed change is
+194 cells added, moved or resized against the 250 allowed (188 added, 3
+resized, 3 moved, 1 removed), with the changed paths 0.160 ns short of
+setup at ss on placement estimates. Its route converged once the nets
+around the change were taken up with the changed ones, to 10 violations
+(five nets in one spot of the APB readback logic, met1 shorts) that two
+more rip-ups did not clear (run link-9, `runs/eco-layout.rst`). link-9
+then stopped at the final placement check on the new cells' padding,
+which is fixed, and its database was not written. ECO_STATUS
+
+## Release 1.0
+
+Release 1.0 is the commit that this README comes with. Neither revision is
+signed off. The base revision's sign-off on the database that `make`
+builds (signoff-6) reads `SIGNOFF OPEN` with four classes open in
+`signoff/pending`. ECO_RELEASE The hand-off views of both revisions, the
+integration notes (`doc/integration.rst`) and the pin order file
+(`doc/pin_order.txt`, written by `make pin-order`) come from the same
+databases.
+
+`make signoff` from a clean checkout with an empty `build/` rebuilds the
+base to GDS, runs the sign-off command and the project's checks on it, and
+then lays out and signs off the ECO revision on that database
+(`make eco-signoff`). That whole chain was not run from an empty `build/`
+in this release: the base figures come from the build folder described
+above, whose every stage `make` found up to date, and the ECO figures from
+`make eco-layout` run on that folder's final database.
 
 ## Using the repository
 
@@ -116,18 +158,21 @@ the link held on.
 | `make bench-misses` | Runs the listed misses and passes only while each still fails where its `miss.txt` says |
 | `make prove-loop` | Proves the restructured motion loop equal to the loop as first written |
 | `make prove-fifo` | Proves that a prefetch FIFO never holds more than 512 words |
+| `make prove-gate` | Proves the short filter's clock gate enable term unobservable when stuck open |
 | `make four-state` | Four-state reset check of the RTL in Icarus |
 | `make place` | Synthesis, scan flops, floorplan, power grid, placement with timing repair and scan stitching, into `build/flow/` |
 | `make check-placed` | Holds the placed design to the floorplan and scan targets |
 | `make check-early` | `signoff run --early` on the placed database |
 | `make scan-check` | Shifts a pattern through all nine scan chains of the netlist |
 | `make derate-check` | Holds the SRAM derates of the constraints to the kit's corner ratios |
-| `make route`, `make views` | The clock tree, global and detailed routing, then GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make route`, `make views` | The clock tree, global and detailed routing, then GDS, LEF, Liberty and SPEF at three corners, netlist and SDC |
+| `make pin-order` | Writes `doc/pin_order.txt` from the final database |
 | `make clock-report`, `make loop-report` | Clock arrival figures and the motion loops' worst paths on the final database |
 | `make signoff` | Every stage to GDS, `signoff run` on the final database and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make eco-tree`, `make eco-bench`, `make eco-prove-loop` | Applies the ECO patch to a copy in `build/eco/tree`, runs the base runs and `motion_link` on it, and proves its loop |
+| `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database, writes its views, and signs it off with its own checks |
 
-`.ci/run` runs the cases check, the loop and FIFO proofs, the derate check, the test
+`.ci/run` runs the cases check, the loop, FIFO and clock gate proofs, the derate check, the test
 command, the flow through placement and the two placed-design checks. Make `build/` a link to a
 folder outside the checkout before a long run.
 
@@ -146,8 +191,8 @@ sky130hd platform files in `$FLOW_HOME`.
 | `model/` | The C++ reference model and the generator of `tests/cases/` |
 | `tb/` | The self-checking testbench and the SRAM simulation model |
 | `tests/` | Generated cases (`cases/`, `eco_cases/`), the listed misses (`misses/`), the four-state check and the scan bench |
-| `formal/` | The motion loop and prefetch FIFO proofs |
-| `eco/` | The ECO revision's patch and its make targets |
+| `formal/` | The motion loop, prefetch FIFO and clock gate proofs |
+| `eco/` | The ECO revision's patch, its layout stage and its make targets |
 | `constraints/` | The SDC files by mode |
 | `flow/` | The block's Tcl flow, driven by `flow/flow.mk` |
 | `scripts/` | The project's own checks and the layout picture |
