@@ -550,7 +550,9 @@ The patched generator writes two cases to ``tests/eco_cases``. The
 four bands of 64 pixels: a flickering LED (saturated long pixels over short
 pixels that switch on and off from frame to frame), long pixels within two of
 the knee in every pairing of the two lanes, a long block that moves, mostly
-below the knee, over a still short exposure, and random pixels. The link is
+below the knee, over a still short exposure, and random long pixels over a
+still short exposure, so that every knee decision shows in the long motion
+state. The link is
 off in frames 0 and 1, on in frames 2 to 5 with the knee raised from 2048 to
 3000 in frame 5, off in frame 6 and on again from frame 7. In frame 3 a write
 to CONTROL is refused while an update is pending. ``pix_rst_n`` falls in
@@ -561,7 +563,7 @@ frame 10 on the reset values and takes the link again from frame 11.
 The first release is followed by an access in its first cycle, and the
 second by none for 300 clocks, with bit 1 of the last write data set, so that
 only the reset can clear the bit. In the model's count, 4,919 long pixels
-take the short state, 3,161 of them with a change, and 1,315 pairs have one
+take the short state, 4,266 of them with a change, and 1,315 pairs have one
 pixel above the knee and the other not.
 
 The second case is the revision's own ``missing_rows``. That run writes 0x3
@@ -592,13 +594,14 @@ check                                     result
 ========================================  ====================================================
 ``make eco-cases-check``                  11 base cases byte for byte, 2 ECO cases match
 ``make eco-bench``                        13 of 13 runs pass, latency 16 clocks for every pair
-``make eco-test`` (12 runs)               coverage 100% of 684 lines and 382 branches,
+``make eco-test`` (12 runs)               coverage 100% of 685 lines and 384 branches,
                                           mutants 30 of 30 and 20 of 20 caught
-``make eco-faults``                       10 of 10 faults caught by the ``motion_link`` run
+``make eco-faults``                       10 of 10 faults caught by the ``motion_link`` run,
+                                          on the carry-select comparison
 ``make eco-prove-loop``                   both configurations pass, bounded and by induction
 ``make eco-prove-loop-fault``             counterexample from reset in both configurations
 ========================================  ====================================================
 
 None of the mutants that sign-off drew lies in the link logic, which is why
-the faults above were planted by hand. The layout checks of the revision,
-its equivalence proofs and its gate-level runs are not part of these results.
+the faults above were planted by hand. The layout of the revision and its
+checks are recorded in ``runs/eco-layout.rst``.

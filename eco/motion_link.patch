@@ -288,7 +288,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1200,6 +1200,141 @@
+@@ -1200,6 +1200,143 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -346,7 +346,9 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 +                value = is_short ? 900 + random.between(-2, 2)
 +                                 : (block ? 1800 : 300) + random.between(-amplitude, amplitude);
 +            } else {
-+                value = random.below(4096);
++                // Random long pixels over a still short exposure, so that the long
++                // motion state differs and every knee decision shows at the outputs
++                value = is_short ? 600 + random.between(-2, 2) : random.below(4096);
 +            }
 +            pixels[x] = std::clamp(value, 0, 4095);
 +        }
@@ -430,7 +432,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1215,8 +1350,10 @@
+@@ -1215,8 +1352,10 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},

@@ -40,6 +40,14 @@ carry-save, two carry-select halves of 6       168          -0.078 to -0.160 ns
 The last is in the patch. Every patch takes over nine base nets: the four
 even select bits, the complement of one of them, and the four hold bits.
 
+On the carry-select comparison the revision's mutant draw first left one
+survivor, the generate term of bit 10 in the upper half's set chain stuck
+at 0 for the odd lane. The random band of the ``motion_link`` case had
+random pixels in both exposures, whose motion states both saturate, so a
+wrong knee decision there changed nothing. Its short exposure is now still,
+and the draw catches 30 of 30 and 20 of 20 (``make eco-test``, coverage
+100% of 685 lines and 384 branches).
+
 Timing on placement estimates
 -----------------------------
 
