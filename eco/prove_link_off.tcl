@@ -16,6 +16,10 @@ yosys read_verilog $base_netlist
 yosys rename kangaroo_tnr base
 yosys read_verilog $eco_netlist
 yosys rename kangaroo_tnr eco
+
+# Drop the fill, decap and tap cells, which the final netlists keep and the
+# Liberty has no view of
+yosys delete t:sky130_fd_sc_hd__fill_* t:sky130_fd_sc_hd__decap_* t:sky130_fd_sc_hd__tapvpwrvgnd_*
 yosys hierarchy -check
 
 # Hold the link registers of the ECO netlist at the chosen value

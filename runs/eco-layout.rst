@@ -122,5 +122,31 @@ link-6      (same)                          script edited while it ran, stopped
 link-7      rip-up of violation nets        848 violations at iteration 8, stopped
 link-8      ten iterations a route          817 violations, stalled, stopped
 link-9      neighbourhood taken up          10 violations, stopped at placement check
-link-10     padding taken off before fill   LINK10
+link-10     padding taken off before fill   261 cells with 67 diodes, 10 violations, rejected
 ==========  ==============================  =========================================
+
+link-10
+-------
+
+link-10 repeated link-9's placement and route to the same 10 violations,
+and its antenna round found 14 nets and repaired them with 67 diodes.
+Counted with the diodes, the change came to 261 cells against the 250
+allowed, so the stage kept its result aside and wrote no final database::
+
+    eco: 10 router violations, 0 nets with antenna violations
+    eco: after routing, cells added 255, removed 1, resized 3, moved 3
+    eco: after routing, 261 cells added, moved or resized, against a limit of 250
+    Error: eco_layout.tcl, 885 eco: 261 cells changed (limit 250), 10 router violations; the result is in build/eco/flow/eco_rejected.odb
+
+On the flow's extraction of the kept-aside database, the changed paths miss
+setup at ss by 0.583 ns (``u_filter_long.u_motion_loop.motion1[2]``, from a
+difference tap through the comparison and both link selects), and the
+motion loops themselves keep 2.50 ns (long filter) and 3.72 ns (short
+filter), by ``scripts/loop_report.tcl`` on that database. No view of the
+revision was written and the sign-off command did not run on it.
+
+Three things stay open for the ECO layout: the 67 diodes, which the long
+knee and link nets need because their new wires climb no higher than met4
+while the route keeps met5 for the base; the ten met1 shorts at one spot
+of the APB readback logic, next to the readback patch; and the 0.58 ns of
+setup, where the stage's repair stops at every held base cell.

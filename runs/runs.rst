@@ -71,7 +71,7 @@ link-6      db800ec+   ECO layout    --        --        --        --        -- 
 link-7      db800ec+   ECO layout    -0.078    --        +0.287    --        848    stopped
 link-8      db800ec+   ECO layout    -0.160    --        +0.287    --        817    stalled, stopped
 link-9      e03e71b    ECO layout    -0.160    --        +0.287    --        10     stopped at placement check
-link-10     e03e71b+   ECO layout    LINK10
+link-10     d0d6b64    ECO layout    -0.583    --        --        --        10     261 cells, rejected
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records

@@ -128,25 +128,35 @@ around the change were taken up with the changed ones, to 10 violations
 (five nets in one spot of the APB readback logic, met1 shorts) that two
 more rip-ups did not clear (run link-9, `runs/eco-layout.rst`). link-9
 then stopped at the final placement check on the new cells' padding,
-which is fixed, and its database was not written. ECO_STATUS
+which is fixed, and its database was not written. link-10 (at `d0d6b64`) repeated that
+route, and its antenna round repaired 14 nets with 67 diodes, which took
+the change to 261 cells (255 added, 3 resized, 3 moved) against the 250
+allowed. The stage therefore kept its result aside and wrote no final
+database. On the flow's extraction of that result, the changed paths miss
+setup at ss by 0.583 ns and the long filter's motion loop keeps 2.50 ns.
+The ECO revision has no views, and the sign-off command has not run on its
+layout. Its open items are the diodes, the ten shorts and the 0.58 ns.
 
 ## Release 1.0
 
 Release 1.0 is the commit that this README comes with. Neither revision is
 signed off. The base revision's sign-off on the database that `make`
 builds (signoff-6) reads `SIGNOFF OPEN` with four classes open in
-`signoff/pending`. ECO_RELEASE The hand-off views of both revisions, the
-integration notes (`doc/integration.rst`) and the pin order file
-(`doc/pin_order.txt`, written by `make pin-order`) come from the same
-databases.
+`signoff/pending`. The ECO revision's function is closed, but its layout
+is not: the ECO stage rejected its last result at 261 changed cells with
+ten router violations (link-10), so the revision has no final database,
+no views and no sign-off run. The base revision's views, the integration
+notes (`doc/integration.rst`) and the pin order file (`doc/pin_order.txt`,
+written by `make pin-order`) come from route-10's database.
 
 `make signoff` from a clean checkout with an empty `build/` rebuilds the
 base to GDS, runs the sign-off command and the project's checks on it, and
 then lays out and signs off the ECO revision on that database
-(`make eco-signoff`). That whole chain was not run from an empty `build/`
-in this release: the base figures come from the build folder described
-above, whose every stage `make` found up to date, and the ECO figures from
-`make eco-layout` run on that folder's final database.
+(`make eco-signoff`), which stops at the ECO stage's rejection today. That
+whole chain was not run from an empty `build/` in this release: the base
+figures come from the build folder described above, whose every stage
+`make` found up to date, and the ECO figures from `make eco-layout` run on
+that folder's final database.
 
 ## Using the repository
 
