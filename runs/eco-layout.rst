@@ -145,6 +145,20 @@ motion loops themselves keep 2.50 ns (long filter) and 3.72 ns (short
 filter), by ``scripts/loop_report.tcl`` on that database. No view of the
 revision was written and the sign-off command did not run on it.
 
+``make eco-prove-link-off EQUIV_ECO=build/eco/flow/eco_rejected.v`` proved
+the routed netlist of that result, with the link held off, equal to the
+base's final netlist::
+
+    prove-link-off: build/eco/flow/eco_rejected.v with the link at 0 against build/flow/6_final.v
+    prove-link-off: PASS, 32148 pairs proven
+
+With the link held on, the same proof fails as it must, on the link's
+nine nets that the link selects drive, four even select bits and the odd
+state's next value (``make eco-prove-link-off-fault``)::
+
+    prove-link-off: FAIL, 9 of 32148 pairs unproven (listed in build/eco/link_on/equiv_status.txt)
+    eco-prove-link-off-fault: the proof fails with the link held on, as it must
+
 Three things stay open for the ECO layout: the 67 diodes, which the long
 knee and link nets need because their new wires climb no higher than met4
 while the route keeps met5 for the base; the ten met1 shorts at one spot

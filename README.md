@@ -134,8 +134,11 @@ the change to 261 cells (255 added, 3 resized, 3 moved) against the 250
 allowed. The stage therefore kept its result aside and wrote no final
 database. On the flow's extraction of that result, the changed paths miss
 setup at ss by 0.583 ns and the long filter's motion loop keeps 2.50 ns.
-The ECO revision has no views, and the sign-off command has not run on its
-layout. Its open items are the diodes, the ten shorts and the 0.58 ns.
+With the link held off, its routed netlist is proved equal to the base's
+final netlist (`make eco-prove-link-off`, 32,148 pairs), and the proof
+fails with the link held on. The ECO revision has no views, and the
+sign-off command has not run on its layout. Its open items are the
+diodes, the ten shorts and the 0.58 ns.
 
 ## Release 1.0
 
