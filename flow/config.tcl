@@ -24,10 +24,14 @@ set tie_cell sky130_fd_sc_hd__conb_1
 # Cells kept out of synthesis and repair
 # The enable flops would become sedfxtp in scan, which costs 0.39 ns on
 # every path through them; a mux in front of a plain flop is faster.
+# a222oi_1, the only size of its cell, rises slower than 0.5 ns at ss into
+# the SRAM write data even across 30 um: eleven of them broke the slew limit
+# on route-10 (signoff-6), and neither sizing nor buffering repairs them.
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
     sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
+    sky130_fd_sc_hd__a222oi_1
 }
 
 # Synthesis

@@ -31,6 +31,18 @@ set sram_delay_limit 12
 # its read and write paths reach, as in the clock report
 set sram_neighbourhood 300.0
 
+# Clock nets that the largest buffer cannot drive are split
+# A net whose loads see more than the slew target at ss on placement
+# estimates after upsizing, or whose furthest load lies more than this far
+# from its driver, is cut in two, a pass at a time.
+set clock_split_distance 300.0
+set clock_split_passes 6
+
+# The clock port buffers' nets run about 2 mm to the tree's roots, which
+# gave the roots 0.51 to 0.53 ns at ss once routed: a repeater every so
+# many microns
+set clock_port_repeat_spacing 600.0
+
 # Leaf buffer for registers that the tree hangs on its branches
 set branch_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 
@@ -43,3 +55,19 @@ set port_delay_buffer sky130_fd_sc_hd__clkbuf_8
 # at the fast corner, which took 0.054 ns from the worst endpoint.
 set setup_margin 0.05
 set hold_margin 0.1
+
+# Setup margin of the repairs after the tree and at global route
+# The short prefetch FIFO's count path lost 0.30 ns from the tree's repair
+# (+0.134 ns) to sign-off (-0.168 ns) on route-10, to the antenna diodes
+# and the routed wire; the ECO stage keeps setup_margin.
+set early_setup_margin 0.3
+
+# Slew repair after the tree, on placement estimates, 50% inside the limit
+# Antenna repair at global route puts diodes on the long nets after their
+# drivers were sized: 1,916 diodes took the global-route slew misses from
+# none to 318 on route-10. Nets longer than the wire limit get repeaters,
+# which also shortens the wire that each gate collects for its antenna
+# ratio; route-10's slow long nets ran 680 to 1,100 um with up to 45 diodes.
+set tree_slew_margin 50
+set tree_cap_margin 20
+set max_wire_length 500

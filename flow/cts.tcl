@@ -133,6 +133,47 @@ foreach net [$block getNets] {
 puts "cts: $branch_buffers leaf buffers for registers on the tree's branches"
 estimate_parasitics -placement
 
+# Repeat the clock port buffers' nets
+# Each pin buffer drives its tree's root and the SRAM tree's root, about
+# 2 mm away at the core's middle. A repeater goes on the way to the roots'
+# middle every so many microns, all roots behind it, so that both trees
+# keep the same delay from the pin.
+set port_repeaters 0
+foreach clock {pix_clk pclk} {
+    set pin_buffer [[lindex [lmap iterm [[[$block findBTerm $clock] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set net [[$pin_buffer findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set x1 [expr {$x1 + $x / double([llength $loads])}]
+        set y1 [expr {$y1 + $y / double([llength $loads])}]
+    }
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {int(ceil($length / ($clock_port_repeat_spacing * $dbu))) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        # The point at this share of the way, along x first and then y
+        set along [expr {$length * $index / ($count + 1)}]
+        if {$along <= abs($dx)} {
+            set x [expr {$x0 + ($dx < 0 ? -$along : $along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        insert_buffer -load_pins $pins -buffer_cell $clock_root_buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name ${clock}_port_repeater -net_name ${clock}_repeated
+        incr port_repeaters
+    }
+    puts [format "cts: %s roots %.0f um from the pin buffer, %d repeaters" $clock [expr {$length / $dbu}] [expr {max($count, 0)}]]
+}
+puts "cts: $port_repeaters repeaters on the clock port buffers' nets"
+
 # Repeat the long wires of the SRAM tree
 # Its few sinks lie up to a millimetre from the tree's taps, which gave
 # 1 to 2 ns of slew at ss. Each pin gets a chain of its own: a buffer beside
@@ -222,6 +263,128 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "cts: %d clock buffers upsized for slew, %d register clock pins over %.2f ns (ss), worst %.3f ns" \
     $upsized $slow_pins $clock_slew_target $worst]
+
+# Split the clock nets that the largest buffer cannot drive
+# On route-10's extracted parasitics, eight upper nets whose clkbuf_16
+# drives 11 to 22 leaf buffers across up to 800 um, and three leaf nets of
+# the reorder write gate whose registers sit 450 um south of their buffers,
+# gave their loads 0.43 to 0.66 ns at ss (signoff-6). Placement estimates
+# put the first kind over the target and the second under it, so a net is
+# also split when a register or clock gate on it lies beyond the split
+# distance; upper nets are judged by slew alone, since their loads lie
+# apart by design and a split moves wire up the tree. It is
+# cut at the widest gap along the longer side of its loads' box, and a copy
+# of its buffer, fed from the buffer's own input, drives the group further
+# from the buffer from that group's middle. The branch keeps its number of
+# buffers, so its delay moves only by the wire that changes place.
+proc clock_net_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+proc clock_net_to_split {net} {
+    global clock_buffers clock_root_buffer clock_slew_target clock_split_distance dbu
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] [[$buffer getMaster] getName]] < 0} {
+        return 0
+    }
+    set loads [clock_net_loads $net]
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    lassign [$buffer getLocation] bx by
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set register [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+        if {$register && abs($x - $bx) + abs($y - $by) > $clock_split_distance * $dbu} {
+            return 1
+        }
+        if {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $clock_slew_target} {
+            return 1
+        }
+    }
+    return 0
+}
+proc split_clock_net {net} {
+    global block
+    set buffer [[$net getFirstOutput] getInst]
+    set master [$buffer getMaster]
+    set input [[$buffer findITerm A] getNet]
+    set spots {}
+    foreach iterm [clock_net_loads $net] {
+        set box [[$iterm getInst] getBBox]
+        lappend spots [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap spot $spots {lindex $spot 1}]
+    set ys [lmap spot $spots {lindex $spot 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set spots [lsort -integer -index $axis $spots]
+    set widest -1
+    set cut 1
+    for {set index 1} {$index < [llength $spots]} {incr index} {
+        set gap [expr {[lindex $spots $index $axis] - [lindex $spots [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    lassign [$buffer getLocation] bx by
+    set far ""
+    foreach group [list [lrange $spots 0 [expr {$cut - 1}]] [lrange $spots $cut end]] {
+        set cx [expr {round([tcl::mathop::+ 0 {*}[lmap spot $group {lindex $spot 1}]] / double([llength $group]))}]
+        set cy [expr {round([tcl::mathop::+ 0 {*}[lmap spot $group {lindex $spot 2}]] / double([llength $group]))}]
+        set length [expr {abs($cx - $bx) + abs($cy - $by)}]
+        if {$far eq "" || $length > [lindex $far 0]} {
+            set far [list $length $group $cx $cy]
+        }
+    }
+    lassign $far length group cx cy
+    set name [$buffer getName]_split
+    for {set suffix 1} {[$block findInst $name] ne "NULL"} {incr suffix} {
+        set name [$buffer getName]_split$suffix
+    }
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach spot $group {
+        set iterm [lindex $spot 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+    $copy setPlacementStatus PLACED
+    return [format "%s: %d of %d loads to %s, %.0f um from the buffer" [$net getName] [llength $group] [llength $spots] $name \
+        [expr {$length / double([$block getDbUnitsPerMicron])}]]
+}
+set split 0
+for {set pass 1} {$pass <= $clock_split_passes} {incr pass} {
+    set nets [lmap net [$block getNets] {expr {[clock_net_to_split $net] ? $net : [continue]}}]
+    if {[llength $nets] == 0} {
+        break
+    }
+    foreach net $nets {
+        puts "cts: split [split_clock_net $net]"
+    }
+    incr split [llength $nets]
+    detailed_placement
+    estimate_parasitics -placement
+}
+set left [llength [lmap net [$block getNets] {expr {[clock_net_to_split $net] ? $net : [continue]}}]]
+set slow_pins 0
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_target} {
+        incr slow_pins
+    }
+}
+puts [format "cts: %d clock nets split in %d passes, %d still over target or distance; %d register clock pins over %.2f ns (ss), worst %.3f ns" \
+    $split [expr {$pass - 1}] $left $slow_pins $clock_slew_target $worst]
 
 # Delay each SRAM clock pin to the registers around it at the slow corner
 # The half-cycle read and the write both see the offset between an SRAM's
@@ -343,8 +506,12 @@ report_clock_skew
 puts [format "cts: before repair, setup WNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
-# Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# Repair slew and capacitance with room for the diodes, then setup, then
+# hold at both corners
+repair_design -slew_margin $tree_slew_margin -cap_margin $tree_cap_margin -max_wire_length $max_wire_length
+puts [format "cts: after slew repair, %d slew and %d capacitance misses (ss)" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+repair_timing -setup -setup_margin $early_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the repair buffers

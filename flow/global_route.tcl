@@ -27,8 +27,8 @@ route_globally placement
 
 # Repair slew, capacitance and timing on global-route parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $early_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the repairs and route again
