@@ -36,7 +36,13 @@ set sram_neighbourhood 300.0
 # estimates after upsizing, or whose furthest load lies more than this far
 # from its driver, is cut in two, a pass at a time.
 set clock_split_distance 300.0
-set clock_split_passes 6
+set clock_split_passes 3
+
+# Slew that a clock buffer's input may see at ss on placement estimates
+# Routed, the upper nets of route-10 gave their leaf buffers 1.1 to 1.3
+# times their estimated slew, so 0.38 ns keeps them within the 0.5 ns
+# that the constraints allow every net.
+set clock_net_slew_target 0.38
 
 # The clock port buffers' nets run about 2 mm to the tree's roots, which
 # gave the roots 0.51 to 0.53 ns at ss once routed: a repeater every so

@@ -271,8 +271,11 @@ puts [format "cts: %d clock buffers upsized for slew, %d register clock pins ove
 # gave their loads 0.43 to 0.66 ns at ss (signoff-6). Placement estimates
 # put the first kind over the target and the second under it, so a net is
 # also split when a register or clock gate on it lies beyond the split
-# distance; upper nets are judged by slew alone, since their loads lie
-# apart by design and a split moves wire up the tree. It is
+# distance. Upper nets, whose loads are clock buffers, are judged by slew
+# alone against the net target, since their loads lie apart by design and
+# each split moves wire up the tree: a first version that held them to the
+# register target split 81 nets in two passes, the forks of the tree among
+# them. It is
 # cut at the widest gap along the longer side of its loads' box, and a copy
 # of its buffer, fed from the buffer's own input, drives the group further
 # from the buffer from that group's middle. The branch keeps its number of
@@ -281,7 +284,7 @@ proc clock_net_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 proc clock_net_to_split {net} {
-    global clock_buffers clock_root_buffer clock_slew_target clock_split_distance dbu
+    global clock_buffers clock_root_buffer clock_slew_target clock_net_slew_target clock_split_distance dbu
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
         return 0
@@ -294,6 +297,17 @@ proc clock_net_to_split {net} {
     if {[llength $loads] < 2} {
         return 0
     }
+    set leaf 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            set leaf 1
+        }
+    }
+    # A branch of the tree with two loads is its fork, which a split
+    # would only move up a level
+    if {!$leaf && [llength $loads] < 3} {
+        return 0
+    }
     lassign [$buffer getLocation] bx by
     foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
@@ -301,7 +315,8 @@ proc clock_net_to_split {net} {
         if {$register && abs($x - $bx) + abs($y - $by) > $clock_split_distance * $dbu} {
             return 1
         }
-        if {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $clock_slew_target} {
+        set target [expr {$leaf ? $clock_slew_target : $clock_net_slew_target}]
+        if {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $target} {
             return 1
         }
     }
