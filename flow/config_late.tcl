@@ -46,8 +46,10 @@ set clock_net_slew_target 0.38
 
 # The clock port buffers' nets run about 2 mm to the tree's roots, which
 # gave the roots 0.51 to 0.53 ns at ss once routed: a repeater every so
-# many microns
-set clock_port_repeat_spacing 600.0
+# many microns. At 600 um pix_clk took three, and with the splits its
+# registers' mean arrival rose from 3.82 to 4.46 ns at ss on route-10's
+# placement, which every output budget pays; one serves the slew.
+set clock_port_repeat_spacing 1000.0
 
 # Leaf buffer for registers that the tree hangs on its branches
 set branch_leaf_buffer sky130_fd_sc_hd__clkbuf_8
