@@ -70,12 +70,14 @@ set hold_margin 0.1
 # and the routed wire; the ECO stage keeps setup_margin.
 set early_setup_margin 0.3
 
-# Slew repair after the tree, on placement estimates, 50% inside the limit
+# Slew repair after the tree, on placement estimates
 # Antenna repair at global route puts diodes on the long nets after their
 # drivers were sized: 1,916 diodes took the global-route slew misses from
 # none to 318 on route-10. Nets longer than the wire limit get repeaters,
 # which also shortens the wire that each gate collects for its antenna
 # ratio; route-10's slow long nets ran 680 to 1,100 um with up to 45 diodes.
-set tree_slew_margin 50
+# At a 50% margin (cts-18) the repair had not ended its first pass over
+# the 44,747 nets after 26 minutes, so it keeps global route's 20%.
+set tree_slew_margin 20
 set tree_cap_margin 20
 set max_wire_length 500
