@@ -17,12 +17,25 @@ set eco_spread_rounds 30
 # A dead gate takes over a new gate of its cell within this distance (um)
 set eco_reuse_distance 200.0
 
+# A base net whose new loads lie further than this (um) from its driver
+# gives them a buffer of their own beside the driver
+# At 100 um, link-11 buffered 68 nets, most of them delay-line taps 110 to
+# 390 um from the comparison, and took 4,130 nets up for routing; the short
+# filter's state nets lie 1,130 to 1,250 um away.
+set eco_tap_distance 500.0
+set eco_tap_buffer sky130_fd_sc_hd__buf_4
+
 # Slew that a new gate may give its net at ss on placement estimates,
 # inside the 0.5 ns that the constraints allow
 set eco_slew_target 0.4
 
 # Rounds of timing repair and legalization of the changed paths
 set eco_repair_rounds 6
+
+# Setup margin of that repair on placement estimates
+# link-10's changed paths lost 0.42 ns from placement estimates to the
+# extracted route; link-12 placed them at +0.007 ns with a margin of 0.05.
+set eco_setup_margin 0.3
 
 # ECO nets that take the place of base nets, in order, as SELECT:NEXT
 # Each link select then drives the base's own select net, and the long
@@ -40,6 +53,8 @@ set eco_route_reach 10.0
 # Rounds of antenna repair after the ECO's route, each with a route of its own
 set antenna_rounds 1
 
-# One rip-up of the nets of the violations that a route leaves
-# The violations that two rip-ups left in link-9 were the same ten.
-set clean_rounds 1
+# Rip-ups of the violations that a route leaves: the first takes up the
+# nets in them, the second the nets of every cell within 3 um of them too
+# The violations that two rip-ups of their own nets left in link-9 were
+# the same ten, and link-12 met them again at the same a222oi_1.
+set clean_rounds 2

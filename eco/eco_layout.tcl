@@ -291,8 +291,24 @@ set fixed {}
 foreach pair $eco_rectify anchor $anchors {
     set driver [[patch_net base [lindex $pair 0]] getFirstOutput]
     if {$driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] >= 0} {
-        [$driver getInst] setLocation {*}[$anchor getLocation]
-        dict set fixed [$driver getInst] 1
+        set inst [$driver getInst]
+        while 1 {
+            $inst setLocation {*}[$anchor getLocation]
+            dict set fixed $inst 1
+            # An inverter or buffer goes with the new gate that drives it
+            # In link-10 the select was a mux2i and an inverter; the mux
+            # spread 400 um towards the short filter, and the base gate in
+            # front of it drove that wire at 3.2 ns of slew.
+            if {![regexp {__(clk)?(inv|buf)_[0-9]+$} [[$inst getMaster] getName]]} {
+                break
+            }
+            set input [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" ? $iterm : [continue]}}] 0] getNet]
+            set source [$input getFirstOutput]
+            if {$source eq "NULL" || [lsearch -exact $new_cells [$source getInst]] < 0 || [dict exists $fixed [$source getInst]]} {
+                break
+            }
+            set inst [$source getInst]
+        }
     }
 }
 puts "eco: [dict size $fixed] link selects placed at the select logic that they follow"
@@ -328,6 +344,56 @@ dict for {inst peers} $new_flops {
 }
 set new_gates [lmap inst $new_cells {expr {[dict exists $new_flops $inst] ? [continue] : $inst}}]
 spread [lmap inst $new_gates {expr {[dict exists $fixed $inst] ? [continue] : $inst}}] $eco_spread_rounds
+
+# Give the base nets that new gates load far from their drivers a buffer of their own
+# The link reads the short filter's motion state in the long filter. Loaded
+# directly, the short loop's state nets carried that wire too: in link-10
+# the short loop lost 2.3 ns of its slack, and antenna repair put 22 diodes
+# on one of them, one for each gate that the long wire reached. A buffer
+# beside the driver takes the new loads, so the base net keeps its own
+# wire and the long one ends at the few new gates.
+set taps 0
+set tap_master [$db findMaster $eco_tap_buffer]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] >= 0} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [pin_spot $iterm] px py
+        set x [expr {$x + $px / [llength $loads]}]
+        set y [expr {$y + $py / [llength $loads]}]
+    }
+    set spot [pin_spot $driver]
+    if {[distance $spot [list $x $y]] <= $eco_tap_distance * $dbu} {
+        continue
+    }
+    set name eco_tap_$taps
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    $tap setLocation {*}[[$driver getInst] getLocation]
+    lappend new_cells $tap
+    lappend new_gates $tap
+    incr taps
+    puts [format "eco: %s buffers %d new loads of %s, %.0f um from its driver" $name [llength $loads] [$net getName] \
+        [expr {[distance $spot [list $x $y]] / double($dbu)}]]
+}
+puts "eco: $taps base nets buffered for their new loads"
 
 # Reuse dead gates of the same function near where new gates want to be
 # A dead gate that takes over a new gate's pins keeps its own size and
@@ -394,7 +460,9 @@ dict for {inst peers} $new_flops {
             continue
         }
         set net [$shift_in getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [dict exists $kept_nets [$net getName]]} {
+            # A chain net on met5 would be routed again, and sign-off holds
+            # met5 shape for shape (ratio[0]'s in link-10).
             continue
         }
         set driver [$net getFirstOutput]
@@ -666,7 +734,7 @@ set sized [size_for_slew $new_cells $eco_slew_target]
 puts "eco: $sized sizes raised for slew"
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     estimate_parasitics -placement
-    held_repair -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
+    held_repair -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
     held_repair -hold -hold_margin $hold_margin
     collect_changed
     legalize_new
@@ -720,7 +788,7 @@ puts "eco: [expr {[dict size $taken] / 2}] repair buffers taken over by dead buf
 # Repair upsized some base and reused gates on the changed paths, and each
 # one counts as changed.
 estimate_parasitics -placement
-set floor [tcl::mathfunc::min 0.0 [lindex [report_endpoints "before sizes are given back"] 0]]
+set floor [tcl::mathfunc::min $eco_setup_margin [lindex [report_endpoints "before sizes are given back"] 0]]
 set given_back 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -760,7 +828,7 @@ foreach net [$block getNets] {
 }
 hold_base 1
 estimate_parasitics -placement
-held_repair -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+held_repair -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 hold_base 0
 legalize_new
 estimate_parasitics -placement
@@ -789,14 +857,24 @@ puts "eco: $slew_misses pins on nets of new and reused gates over 0.5 ns of slew
 
 # Count the cells added, removed, resized and moved against the base
 # A resized cell that also moved counts twice, as the sign-off figures do.
+# Antenna diodes are counted apart, as sign-off's frozen check does: its
+# cells_added left out link-10's 67 new diodes and counted 188 cells.
 proc count_changes {when} {
-    global block before_cells eco_cell_limit
+    global block before_cells eco_cell_limit antenna_diode
     set added 0
     set resized 0
     set moved 0
+    set diodes 0
     set present {}
     foreach inst [$block getInsts] {
         if {[physical_cell $inst]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] eq $antenna_diode} {
+            if {![dict exists $before_cells [$inst getName]]} {
+                incr diodes
+            }
+            dict set present [$inst getName] 1
             continue
         }
         set name [$inst getName]
@@ -820,7 +898,7 @@ proc count_changes {when} {
         }
     }
     set changes [expr {$added + $moved + $resized}]
-    puts "eco: $when, cells added $added, removed $removed, resized $resized, moved $moved"
+    puts "eco: $when, cells added $added, removed $removed, resized $resized, moved $moved; antenna diodes added $diodes"
     puts "eco: $when, $changes cells added, moved or resized, against a limit of $eco_cell_limit"
     return $changes
 }

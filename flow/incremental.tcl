@@ -231,6 +231,40 @@ proc violation_nets {block report} {
     return [dict keys $nets]
 }
 
+# Cells whose outlines lie within reach (um) of a violation that the router left
+# A violation among base wires beside a change stays when only its own
+# nets are taken up: link-10 and link-12 kept the same met1 shorts in the
+# APB readback logic, among five nets of one crowded a222oi_1, through
+# every rip-up of those nets alone.
+proc violation_cells {block report reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach * $dbu)}]
+    set boxes {}
+    if {![file exists $report]} {
+        return {}
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+                [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+        }
+    }
+    close $file
+    set cells {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    return $cells
+}
+
 # Route, then take up every net in a violation that is left and route again
 # The router keeps the wires that it did not lay itself, so a violation
 # between a new wire and a kept one stays through every iteration. Both
@@ -246,7 +280,12 @@ proc route_clean {block tag pass} {
             break
         }
         set involved [violation_nets $block $report_dir/${tag}_route_drc.rpt]
-        puts "$tag: $markers router violations left, [llength $involved] nets in them taken up and routed again"
+        if {$round > 1} {
+            # From the second round, the nets of every cell around a violation go too
+            set around [region_nets $block [violation_cells $block $report_dir/${tag}_route_drc.rpt 3.0] 3.0]
+            set involved [lsort -unique [concat $involved $around]]
+        }
+        puts "$tag: $markers router violations left, [llength $involved] nets in them and around them taken up and routed again"
         destroy_wires $block $involved
         lappend taken {*}$involved
         lappend taken {*}[route_reaching $block $tag ${pass}_clean_$round]
@@ -304,6 +343,58 @@ proc region_nets {block cells reach} {
     return [dict keys $nets]
 }
 
+# Hold the kept nets' wires where they are while the router works
+# The router rips up and reroutes any net in the way of a violation, the
+# ones that it did not lay too: link-10 moved the met5 wiring of two kept
+# nets that no change touched. Each kept net becomes a special net for the
+# time of the route, with a copy of its wiring as special wires, which the
+# router takes as fixed shapes and does not route. Its own wiring stays as
+# it is under the copy, and comes back when the copy goes.
+proc hold_kept_wires {block} {
+    global kept_nets
+    set held 0
+    dict for {name _} $kept_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        set swire [odb::dbSWire_create $net ROUTED]
+        set paths [odb::new_dbWirePathItr]
+        $paths begin $wire
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        $net setSpecial
+        incr held
+    }
+    puts "route: $held kept nets held as special wiring"
+    return $held
+}
+proc release_kept_wires {block} {
+    global kept_nets
+    dict for {name _} $kept_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net isSpecial]} {
+            odb::dbNet_destroySWires $net
+            $net clearSpecial
+        }
+    }
+}
+
 # Route the changed nets again, then repair their antennas
 # Returns every net that was routed again.
 proc reroute {block names tag} {
@@ -312,12 +403,14 @@ proc reroute {block names tag} {
     puts "$tag: [llength $names] nets to route again"
     global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+    hold_kept_wires $block
     lappend names {*}[route_clean $block $tag changed]
     for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
         puts "$tag: antenna repair, round $round"
         repair_antennas $antenna_diode -iterations 1
         lappend names {*}[route_clean $block $tag antenna_$round]
     }
+    release_kept_wires $block
     return [lsort -unique $names]
 }
 
