@@ -65,11 +65,15 @@ foreach name [split [string trim [read $kept_file]] \n] {
 close $kept_file
 
 # Read the constraints and open the global routes for changes
-# The ECO's nets get global routes on met1 to met4 only, so that no new
-# wire reaches met5; detailed routing keeps met5 for the base's wires.
+# The ECO's nets get no global route on met5, so that no new wire reaches
+# it; detailed routing keeps met5 for the base's wires. The global router
+# keeps met5 in its grid with no capacity left on it: with met5 taken out
+# of its layers, the end of the incremental route on route-11's database
+# stopped on an assertion in removeWireUsage, where a net that it had
+# marked changed still had its met5 wiring.
 read_routed_constraints
 set_routing_resources
-set_routing_layers -signal $min_routing_layer-met4 -clock $clock_min_layer-met4
+set_global_routing_layer_adjustment met5 1.0
 remove_fillers
 global_route -start_incremental
 
