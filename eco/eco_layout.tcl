@@ -67,13 +67,16 @@ close $kept_file
 # Read the constraints and open the global routes for changes
 # The ECO's nets get no global route on met5, so that no new wire reaches
 # it; detailed routing keeps met5 for the base's wires. The global router
-# keeps met5 in its grid with no capacity left on it: with met5 taken out
-# of its layers, the end of the incremental route on route-11's database
-# stopped on an assertion in removeWireUsage, where a net that it had
-# marked changed still had its met5 wiring.
+# opens with the base's layers, met1 to met5, and the changed nets are
+# routed on met1 to met4 only (incremental_max_layer). With met5 out of
+# its layers from the start, the end of the incremental route on
+# route-11's database stopped on an assertion in removeWireUsage (link-14),
+# at a net that repair had resized a cell of and given back, which kept its
+# met5 wiring; with met5 kept at no capacity, the global router moved the
+# base's own met5 nets and their guides missed SRAM pins (link-15).
 read_routed_constraints
 set_routing_resources
-set_global_routing_layer_adjustment met5 1.0
+set incremental_max_layer met4
 remove_fillers
 global_route -start_incremental
 

@@ -106,6 +106,19 @@ proc destroy_wires {block names} {
     }
 }
 
+# Nets that reach an SRAM pin
+# Taken up for routing again, they stopped the router with DRT-0218 on
+# route-11's database (link-15): their new guides did not cover the SRAM
+# pins. The rip-ups around a change leave them, and the SRAMs' own nets.
+proc macro_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Signal nets of the cells within a row of a cell, its own included
 # A pin stays out of reach when the kept wires of its neighbours' nets
 # cover every access point, so those nets are taken up with it.
@@ -125,7 +138,7 @@ proc neighbour_nets {block inst} {
         }
         foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $kept_nets [$net getName]]} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $kept_nets [$net getName]] && ![macro_net $net]} {
                 dict set nets [$net getName] 1
             }
         }
@@ -222,7 +235,7 @@ proc violation_nets {block report} {
         }
         foreach token [regexp -all -inline {net:\S+} $line] {
             set net [$block findNet [string range $token 4 end]]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $kept_nets [$net getName]]} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $kept_nets [$net getName]] && ![macro_net $net]} {
                 dict set nets [$net getName] 1
             }
         }
@@ -333,9 +346,12 @@ proc region_nets {block cells reach} {
         if {!$inside} {
             continue
         }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $kept_nets [$net getName]]} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $kept_nets [$net getName]] && ![macro_net $net]} {
                 dict set nets [$net getName] 1
             }
         }
@@ -397,10 +413,14 @@ proc release_kept_wires {block} {
 
 # Route the changed nets again, then repair their antennas
 # Returns every net that was routed again.
+# Highest layer of the global routes of the nets routed again
+set incremental_max_layer $max_routing_layer
+
 proc reroute {block names tag} {
-    global report_dir antenna_rounds antenna_diode min_routing_layer max_routing_layer clock_min_layer
+    global report_dir antenna_rounds antenna_diode min_routing_layer max_routing_layer clock_min_layer incremental_max_layer
     destroy_wires $block $names
     puts "$tag: [llength $names] nets to route again"
+    set_routing_layers -signal $min_routing_layer-$incremental_max_layer -clock $clock_min_layer-$incremental_max_layer
     global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
     hold_kept_wires $block
