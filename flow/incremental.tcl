@@ -359,6 +359,13 @@ proc region_nets {block cells reach} {
     return [dict keys $nets]
 }
 
+# Whether reroute holds the kept nets' wires (below) while it routes
+# Off: in link-16 the router stopped with DRT-0218 (guide not connected to
+# the design) on 20 of the 371 held nets, SRAM read data among them, so the
+# kept nets are only left out of the rip-ups, and the router may still move
+# them (sign-off's frozen check then names each one).
+set hold_kept_in_route 0
+
 # Hold the kept nets' wires where they are while the router works
 # The router rips up and reroutes any net in the way of a violation, the
 # ones that it did not lay too: link-10 moved the met5 wiring of two kept
@@ -423,14 +430,19 @@ proc reroute {block names tag} {
     set_routing_layers -signal $min_routing_layer-$incremental_max_layer -clock $clock_min_layer-$incremental_max_layer
     global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-    hold_kept_wires $block
+    global hold_kept_in_route
+    if {$hold_kept_in_route} {
+        hold_kept_wires $block
+    }
     lappend names {*}[route_clean $block $tag changed]
     for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
         puts "$tag: antenna repair, round $round"
         repair_antennas $antenna_diode -iterations 1
         lappend names {*}[route_clean $block $tag antenna_$round]
     }
-    release_kept_wires $block
+    if {$hold_kept_in_route} {
+        release_kept_wires $block
+    }
     return [lsort -unique $names]
 }
 
