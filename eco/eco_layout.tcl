@@ -71,9 +71,8 @@ close $kept_file
 # routed on met1 to met4 only (incremental_max_layer). With met5 out of
 # its layers from the start, the end of the incremental route on
 # route-11's database stopped on an assertion in removeWireUsage (link-14),
-# at a net that repair had resized a cell of and given back, which kept its
-# met5 wiring; with met5 kept at no capacity, the global router moved the
-# base's own met5 nets and their guides missed SRAM pins (link-15).
+# most likely at a net that repair had resized a cell of and given back,
+# which kept its met5 wiring and was not taken up.
 read_routed_constraints
 set_routing_resources
 set incremental_max_layer met4

@@ -164,3 +164,79 @@ knee and link nets need because their new wires climb no higher than met4
 while the route keeps met5 for the base; the ten met1 shorts at one spot
 of the APB readback logic, next to the readback patch; and the 0.58 ns of
 setup, where the stage's repair stops at every held base cell.
+
+What sign-off counts, and what moved on met5
+--------------------------------------------
+
+The sign-off command's frozen check ran alone on link-10's kept-aside
+database, from a copy of the ECO configuration that named it (with the
+base's GDS in place of a GDS that the stage did not write). It counted
+``cells_added`` 188, ``cells_resized`` 3, ``cells_moved`` 3 and
+``cells_removed`` 1: the 67 antenna diodes that the stage had counted are
+not cells there, as fill is not. The stage now counts diodes apart, as
+sign-off does, and holds the rest to the 250 of the goal. The same check
+failed its ``met5`` and ``via4`` items on three nets: ``ratio[0]``, the
+scan chain net that the new APB flop was stitched into, and
+``net25736`` and ``u_reorder.emit_address[7]``, which no change touched
+and which the router had moved. The stitch now passes over chain nets that
+have met5 wiring. Holding every kept net as special wiring while the
+changed nets are routed, so that the router takes them as fixed shapes
+(``hold_kept_wires`` in ``flow/incremental.tcl``), was tried in link-13 and
+link-16 and is off (below).
+
+link-11 to link-13, on route-10's database
+------------------------------------------
+
+link-10's worst path ran from a difference tap through the comparison into
+a link select, a mux2i, that the spread had put 400 um from the inverter
+behind it, towards the short filter; the base gate in front of it drove
+that wire at 3.19 ns of slew. The short filter's state nets carried the
+link's 1.2 mm wire to all 25 of their loads, which took 22 diodes on one of
+them and 2.3 ns from the short loop. So, from link-11 on, an inverter or
+buffer among the link selects takes the new gate behind it to the same
+place, and a base net whose new loads lie far from its driver gives them a
+buffer of their own beside the driver.
+
+- link-11 buffered every base net whose new loads lay over 100 um away:
+  68 nets, most of them delay line taps 110 to 390 um from the comparison,
+  which took the change to 238 added cells and 4,130 nets to route. It was
+  stopped, and the distance set to 500 um.
+- link-12 buffered eight nets (the short filter's seven state nets, 1,130
+  to 1,250 um away, and one more) and placed the change at 194 cells with
+  the changed paths +0.007 ns on placement estimates. Its first route ended
+  at six violations at the same spot of the APB readback logic as link-10's,
+  around one a222oi_1 among five clock buffers; the rip-up of their four
+  nets was at 46 after four iterations when the run was stopped. The second
+  rip-up now also takes up the nets of every cell within 3 um of what is
+  left.
+- link-13 repaired with a 0.3 ns setup margin (+0.205 ns on placement
+  estimates) and held 351 kept nets as special wiring. It was stopped in
+  detailed routing once route-11's database was there.
+
+link-14 onwards, on route-11's database
+---------------------------------------
+
+The base's new database has no a222oi_1, so the spot of link-10 and link-12
+is gone with it.
+
+- link-14 placed the change at 192 cells (188 added, 2 resized, 2 moved),
+  +0.298 ns on placement estimates, and crashed in
+  ``global_route -end_incremental`` on an assertion in
+  ``GlobalRouter::removeWireUsage``. The global router had been opened with
+  met1 to met4 only, and a net that it had marked changed still had met5
+  wiring: repair resizes cells and the stage gives some back their base
+  size, which leaves their nets marked without changing their pins.
+- link-15 kept met5 in the global router's layers with no capacity on it.
+  Its global route ended, and detailed routing stopped on
+  ``[ERROR DRT-0218] Guide is not connected to design`` for 20 nets, most
+  of them SRAM read data. That was first read as the global router having
+  moved the base's met5 nets, and link-16 was changed for it.
+- link-16 opened the incremental global route with the base's layers and
+  routed the changed nets on met1 to met4 (``incremental_max_layer``), and
+  the rip-ups around a change left nets that reach an SRAM pin. Its global
+  route ended, and detailed routing stopped on the same DRT-0218 for the
+  same 20 nets. All 20 were kept nets held as special wiring, so the hold,
+  not the global route, left their guides unconnected; link-15's failure
+  had the same cause. The hold is off from link-17 on
+  (``hold_kept_in_route``), and the kept nets are only left out of the
+  rip-ups.

@@ -10,8 +10,11 @@ clock tree stage on a copy of the placed database, stopped before timing
 repair (``cts-1`` went on into it), and not built by make. Whenever the flow
 settings changed, make redid synthesis, floorplan and placement, which gave
 place-2's figures each time, until the settings after placement moved to
-files of their own (place-4). Every run is of 2026-12-20. The commit is the
-last one under the run, and ``+`` marks files not yet committed.
+files of their own (place-4). Every run up to link-10 is of 2026-12-20,
+the later ones of 2026-12-20 and 12-21. The commit is the last one under
+the run, and ``+`` marks files not yet committed. The ECO layout runs give
+the changed paths' setup and hold on placement estimates before routing,
+or on the flow's extraction where the route ended.
 
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 run         commit     stage         WNS       TNS       hold      overflow  DRC    cells, utilization
@@ -72,6 +75,20 @@ link-7      db800ec+   ECO layout    -0.078    --        +0.287    --        848
 link-8      db800ec+   ECO layout    -0.160    --        +0.287    --        817    stalled, stopped
 link-9      e03e71b    ECO layout    -0.160    --        +0.287    --        10     stopped at placement check
 link-10     d0d6b64    ECO layout    -0.583    --        --        --        10     261 cells, rejected
+link-11     68b6d73+   ECO layout    +0.125    --        +0.289    --        --     68 taps, stopped
+link-12     68b6d73+   ECO layout    +0.007    --        +0.289    --        46     194 cells, stopped
+place-6     14e8db3    placement     +0.022    --        --        0         --     31,343 synthesized
+cts-18a     589facd    tree          --        --        --        --        --     stopped by hand
+cts-18      00ad3f2    tree          --        --        --        --        --     stopped in repair
+cts-19      68b6d73    tree          +0.243    0.000     +0.095    --        --     6 clock nets split
+route-11    68b6d73    routed        +0.050    0.000     +0.054    0         0      0 antenna nets
+link-13     1e86930    ECO layout    +0.205    --        +0.289    --        --     stopped for link-14
+link-14     1e86930    ECO layout    +0.298    --        +0.274    --        --     crashed, GRT
+signoff-7   1e86930    sign-off      --        --        --        --        --     stopped, pending rows
+link-15     8303a48    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
+link-16     4583d0b    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
+SIGNOFF8_ROW
+LINK16_ROW
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records
@@ -98,8 +115,12 @@ Records
   parasitics (repair-1 to repair-5), whose incremental routes did not
   converge, and signoff-6 on route-10's database
 - ``eco-layout.rst``: the ECO revision's layout on route-10's database
-  (link-1 to link-10): the select takeover, the knee comparison's
-  structure, and the neighbourhood route that converged
+  (link-1 to link-13): the select takeover, the knee comparison's
+  structure, and the neighbourhood route that converged; and on route-11's
+  (link-14 onwards)
+- ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
+  cts-18a to cts-19), built from an empty build folder, and its sign-off
+  (signoff-7, signoff-8)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.
