@@ -97,4 +97,59 @@ with ``build`` linked to an empty folder under ``/var/cache``, by
 Detailed routing left 70 antenna nets, then 4, then 1, and none after its
 third antenna round.
 
-SIGNOFF_FIGURES
+Sign-off (signoff-7, signoff-8)
+-------------------------------
+
+signoff-7 ran ``signoff run signoff/kangaroo_tnr.toml --record`` in the
+clone on route-11's database and was stopped once its checks had named
+what changed: setup, the antennas and the clock slew at tt no longer
+failed, so their rows in ``signoff/pending`` had to go (the command fails
+a row under which nothing fails), and the capacitance of one SRAM output
+had become a miss. signoff-8, the record run, ran on the same database
+with the corrected list at ``f9f967f`` (checks 3,311 s, DRC the longest)::
+
+    SIGNOFF OPEN kangaroo_tnr (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is that run's. The project's own checks then ran on
+the same database in the clone (``make four-state bench clock-report
+scan-check derate-check check-placed loop-report``), and all passed:
+FOUR-STATE PASS, 12 bench runs, the clock report with every figure within
+its limit, SCAN PASS through all nine chains (730 to 744 flops on the
+``pix_clk`` chains, 365 on ``pclk``), the derate check, the placed-design
+check and the loop report.
+
+=====================================  ===============  ===============
+figure                                 signoff-6        signoff-8
+=====================================  ===============  ===============
+database                               route-10         route-11
+setup at ss, func                      -0.168 ns        +0.331 ns
+hold at ff, func                       +0.037 ns        +0.074 ns
+shift, setup at ss and hold at ff      +3.61, +0.037    +4.43, +0.074
+slew misses at ss (0.5 ns)             434 pins         63 pins
+worst slew at ss                       0.769 ns         0.685 ns
+capacitance misses                     none             1 pin, 28.34 fF
+register clock pins over 150 ps, tt    29 of 6,262      none (144.7 ps)
+antenna nets                           2                0
+pix_clk port registers from the mean   0.404 ns         0.378 ns
+IR drop                                0.54%            0.55% (9.8 mV)
+DRC, LVS                               0, pass          0, pass
+placed cells, utilization              47,300, 48.34%   46,538, 48.68%
+power, workload                        116.2 mW         117.4 mW
+motion loops, setup at ss              +5.94, +6.02     +6.19, +6.37
+=====================================  ===============  ===============
+
+The motion loop figures are from ``make loop-report`` (long filter, short
+filter), and the clock report put the SRAM clock pins at most 0.420 ns
+(ss) and 0.092 ns (ff) from their registers, against 0.50 and 0.165 ns.
+
+What is left
+------------
+
+The 63 slow pins sit on 15 nets: long buffered nets whose antenna diodes
+(up to eleven on one net) load them after their drivers were sized, the
+reorder write gate's output into its tree root (0.597 ns), the pclk root's
+input (0.538 ns), and a few single gates; the worst is 0.685 ns. The
+capacitance miss is ``u_reorder.u_slot2.u_macro/dout1[2]``: the SRAM read
+port drives its net itself, 28.34 fF at ss against the macro's 27.56 fF,
+which global route's estimate did not show. Both are rows of
+``signoff/pending``. No repair of them was tried after signoff-8.

@@ -87,8 +87,7 @@ link-14     1e86930    ECO layout    +0.298    --        +0.274    --        -- 
 signoff-7   1e86930    sign-off      --        --        --        --        --     stopped, pending rows
 link-15     8303a48    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
 link-16     4583d0b    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
-SIGNOFF8_ROW
-LINK16_ROW
+signoff-8   f9f967f    sign-off      +0.331    0.000     +0.074    --        0      OPEN, 46,538, 48.68%
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
 Records

@@ -14,7 +14,7 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `route-10`): the four
+The picture shows the cells of the final database (run `route-11`): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -28,58 +28,61 @@ The RTL was first frozen at `3cc4c4d`. It changed at `d553a18` for finding
 register with the handling of missing short rows, and at `541fe92` for
 finding 15, a read-ahead fault on short long rows that a directed probe
 found. Latency stayed 16 clocks (`doc/interface.rst`). The block now
-synthesizes to 31,308 cells, and the floorplan derives a core of 3,760.04
-by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.96%.
+synthesizes to 31,334 cells, and the floorplan derives a core of 3,760.04
+by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
 
 Neither revision is **signed off**.
 
 ### Base revision
 
-Every base figure below comes from one build folder that `make` filled
-from synthesis with the flow and RTL of `bea6ce7` (runs place-5, cts-17,
-route-8's global route, route-10). `make signoff SIGNOFF_FLAGS=--record`
-at `462eb66` ran `signoff run signoff/kangaroo_tnr.toml --record` on that
-database (signoff-5), and `signoff run signoff/kangaroo_tnr.toml --record`
-ran again on the unchanged database at `db800ec` (signoff-6), which wrote
-the same `runs/signoff.csv` and ended `SIGNOFF OPEN kangaroo_tnr (not signed off): 25 passed; open:
-antenna, slack, clocks, electrical`. Every open check is a row of
-`signoff/pending` with its figure, cause and attempts: setup at ss misses
-by 0.168 ns on two endpoints of a prefetch FIFO count path, two antenna
-nets remain, 434 pins are over 0.5 ns of slew at ss, and 29 register clock
-pins are over 150 ps at tt. The project's checks that `make signoff` ran
-after signoff-5 passed on the same database: FOUR-STATE PASS, twelve bench
-runs, the clock report, SCAN PASS through all nine chains, the derate
-check, the placed-design check and the loop report.
+Every base figure below comes from one build folder that `make views`
+filled from an empty `build/` in a fresh clone of the repository, with the
+flow and RTL of `68b6d73` (runs place-6, cts-19, route-11;
+`runs/route-11.rst`). `signoff run signoff/kangaroo_tnr.toml --record` ran
+on that database at `f9f967f` (signoff-8) and ended `SIGNOFF OPEN
+kangaroo_tnr (not signed off): 28 passed; open: electrical`. Setup at ss,
+the antennas and the clock slew at tt now pass. The one open check is a
+pair of rows of `signoff/pending`: 63 pins over 0.5 ns of slew at ss on 15
+nets (worst 0.685 ns), and one SRAM read output, `u_reorder.u_slot2`'s
+`dout1[2]`, driving 28.34 fF against its 27.56 fF. The project's checks
+passed on the same database: FOUR-STATE PASS, twelve bench runs, the clock
+report, SCAN PASS through all nine chains, the derate check, the
+placed-design check and the loop report. `make signoff` was not run as one
+command: its base steps ran one at a time in that clone, and its ECO step
+as described below.
 
-This session's attempt on all four classes, a repair of the routed
-database on its own extracted parasitics with incremental routing of the
-changed nets, fixed them on the routed parasitics but did not get its 429
-changed nets routed (repair-1 to repair-5, `runs/repair.rst`), so it is out
-of the flow and the database stays route-10's.
+route-11 moved the repairs that route-10 lacked to the tree stage, each at
+the cause that signoff-6's reports showed: a222oi_1 out of synthesis (it
+rose slower than 0.5 ns into the SRAM write data), clock nets that their
+largest buffer could not drive split between the buffer and a copy at
+their far loads, a repeater on the pix_clk port net, slew repair with a
+500 um wire limit before timing repair, and a 0.3 ns setup margin before
+routing. Global route then put in 1,042 antenna diodes instead of 1,916,
+and detailed routing took 55 minutes instead of 2 hours 15.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | -0.168 ns (2 of 13,038 endpoints) | signoff-6, open |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.037 ns | signoff-6 |
-| shift mode at 50 ns | slack >= 0 | setup +3.61 ns, hold +0.037 ns | signoff-6 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.004 ns | place-5 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.331 ns | signoff-8 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.074 ns | signoff-8 |
+| shift mode at 50 ns | slack >= 0 | setup +4.43 ns, hold +0.074 ns | signoff-8 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | +0.022 ns | place-6 |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 31,308 synthesized, 47,300 routed | place-5, signoff-6 |
-| starting utilization | 46% +/- 1 | 45.96% (48.3% routed) | place-5, signoff-6 |
-| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | place-5 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.54% (9.8 mV) | signoff-6 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-6 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-10, signoff-6 |
-| antennas | none | 2 nets | signoff-6, open |
-| pix_clk port registers | within 0.5 ns of the mean | 0.404 ns | signoff-6 |
-| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.346 ns and 0.120 ns | clock report on route-10 |
-| clock slew at tt | <= 150 ps | 333 ps, 29 of 6,262 pins | signoff-6, open |
-| slew and capacitance | Liberty and SDC limits | 434 pins over slew at ss, capacitance clean | signoff-6, open |
-| motion loops, setup at ss | room for the ECO's selects | +5.94 ns long, +6.02 ns short | loop report on route-10 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-6 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-6 |
-| power, workload | (recorded) | 116.2 mW, 82.5 mW of it in the SRAMs | signoff-6 |
+| cells | about 36,000 (at most 72,000) | 31,334 synthesized, 46,538 routed | signoff-8 |
+| starting utilization | 46% +/- 1 | 45.95% (48.7% routed) | place-6, signoff-8 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-8 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.8 mV) | signoff-8 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-8 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-11, signoff-8 |
+| antennas | none | none | signoff-8 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.378 ns | signoff-8 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.420 ns and 0.092 ns | clock report on route-11 |
+| clock slew at tt | <= 150 ps | 144.7 ps | signoff-8 |
+| slew and capacitance | Liberty and SDC limits | 63 pins over slew at ss, 1 SRAM output over capacitance | signoff-8, open |
+| motion loops, setup at ss | room for the ECO's selects | +6.19 ns long, +6.37 ns short | loop report on route-11 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-8 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-8 |
+| power, workload | (recorded) | 117.4 mW, 82.5 mW of it in the SRAMs | signoff-8 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
@@ -91,8 +94,8 @@ its twelve runs, coverage and mutants, the motion loop, prefetch FIFO and
 clock gate proofs, the four-state reset check, the SRAM derate check, the
 clock report, the constraints, the flow to GDS that `make` runs, the
 ECO revision's function, and the integration notes
-(`doc/integration.rst`). Open: the items in `signoff/pending`, the listed
-misses, and the ECO revision's layout and sign-off.
+(`doc/integration.rst`). Open: the two rows of `signoff/pending`, the
+listed misses, and the ECO revision's layout and sign-off.
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
 16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
