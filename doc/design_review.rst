@@ -18,10 +18,11 @@ of the testbench) or the flow step that covers it. At the commit that the
 README names, every run named here passes except the listed misses of
 findings 16 and 17, which fail where they are listed to, the loop proof passes and the
 floorplan measures 46.00%. For finding 8 the ECO revision adds its own bench
-run, faults and loop proof. Its layout is not closed (runs link-9 and
-link-10), so the sign-off command's equivalence of the ECO netlist with the
-patched RTL has not run; the project's link-off proof passed on link-10's
-routed netlist against the base netlist.
+run, faults and loop proof. Its layout (run link-17 on route-11's database)
+is routed but not signed off (run signoff-e1: slew, capacitance,
+antennas and met5 left open); on it the sign-off command's equivalence of
+the ECO netlist with the patched RTL passed, and the project's link-off
+proof passed on its routed netlist against the base netlist.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +111,9 @@ routed netlist against the base netlist.
        ``motion_link`` on the ECO revision (``make eco-bench``), which
        catches ten planted link faults (``make eco-faults``), among them
        the odd table select fed from the unlinked even state; on the ECO
-       layout of link-10, ``make eco-prove-link-off``, which fails with the
-       link held on (``make eco-prove-link-off-fault``).
+       layout of link-17, the sign-off command's equivalence with the
+       patched RTL (signoff-e1) and ``make eco-prove-link-off``, which
+       fails with the link held on (``make eco-prove-link-off-fault``).
    * - 9
      - 2.561 mm2 of macros, 0.45 mm2 of cells and 0.074 mm2 of taps on a
        3,760 by 1,880 um core is 43.6%, and the five bands add up to 1,864 um.

@@ -505,7 +505,7 @@ each by SAT, moves their logic onto a new net, and lets the link select
 drive the old net and every load on it. The second table select and both
 state registers then need no copy. This takes the patch from 223 cells,
 where the loop's cones were copied, to 168 cells and the two flops
-(``eco/eco_cones.py`` on the route-10 database), which is still twice the
+(``eco/eco_cones.py`` on the route-10 and route-11 databases), which is still twice the
 80 gates planned, because of the comparisons.
 
 Building and checking the revision

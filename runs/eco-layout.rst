@@ -240,3 +240,56 @@ is gone with it.
   had the same cause. The hold is off from link-17 on
   (``hold_kept_in_route``), and the kept nets are only left out of the
   rip-ups.
+- link-17 (``cc4e02a``, whose ECO scripts differ from ``bd1310b``'s only in
+  a comment) routed without the hold and wrote the revision's final
+  database::
+
+      eco: 15 link selects placed at the select logic that they follow
+      eco: 8 base nets buffered for their new loads
+      eco: after repair, changed endpoints setup slack 0.298 ns, hold slack 0.274 ns
+      eco: before routing, cells added 188, removed 0, resized 2, moved 2; antenna diodes added 0
+      eco: 290 nets changed, 2962 nets within 10.0 um of the 190 changed cells
+      eco: 0 router violations, 8 nets with antenna violations
+      eco: after routing, cells added 188, removed 0, resized 2, moved 2; antenna diodes added 94
+      eco: after routing, 192 cells added, moved or resized, against a limit of 250
+
+  The route of 2,964 nets went from 3,453 violations to none in nine
+  iterations. Its one antenna round found 13 nets and put in 94 diodes,
+  after which eight nets still break the rule; a second round was not
+  configured (``antenna_rounds`` is 1 in ``eco/eco_config.tcl``).
+
+signoff-e1
+-------------
+
+``signoff run signoff/kangaroo_tnr_eco.toml --record`` ran on link-17's
+database and its views (the configuration had no pending rows for the
+revision) and ended::
+
+    SIGNOFF FAIL kangaroo_tnr_eco (not signed off): 27 passed; failed: frozen, antenna, electrical; not applicable: rebuilt, levels, faults, record
+
+It counted 188 cells added, 2 resized, 2 moved and none removed (192 in
+the goal), and 2,172 nets rerouted. equiv proved the routed netlist
+against the resynthesized patched RTL; setup at ss (+0.048 ns), hold at ff
+(+0.065 ns), shift (+4.31 ns), clocks (145.1 ps at tt), DRC (3,282 s), LVS,
+IR drop (0.55%) and both goals passed. It failed on:
+
+- electrical: 455 pins over 0.5 ns at ss, worst ``eco_cell_97/B`` at
+  1.717 ns. The slowest nets are base registers' outputs, ``cfg_knee`` bits
+  and the long filter's difference delay taps, which now also drive the
+  comparison's new gates over new wire; the stage sizes only new gates,
+  and buffers only base nets whose new loads lie over 500 um away. Two
+  ``cfg_knee`` outputs are over their capacitance (122.4 and 120.8 fF
+  against 106.2 and 115.4 fF), and the base's SRAM output stays over its
+  own.
+- antenna: the eight tap nets from the short filter's state to the link
+  selects, 1.2 mm on met3 (ratio up to 7,245 against 5,938), after one
+  antenna round with 94 diodes.
+- frozen: twelve nets changed on met5 and via4: ``eco_net_165``, an ECO
+  net with a new M4M5 via, and eleven base nets that the router moved.
+
+On the same database ``make eco-bench`` passed 13 runs (latency 16 for
+every pair), ``make eco-scan-check`` passed with chains of 745 and 366
+flops where the new flops went, ``make eco-prove-link-off`` passed
+(32,183 pairs) and its fault run failed as it must (9 pairs unproven), and
+``make eco-loop-report`` gave the long loop +5.125 ns and the short loop
++6.226 ns at ss.

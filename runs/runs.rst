@@ -87,6 +87,8 @@ link-14     1e86930    ECO layout    +0.298    --        +0.274    --        -- 
 signoff-7   1e86930    sign-off      --        --        --        --        --     stopped, pending rows
 link-15     8303a48    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
 link-16     4583d0b    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
+link-17     cc4e02a    ECO layout    +0.298    --        +0.274    --        0      192 cells, 8 antenna nets
+signoff-e1  cc4e02a    ECO sign-off  +0.048    --        +0.065    --        0      FAIL, 46,820, 48.72%
 signoff-8   f9f967f    sign-off      +0.331    0.000     +0.074    --        0      OPEN, 46,538, 48.68%
 ==========  =========  ============  ========  ========  ========  ========  =====  ====================
 
@@ -116,7 +118,7 @@ Records
 - ``eco-layout.rst``: the ECO revision's layout on route-10's database
   (link-1 to link-13): the select takeover, the knee comparison's
   structure, and the neighbourhood route that converged; and on route-11's
-  (link-14 onwards)
+  (link-14 to link-17) with the revision's sign-off run (signoff-e1)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)

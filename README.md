@@ -122,47 +122,60 @@ design, bench, coverage and mutants on the patched tree.
 Its layout stage, `make eco-layout`, takes over the base's own select
 nets with the link selects (`eco/eco_cones.py --rectify`), so that the
 loop's second table select and state registers need no copy, and compares
-the knee in carry-save form with a carry-select sign. On route-10's
-database the patch is 168 cells and two flops, and the placed change is
-194 cells added, moved or resized against the 250 allowed (188 added, 3
-resized, 3 moved, 1 removed), with the changed paths 0.160 ns short of
-setup at ss on placement estimates. Its route converged once the nets
-around the change were taken up with the changed ones, to 10 violations
-(five nets in one spot of the APB readback logic, met1 shorts) that two
-more rip-ups did not clear (run link-9, `runs/eco-layout.rst`). link-9
-then stopped at the final placement check on the new cells' padding,
-which is fixed, and its database was not written. link-10 (at `d0d6b64`) repeated that
-route, and its antenna round repaired 14 nets with 67 diodes, which took
-the change to 261 cells (255 added, 3 resized, 3 moved) against the 250
-allowed. The stage therefore kept its result aside and wrote no final
-database. On the flow's extraction of that result, the changed paths miss
-setup at ss by 0.583 ns and the long filter's motion loop keeps 2.50 ns.
+the knee in carry-save form with a carry-select sign. On route-11's
+database (run link-17 at `cc4e02a`, `runs/eco-layout.rst`) the patch is
+168 cells and two flops. The stage added 188 cells, resized 2 and moved 2
+(192 against the 250 allowed; none removed), took up 2,964 nets and
+routed them to no violation, and its one antenna round put in 94 diodes,
+which sign-off does not count as cells; eight nets still break the
+antenna rule. Its views were written by `make eco-views`.
+
+`signoff run signoff/kangaroo_tnr_eco.toml --record` on that database
+(signoff-e1) ended `SIGNOFF FAIL kangaroo_tnr_eco (not signed off): 27
+passed; failed: frozen, antenna, electrical`. Its equivalence check proved
+the routed ECO netlist against the resynthesized patched RTL, and setup at
+ss (+0.048 ns), hold at ff (+0.065 ns), the clocks, DRC, LVS, IR drop and
+its goals (192 cells changed, latency 16) passed. It failed on 455 pins
+over 0.5 ns of slew at ss (worst 1.717 ns) and two capacitance misses,
+where base registers that feed the knee comparison (`cfg_knee`, the long
+filter's difference taps) now drive its new gates over new wire, which
+the stage neither buffers nor sizes; on eight antenna nets, the 1.2 mm
+taps of the short filter's state; and on twelve nets changed on met5 and
+via4, one of them the ECO's and eleven base nets that the router moved.
+The run had no pending rows for the revision; those four rows are in
+`signoff/pending` now, with their figures and causes.
+
+On the same database `make eco-bench` passed its 13 runs (latency 16 for
+every pair) and `make eco-scan-check` passed through all nine chains, the
+new flops in a `pix_clk` chain of 745 and the `pclk` chain of 366.
 With the link held off, its routed netlist is proved equal to the base's
-final netlist (`make eco-prove-link-off`, 32,148 pairs), and the proof
-fails with the link held on. The ECO revision has no views, and the
-sign-off command has not run on its layout. Its open items are the
-diodes, the ten shorts and the 0.58 ns.
+final netlist (`make eco-prove-link-off`, PASS, 32,183 pairs), and the
+proof fails with the link held on (9 pairs unproven,
+`make eco-prove-link-off-fault`). The loop report gives the long filter's
+motion loop +5.13 ns and the short filter's +6.23 ns at ss.
 
 ## Release 1.0
 
 Release 1.0 is the commit that this README comes with. Neither revision is
 signed off. The base revision's sign-off on the database that `make`
-builds (signoff-6) reads `SIGNOFF OPEN` with four classes open in
-`signoff/pending`. The ECO revision's function is closed, but its layout
-is not: the ECO stage rejected its last result at 261 changed cells with
-ten router violations (link-10), so the revision has no final database,
-no views and no sign-off run. The base revision's views, the integration
-notes (`doc/integration.rst`) and the pin order file (`doc/pin_order.txt`,
-written by `make pin-order`) come from route-10's database.
+builds from an empty `build/` (signoff-8, route-11) reads `SIGNOFF OPEN`,
+with slew at 63 pins and one SRAM output's capacitance open in
+`signoff/pending`. The ECO revision is laid out on that database (link-17)
+and has its views, and its sign-off run (signoff-e1) reads `SIGNOFF
+FAIL` on slew and capacitance, eight antenna nets and twelve nets changed
+on met5; those are rows of `signoff/pending` now. The base revision's
+views, the integration notes (`doc/integration.rst`) and the pin order
+file (`doc/pin_order.txt`, written by `make pin-order`) come from
+route-11's database, and the ECO revision's views from link-17's.
 
 `make signoff` from a clean checkout with an empty `build/` rebuilds the
 base to GDS, runs the sign-off command and the project's checks on it, and
 then lays out and signs off the ECO revision on that database
-(`make eco-signoff`), which stops at the ECO stage's rejection today. That
-whole chain was not run from an empty `build/` in this release: the base
-figures come from the build folder described above, whose every stage
-`make` found up to date, and the ECO figures from `make eco-layout` run on
-that folder's final database.
+(`make eco-signoff`). In this release its steps ran one at a time in a
+fresh clone whose `build/` started empty: `make views` (place-6 to
+route-11), the base's sign-off record run and checks, then
+`make eco-layout` (link-17), `make eco-views`, the ECO sign-off record run
+and the revision's checks. The figures above are from those runs.
 
 ## Using the repository
 
