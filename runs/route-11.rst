@@ -1,5 +1,5 @@
 route-11: the base block's repairs moved to the tree stage, built from an empty build folder
-=========================================================================================
+============================================================================================
 
 signoff-6 left four classes open on route-10's database: 434 slew misses at
 ss on 47 nets, 29 register clock pins over 150 ps at tt, setup at ss

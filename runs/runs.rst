@@ -16,81 +16,81 @@ the run, and ``+`` marks files not yet committed. The ECO layout runs give
 the changed paths' setup and hold on placement estimates before routing,
 or on the flow's extraction where the route ended.
 
-==========  =========  ============  ========  ========  ========  ========  =====  ====================
-run         commit     stage         WNS       TNS       hold      overflow  DRC    cells, utilization
-==========  =========  ============  ========  ========  ========  ========  =====  ====================
-place-1     4d989f3    placement     +0.163    0.000     +0.085    0         --     41,301, 47.62%
-cts-1       4d989f3+   tree, trial   -4.195    --        --        --        --     stopped in repair
-cts-2       4d989f3+   tree, trial   --        --        --        --        --     stopped, script
-cts-3       4d989f3+   tree, trial   -1.522    --        -0.139    --        --     before repair
-cts-4       4d989f3+   tree          +0.095    0.000     +0.049    --        --     port offset 0.328
-place-2     3bec52e+   placement     +0.160    0.000     +0.086    0         --     41,339, 47.62%
-cts-5       3bec52e+   tree          +0.095    0.000     +0.049    --        --     port offset 0.203
-route-1     3bec52e+   global route  -0.129    -0.334    -0.034    0         --     stopped, DRT-0509
-route-2     3bec52e+   routed        -0.091    -0.091    +0.051    0         0      1 antenna net
-signoff-1   215c903+   sign-off      +0.481    0.000     +0.017    --        0      45,711, 48.18%
-cts-6       215c903+   tree          --        --        --        --        --     crashed, CTS
-cts-7       215c903+   tree, trial   --        --        -0.790    --        --     before repair
-cts-8       215c903+   tree, trial   --        --        --        --        --     SRAM +0.958
-cts-9       215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 2.07
-cts-10      215c903+   tree, trial   -0.245    --        -0.290    --        --     SRAM slew 1.01
-cts-11      215c903+   tree          +0.096    0.000     +0.047    --        --     SRAM +0.681
-route-3     df48020+   routed        +0.031    0.000     +0.047    0         0      6 antenna nets
-eco-1       e9292ad+   eco, stopped  +0.377    0.000     -0.007    --        --     stopped in DRT
-signoff-2   e9292ad+   sign-off      +0.377    0.000     -0.005    --        0      47,730, 48.46%
-place-3     d553a18    placement     +0.433    0.000     +0.087    0         --     42,744, 47.54%
-cts-12      71fb9ac    tree          +0.212    0.000     +0.092    --        --     port offset 0.212
-route-4     71fb9ac    routed        -0.206    -1.053    +0.098    0         0      0 antenna nets
-eco-2       71fb9ac    eco, stopped  +0.188    0.000     +0.100    --        --     stopped in DRT
-signoff-3   71fb9ac+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
-eco-3       c726271    eco, stopped  +0.188    0.000     +0.100    --        --     364 DRT left
-signoff-4   7ac3a83+   sign-off      +0.188    0.000     +0.066    --        0      47,101, 48.32%
-place-4     2f786fd+   placement     +0.433    0.000     +0.087    0         --     42,744, 47.54%
-cts-13      2f786fd+   tree          --        --        --        --        --     stopped, script edited
-cts-14      2f786fd+   tree          --        --        --        --        --     crashed, latency read
-cts-15      2f786fd+   tree          --        --        --        --        --     stopped, settings split
-cts-16      23587e2    tree          +0.212    0.000     +0.094    --        --     SRAM offset 0.255
-route-5     23587e2+   global route  --        --        --        0         --     stopped in repair
-route-6     23587e2+   global route  --        --        --        0         --     crashed, EST-0104
-route-7     23587e2+   global route  --        --        --        0         --     crashed, EST-0104
-place-5     541fe92    placement     +0.004    0.000     +0.087    0         --     43,051, 47.55%
-cts-17      541fe92    tree          +0.134    0.000     +0.098    --        --     SRAM offset 0.159
-route-8     541fe92+   global route  -0.375    -1.982    +0.099    0         --     diode round -2.282
-diode-9     685f4f9+   diode repair  -0.848    -10.336   +0.095    0         --     taken out
-route-10    bea6ce7    routed        --        --        --        0         0      2 antenna nets
-signoff-5   462eb66    sign-off      -0.168    -0.329    +0.037    --        0      47,300, 48.34%
-link-1      b56ab40    ECO layout    -0.448    --        --        --        --     280 cells, not routed
-repair-1    db800ec+   repair        --        --        --        --        --     script error
-repair-2    db800ec+   repair        +0.136    0.000     +0.101    --        --     stopped, DRT-1231
-repair-3    db800ec+   repair        +0.136    0.000     +0.101    --        --     stopped, DRT-1231
-repair-4    db800ec+   repair        +0.136    0.000     +0.101    --        8,619  stopped, not converging
-signoff-6   db800ec+   sign-off      -0.168    -0.329    +0.037    --        0      OPEN, route-10 database
-repair-5    db800ec+   repair        +0.136    0.000     +0.101    --        10,793 stopped for link-8
-link-2      db800ec+   ECO layout    -9.451    --        --        --        --     stopped, ODB-0372
-link-3      db800ec+   ECO layout    -4.664    --        +0.287    --        532    stalled, stopped
-link-4      db800ec+   ECO layout    -3.898    --        --        --        --     stopped, RSZ-3006
-link-5      db800ec+   ECO layout    -0.078    --        +0.287    --        --     194 cells, stopped
-link-6      db800ec+   ECO layout    --        --        --        --        --     script edited, stopped
-link-7      db800ec+   ECO layout    -0.078    --        +0.287    --        848    stopped
-link-8      db800ec+   ECO layout    -0.160    --        +0.287    --        817    stalled, stopped
-link-9      e03e71b    ECO layout    -0.160    --        +0.287    --        10     stopped at placement check
-link-10     d0d6b64    ECO layout    -0.583    --        --        --        10     261 cells, rejected
-link-11     68b6d73+   ECO layout    +0.125    --        +0.289    --        --     68 taps, stopped
-link-12     68b6d73+   ECO layout    +0.007    --        +0.289    --        46     194 cells, stopped
-place-6     14e8db3    placement     +0.022    --        --        0         --     31,343 synthesized
-cts-18a     589facd    tree          --        --        --        --        --     stopped by hand
-cts-18      00ad3f2    tree          --        --        --        --        --     stopped in repair
-cts-19      68b6d73    tree          +0.243    0.000     +0.095    --        --     6 clock nets split
-route-11    68b6d73    routed        +0.050    0.000     +0.054    0         0      0 antenna nets
-link-13     1e86930    ECO layout    +0.205    --        +0.289    --        --     stopped for link-14
-link-14     1e86930    ECO layout    +0.298    --        +0.274    --        --     crashed, GRT
-signoff-7   1e86930    sign-off      --        --        --        --        --     stopped, pending rows
-link-15     8303a48    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
-link-16     4583d0b    ECO layout    +0.298    --        +0.274    --        --     stopped, DRT-0218
-link-17     cc4e02a    ECO layout    +0.298    --        +0.274    --        0      192 cells, 8 antenna nets
-signoff-e1  cc4e02a    ECO sign-off  +0.048    --        +0.065    --        0      FAIL, 46,820, 48.72%
-signoff-8   f9f967f    sign-off      +0.331    0.000     +0.074    --        0      OPEN, 46,538, 48.68%
-==========  =========  ============  ========  ========  ========  ========  =====  ====================
+==========  =========  ============  ========  ========  ========  ========  ======  ====================
+run         commit     stage         WNS       TNS       hold      overflow  DRC     cells, utilization
+==========  =========  ============  ========  ========  ========  ========  ======  ====================
+place-1     4d989f3    placement     +0.163    0.000     +0.085    0         --      41,301, 47.62%
+cts-1       4d989f3+   tree, trial   -4.195    --        --        --        --      stopped in repair
+cts-2       4d989f3+   tree, trial   --        --        --        --        --      stopped, script
+cts-3       4d989f3+   tree, trial   -1.522    --        -0.139    --        --      before repair
+cts-4       4d989f3+   tree          +0.095    0.000     +0.049    --        --      port offset 0.328
+place-2     3bec52e+   placement     +0.160    0.000     +0.086    0         --      41,339, 47.62%
+cts-5       3bec52e+   tree          +0.095    0.000     +0.049    --        --      port offset 0.203
+route-1     3bec52e+   global route  -0.129    -0.334    -0.034    0         --      stopped, DRT-0509
+route-2     3bec52e+   routed        -0.091    -0.091    +0.051    0         0       1 antenna net
+signoff-1   215c903+   sign-off      +0.481    0.000     +0.017    --        0       45,711, 48.18%
+cts-6       215c903+   tree          --        --        --        --        --      crashed, CTS
+cts-7       215c903+   tree, trial   --        --        -0.790    --        --      before repair
+cts-8       215c903+   tree, trial   --        --        --        --        --      SRAM +0.958
+cts-9       215c903+   tree, trial   -0.245    --        -0.290    --        --      SRAM slew 2.07
+cts-10      215c903+   tree, trial   -0.245    --        -0.290    --        --      SRAM slew 1.01
+cts-11      215c903+   tree          +0.096    0.000     +0.047    --        --      SRAM +0.681
+route-3     df48020+   routed        +0.031    0.000     +0.047    0         0       6 antenna nets
+eco-1       e9292ad+   eco, stopped  +0.377    0.000     -0.007    --        --      stopped in DRT
+signoff-2   e9292ad+   sign-off      +0.377    0.000     -0.005    --        0       47,730, 48.46%
+place-3     d553a18    placement     +0.433    0.000     +0.087    0         --      42,744, 47.54%
+cts-12      71fb9ac    tree          +0.212    0.000     +0.092    --        --      port offset 0.212
+route-4     71fb9ac    routed        -0.206    -1.053    +0.098    0         0       0 antenna nets
+eco-2       71fb9ac    eco, stopped  +0.188    0.000     +0.100    --        --      stopped in DRT
+signoff-3   71fb9ac+   sign-off      +0.188    0.000     +0.066    --        0       47,101, 48.32%
+eco-3       c726271    eco, stopped  +0.188    0.000     +0.100    --        --      364 DRT left
+signoff-4   7ac3a83+   sign-off      +0.188    0.000     +0.066    --        0       47,101, 48.32%
+place-4     2f786fd+   placement     +0.433    0.000     +0.087    0         --      42,744, 47.54%
+cts-13      2f786fd+   tree          --        --        --        --        --      stopped, script edited
+cts-14      2f786fd+   tree          --        --        --        --        --      crashed, latency read
+cts-15      2f786fd+   tree          --        --        --        --        --      stopped, settings split
+cts-16      23587e2    tree          +0.212    0.000     +0.094    --        --      SRAM offset 0.255
+route-5     23587e2+   global route  --        --        --        0         --      stopped in repair
+route-6     23587e2+   global route  --        --        --        0         --      crashed, EST-0104
+route-7     23587e2+   global route  --        --        --        0         --      crashed, EST-0104
+place-5     541fe92    placement     +0.004    0.000     +0.087    0         --      43,051, 47.55%
+cts-17      541fe92    tree          +0.134    0.000     +0.098    --        --      SRAM offset 0.159
+route-8     541fe92+   global route  -0.375    -1.982    +0.099    0         --      diode round -2.282
+diode-9     685f4f9+   diode repair  -0.848    -10.336   +0.095    0         --      taken out
+route-10    bea6ce7    routed        --        --        --        0         0       2 antenna nets
+signoff-5   462eb66    sign-off      -0.168    -0.329    +0.037    --        0       47,300, 48.34%
+link-1      b56ab40    ECO layout    -0.448    --        --        --        --      280 cells, not routed
+repair-1    db800ec+   repair        --        --        --        --        --      script error
+repair-2    db800ec+   repair        +0.136    0.000     +0.101    --        --      stopped, DRT-1231
+repair-3    db800ec+   repair        +0.136    0.000     +0.101    --        --      stopped, DRT-1231
+repair-4    db800ec+   repair        +0.136    0.000     +0.101    --        8,619   stopped, not converging
+signoff-6   db800ec+   sign-off      -0.168    -0.329    +0.037    --        0       OPEN, route-10 database
+repair-5    db800ec+   repair        +0.136    0.000     +0.101    --        10,793  stopped for link-8
+link-2      db800ec+   ECO layout    -9.451    --        --        --        --      stopped, ODB-0372
+link-3      db800ec+   ECO layout    -4.664    --        +0.287    --        532     stalled, stopped
+link-4      db800ec+   ECO layout    -3.898    --        --        --        --      stopped, RSZ-3006
+link-5      db800ec+   ECO layout    -0.078    --        +0.287    --        --      194 cells, stopped
+link-6      db800ec+   ECO layout    --        --        --        --        --      script edited, stopped
+link-7      db800ec+   ECO layout    -0.078    --        +0.287    --        848     stopped
+link-8      db800ec+   ECO layout    -0.160    --        +0.287    --        817     stalled, stopped
+link-9      e03e71b    ECO layout    -0.160    --        +0.287    --        10      stopped at placement check
+link-10     d0d6b64    ECO layout    -0.583    --        --        --        10      261 cells, rejected
+link-11     68b6d73+   ECO layout    +0.125    --        +0.289    --        --      68 taps, stopped
+link-12     68b6d73+   ECO layout    +0.007    --        +0.289    --        46      194 cells, stopped
+place-6     14e8db3    placement     +0.022    --        --        0         --      31,343 synthesized
+cts-18a     589facd    tree          --        --        --        --        --      stopped by hand
+cts-18      00ad3f2    tree          --        --        --        --        --      stopped in repair
+cts-19      68b6d73    tree          +0.243    0.000     +0.095    --        --      6 clock nets split
+route-11    68b6d73    routed        +0.050    0.000     +0.054    0         0       0 antenna nets
+link-13     1e86930    ECO layout    +0.205    --        +0.289    --        --      stopped for link-14
+link-14     1e86930    ECO layout    +0.298    --        +0.274    --        --      crashed, GRT
+signoff-7   1e86930    sign-off      --        --        --        --        --      stopped, pending rows
+signoff-8   f9f967f    sign-off      +0.331    0.000     +0.074    --        0       OPEN, 46,538, 48.68%
+link-15     8303a48    ECO layout    +0.298    --        +0.274    --        --      stopped, DRT-0218
+link-16     4583d0b    ECO layout    +0.298    --        +0.274    --        --      stopped, DRT-0218
+link-17     cc4e02a    ECO layout    +0.298    --        +0.274    --        0       192 cells, 8 antenna nets
+signoff-e1  cc4e02a    ECO sign-off  +0.048    --        +0.065    --        0       FAIL, 46,820, 48.72%
+==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
 -------
