@@ -25,9 +25,20 @@ set eco_reuse_distance 200.0
 set eco_tap_distance 500.0
 set eco_tap_buffer sky130_fd_sc_hd__buf_4
 
-# Slew that a new gate may give its net at ss on placement estimates,
-# inside the 0.5 ns that the constraints allow
-set eco_slew_target 0.4
+# A tap net longer than this (um) gets a second buffer halfway
+set eco_repeat_distance 800.0
+
+# Slew at ss on placement estimates over which a base net's new loads get
+# a buffer of their own
+set eco_tap_slew 0.45
+
+# Cells of the limit kept free when those buffers are counted
+set eco_tap_reserve 2
+
+# Slew that a new gate may give its net at ss on placement estimates
+# In link-18, sized for 0.4 ns here, the routed nets of new gates reached
+# 0.80 ns at ss (eco_cell_77).
+set eco_slew_target 0.25
 
 # Rounds of timing repair and legalization of the changed paths
 set eco_repair_rounds 6
@@ -45,13 +56,20 @@ set eco_rectify_groups {
     u_filter_long.u_motion_loop.held1:u_filter_long.u_motion_loop.next1
 }
 
+# Gap (um) kept between the obstructions that hold met5 during the ECO's
+# route and every shape on met5: the layer's spacing is 1.6 um
+set eco_met5_gap 1.7
+
 # Cells within this distance (um) of a changed cell have their nets routed
 # again with the changed ones, so that the router has the neighbourhood to
 # work in
 set eco_route_reach 10.0
 
 # Rounds of antenna repair after the ECO's route, each with a route of its own
-set antenna_rounds 1
+# After link-17's one round, eight of the 1.2 mm tap nets were still over
+# the rule with 94 diodes in; each round adds diodes where the last route
+# left a violation.
+set antenna_rounds 3
 
 # Rip-ups of the violations that a route leaves: the first takes up the
 # nets in them, the second the nets of every cell within 3 um of them too

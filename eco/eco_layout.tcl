@@ -360,6 +360,26 @@ spread [lmap inst $new_gates {expr {[dict exists $fixed $inst] ? [continue] : $i
 # wire and the long one ends at the few new gates.
 set taps 0
 set tap_master [$db findMaster $eco_tap_buffer]
+proc tap_new_loads {net loads} {
+    global block tap_master taps new_cells new_gates
+    set name eco_tap_$taps
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    lappend new_cells $tap
+    lappend new_gates $tap
+    incr taps
+    return $tap
+}
+proc new_loads {net cells} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
@@ -368,7 +388,7 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] >= 0} {
         continue
     }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+    set loads [new_loads $net $new_cells]
     if {[llength $loads] == 0} {
         continue
     }
@@ -383,21 +403,20 @@ foreach net [$block getNets] {
     if {[distance $spot [list $x $y]] <= $eco_tap_distance * $dbu} {
         continue
     }
-    set name eco_tap_$taps
-    set tap [odb::dbInst_create $block $tap_master $name]
-    set tap_net [odb::dbNet_create $block ${name}_net]
-    [$tap findITerm A] connect $net
-    [$tap findITerm X] connect $tap_net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $tap_net
-    }
-    $tap setLocation {*}[[$driver getInst] getLocation]
-    lappend new_cells $tap
-    lappend new_gates $tap
-    incr taps
-    puts [format "eco: %s buffers %d new loads of %s, %.0f um from its driver" $name [llength $loads] [$net getName] \
+    set tap [tap_new_loads $net $loads]
+    puts [format "eco: %s buffers %d new loads of %s, %.0f um from its driver" [$tap getName] [llength $loads] [$net getName] \
         [expr {[distance $spot [list $x $y]] / double($dbu)}]]
+
+    # Repeat a tap net halfway when it is long
+    # The 1.2 mm tap nets run on met3, since met5 is frozen, and four of
+    # them still broke the antenna rule on met3 after three rounds of
+    # repair and 196 diodes (link-18).
+    if {[distance $spot [list $x $y]] > $eco_repeat_distance * $dbu} {
+        set repeater [tap_new_loads [[$tap findITerm X] getNet] $loads]
+        lassign $spot sx sy
+        $repeater setLocation [expr {round(($sx + $x) / 2)}] [expr {round(($sy + $y) / 2)}]
+        puts "eco: [$repeater getName] repeats [$tap getName] halfway to its loads"
+    }
 }
 puts "eco: $taps base nets buffered for their new loads"
 
@@ -530,6 +549,7 @@ foreach inst $new_cells {
     dict set new_set $inst 1
 }
 legalize_new
+
 
 # Keep repair to the nets of the new and reused gates and the cells on them
 # A buffer in front of a load needs the load's cell free as well.
@@ -819,48 +839,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $given_back resized cells given back their base size"
 
-# Size the new cells once more, with every other cell held
-# Without buffering no load has to be free, so the base and reused cells
-# can all stay as they are now.
-set free_cells {}
-foreach inst [dict keys $new_set] {
-    if {![dict exists $before_cells [$inst getName]]} {
-        dict set free_cells $inst 1
-    }
-}
-set free_nets {}
-foreach net [$block getNets] {
-    dict set free_nets $net 1
-}
-hold_base 1
-estimate_parasitics -placement
-held_repair -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
-hold_base 0
-legalize_new
-estimate_parasitics -placement
-lassign [report_endpoints "after repair"] setup_slack hold_slack
-foreach pin $endpoints {
-    if {[get_property $pin slack_max] == $setup_slack} {
-        report_checks -path_delay max -to $pin -format full_clock_expanded -fields {slew cap fanout}
-        break
-    }
-}
-
-# Count the slew misses on the nets that new and reused gates drive
-set slew_misses 0
-foreach net [dict keys $free_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $before_cells [[$driver getInst] getName]] && [lsearch -exact $reused [$driver getInst]] < 0} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 0.5} {
-            incr slew_misses
-        }
-    }
-}
-puts "eco: $slew_misses pins on nets of new and reused gates over 0.5 ns of slew on placement estimates"
-
 # Count the cells added, removed, resized and moved against the base
 # A resized cell that also moved counts twice, as the sign-off figures do.
 # Antenna diodes are counted apart, as sign-off's frozen check does: its
@@ -908,6 +886,113 @@ proc count_changes {when} {
     puts "eco: $when, $changes cells added, moved or resized, against a limit of $eco_cell_limit"
     return $changes
 }
+
+# Give the base nets that new gates load a buffer of their own where their
+# own driver cannot carry the new wire
+# signoff-e1 (link-17) found 455 pins over 0.5 ns at ss on 38 base nets
+# whose small registers, the knee bits and the difference and history delay
+# taps, now also drive the comparison 140 to 340 um away: 0.56 to 1.72 ns on
+# the routed parasitics, within 0.1 ns of their placement estimates. A
+# buffer beside the driver takes the new loads, as for the far nets above,
+# and the base loads keep their own wire. It comes after timing repair,
+# whose buffers take some of those loads already: before it, 56 nets were
+# over 0.5 ns, which with the rest of the change passed the cell limit.
+estimate_parasitics -placement
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $before_cells [[$driver getInst] getName]] || [lsearch -exact $reused [$driver getInst]] >= 0} {
+        continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![dict exists $before_cells [$inst getName]] || [lsearch -exact $reused $inst] >= 0} {
+            lappend loads $iterm
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {[llength $loads] == 0 || $worst <= $eco_tap_slew} {
+        continue
+    }
+    lappend candidates [list $worst $net $loads]
+}
+
+# Buffer the slowest nets first, as far as the cell limit allows
+# On route-11's database 61 nets were over 0.45 ns here, three more than
+# the limit left room for.
+set room [expr {$eco_cell_limit - $eco_tap_reserve - [count_changes "before the slew buffers"]}]
+set slow_taps 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate worst net loads
+    if {$slow_taps >= $room} {
+        puts [format "eco: no room left to buffer %s, whose slew at ss is %.3f ns on placement estimates" [$net getName] $worst]
+        continue
+    }
+    set tap [tap_new_loads $net $loads]
+    $tap setPlacementStatus PLACED
+    dict set new_set $tap 1
+    incr slow_taps
+    puts [format "eco: %s buffers %d new loads of %s, whose slew at ss is %.3f ns on placement estimates" \
+        [$tap getName] [llength $loads] [$net getName] $worst]
+}
+puts "eco: $slow_taps of [llength $candidates] base nets buffered for the slew of their new loads"
+if {$slow_taps > 0} {
+    legalize_new
+}
+
+# Size the new cells once more, with every other cell held
+# Without buffering no load has to be free, so the base and reused cells
+# can all stay as they are now.
+set free_cells {}
+foreach inst [dict keys $new_set] {
+    if {![dict exists $before_cells [$inst getName]]} {
+        dict set free_cells $inst 1
+    }
+}
+set free_nets {}
+foreach net [$block getNets] {
+    dict set free_nets $net 1
+}
+hold_base 1
+estimate_parasitics -placement
+held_repair -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+hold_base 0
+legalize_new
+estimate_parasitics -placement
+lassign [report_endpoints "after repair"] setup_slack hold_slack
+foreach pin $endpoints {
+    if {[get_property $pin slack_max] == $setup_slack} {
+        report_checks -path_delay max -to $pin -format full_clock_expanded -fields {slew cap fanout}
+        break
+    }
+}
+
+# Count the slew misses on the nets that new and reused gates drive
+set slew_misses 0
+foreach net [dict keys $free_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $before_cells [[$driver getInst] getName]] && [lsearch -exact $reused [$driver getInst]] < 0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 0.5} {
+            incr slew_misses
+        }
+    }
+}
+puts "eco: $slew_misses pins on nets of new and reused gates over 0.5 ns of slew on placement estimates"
+
 # Keep a result over the limit aside, with its netlist, and stop
 proc reject {why} {
     global flow_dir
@@ -941,7 +1026,169 @@ foreach inst [$block getInsts] {
 set changed [changed_nets $before_nets [net_pins $block]]
 set around [region_nets $block $region $eco_route_reach]
 puts "eco: [llength $changed] nets changed, [llength $around] nets within $eco_route_reach um of the [llength $region] changed cells"
+# Hold met5 as the base left it while the changed nets are routed
+# Sign-off holds met5 and via4 shape for shape. In link-17 the detailed
+# router laid new M4M5 vias on an ECO net and on base nets around it, and
+# took one off a kept net, although the changed nets' global routes end at
+# met4 and the kept nets are left out of every rip-up. Obstructions over
+# all the free space of met5, kept eco_met5_gap from every shape on it, go
+# in once the changed nets are routed globally (the global router would
+# take them for lost capacity), and come out before anything is written.
+# Boxes of every shape on a layer: supply and signal wiring, the vias that
+# reach it and the pins on it
+proc layer_boxes {block layer_name} {
+    set boxes {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                        continue
+                    }
+                } elseif {[[$sbox getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set paths [odb::new_dbWirePathItr]
+        $paths begin $wire
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# Cover the free space of a layer with obstructions, so that the router
+# lays nothing new on it and keeps clear of what is there
+# Every shape on the layer keeps a gap of bloat_um around it, at least the
+# layer's spacing, so that no wire there meets an obstruction. Returns the
+# number of obstructions made.
+set held_obstructions {}
+proc hold_layer_free_space {block layer_name bloat_um} {
+    global held_obstructions
+    set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+    set bloat [expr {round($bloat_um * [$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set dx0 [$die xMin]
+    set dy0 [$die yMin]
+    set dx1 [$die xMax]
+    set dy1 [$die yMax]
+    set boxes {}
+    set ys [list $dy0 $dy1]
+    foreach box [layer_boxes $block $layer_name] {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($dx0, $x0 - $bloat)}]
+        set y0 [expr {max($dy0, $y0 - $bloat)}]
+        set x1 [expr {min($dx1, $x1 + $bloat)}]
+        set y1 [expr {min($dy1, $y1 + $bloat)}]
+        lappend boxes [list $x0 $y0 $x1 $y1]
+        lappend ys $y0 $y1
+    }
+    set boxes [lsort -integer -index 1 $boxes]
+    set ys [lsort -integer -unique $ys]
+    # Sweep the bands between the boxes' edges, bottom to top; free spans
+    # that go on from band to band make one obstruction
+    set next 0
+    set active {}
+    set open {}
+    set made 0
+    for {set band 0} {$band < [llength $ys] - 1} {incr band} {
+        set ya [lindex $ys $band]
+        set yb [lindex $ys [expr {$band + 1}]]
+        while {$next < [llength $boxes] && [lindex $boxes $next 1] < $yb} {
+            lappend active [lindex $boxes $next]
+            incr next
+        }
+        set active [lmap box $active {expr {[lindex $box 3] > $ya ? $box : [continue]}}]
+        set spans {}
+        set x $dx0
+        foreach box [lsort -integer -index 0 $active] {
+            lassign $box x0 y0 x1 y1
+            if {$x0 > $x} {
+                lappend spans "$x $x0"
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $dx1} {
+            lappend spans "$x $dx1"
+        }
+        set now {}
+        foreach span $spans {
+            dict set now $span 1
+            if {![dict exists $open $span]} {
+                dict set open $span $ya
+            }
+        }
+        dict for {span start} $open {
+            if {![dict exists $now $span]} {
+                lassign $span x0 x1
+                lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $start $x1 $ya]
+                incr made
+                dict unset open $span
+            }
+        }
+    }
+    dict for {span start} $open {
+        lassign $span x0 x1
+        lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $start $x1 $dy1]
+        incr made
+    }
+    return $made
+}
+proc release_layer_free_space {block} {
+    global held_obstructions
+    foreach obstruction $held_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set held_obstructions {}
+}
+rename global_route eco_global_route
+proc global_route {args} {
+    global eco_met5_gap
+    set result [eco_global_route {*}$args]
+    if {[lsearch -exact $args -end_incremental] >= 0} {
+        set made [hold_layer_free_space [ord::get_db_block] met5 $eco_met5_gap]
+        puts "eco: met5 held by $made obstructions over its free space"
+    }
+    return $result
+}
 set rerouted [reroute $block [lsort -unique [concat $changed $around]] eco]
+release_layer_free_space $block
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
 
 # Fill the rows again and connect the supplies

@@ -117,8 +117,16 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.digest
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
+# Post-route repair of slew and capacitance on the routed parasitics
+$(FLOW_DIR)/5_3_repair.digest: flow/repair.tcl flow/incremental.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route_slow.spef $(FLOW_DIR)/5_2_route_fast.spef FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
+
 # Final database, DEF, netlist and abstract, all written before extraction
-$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_2_route.odb FORCE
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_3_repair.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
@@ -171,9 +179,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_
 	mv $(@:.gds=.tmp.gds) $@
 
 # Hand-off views
-.PHONY: cts route finish gds lef liberty netlist spef sdc views
+.PHONY: cts route repair finish gds lef liberty netlist spef sdc views
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
 route: $(FLOW_DIR)/5_2_route.odb
+repair: $(FLOW_DIR)/5_3_repair.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 lef: $(FLOW_DIR)/6_final.lef

@@ -22,6 +22,12 @@ extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.nom.calibre
 write_spef $flow_dir/6_final_typical.spef.tmp
 file rename -force $flow_dir/6_final_typical.spef.tmp $flow_dir/6_final_typical.spef
 
+# Read the extraction back before timing
+# extract_parasitics alone leaves the wires unannotated: the tt view of
+# route-11 had no wire load at all, and clock-to-output figures below the
+# ff view's.
+read_spef $flow_dir/6_final_typical.spef
+
 # Write the Liberty of the functional mode on the built tree
 set ::clock_tree_built 1
 source constraints/func.sdc

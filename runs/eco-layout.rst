@@ -293,3 +293,62 @@ flops where the new flops went, ``make eco-prove-link-off`` passed
 (32,183 pairs) and its fault run failed as it must (9 pairs unproven), and
 ``make eco-loop-report`` gave the long loop +5.125 ns and the short loop
 +6.226 ns at ss.
+
+link-18: slew buffers, more antenna rounds and a held met5
+-----------------------------------------------------------
+
+signoff-e1's three failures each had a cause in the stage's own rules, and
+link-18 took a fix for each into one run. It ran in a scratch clone on a
+copy of route-11's database, at six threads, and was not signed off as a
+whole: ``signoff run --only frozen,electrical,antenna`` judged its result.
+
+- Slew. Base nets that new gates load get a buffer beside their driver
+  when their slew at ss is over 0.45 ns on placement estimates
+  (``eco_tap_slew``). Placed before timing repair, the rule took 61 nets
+  and the change to 253 cells, so it now runs after repair, slowest net
+  first, for as many nets as the limit leaves room for. It buffered 56 of
+  61, and the change came to 248 cells.
+- Antennas. Three antenna rounds instead of one.
+- met5. Once the changed nets are routed globally, obstructions cover all
+  of met5's free space (717 of them), 1.7 um clear of every shape on it,
+  until the detailed route and its antenna rounds are done.
+
+::
+
+    eco: 56 of 61 base nets buffered for the slew of their new loads
+    eco: before routing, cells added 244, removed 0, resized 2, moved 2; antenna diodes added 0
+    eco: 346 nets changed, 3855 nets within 10.0 um of the 246 changed cells
+    eco: met5 held by 717 obstructions over its free space
+    eco: 0 router violations, 4 nets with antenna violations
+    eco: after routing, cells added 244, removed 0, resized 2, moved 2; antenna diodes added 196
+
+The route of 3,857 nets converged with the obstructions in place, as did
+each antenna round. What sign-off found against signoff-e1:
+
+==========================  ================================  =======================================
+check                       signoff-e1 (link-17)              link-18
+==========================  ================================  =======================================
+slew at ss                  455 pins, worst 1.717 ns          153 pins, worst 0.905 ns
+capacitance at ss           3 pins (two ``cfg_knee``, SRAM)   1 pin (the base's SRAM output)
+antenna nets                8 (met3, ratio 7,245 / 5,938)     4 (met3 side area, 14,926 / 9,764)
+met5 and via4               12 nets changed                   4 nets changed
+==========================  ================================  =======================================
+
+- The remaining slew misses are of three kinds: new gates' own nets
+  (``eco_cell_77`` at 0.80 ns, ``u_config.cfg_link`` at 0.75 ns), base
+  nets that were routed again around the change and came out longer
+  (``u_filter_short.knot_shadow[4].value[4]`` at 0.90 ns, ``thresholds[4]``
+  at 0.69 ns), and route-11's own misses.
+- The four antenna nets are tap nets of the short filter's state, whose
+  1.2 mm run stays on met3 once met5 is held; their diodes grew from 94 to
+  196 over the three rounds without an end.
+- Of the four met5 changes, three are kept nets whose M4M5 vias are gone
+  (``net28274``, ``net33097``, ``ratio[7]``), which the router tore up while
+  it cleared violations beside them, and one (``net32379``) has a new via
+  in the gap around an existing shape.
+
+For the next run the stage repeats each tap net that runs over 800 um with
+a second buffer halfway (``eco_repeat_distance``), so that no met3 run is
+longer than about 600 um. The eight repeaters come out of the room that the
+slew buffers had. New gates are sized for 0.25 ns instead of 0.4 ns on
+placement estimates (``eco_slew_target``).
