@@ -32,13 +32,15 @@ set eco_repeat_distance 800.0
 # a buffer of their own
 set eco_tap_slew 0.45
 
-# Cells of the limit kept free when those buffers are counted
-set eco_tap_reserve 2
+# Cells of the limit kept free when those buffers are counted, for the
+# timing repair that follows them
+set eco_tap_reserve 10
 
 # Slew that a new gate may give its net at ss on placement estimates
-# In link-18, sized for 0.4 ns here, the routed nets of new gates reached
-# 0.80 ns at ss (eco_cell_77).
-set eco_slew_target 0.25
+# At 0.25 ns (link-19) the new gates grew by 283 sizes and loaded the base
+# nets that feed them: 65 base nets then needed a slew buffer instead of
+# 61, and the changed paths kept +0.119 ns instead of +0.244 ns.
+set eco_slew_target 0.4
 
 # Rounds of timing repair and legalization of the changed paths
 set eco_repair_rounds 6

@@ -951,6 +951,28 @@ if {$slow_taps > 0} {
     legalize_new
 }
 
+# Repair the changed paths again with the slew buffers in
+# In link-19 the buffers took the changed paths from +0.300 ns to +0.119 ns
+# on placement estimates, and routing left them at -0.162 ns.
+if {$slow_taps > 0} {
+    foreach inst [dict keys $new_set] {
+        dict set free_cells $inst 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
+                dict set free_nets [$iterm getNet] 1
+            }
+        }
+    }
+    hold_base 1
+    estimate_parasitics -placement
+    held_repair -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
+    hold_base 0
+    collect_changed
+    legalize_new
+    estimate_parasitics -placement
+    report_endpoints "after the slew buffers"
+}
+
 # Size the new cells once more, with every other cell held
 # Without buffering no load has to be free, so the base and reused cells
 # can all stay as they are now.

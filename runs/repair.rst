@@ -86,3 +86,71 @@ that signoff-5 led to. It wrote the same ``runs/signoff.csv`` and ended::
     SIGNOFF OPEN kangaroo_tnr (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Its DRC took 52 minutes and LVS 28, both clean.
+
+repair-6 and repair-7: the post-route repair stage on route-11
+==============================================================
+
+route-11 left two small classes on the database that ``make`` builds:
+63 pins over 0.5 ns of slew at ss on 15 nets, and one SRAM read output,
+``u_reorder.u_slot2``'s ``dout1[2]``, over its 27.56 fF. Read with this
+flow's own extraction of route-11 (``5_2_route_slow.spef``), the slew misses
+are the same 63 pins, and 42 more nets lie within 10% of the limit. Their
+placement estimates were 0.14 to 0.42 ns: the placement's buffers drive
+routed wires that run longer and lower than the estimate, with antenna
+diodes on them::
+
+    MISS net28603 routed=0.685 est=0.341 place28613 sky130_fd_sc_hd__buf_4 loads=1 diodes=0 far=319
+    MISS net30520 routed=0.605 est=0.422 place30530 sky130_fd_sc_hd__buf_2 loads=1 diodes=11 far=286
+    MISS u_reorder.u_write_gate.gated_clk routed=0.596 est=0.408 sdlclkp_4 loads=1 diodes=1 far=518
+    MISS pclk_buffered31852 routed=0.538 est=0.209 pclk_input31862 buf_16 loads=2 diodes=2 far=689
+
+A stage between detailed routing and the final database, ``flow/repair.tcl``
+(``5_3_repair``), now repairs them on the routed parasitics of both corners
+and routes only the changed nets and their neighbourhood again, with the
+ECO stage's incremental route (``flow/incremental.tcl``), which converged on
+2,964 nets in link-17 where repair-1 to repair-5 had not on 429. It gives
+the two clock nets over the limit a clkbuf_16 halfway to their loads, since
+``repair_design`` leaves clock nets alone and the write gate is at its
+largest size, and runs ``repair_design`` 10% inside the slew and
+capacitance limits.
+
+- repair-6 changed 47 cells (40 resized, 5 buffers, 2 clock repeaters) and
+  routed 1,942 nets again to no violation in 11 minutes, with one antenna
+  round of 8 diodes. ``signoff --only electrical,slack`` then read 26 pins
+  over slew at ss: the worst, 2.495 ns, on a clkbuf_1 that the repair had
+  put in to drive 190 um of new wire. A net that repair changes has no
+  extracted parasitics, and repair took wire-load models for it
+  (``EST-0027``). The SRAM output was not touched and read 29.22 fF: the
+  SRAM's Liberty gives its limit on the bus, and this flow's timer does not
+  apply it to the bits, so repair saw no capacitance miss there. Placement
+  estimates alongside the extracted parasitics stopped the repair at once
+  (``EST-0104 inconsistent parasitics state``, the first try of repair-7).
+- repair-7 keeps buf_1, buf_2, clkbuf_1 and clkbuf_2 out of the repair,
+  and gives each SRAM read output whose routed load at ss is over 75% of
+  27.56 fF a buf_4 beside its pin (14 outputs, 20.9 to 28.3 fF). It changed
+  61 cells and routed 2,240 nets again to no violation and no antenna
+  net.
+
+::
+
+    repair: routed, 63 slew and 0 capacitance misses
+    repair: sram_output_buffer_6 buffers u_reorder.u_slot2.u_macro/dout1[2], 28.3 fF at ss against 27.56 fF
+    repair: repaired, before routing, setup WNS 0.336 ns (ss), hold WNS 0.146 ns (ss) 0.023 ns (ff)
+    repair: 61 cells changed, 154 nets changed, 2215 nets within 10.0 um of them
+    repair: 2240 nets routed again, 0 router violations, 0 nets with antenna violations
+
+==============================  ====================  =========  ============
+sign-off, electrical and slack  route-11 (signoff-8)  repair-6   repair-7
+==============================  ====================  =========  ============
+slew pins over 0.5 ns at ss     63 on 15 nets         26         5 on one net
+worst slew at ss                0.685 ns              2.495 ns   0.678 ns
+capacitance misses at ss        1 (SRAM, 28.34 fF)    2          none
+setup at ss                     +0.331 ns             +0.345 ns  +0.341 ns
+hold at ff                      +0.074 ns             +0.076 ns  +0.076 ns
+==============================  ====================  =========  ============
+
+The one net left, ``net33269``, is driven by repair-6's and repair-7's own
+buffer ``wire33279`` (clkbuf_4 in repair-7), whose 190 um of new wire to
+two placement buffers and their diodes reads 0.678 ns. A second pass of the
+repair on its own result would take it, and was not run: the ECO revision
+was laid out on repair-7's database in the same session.
