@@ -352,3 +352,81 @@ a second buffer halfway (``eco_repeat_distance``), so that no met3 run is
 longer than about 600 um. The eight repeaters come out of the room that the
 slew buffers had. New gates are sized for 0.25 ns instead of 0.4 ns on
 placement estimates (``eco_slew_target``).
+
+link-19 and link-20, on repair-7's database
+--------------------------------------------
+
+The base's final database became repair-7's (``runs/repair.rst``) in this
+session, and both runs below start from it.
+
+- link-19 (``74acc3a``, eight threads) added the halfway repeaters and sized
+  new gates for 0.25 ns. The sizing raised 283 sizes and loaded the base
+  nets that feed the new gates: 65 nets were over 0.45 ns, and the room
+  left under the limit buffered 47 of them. The changed paths fell from
+  +0.300 ns to +0.119 ns on placement estimates once the buffers were in.
+  Its three antenna rounds ended with no antenna net. ``signoff run
+  --only electrical,frozen,antenna,slack`` then read setup at ss
+  -0.162 ns (``u_config.cfg_knee[0]`` through its slew buffer and the knee
+  comparison into ``motion1[2]``), 158 slew pins at ss, no capacitance
+  miss, no antenna net, and 7 nets changed on met5 and via4.
+- link-20 (``e1cef07``, six threads, in a scratch clone on a copy of
+  repair-7's database) sizes for 0.4 ns again, keeps ten cells of the limit
+  back from the slew buffers, and repairs the changed paths once more with
+  the buffers in.
+
+::
+
+    link-19: eco: 47 of 65 base nets buffered for the slew of their new loads
+    link-19: eco: after repair, changed endpoints setup slack 0.119 ns, hold slack 0.257 ns
+    link-19: eco: 0 router violations, 0 nets with antenna violations
+    link-19: eco: after routing, cells added 244, removed 0, resized 2, moved 2; antenna diodes added 66
+    link-20: eco: 40 of 61 base nets buffered for the slew of their new loads
+    link-20: eco: after the slew buffers, changed endpoints setup slack 0.226 ns, hold slack 0.274 ns
+    link-20: eco: after repair, changed endpoints setup slack 0.312 ns, hold slack 0.274 ns
+    link-20: eco: before routing, 240 cells added, moved or resized, against a limit of 250
+
+The post-repair round of link-20 added no cell, so its ten reserved cells
+stayed unused and 21 nets went without a slew buffer. Routing took 3,673
+nets to no violation, and its antenna rounds went from 20 nets to 4, 2 and
+none with 93 diodes.
+
+::
+
+    eco: 0 router violations, 0 nets with antenna violations
+    eco: after routing, cells added 236, removed 0, resized 2, moved 2; antenna diodes added 93
+    eco: after routing, 240 cells added, moved or resized, against a limit of 250
+
+signoff-e2 and signoff-e3
+-------------------------
+
+``signoff run signoff/kangaroo_tnr_eco.toml --record`` ran on link-19's
+database and views (signoff-e2, with the revision's rows of
+``signoff/pending`` for setup, slew and met5) and ended ``SIGNOFF OPEN
+kangaroo_tnr_eco (not signed off): 27 passed; open: frozen, slack,
+electrical``. It ran again on link-20's (signoff-e3), in the second clone,
+with the setup row gone::
+
+    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: frozen, electrical; not applicable: rebuilt, levels, faults, record
+
+==========================  ==============  ===============  ===============
+check                       signoff-e1      signoff-e2       signoff-e3
+==========================  ==============  ===============  ===============
+base database               route-11        repair-7         repair-7
+ECO layout                  link-17         link-19          link-20
+cells changed (of 250)      192             248              240
+setup at ss                 +0.048 ns       -0.162 ns        +0.031 ns
+hold at ff                  +0.065 ns       +0.074 ns        +0.062 ns
+slew pins at ss             455             158              156
+worst slew at ss            1.717 ns        0.820 ns         0.887 ns
+capacitance misses          3               none             none
+antenna nets                8               none             none
+met5 and via4 changes       12              7                6
+DRC, LVS                    clean, pass     clean, pass      clean, pass
+==========================  ==============  ===============  ===============
+
+On link-20's database ``make eco-scan-check`` passed (chains of 745 and
+366 with the new flops), ``make eco-prove-link-off`` passed (32,183
+pairs), its fault run failed as it must (9 pairs unproven), and
+``make eco-loop-report`` gave the long loop +4.992 ns and the short loop
++6.290 ns at ss. ``make eco-bench`` passed its 13 runs on the patched RTL.
+The kangaroo_tnr_eco rows of ``runs/signoff.csv`` are signoff-e3's.

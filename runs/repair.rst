@@ -154,3 +154,21 @@ buffer ``wire33279`` (clkbuf_4 in repair-7), whose 190 um of new wire to
 two placement buffers and their diodes reads 0.678 ns. A second pass of the
 repair on its own result would take it, and was not run: the ECO revision
 was laid out on repair-7's database in the same session.
+
+signoff-9
+---------
+
+``signoff run signoff/kangaroo_tnr.toml --record`` ran on repair-7's
+database at ``74acc3a``, with the capacitance row gone from
+``signoff/pending`` and the slew row at repair-7's figure, and ended::
+
+    SIGNOFF OPEN kangaroo_tnr (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup at ss +0.341 ns, hold at ff +0.076 ns, shift +4.414 ns, clock slew
+at tt 138.2 ps, IR drop 0.55% (9.8 mV), DRC clean, LVS pass, no antenna
+net, 46,565 placed cells at 48.68%. The ``kangaroo_tnr`` rows of
+``runs/signoff.csv`` are this run's.
+On the same database the clock report (SRAM clock pins 0.319 ns at ss and
+0.089 ns at ff from their registers), the scan check (nine chains, 730 to
+744 and 365 flops), the derate and placed-design checks, the four-state
+check and the loop report (+6.191 ns long, +6.349 ns short at ss) passed.

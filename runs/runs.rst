@@ -1,20 +1,22 @@
 Runs
 ====
 
-Every flow run of the routed block, oldest first. Figures are at ss
-(setup) and ff (hold) in functional mode, from the stage's own parasitics:
+Every flow run of the routed block, oldest first. Figures are at ss (setup)
+and ff (hold) in functional mode, from the stage's own parasitics:
 placement estimates up to the tree, global-route estimates for the route
 stages, and extracted parasitics from sign-off. Utilization counts cells,
 taps and SRAMs over the core. Runs marked as trials were copies of the
 clock tree stage on a copy of the placed database, stopped before timing
-repair (``cts-1`` went on into it), and not built by make. Whenever the flow
-settings changed, make redid synthesis, floorplan and placement, which gave
-place-2's figures each time, until the settings after placement moved to
-files of their own (place-4). Every run up to link-10 is of 2026-12-20,
-the later ones of 2026-12-20 and 12-21. The commit is the last one under
-the run, and ``+`` marks files not yet committed. The ECO layout runs give
-the changed paths' setup and hold on placement estimates before routing,
-or on the flow's extraction where the route ended.
+repair (``cts-1`` went on into it), and not built by make. Whenever the
+flow settings changed, make redid synthesis, floorplan and placement, which
+gave place-2's figures each time, until the settings after placement moved
+to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
+the later ones of 2026-12-20 and 12-21, and from link-18 on of 2026-12-21.
+The commit is the last one under the run, and ``+`` marks files not yet
+committed. The ECO layout runs give the changed paths' setup and hold on
+placement estimates before routing, or on the flow's extraction where the
+route ended. The post-route repair runs give sign-off's figures on their
+result.
 
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 run         commit     stage         WNS       TNS       hold      overflow  DRC     cells, utilization
@@ -90,6 +92,14 @@ link-15     8303a48    ECO layout    +0.298    --        +0.274    --        -- 
 link-16     4583d0b    ECO layout    +0.298    --        +0.274    --        --      stopped, DRT-0218
 link-17     cc4e02a    ECO layout    +0.298    --        +0.274    --        0       192 cells, 8 antenna nets
 signoff-e1  cc4e02a    ECO sign-off  +0.048    --        +0.065    --        0       FAIL, 46,820, 48.72%
+link-18     7bdd25d+   ECO layout    +0.244    --        +0.274    --        0       248 cells, 4 antenna nets
+repair-6    7bdd25d+   repair        +0.345    --        +0.076    --        0       26 slew pins
+repair-7    74acc3a    repair        +0.341    0.000     +0.076    --        0       5 slew pins, 2,240 nets
+signoff-9   74acc3a    sign-off      +0.341    0.000     +0.076    --        0       OPEN, 46,565, 48.68%
+link-19     74acc3a    ECO layout    +0.119    --        +0.257    --        0       248 cells, setup -0.162
+signoff-e2  e1cef07+   ECO sign-off  -0.162    -0.284    +0.074    --        0       OPEN, 46,875, 48.74%
+link-20     e1cef07    ECO layout    +0.312    --        +0.274    --        0       240 cells, 0 antenna nets
+signoff-e3  e1cef07+   ECO sign-off  +0.031    0.000     +0.062    --        0       OPEN, 46,894, 48.73%
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -114,11 +124,14 @@ Records
   and the database that ``make`` builds (route-10, signoff-5)
 - ``repair.rst``: the repair of the routed database on its own extracted
   parasitics (repair-1 to repair-5), whose incremental routes did not
-  converge, and signoff-6 on route-10's database
+  converge, and signoff-6 on route-10's database; the post-route repair
+  stage on route-11 (repair-6, repair-7) that is in the flow now, and its
+  sign-off (signoff-9)
 - ``eco-layout.rst``: the ECO revision's layout on route-10's database
   (link-1 to link-13): the select takeover, the knee comparison's
   structure, and the neighbourhood route that converged; and on route-11's
-  (link-14 to link-17) with the revision's sign-off run (signoff-e1)
+  (link-14 to link-18) with the revision's sign-off run (signoff-e1); and
+  on repair-7's (link-19, link-20) with its sign-off
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
