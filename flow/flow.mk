@@ -123,10 +123,19 @@ $(FLOW_DIR)/5_3_repair.digest: flow/repair.tcl flow/incremental.tcl flow/routing
 
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.digest
 	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
+	set -o pipefail; REPAIR_FROM=5_2_route REPAIR_TO=5_3_repair $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
+
+# Second pass of the repair, on the first pass's own extraction
+# The nets that the first pass adds have only wire-load estimates there.
+$(FLOW_DIR)/5_4_repair.digest: flow/repair.tcl flow/incremental.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_repair_slow.spef $(FLOW_DIR)/5_3_repair_fast.spef FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_4_repair.odb: $(FLOW_DIR)/5_4_repair.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; REPAIR_FROM=5_3_repair REPAIR_TO=5_4_repair $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_repair.log
 
 # Final database, DEF, netlist and abstract, all written before extraction
-$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_3_repair.odb FORCE
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_4_repair.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
@@ -182,7 +191,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_
 .PHONY: cts route repair finish gds lef liberty netlist spef sdc views
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
 route: $(FLOW_DIR)/5_2_route.odb
-repair: $(FLOW_DIR)/5_3_repair.odb
+repair: $(FLOW_DIR)/5_4_repair.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 lef: $(FLOW_DIR)/6_final.lef
@@ -211,26 +220,40 @@ clock-report: $(FLOW_DIR)/6_final.odb spef
 loop-report: $(FLOW_DIR)/6_final.odb spef
 	set -o pipefail; STAGE=6_final $(FLOW_OPENROAD) scripts/loop_report.tcl 2>&1 | tee $(FLOW_LOGS)/6_loop_report.log
 
-# Whole sign-off: every stage to GDS, the sign-off command and the
-# project's own checks, then the same for the ECO revision on the final
-# database. Each step runs even when an earlier one failed, and the target
-# fails if any did.
+# Whole sign-off: every stage to GDS, then two branches side by side, the
+# sign-off command and the project's own checks on the base revision, and
+# the same for the ECO revision on the base's final database. A branch runs
+# each of its steps even when an earlier one failed, and the target fails
+# if any step did. Each branch writes its own log, and the lines of both
+# come out with the branch's name in front. The base branch's sign-off
+# takes SIGNOFF_CORES cores and the ECO layout its ECO_THREADS. The two
+# sign-off runs take turns on a lock, since with --record each writes
+# runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_LOCK := $(SIGNOFF_LOGS)/record.lock
+export SIGNOFF_LOCK
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	for step in views "signoff-run" four-state bench clock-report scan-check derate-check check-placed loop-report \
-		eco-signoff; do \
+	@echo "signoff: make views"; \
+	$(MAKE) --no-print-directory views || { echo "signoff: failed: views"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.failed; \
+	{ for step in "signoff-run" four-state bench clock-report scan-check derate-check check-placed loop-report; do \
 		echo "signoff: make $$step"; \
 		if [ "$$step" = signoff-run ]; then \
-			signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed $$step"; \
+			flock $(SIGNOFF_LOCK) signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+				|| echo $$step >> $(SIGNOFF_LOGS)/base.failed; \
 		else \
-			$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+			$(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_LOGS)/base.failed; \
 		fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	done 2>&1 | tee $(SIGNOFF_LOGS)/base.log | sed -u 's/^/base: /'; } & \
+	{ $(MAKE) --no-print-directory eco-signoff 2>&1 || echo eco-signoff >> $(SIGNOFF_LOGS)/eco.failed; } \
+		| tee $(SIGNOFF_LOGS)/eco.log | sed -u 's/^/eco: /' & \
+	wait; \
+	failed="$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | tr '\n' ' ')"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # Picture of the final database's cells, coloured by unit

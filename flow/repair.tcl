@@ -8,12 +8,23 @@
 # wires of the placement's buffers run longer and lower than estimated, and
 # antenna diodes hang on them), and one SRAM read output over its
 # capacitance limit, none of which global route's estimates showed.
+#
+# The stage runs twice: 5_3_repair on the detailed route, and 5_4_repair on
+# the first pass's result with that result's own extraction. A net that a
+# pass adds has only wire-load estimates in that pass (EST-0027), and
+# repair-7 left one such net, a buffer of its own with 190 um of new wire,
+# at 0.678 ns; the second pass reads it extracted. REPAIR_FROM and REPAIR_TO
+# name the stages that a pass reads and writes.
 
 source flow/setup.tcl
 source flow/config_route.tcl
 source flow/routing.tcl
 source flow/incremental.tcl
-read_db $flow_dir/5_2_route.odb
+set repair_from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "5_2_route"}]
+set repair_to [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "5_3_repair"}]
+set tag $repair_to
+puts "$tag: repairs $repair_from"
+read_db $flow_dir/$repair_from.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,22 +60,32 @@ set before_nets [net_pins $block]
 
 # Read the constraints and the routed parasitics of both corners
 read_routed_constraints
-read_spef -corner slow $flow_dir/5_2_route_slow.spef
-read_spef -corner fast $flow_dir/5_2_route_fast.spef
+read_spef -corner slow $flow_dir/${repair_from}_slow.spef
+read_spef -corner fast $flow_dir/${repair_from}_fast.spef
 proc report_repair_state {when} {
-    global report_dir
-    puts [format "repair: %s, setup WNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" $when \
+    global report_dir tag
+    puts [format "%s: %s, setup WNS %.3f ns (ss), hold WNS %.3f ns (ss) %.3f ns (ff)" $tag $when \
         [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-    puts [format "repair: %s, %d slew and %d capacitance misses" $when \
+    puts [format "%s: %s, %d slew and %d capacitance misses" $tag $when \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 report_repair_state "routed"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_3_repair_before.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${repair_to}_before.txt
 
 # Open the global routes for changes
 set_routing_resources
 remove_fillers
 global_route -start_incremental
+
+# A name for a new cell and its output net that no earlier pass has taken
+proc fresh_name {block base} {
+    for {set index 0} {1} {incr index} {
+        set name ${base}_$index
+        if {[$block findInst $name] eq "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+            return $name
+        }
+    }
+}
 
 # Give each clock net over the slew limit a repeater midway to its loads
 # The slowest clock pins of route-11 are the pclk root's input, 689 um from
@@ -103,7 +124,7 @@ foreach net [$block getNets] {
         set x [expr {$x + $lx / double([llength $loads])}]
         set y [expr {$y + $ly / double([llength $loads])}]
     }
-    set name clock_repeat_$repeaters
+    set name [fresh_name $block clock_repeat]
     set repeater [odb::dbInst_create $block $repeater_master $name]
     set repeater_net [odb::dbNet_create $block ${name}_net]
     $repeater_net setSigType CLOCK
@@ -116,10 +137,10 @@ foreach net [$block getNets] {
     $repeater setLocation [expr {round(($dx + $x) / 2)}] [expr {round(($dy + $y) / 2)}]
     $repeater setPlacementStatus PLACED
     incr repeaters
-    puts [format "repair: %s repeats %s (%.3f ns at ss) for %d loads, %.0f um from its driver" $name [$net getName] $worst \
+    puts [format "%s: %s repeats %s (%.3f ns at ss) for %d loads, %.0f um from its driver" $tag $name [$net getName] $worst \
         [llength $loads] [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
 }
-puts "repair: $repeaters clock nets repeated"
+puts "$tag: $repeaters clock nets repeated"
 
 # Give each SRAM read output that carries most of its load limit a buffer at the pin
 # The SRAM's Liberty gives the limit on its bus, which this flow's timer
@@ -143,13 +164,13 @@ foreach inst [$block getInsts] {
         report_net -digits 5 -corner slow [get_full_name [get_nets -of_objects $pin]]
         set report [sta::redirect_string_end]
         if {![regexp {Total capacitance:\s*([0-9.]+)(-([0-9.]+))?} $report -> low - high]} {
-            error "repair: no capacitance reported for [get_full_name $pin]"
+            error "$tag: no capacitance reported for [get_full_name $pin]"
         }
         set load [expr {$high eq "" ? $low : $high}]
         if {$load <= $sram_output_share * $limit} {
             continue
         }
-        set name sram_output_buffer_$sram_buffers
+        set name [fresh_name $block sram_output_buffer]
         set buffer [odb::dbInst_create $block $sram_buffer_master $name]
         set buffer_net [odb::dbNet_create $block ${name}_net]
         foreach load_iterm [$net getITerms] {
@@ -177,10 +198,10 @@ foreach inst [$block getInsts] {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr sram_buffers
-        puts [format "repair: %s buffers %s, %.1f fF at ss against %.2f fF" $name [get_full_name $pin] [expr {$load * 1e3}] [expr {$limit * 1e3}]]
+        puts [format "%s: %s buffers %s, %.1f fF at ss against %.2f fF" $tag $name [get_full_name $pin] [expr {$load * 1e3}] [expr {$limit * 1e3}]]
     }
 }
-puts "repair: $sram_buffers SRAM read outputs buffered"
+puts "$tag: $sram_buffers SRAM read outputs buffered"
 
 # Repair slew and capacitance on the routed parasitics
 # A net that repair changes has no parasitics of its own from here on, and
@@ -198,7 +219,7 @@ repair_timing -hold -hold_margin $repair_hold_margin
 
 # Legalize the new and resized cells, every other cell locked
 set changed_cells [changed_cells $block $before_cells]
-legalize_cells $block $changed_cells $repair_padding repair
+legalize_cells $block $changed_cells $repair_padding $tag
 report_repair_state "repaired, before routing"
 
 # Route the changed nets and their neighbourhood again, then repair their antennas
@@ -214,9 +235,13 @@ foreach inst [$block getInsts] {
 }
 set changed [changed_nets $before_nets [net_pins $block]]
 set around [region_nets $block $region $repair_route_reach]
-puts "repair: [llength $region] cells changed, [llength $changed] nets changed, [llength $around] nets within $repair_route_reach um of them"
-set rerouted [reroute $block [lsort -unique [concat $changed $around]] 5_3_repair]
-set antenna_nets [check_antennas -report_file $report_dir/5_3_antennas.txt]
+puts "$tag: [llength $region] cells changed, [llength $changed] nets changed, [llength $around] nets within $repair_route_reach um of them"
+# A pass that changed nothing leaves the routes as they are
+set rerouted {}
+if {[llength $changed] > 0 || [llength $region] > 0} {
+    set rerouted [reroute $block [lsort -unique [concat $changed $around]] $tag]
+}
+set antenna_nets [check_antennas -report_file $report_dir/${tag}_antennas.txt]
 
 # Fill the rows again and connect the supplies
 if {[llength $changed_cells] > 0} {
@@ -227,15 +252,15 @@ global_connect
 check_placement -verbose
 
 # Count what the router left
-set markers [router_markers $report_dir/5_3_repair_route_drc.rpt]
-puts "repair: [llength $rerouted] nets routed again, $markers router violations, $antenna_nets nets with antenna violations"
+set markers [router_markers $report_dir/${tag}_route_drc.rpt]
+puts "$tag: [llength $rerouted] nets routed again, $markers router violations, $antenna_nets nets with antenna violations"
 if {$markers > 0} {
-    puts "repair: WARNING, $markers router violations are left in the database; sign-off's DRC judges them"
+    puts "$tag: WARNING, $markers router violations are left in the database; sign-off's DRC judges them"
 }
 
 # Write the database
 # This session writes no parasitics: extraction drops the router's patches
 # from every wire that is written after it.
-write_db $flow_dir/5_3_repair.odb.tmp
-file rename -force $flow_dir/5_3_repair.odb.tmp $flow_dir/5_3_repair.odb
-puts "repair: 5_3_repair.odb written"
+write_db $flow_dir/$repair_to.odb.tmp
+file rename -force $flow_dir/$repair_to.odb.tmp $flow_dir/$repair_to.odb
+puts "$tag: $repair_to.odb written"
