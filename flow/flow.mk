@@ -125,17 +125,22 @@ $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.digest
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; REPAIR_FROM=5_2_route REPAIR_TO=5_3_repair $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
 
-# Second pass of the repair, on the first pass's own extraction
-# The nets that the first pass adds have only wire-load estimates there.
-$(FLOW_DIR)/5_4_repair.digest: flow/repair.tcl flow/incremental.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_repair_slow.spef $(FLOW_DIR)/5_3_repair_fast.spef FORCE
-	$(call flow_digest,openroad -version)
+# Second and third passes of the repair, each on the pass before's own
+# extraction, routing only the changed nets again
+# The nets that a pass adds have only wire-load estimates there.
+define repair_pass
+$(FLOW_DIR)/$(2).digest: flow/repair.tcl flow/incremental.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_SDC) $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef FORCE
+	$$(call flow_digest,openroad -version)
 
-$(FLOW_DIR)/5_4_repair.odb: $(FLOW_DIR)/5_4_repair.digest
+$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).digest
 	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; REPAIR_FROM=5_3_repair REPAIR_TO=5_4_repair $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_repair.log
+	set -o pipefail; REPAIR_FROM=$(1) REPAIR_TO=$(2) REPAIR_REACH=0 $(FLOW_OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_LOGS)/$(2).log
+endef
+$(eval $(call repair_pass,5_3_repair,5_4_repair))
+$(eval $(call repair_pass,5_4_repair,5_5_repair))
 
 # Final database, DEF, netlist and abstract, all written before extraction
-$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_4_repair.odb FORCE
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_5_repair.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
@@ -191,7 +196,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_
 .PHONY: cts route repair finish gds lef liberty netlist spef sdc views
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
 route: $(FLOW_DIR)/5_2_route.odb
-repair: $(FLOW_DIR)/5_4_repair.odb
+repair: $(FLOW_DIR)/5_5_repair.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 lef: $(FLOW_DIR)/6_final.lef

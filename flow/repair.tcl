@@ -9,12 +9,13 @@
 # antenna diodes hang on them), and one SRAM read output over its
 # capacitance limit, none of which global route's estimates showed.
 #
-# The stage runs twice: 5_3_repair on the detailed route, and 5_4_repair on
-# the first pass's result with that result's own extraction. A net that a
-# pass adds has only wire-load estimates in that pass (EST-0027), and
-# repair-7 left one such net, a buffer of its own with 190 um of new wire,
-# at 0.678 ns; the second pass reads it extracted. REPAIR_FROM and REPAIR_TO
-# name the stages that a pass reads and writes.
+# The stage runs three times: 5_3_repair on the detailed route, then
+# 5_4_repair and 5_5_repair, each on the result of the pass before with that
+# result's own extraction. A net that a pass adds has only wire-load
+# estimates in that pass (EST-0027), and repair-7 left one such net, a
+# buffer of its own with 190 um of new wire, at 0.678 ns; the next pass reads
+# it extracted. REPAIR_FROM and REPAIR_TO name the stages that a pass reads
+# and writes, and REPAIR_REACH its route's reach.
 
 source flow/setup.tcl
 source flow/config_route.tcl
@@ -51,8 +52,13 @@ set repair_hold_margin 0.02
 # Sites kept free on each side of a repaired cell when it is legalized
 set repair_padding 2
 # Cells within this distance (um) of a changed cell have their nets routed
-# again with the changed ones, as in the ECO stage
-set repair_route_reach 10.0
+# again with the changed ones, as in the ECO stage. The later passes route
+# only the changed nets again (REPAIR_REACH of 0), and the router's clean-up
+# rounds take up what lies around a violation: the second pass with a reach
+# of 10 um took up 369 nets for 6 changed cells, and three knot_shadow nets
+# that it had not changed came back two to three times longer (net28213 from
+# 180 um to 562 um behind a buf_2, 0.949 ns at ss in sign-off).
+set repair_route_reach [expr {[info exists ::env(REPAIR_REACH)] ? $::env(REPAIR_REACH) : 10.0}]
 
 # Record the routed cells and nets
 set before_cells [record_cells $block]
