@@ -429,4 +429,14 @@ On link-20's database ``make eco-scan-check`` passed (chains of 745 and
 pairs), its fault run failed as it must (9 pairs unproven), and
 ``make eco-loop-report`` gave the long loop +4.992 ns and the short loop
 +6.290 ns at ss. ``make eco-bench`` passed its 13 runs on the patched RTL.
-The kangaroo_tnr_eco rows of ``runs/signoff.csv`` are signoff-e3's.
+The kangaroo_tnr_eco rows of ``runs/signoff.csv`` were signoff-e3's until
+the release run.
+
+link-22 and signoff-e4, on repair-9's database
+----------------------------------------------
+
+The same stage laid the revision out again in ``make signoff``'s ECO
+branch on repair-9's database (link-22), and its sign-off run
+(signoff-e4) read slew at 138 pins on 29 nets, two met5 changes and setup
+at ss +0.0004 ns. Both are recorded in ``runs/release.rst``, and the
+kangaroo_tnr_eco rows of ``runs/signoff.csv`` are signoff-e4's.

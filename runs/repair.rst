@@ -172,3 +172,11 @@ On the same database the clock report (SRAM clock pins 0.319 ns at ss and
 0.089 ns at ff from their registers), the scan check (nine chains, 730 to
 744 and 365 flops), the derate and placed-design checks, the four-state
 check and the loop report (+6.191 ns long, +6.349 ns short at ss) passed.
+
+The repair's second and third passes
+------------------------------------
+
+repair-8 and repair-9, in ``make signoff``'s run from an empty build folder,
+added passes on the first pass's own extraction, and signoff-12 on
+repair-9's database ended ``SIGNOFF PASS``. They are recorded in
+``runs/release.rst``.

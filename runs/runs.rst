@@ -100,6 +100,17 @@ link-19     74acc3a    ECO layout    +0.119    --        +0.257    --        0  
 signoff-e2  e1cef07+   ECO sign-off  -0.162    -0.284    +0.074    --        0       OPEN, 46,875, 48.74%
 link-20     e1cef07    ECO layout    +0.312    --        +0.274    --        0       240 cells, 0 antenna nets
 signoff-e3  e1cef07+   ECO sign-off  +0.031    0.000     +0.062    --        0       OPEN, 46,894, 48.73%
+place-7     38beebb    placement     +0.022    --        --        0         --      31,343 synthesized
+cts-20      38beebb    tree          +0.243    0.000     +0.095    --        --      as cts-19
+route-12    38beebb    routed        +0.050    0.000     +0.054    0         0       as route-11
+repair-8    38beebb    repair        +0.340    0.000     +0.076    --        0       13 slew pins, 3 nets
+signoff-10  38beebb    sign-off      +0.340    0.000     +0.076    --        0       OPEN, 46,569, 48.69%
+link-21     38beebb    ECO layout    +0.312    --        +0.274    --        --      stopped in views
+repair-9    cd34176    repair        +0.341    0.000     +0.076    --        0       no slew pin, 65 nets
+signoff-11  cd34176    sign-off      --        --        --        --        --      stopped, pending row
+signoff-12  5dca33d    sign-off      +0.341    0.000     +0.076    --        0       PASS, 46,568, 48.69%
+link-22     cd34176    ECO layout    +0.312    --        +0.274    --        0       240 cells, 0 antenna nets
+signoff-e4  5dca33d    ECO sign-off  +0.000    0.000     +0.066    --        0       OPEN, 46,916, 48.73%
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -135,6 +146,9 @@ Records
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
+- ``release.rst``: ``make signoff`` from an empty build folder (place-7 to
+  repair-8, signoff-10 and link-21 at its first try; repair-9, signoff-11,
+  signoff-12, link-22 and signoff-e4 at its second)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS.
