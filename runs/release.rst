@@ -1,0 +1,193 @@
+The release run: make signoff from an empty build folder
+=========================================================
+
+``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` ran in a
+fresh clone of the repository, with ``build`` linked to an empty folder
+under ``/var/cache``, on a new machine of 15 cores, at the flow's pinned
+eight threads (six for the ECO layout). From this run on, ``make signoff``
+writes the views first and then runs two branches side by side: the base
+revision's sign-off run and the project's checks, and the ECO revision's
+layout, views, sign-off run and checks (``make eco-signoff``). The two
+sign-off runs take turns on a lock, since with ``--record`` each writes
+``runs/signoff.csv``.
+
+First try, at ``38beebb``
+-------------------------
+
+The stages up to detailed routing repeated route-11's runs exactly
+(place-7, cts-20, route-12): synthesis 31,343 cells, floorplan 45.95%,
+placement +0.022 ns at ss, and then::
+
+    cts: after repair, setup WNS 0.243 ns TNS 0.000 ns (ss), hold WNS 0.356 ns (ss) 0.095 ns (ff)
+    5_1_global_route: setup WNS 0.050 ns TNS 0.000 ns (ss), hold WNS 0.350 ns (ss) 0.054 ns (ff)
+    route: 0 router violations
+
+Synthesis to the end of detailed routing took 67 minutes, 45 of them in
+detailed routing and its antenna rounds.
+
+The post-route repair had a second pass here (repair-8), on the first
+pass's own extraction, since the one net that repair-7 left over slew was
+a net of its own whose new wire it had sized on wire-load estimates. The
+first pass repeated repair-7 to the cell (61 cells changed, 2,240 nets
+routed again). The second pass read the same five pins that sign-off
+had read on repair-7, and its own repair left none before routing::
+
+    5_4_repair: routed, 5 slew and 0 capacitance misses
+    5_4_repair: 2 SRAM read outputs buffered
+    5_4_repair: repaired, before routing, 0 slew and 0 capacitance misses
+    5_4_repair: 6 cells changed, 12 nets changed, 367 nets within 10.0 um of them
+    5_4_repair: 369 nets routed again, 0 router violations, 0 nets with antenna violations
+
+Repair resized three cells and put one buffer in; the two SRAM read
+outputs had grown over 75% of their limit (22.0 and 21.4 fF) when the first
+pass routed around them.
+
+Its sign-off run (signoff-10) ended ``SIGNOFF OPEN kangaroo_tnr (not signed
+off): 28 passed; open: electrical``: net33269 was mended, but 13 pins on
+three other nets were over 0.5 ns at ss, worst ``_36267_/B2`` at 0.949 ns.
+All three are ``u_filter_short`` and ``u_filter_long`` knot_shadow nets
+driven by placement buffers, which the second pass had not changed but had
+taken up as neighbours and routed again. The flow's own decoder of the
+routed wires (a scratch script, not committed) gave the worst of them,
+``net28213`` behind a buf_2, these lengths:
+
+==============  =====================================  ====
+database        wire (um)                              vias
+==============  =====================================  ====
+route-12        met1 39, met2 29, met3 111              20
+first pass      met1 22, met2 24, met3 138              22
+second pass     met1 77, met2 242, met3 165, met4 79    37
+==============  =====================================  ====
+
+The neighbourhood that the ECO stage routes again with a change, so that
+the router has room beside kept wires, had sent an unchanged net on a
+detour three times its length. Setup (+0.340 ns at ss), hold
+(+0.076 ns at ff), DRC and LVS passed on that database. link-21, the ECO
+layout on it, finished its route (240 cells changed, 3,670 nets routed
+again) and was stopped in its views with the rest of the run.
+
+Second try, at ``cd34176`` and ``5dca33d``
+------------------------------------------
+
+The passes after the first now route only the changed nets again (a reach
+of 0 um, ``REPAIR_REACH``), and the router's clean-up rounds still take up
+whatever lies around a violation. A third pass follows, to catch what the
+second pass's own new nets might bring. ``make signoff`` ran again in the
+same clone and build folder: make redid the stages from the post-route
+repair on, whose script had changed, and kept synthesis to detailed
+routing, whose inputs' content had not (repair-9)::
+
+    5_3_repair: 61 cells changed, 154 nets changed, 2215 nets within 10.0 um of them
+    5_3_repair: 2240 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_4_repair: routed, 5 slew and 0 capacitance misses
+    5_4_repair: 6 cells changed, 12 nets changed, 63 nets within 0 um of them
+    5_4_repair: 65 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_5_repair: routed, 0 slew and 0 capacitance misses
+    5_5_repair: 0 cells changed, 0 nets changed, 0 nets within 0 um of them
+
+The three passes took 19, 14 and 3 minutes. The base branch's sign-off run
+(signoff-11) was stopped by hand once its electrical check had read no pin
+over slew and failed only on the base's slew row of ``signoff/pending``,
+which had nothing left to cover (``nothing fails under the pending row
+... remove the row``). The branch went on through the project's checks on
+the same database. The row was taken out at ``5dca33d``, and ``signoff run
+signoff/kangaroo_tnr.toml --record`` ran on the same database (signoff-12),
+while the ECO branch laid out the revision.
+
+signoff-12 ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==============================  ====================  ====================
+sign-off                        repair-7 (signoff-9)  repair-9 (signoff-12)
+==============================  ====================  ====================
+slew pins over 0.5 ns at ss     5 on one net          none
+capacitance misses              none                  none
+setup at ss                     +0.341 ns             +0.341 ns
+hold at ff                      +0.076 ns             +0.076 ns
+shift, setup and hold           +4.414, +0.076 ns     +4.415, +0.076 ns
+clock slew at tt                138.2 ps              138.0 ps
+pix_clk port registers          0.271 ns              0.271 ns
+IR drop                         0.55% (9.8 mV)        0.55% (9.8 mV)
+DRC, LVS, antennas              clean, pass, none     clean, pass, none
+cells, utilization              46,565, 48.68%        46,568, 48.69%
+==============================  ====================  ====================
+
+Its DRC took 50 minutes and LVS 29. The ``kangaroo_tnr`` rows of
+``runs/signoff.csv`` are this run's. In the same build folder the base
+branch of ``make signoff`` had passed the project's checks: FOUR-STATE
+PASS, the bench's 12 runs, the clock report (SRAM clock pins 0.319 ns at ss
+and 0.089 ns at ff from their registers, ``pix_clk`` port registers 0.193 ns
+from the mean at ss), SCAN PASS through nine chains of 730 to 744 and 365
+flops, the derate check, the placed-design check and the loop report
+(long filter's motion loop +6.191 ns, short filter's +6.349 ns at ss).
+``make pin-order`` wrote ``doc/pin_order.txt`` again without a change, and
+``make image-cells image`` renewed the layout pictures from this database.
+
+The ECO branch: link-22 and signoff-e4
+---------------------------------------
+
+The ECO branch of the second ``make signoff`` laid the revision out on
+repair-9's database (link-22, six threads), with the stage of ``e1cef07``
+unchanged. It made the same choices as link-20 had on repair-7's database::
+
+    eco: 168 cells and 2 flops added, 1 register pins rewired
+    eco: 40 of 61 base nets buffered for the slew of their new loads
+    eco: after repair, changed endpoints setup slack 0.312 ns, hold slack 0.274 ns
+    eco: 3674 nets to route again
+    eco: met5 held by 713 obstructions over its free space
+    eco: 0 router violations, 0 nets with antenna violations
+    eco: after routing, cells added 236, removed 0, resized 2, moved 2; antenna diodes added 112
+
+Its sign-off run (signoff-e4, ``--record``, which waited for signoff-12 on
+the lock) ended::
+
+    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: frozen, electrical; not applicable: rebuilt, levels, faults, record
+
+==========================  ===============  ===============
+check                       signoff-e3       signoff-e4
+==========================  ===============  ===============
+base database               repair-7         repair-9
+ECO layout                  link-20          link-22
+cells changed (of 250)      240              240
+setup at ss                 +0.031 ns        +0.0004 ns
+hold at ff                  +0.062 ns        +0.066 ns
+shift setup                 +4.315 ns        +4.379 ns
+clock slew at tt            138.3 ps         138.8 ps
+slew pins at ss             156              138 on 29 nets
+worst slew at ss            0.887 ns         0.776 ns
+capacitance misses          none             none
+antenna nets                none             none
+met5 and via4 changes       6                2
+DRC, LVS                    clean, pass      clean, pass
+IR drop                     0.55%            0.55%
+==========================  ===============  ===============
+
+The worst setup path is link-19's: ``u_config.cfg_knee[0]`` through its
+slew buffer (``eco_tap_29``) and the knee comparison's chain of maj3 cells
+into ``u_filter_long.u_motion_loop.motion1[2]``, 12.09 ns of data path
+against a capture clock behind the long filter's pipe gate. It passes with
+no margin.
+
+The 138 slew pins lie on 29 nets, read off sign-off's report against
+link-22's database by a scratch script (not committed): ten nets driven by
+the revision's own cells (nine new gates, worst ``eco_net_94`` from an
+o2111ai_4 to four link selects, and the new ``u_config.cfg_link`` flop),
+and 19 base nets that new gates load. 18 of those are among the 21 nets
+that the stage left unbuffered for want of room under the cell limit,
+most of them ``u_filter_long`` history and difference delay stages
+(sdfxtp_1) that the rebuild of the long pixel at the loop stage taps; the
+last, ``net30488``, was under 0.45 ns on placement estimates. No base net
+that the change does not load is over the limit, where signoff-e3 had such
+nets among its 156. The two met5 changes are new M4M5 vias on ``net28311``
+and ``net29751``, base nets that the router took up beside the change.
+
+In the same branch ``make eco-bench`` passed its 13 runs (latency 16 for
+every pair), ``make eco-scan-check`` passed (chains of 745 and 366 with
+the new flops), ``make eco-prove-link-off`` proved the routed netlist with
+the link held off equal to repair-9's final netlist (PASS, 32,183 pairs),
+its fault run failed as it must with the link held on (9 pairs unproven),
+and ``make eco-loop-report`` gave the long filter's motion loop +4.988 ns
+and the short filter's +6.281 ns at ss. ``make signoff`` as a whole ended
+``signoff: failed: signoff-run``, for the base sign-off run (signoff-11)
+that was stopped by hand; every other step of both branches passed.
