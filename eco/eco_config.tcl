@@ -42,6 +42,16 @@ set eco_tap_reserve 10
 # 61, and the changed paths kept +0.119 ns instead of +0.244 ns.
 set eco_slew_target 0.4
 
+# Slew that the sizing pass (eco/eco_resize.tcl) allows a net at ss on the
+# laid-out database's own extraction, 10% inside the limit as in the base's
+# post-route repair
+set eco_routed_slew_target 0.45
+
+# The sizing pass keeps a size only where the worst setup slack at ss and
+# the worst hold slack at ff stay at or above the lesser of this (ns) and
+# their value before it
+set eco_sizing_margin 0.02
+
 # Rounds of timing repair and legalization of the changed paths
 set eco_repair_rounds 6
 

@@ -6,6 +6,7 @@ source flow/routing.tcl
 source flow/scan.tcl
 source flow/incremental.tcl
 source eco/eco_config.tcl
+source eco/eco_common.tcl
 set_thread_count $eco_threads
 set base_db $::env(ECO_BASE)
 set eco_synth $::env(ECO_SYNTH)
@@ -14,6 +15,7 @@ set eco_synth $::env(ECO_SYNTH)
 foreach suffix {odb def v lef gds} {
     file delete -force $flow_dir/6_final.$suffix
 }
+file delete -force $flow_dir/6_1_eco.odb $flow_dir/6_1_eco_slow.spef $flow_dir/6_1_eco_fast.spef
 
 puts "eco: base database $base_db, ECO synthesis $eco_synth"
 read_db $base_db
@@ -58,11 +60,7 @@ source $flow_dir/eco_patch.tcl
 # Sign-off holds those layers shape for shape.
 exec python3 eco/wired_nets.py [file rootname $base_db].def --layers met5 M4M5_PR via4 \
     --out $flow_dir/eco_kept_nets.txt >@ stdout 2>@ stderr
-set kept_file [open $flow_dir/eco_kept_nets.txt]
-foreach name [split [string trim [read $kept_file]] \n] {
-    dict set kept_nets $name 1
-}
-close $kept_file
+read_kept_nets $flow_dir/eco_kept_nets.txt
 
 # Read the constraints and open the global routes for changes
 # The ECO's nets get no global route on met5, so that no new wire reaches
@@ -673,17 +671,6 @@ report_checks -path_delay max -through [get_pins [lmap inst $new_cells {string c
 # Synthesis leaves the copied gates at their smallest sizes, and the link
 # logic spans the long filter, the configuration registers and the short
 # filter's loop; sizing costs no cells where buffering would.
-proc cell_sizes {} {
-    set sizes {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [$master getName] -> family size]} {
-                dict lappend sizes $family [list $size $master]
-            }
-        }
-    }
-    return [dict map {family list} $sizes {lsort -integer -index 0 $list}]
-}
 proc size_for_slew {cells target} {
     global dont_use
     set sizes [cell_sizes]
@@ -839,53 +826,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $given_back resized cells given back their base size"
 
-# Count the cells added, removed, resized and moved against the base
-# A resized cell that also moved counts twice, as the sign-off figures do.
-# Antenna diodes are counted apart, as sign-off's frozen check does: its
-# cells_added left out link-10's 67 new diodes and counted 188 cells.
-proc count_changes {when} {
-    global block before_cells eco_cell_limit antenna_diode
-    set added 0
-    set resized 0
-    set moved 0
-    set diodes 0
-    set present {}
-    foreach inst [$block getInsts] {
-        if {[physical_cell $inst]} {
-            continue
-        }
-        if {[[$inst getMaster] getName] eq $antenna_diode} {
-            if {![dict exists $before_cells [$inst getName]]} {
-                incr diodes
-            }
-            dict set present [$inst getName] 1
-            continue
-        }
-        set name [$inst getName]
-        dict set present $name 1
-        if {![dict exists $before_cells $name]} {
-            incr added
-            continue
-        }
-        lassign [dict get $before_cells $name] master location
-        if {$master ne [[$inst getMaster] getName]} {
-            incr resized
-        }
-        if {$location ne [$inst getLocation]} {
-            incr moved
-        }
-    }
-    set removed 0
-    dict for {name record} $before_cells {
-        if {![dict exists $present $name]} {
-            incr removed
-        }
-    }
-    set changes [expr {$added + $moved + $resized}]
-    puts "eco: $when, cells added $added, removed $removed, resized $resized, moved $moved; antenna diodes added $diodes"
-    puts "eco: $when, $changes cells added, moved or resized, against a limit of $eco_cell_limit"
-    return $changes
-}
 
 # Give the base nets that new gates load a buffer of their own where their
 # own driver cannot carry the new wire
@@ -1048,167 +988,8 @@ foreach inst [$block getInsts] {
 set changed [changed_nets $before_nets [net_pins $block]]
 set around [region_nets $block $region $eco_route_reach]
 puts "eco: [llength $changed] nets changed, [llength $around] nets within $eco_route_reach um of the [llength $region] changed cells"
-# Hold met5 as the base left it while the changed nets are routed
-# Sign-off holds met5 and via4 shape for shape. In link-17 the detailed
-# router laid new M4M5 vias on an ECO net and on base nets around it, and
-# took one off a kept net, although the changed nets' global routes end at
-# met4 and the kept nets are left out of every rip-up. Obstructions over
-# all the free space of met5, kept eco_met5_gap from every shape on it, go
-# in once the changed nets are routed globally (the global router would
-# take them for lost capacity), and come out before anything is written.
-# Boxes of every shape on a layer: supply and signal wiring, the vias that
-# reach it and the pins on it
-proc layer_boxes {block layer_name} {
-    set boxes {}
-    foreach net [$block getNets] {
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox isVia]} {
-                    set via [$sbox getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$sbox getBlockVia]
-                    }
-                    if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
-                        continue
-                    }
-                } elseif {[[$sbox getTechLayer] getName] ne $layer_name} {
-                    continue
-                }
-                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-            }
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set paths [odb::new_dbWirePathItr]
-        $paths begin $wire
-        set path [odb::new_dbWirePath]
-        set path_shape [odb::new_dbWirePathShape]
-        while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
-                    continue
-                }
-            } elseif {[[$shape getTechLayer] getName] ne $layer_name} {
-                continue
-            }
-            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        }
-    }
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq $layer_name} {
-                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
-    return $boxes
-}
-
-# Cover the free space of a layer with obstructions, so that the router
-# lays nothing new on it and keeps clear of what is there
-# Every shape on the layer keeps a gap of bloat_um around it, at least the
-# layer's spacing, so that no wire there meets an obstruction. Returns the
-# number of obstructions made.
-set held_obstructions {}
-proc hold_layer_free_space {block layer_name bloat_um} {
-    global held_obstructions
-    set layer [[[$block getDataBase] getTech] findLayer $layer_name]
-    set bloat [expr {round($bloat_um * [$block getDbUnitsPerMicron])}]
-    set die [$block getDieArea]
-    set dx0 [$die xMin]
-    set dy0 [$die yMin]
-    set dx1 [$die xMax]
-    set dy1 [$die yMax]
-    set boxes {}
-    set ys [list $dy0 $dy1]
-    foreach box [layer_boxes $block $layer_name] {
-        lassign $box x0 y0 x1 y1
-        set x0 [expr {max($dx0, $x0 - $bloat)}]
-        set y0 [expr {max($dy0, $y0 - $bloat)}]
-        set x1 [expr {min($dx1, $x1 + $bloat)}]
-        set y1 [expr {min($dy1, $y1 + $bloat)}]
-        lappend boxes [list $x0 $y0 $x1 $y1]
-        lappend ys $y0 $y1
-    }
-    set boxes [lsort -integer -index 1 $boxes]
-    set ys [lsort -integer -unique $ys]
-    # Sweep the bands between the boxes' edges, bottom to top; free spans
-    # that go on from band to band make one obstruction
-    set next 0
-    set active {}
-    set open {}
-    set made 0
-    for {set band 0} {$band < [llength $ys] - 1} {incr band} {
-        set ya [lindex $ys $band]
-        set yb [lindex $ys [expr {$band + 1}]]
-        while {$next < [llength $boxes] && [lindex $boxes $next 1] < $yb} {
-            lappend active [lindex $boxes $next]
-            incr next
-        }
-        set active [lmap box $active {expr {[lindex $box 3] > $ya ? $box : [continue]}}]
-        set spans {}
-        set x $dx0
-        foreach box [lsort -integer -index 0 $active] {
-            lassign $box x0 y0 x1 y1
-            if {$x0 > $x} {
-                lappend spans "$x $x0"
-            }
-            set x [expr {max($x, $x1)}]
-        }
-        if {$x < $dx1} {
-            lappend spans "$x $dx1"
-        }
-        set now {}
-        foreach span $spans {
-            dict set now $span 1
-            if {![dict exists $open $span]} {
-                dict set open $span $ya
-            }
-        }
-        dict for {span start} $open {
-            if {![dict exists $now $span]} {
-                lassign $span x0 x1
-                lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $start $x1 $ya]
-                incr made
-                dict unset open $span
-            }
-        }
-    }
-    dict for {span start} $open {
-        lassign $span x0 x1
-        lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $start $x1 $dy1]
-        incr made
-    }
-    return $made
-}
-proc release_layer_free_space {block} {
-    global held_obstructions
-    foreach obstruction $held_obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    set held_obstructions {}
-}
-rename global_route eco_global_route
-proc global_route {args} {
-    global eco_met5_gap
-    set result [eco_global_route {*}$args]
-    if {[lsearch -exact $args -end_incremental] >= 0} {
-        set made [hold_layer_free_space [ord::get_db_block] met5 $eco_met5_gap]
-        puts "eco: met5 held by $made obstructions over its free space"
-    }
-    return $result
-}
+# Hold met5 as the base left it while the changed nets are routed (eco/eco_common.tcl)
+hold_met5_in_route
 set rerouted [reroute $block [lsort -unique [concat $changed $around]] eco]
 release_layer_free_space $block
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
@@ -1228,21 +1009,15 @@ puts "eco: $markers router violations, $antenna_nets nets with antenna violation
 set changes [count_changes "after routing"]
 puts "eco: [llength $rerouted] nets rerouted"
 
-# Write the database, DEF, netlist and abstract
-# The flow's view rules take the four files as the finished stage.
+# Write the laid-out database for the sizing pass
+# eco/eco_resize.tcl sizes the new cells again on this database's own
+# extraction and writes the files that the flow's view rules take.
 if {$markers > 0} {
     puts "eco: WARNING, $markers router violations are left in the database; sign-off's DRC judges them"
 }
 if {$changes > $eco_cell_limit} {
     reject "$changes cells changed (limit $eco_cell_limit), $markers router violations"
 }
-set physical {}
-foreach pattern {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*} {
-    lappend physical {*}[get_lib_cells -quiet */$pattern]
-}
-write_db $flow_dir/6_final.odb.tmp
-file rename -force $flow_dir/6_final.odb.tmp $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells [lsort -unique [lmap cell $physical {get_name $cell}]] $flow_dir/6_final.v
-write_abstract_lef -bloat_occupied_layers $flow_dir/6_final.lef
-puts "eco: database, DEF, netlist and abstract written"
+write_db $flow_dir/6_1_eco.odb.tmp
+file rename -force $flow_dir/6_1_eco.odb.tmp $flow_dir/6_1_eco.odb
+puts "eco: 6_1_eco.odb written"

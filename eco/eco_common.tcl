@@ -1,0 +1,239 @@
+# Kangaroo-TNR ECO revision, procedures that the layout stage and its sizing pass share
+
+# Read the base nets that hold met5 and via4 wiring, which the router's
+# rip-ups leave alone
+proc read_kept_nets {file} {
+    global kept_nets
+    set kept_file [open $file]
+    foreach name [split [string trim [read $kept_file]] \n] {
+        dict set kept_nets $name 1
+    }
+    close $kept_file
+}
+
+# Sizes of each cell family of the library, smallest first
+proc cell_sizes {} {
+    set sizes {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [$master getName] -> family size]} {
+                dict lappend sizes $family [list $size $master]
+            }
+        }
+    }
+    return [dict map {family list} $sizes {lsort -integer -index 0 $list}]
+}
+
+# Count the cells added, removed, resized and moved against the base
+# A resized cell that also moved counts twice, as the sign-off figures do.
+# Antenna diodes are counted apart, as sign-off's frozen check does: its
+# cells_added left out link-10's 67 new diodes and counted 188 cells.
+proc count_changes {when} {
+    global block before_cells eco_cell_limit antenna_diode
+    set added 0
+    set resized 0
+    set moved 0
+    set diodes 0
+    set present {}
+    foreach inst [$block getInsts] {
+        if {[physical_cell $inst]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] eq $antenna_diode} {
+            if {![dict exists $before_cells [$inst getName]]} {
+                incr diodes
+            }
+            dict set present [$inst getName] 1
+            continue
+        }
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $before_cells $name]} {
+            incr added
+            continue
+        }
+        lassign [dict get $before_cells $name] master location
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+        if {$location ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    set removed 0
+    dict for {name record} $before_cells {
+        if {![dict exists $present $name]} {
+            incr removed
+        }
+    }
+    set changes [expr {$added + $moved + $resized}]
+    puts "eco: $when, cells added $added, removed $removed, resized $resized, moved $moved; antenna diodes added $diodes"
+    puts "eco: $when, $changes cells added, moved or resized, against a limit of $eco_cell_limit"
+    return $changes
+}
+
+# Hold met5 as the base left it while the changed nets are routed
+# Sign-off holds met5 and via4 shape for shape. In link-17 the detailed
+# router laid new M4M5 vias on an ECO net and on base nets around it, and
+# took one off a kept net, although the changed nets' global routes end at
+# met4 and the kept nets are left out of every rip-up. Obstructions over
+# all the free space of met5, kept eco_met5_gap from every shape on it, go
+# in once the changed nets are routed globally (the global router would
+# take them for lost capacity), and come out before anything is written
+# (release_layer_free_space).
+# Boxes of every shape on a layer: supply and signal wiring, the vias that
+# reach it and the pins on it
+proc layer_boxes {block layer_name} {
+    set boxes {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                        continue
+                    }
+                } elseif {[[$sbox getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set paths [odb::new_dbWirePathItr]
+        $paths begin $wire
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                    continue
+                }
+            } elseif {[[$shape getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# Cover the free space of a layer with obstructions, so that the router
+# lays nothing new on it and keeps clear of what is there
+# Every shape on the layer keeps a gap of bloat_um around it, at least the
+# layer's spacing, so that no wire there meets an obstruction. Returns the
+# number of obstructions made.
+set held_obstructions {}
+proc hold_layer_free_space {block layer_name bloat_um} {
+    global held_obstructions
+    set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+    set bloat [expr {round($bloat_um * [$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set dx0 [$die xMin]
+    set dy0 [$die yMin]
+    set dx1 [$die xMax]
+    set dy1 [$die yMax]
+    set boxes {}
+    set ys [list $dy0 $dy1]
+    foreach box [layer_boxes $block $layer_name] {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($dx0, $x0 - $bloat)}]
+        set y0 [expr {max($dy0, $y0 - $bloat)}]
+        set x1 [expr {min($dx1, $x1 + $bloat)}]
+        set y1 [expr {min($dy1, $y1 + $bloat)}]
+        lappend boxes [list $x0 $y0 $x1 $y1]
+        lappend ys $y0 $y1
+    }
+    set boxes [lsort -integer -index 1 $boxes]
+    set ys [lsort -integer -unique $ys]
+    # Sweep the bands between the boxes' edges, bottom to top; free spans
+    # that go on from band to band make one obstruction
+    set next 0
+    set active {}
+    set open {}
+    set made 0
+    for {set band 0} {$band < [llength $ys] - 1} {incr band} {
+        set ya [lindex $ys $band]
+        set yb [lindex $ys [expr {$band + 1}]]
+        while {$next < [llength $boxes] && [lindex $boxes $next 1] < $yb} {
+            lappend active [lindex $boxes $next]
+            incr next
+        }
+        set active [lmap box $active {expr {[lindex $box 3] > $ya ? $box : [continue]}}]
+        set spans {}
+        set x $dx0
+        foreach box [lsort -integer -index 0 $active] {
+            lassign $box x0 y0 x1 y1
+            if {$x0 > $x} {
+                lappend spans "$x $x0"
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $dx1} {
+            lappend spans "$x $dx1"
+        }
+        set now {}
+        foreach span $spans {
+            dict set now $span 1
+            if {![dict exists $open $span]} {
+                dict set open $span $ya
+            }
+        }
+        dict for {span start} $open {
+            if {![dict exists $now $span]} {
+                lassign $span x0 x1
+                lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $start $x1 $ya]
+                incr made
+                dict unset open $span
+            }
+        }
+    }
+    dict for {span start} $open {
+        lassign $span x0 x1
+        lappend held_obstructions [odb::dbObstruction_create $block $layer $x0 $start $x1 $dy1]
+        incr made
+    }
+    return $made
+}
+proc release_layer_free_space {block} {
+    global held_obstructions
+    foreach obstruction $held_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set held_obstructions {}
+}
+# From here on, the end of each incremental global route holds met5
+proc hold_met5_in_route {} {
+    rename global_route eco_global_route
+    proc global_route {args} {
+        global eco_met5_gap
+        set result [eco_global_route {*}$args]
+        if {[lsearch -exact $args -end_incremental] >= 0} {
+            set made [hold_layer_free_space [ord::get_db_block] met5 $eco_met5_gap]
+            puts "eco: met5 held by $made obstructions over its free space"
+        }
+        return $result
+    }
+}

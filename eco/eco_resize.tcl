@@ -1,0 +1,353 @@
+# Kangaroo-TNR ECO revision, sizing pass on the routed parasitics
+#
+# The layout stage (eco/eco_layout.tcl) sizes the new gates on placement
+# estimates and writes the routed change as 6_1_eco. On link-22's database
+# sign-off found 138 pins over 0.5 ns of slew at ss on 29 nets (signoff-e4):
+# ten nets of new cells, sized on estimates, and 19 base nets whose small
+# drivers now also reach new gates 140 to 340 um away, for which the cell
+# limit left no buffer. This pass reads 6_1_eco with its own extraction, on
+# which the routed wires are known, and
+#  - sizes up each new cell whose net is over the target at ss; a new cell
+#    counts once as added whatever its size;
+#  - sizes up the base driver of each base net with new loads that is over
+#    the target, slowest first, where the larger cell fits on its own place
+#    (it then counts once, as resized) and as far as the cell limit allows;
+# keeping each size only where the worst setup slack at ss and the worst
+# hold slack at ff of the whole design stay at or above the lesser of
+# their value before it and eco_sizing_margin. It then legalizes the new
+# cells that grew, every other cell locked, routes the nets of every cell
+# that it changed again with met5 held, repairs their antennas, fills the
+# rows, and writes 6_final's database, DEF, netlist and abstract.
+
+source flow/setup.tcl
+source flow/config_route.tcl
+source flow/routing.tcl
+source flow/incremental.tcl
+source eco/eco_config.tcl
+source eco/eco_common.tcl
+set_thread_count $eco_threads
+set tag eco_resize
+
+foreach suffix {odb def v lef gds} {
+    file delete -force $flow_dir/6_final.$suffix
+}
+read_db $flow_dir/6_1_eco.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The base's cells, from the base database, for the counts
+proc base_cells {path} {
+    set base [odb::dbDatabase_create]
+    odb::read_db $base $path
+    set cells [record_cells [[$base getChip] getBlock]]
+    odb::dbDatabase_destroy $base
+    return $cells
+}
+set before_cells [base_cells $::env(ECO_BASE)]
+set laid_cells [record_cells $block]
+set laid_nets [net_pins $block]
+read_kept_nets $flow_dir/eco_kept_nets.txt
+set changes_before [count_changes "laid out"]
+
+# Take the fillers out and open the global routes for changes, as the
+# layout stage does
+read_routed_constraints
+set_routing_resources
+set incremental_max_layer met4
+remove_fillers
+global_route -start_incremental
+
+# Read the laid-out database's parasitics
+read_spef -corner slow $flow_dir/6_1_eco_slow.spef
+read_spef -corner fast $flow_dir/6_1_eco_fast.spef
+proc slacks {} {
+    return [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+}
+proc report_state {when} {
+    global tag
+    lassign [slacks] setup hold
+    puts [format "%s: %s, setup WNS %.4f ns (ss), hold WNS %.4f ns (ff), %d slew misses" $tag $when $setup $hold \
+        [sta::max_slew_violation_count]]
+}
+report_state "laid out"
+report_check_types -max_slew -violators > $report_dir/${tag}_before.txt
+
+# The worst slew at ss on the input pins of a net
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+proc inst_slew {inst} {
+    set worst 0.0
+    foreach net [output_nets $inst] {
+        set worst [expr {max($worst, [net_slew $net])}]
+    }
+    return $worst
+}
+proc banned {master} {
+    global dont_use
+    foreach pattern $dont_use {
+        if {[string match $pattern [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc larger_sizes {inst} {
+    global sizes
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+        return {}
+    }
+    set larger {}
+    foreach candidate [dict get $sizes $family] {
+        lassign $candidate next master
+        if {$next > $size && ![banned $master]} {
+            lappend larger $master
+        }
+    }
+    return $larger
+}
+# Swap a cell's master and keep it only where the slacks hold their floors
+proc try_master {inst master} {
+    global eco_sizing_margin
+    lassign [slacks] setup hold
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    lassign [slacks] new_setup new_hold
+    if {$new_setup < min($setup, $eco_sizing_margin) || $new_hold < min($hold, $eco_sizing_margin)} {
+        $inst swapMaster $old
+        return 0
+    }
+    return 1
+}
+set sizes [cell_sizes]
+set antenna_master [$db findMaster $antenna_diode]
+
+# Size up the new cells, a size a round
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![physical_cell $inst] && [$inst getMaster] ne $antenna_master && ![dict exists $before_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+set grown {}
+for {set round 1} {$round <= 4} {incr round} {
+    set swapped 0
+    foreach inst $new_cells {
+        set slew [inst_slew $inst]
+        if {$slew <= $eco_routed_slew_target} {
+            continue
+        }
+        set from [[$inst getMaster] getName]
+        foreach master [lrange [larger_sizes $inst] 0 0] {
+            if {[try_master $inst $master]} {
+                dict set grown $inst 1
+                incr swapped
+                puts [format "%s: new cell %s from %s to %s, its net at %.3f ns (ss), now %.3f ns" $tag [$inst getName] \
+                    $from [$master getName] $slew [inst_slew $inst]]
+            } else {
+                puts [format "%s: new cell %s kept at %s, since %s would cost slack" $tag [$inst getName] $from [$master getName]]
+            }
+        }
+    }
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "$tag: [dict size $grown] new cells sized up"
+report_state "new cells sized"
+
+# Whether a cell can take a wider master on its own place
+# The sites it would grow into must hold no cell (the fillers are out),
+# and the row must go on that far; a tie cell keeps a site of its own on
+# each side (npc.2). The cells of each row are indexed once.
+proc row_index {} {
+    global block rows
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+proc fits_in_place {inst master} {
+    global block tie_cell rows
+    set box [$inst getBBox]
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMin] + [$master getWidth]}]
+    if {$x1 <= $x0} {
+        return 1
+    }
+    set site [[$inst getMaster] getSite]
+    set pad [$site getWidth]
+    set inside 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] == [$box yMin] && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= $x1} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry ox0 ox1 other
+        if {$other eq $inst} {
+            continue
+        }
+        set reach [expr {[[$other getMaster] getName] eq $tie_cell ? $pad : 0}]
+        if {$ox0 < $x1 + $reach && $ox1 > $x0 - $reach} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Size up the base drivers of the slow nets with new loads, slowest first
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![dict exists $before_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set new_load 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $before_cells [[$iterm getInst] getName]]} {
+            set new_load 1
+        }
+    }
+    set slew [net_slew $net]
+    if {$new_load && $slew > $eco_routed_slew_target} {
+        lappend candidates [list $slew $inst]
+    }
+}
+row_index
+set base_sized {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slew inst
+    set from [$inst getMaster]
+    set was [lindex [dict get $before_cells [$inst getName]] 0]
+    set name [$inst getName]
+    # A base cell that is resized already counts; another costs one more
+    if {[$from getName] eq $was && [count_changes "before sizing $name"] >= $eco_cell_limit} {
+        puts [format "%s: no room left to size %s (%s), its net at %.3f ns (ss)" $tag $name [$from getName] $slew]
+        continue
+    }
+    set chosen ""
+    foreach master [larger_sizes $inst] {
+        if {![fits_in_place $inst $master]} {
+            continue
+        }
+        if {![try_master $inst $master]} {
+            continue
+        }
+        set now [inst_slew $inst]
+        if {$now <= $eco_routed_slew_target} {
+            set chosen $master
+            break
+        }
+        if {$now <= 0.5} {
+            set chosen $master
+        }
+        $inst swapMaster $from
+    }
+    if {$chosen eq ""} {
+        puts [format "%s: base cell %s (%s) not sized, its net at %.3f ns (ss): no larger size fits its place, keeps the slacks and brings it under 0.5 ns" \
+            $tag $name [$from getName] $slew]
+        continue
+    }
+    if {[$inst getMaster] ne $chosen} {
+        $inst swapMaster $chosen
+    }
+    lappend base_sized $inst
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    puts [format "%s: base cell %s from %s to %s, its net at %.3f ns (ss), now %.3f ns" $tag $name [$from getName] \
+        [$chosen getName] $slew [inst_slew $inst]]
+}
+puts "$tag: [llength $base_sized] of [llength $candidates] base drivers sized up"
+report_state "sized"
+report_check_types -max_slew -violators > $report_dir/${tag}_sized.txt
+
+# Legalize the new cells that grew, every other cell locked, and route the
+# nets of every changed cell again with met5 held
+set region {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $laid_cells $name] && [dict get $laid_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend region $inst
+    }
+}
+set rerouted {}
+if {[llength $region] > 0} {
+    if {[dict size $grown] > 0} {
+        legalize_cells $block [dict keys $grown] $eco_padding $tag
+    }
+    set region {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $laid_cells $name] && [dict get $laid_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend region $inst
+        }
+    }
+    set changed [changed_nets $laid_nets [net_pins $block]]
+    set around [region_nets $block $region 0]
+    puts "$tag: [llength $region] cells changed, [llength $changed] nets changed, [llength $around] nets on them and their neighbours"
+    hold_met5_in_route
+    set rerouted [reroute $block [lsort -unique [concat $changed $around]] $tag]
+    release_layer_free_space $block
+    if {[dict size $grown] > 0} {
+        set_placement_padding -instances [get_cells [lmap inst [dict keys $grown] {$inst getName}]] -left 0 -right 0
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set antenna_nets [check_antennas -report_file $report_dir/${tag}_antennas.txt]
+set markers [router_markers $report_dir/${tag}_route_drc.rpt]
+puts "$tag: [llength $rerouted] nets routed again, $markers router violations, $antenna_nets nets with antenna violations"
+if {$markers > 0} {
+    puts "$tag: WARNING, $markers router violations are left in the database; sign-off's DRC judges them"
+}
+set changes [count_changes "after sizing"]
+if {$changes > $eco_cell_limit} {
+    error "$tag: $changes cells changed, over the limit of $eco_cell_limit"
+}
+
+# Write the database, DEF, netlist and abstract
+# The flow's view rules take the four files as the finished stage.
+set physical {}
+foreach pattern {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*} {
+    lappend physical {*}[get_lib_cells -quiet */$pattern]
+}
+write_db $flow_dir/6_final.odb.tmp
+file rename -force $flow_dir/6_final.odb.tmp $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog -remove_cells [lsort -unique [lmap cell $physical {get_name $cell}]] $flow_dir/6_final.v
+write_abstract_lef -bloat_occupied_layers $flow_dir/6_final.lef
+puts "$tag: database, DEF, netlist and abstract written"
