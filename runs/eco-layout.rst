@@ -440,3 +440,71 @@ branch on repair-9's database (link-22), and its sign-off run
 (signoff-e4) read slew at 138 pins on 29 nets, two met5 changes and setup
 at ss +0.0004 ns. Both are recorded in ``runs/release.rst``, and the
 kangaroo_tnr_eco rows of ``runs/signoff.csv`` are signoff-e4's.
+
+link-23 and signoff-e5: the sizing pass on link-22's database
+-------------------------------------------------------------
+
+signoff-e4 left ten slow nets driven by the revision's own cells, which
+the stage sizes on placement estimates, and 19 base nets whose drivers
+now reach new gates. The stage now ends in a sizing pass
+(``eco/eco_resize.tcl``), which reads the laid-out database (``6_1_eco``)
+with the flow's own extraction of it. It sizes up each new cell whose net
+is over 0.45 ns at ss, which costs nothing against the limit, and then the
+base driver of each base net with new loads that is over 0.45 ns, slowest
+first, where the larger cell fits on its own sites (each counts once, as
+resized). A size stays only where the worst setup slack at ss and hold
+slack at ff stay at or above the lesser of 0.02 ns and their value before
+it. The pass then legalizes the new cells that grew, routes the nets of
+every changed cell and their neighbours again with met5 held, and writes
+the final files.
+
+link-23 ran the pass on a copy of link-22's database, with the stage's
+six threads::
+
+    eco_resize: laid out, setup WNS 0.0010 ns (ss), hold WNS 0.0671 ns (ff), 138 slew misses
+    eco_resize: 22 new cells sized up
+    eco_resize: new cells sized, setup WNS 0.0157 ns (ss), hold WNS 0.0671 ns (ff), 135 slew misses
+    eco_resize: 10 of 27 base drivers sized up
+    eco_resize: sized, setup WNS 0.0158 ns (ss), hold WNS 0.0671 ns (ff), 75 slew misses
+    eco_resize: 294 nets routed again, 0 router violations, 0 nets with antenna violations
+    eco: after sizing, cells added 236, removed 0, resized 12, moved 2; antenna diodes added 112
+    eco: after sizing, 250 cells added, moved or resized, against a limit of 250
+
+Four of the slowest base drivers had no room to grow on their sites
+(history delay stages 150, 151 and 156, and the APB read-back gate
+``_36328_``), and the ten cells left under the limit went to the next ten.
+The pass took 17 minutes.
+
+``signoff run signoff/kangaroo_tnr_eco.toml`` on link-23's database and
+views (signoff-e5, not recorded) against signoff-e4:
+
+==========================  ===============  ===============
+check                       signoff-e4       signoff-e5
+==========================  ===============  ===============
+ECO layout                  link-22          link-23
+cells changed (of 250)      240              250
+setup at ss                 +0.0004 ns       +0.022 ns
+hold at ff                  +0.066 ns        +0.065 ns
+slew pins at ss             138 on 29 nets   83 on 17 nets
+worst slew at ss            0.776 ns         0.776 ns
+met5 and via4 changes       2                2
+DRC, LVS                    clean, pass      clean, pass
+==========================  ===============  ===============
+
+signoff-e5 ended ``SIGNOFF FAIL kangaroo_tnr_eco (not signed off): 28
+passed; failed: record; open: frozen, electrical``. The record check
+failed because the committed record held signoff-e4's 240 changed cells
+and the run was not a ``--record`` run; every other check matched
+signoff-e4's outcome.
+
+The 17 nets left over the limit need cells that the limit has no room for.
+Three are driven by new cells at their largest size already (the
+``u_config.cfg_link`` flop, an sdfrtp_4, and the o2111ai_4 and o21ai_4
+that drive link selects), one by a nor2_1 whose net was under 0.45 ns
+before the pass's own route and over 0.5 ns after it, and 13 are base nets
+with new loads: ten delay stages of the long filter (nine of its history
+delay and one of its difference delay, sdfxtp_1), two placement buffers
+(buf_2) and the APB read-back gate. The worst pin, ``eco_cell_41/A1`` at
+0.776 ns, is on history delay stage 151. The same two base nets as in
+signoff-e4 carry new M4M5 vias, so the pass's route of 294 nets added
+none.

@@ -1,18 +1,111 @@
 The release run: make signoff from an empty build folder
 =========================================================
 
-``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` ran in a
-fresh clone of the repository, with ``build`` linked to an empty folder
-under ``/var/cache``, on a new machine of 15 cores, at the flow's pinned
-eight threads (six for the ECO layout). From this run on, ``make signoff``
-writes the views first and then runs two branches side by side: the base
+``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` writes
+the views first and then runs two branches side by side: the base
 revision's sign-off run and the project's checks, and the ECO revision's
 layout, views, sign-off run and checks (``make eco-signoff``). The two
 sign-off runs take turns on a lock, since with ``--record`` each writes
-``runs/signoff.csv``.
+``runs/signoff.csv``. It ran three times on this machine of 15 cores, at
+the flow's pinned eight threads (six for the ECO layout). The third run,
+at ``0097ff1``, is the release: one command in a fresh clone of the
+repository with ``build`` linked to an empty folder under ``/var/cache``.
+The first two are kept below as they ran.
+
+The release run, at ``0097ff1``
+-------------------------------
+
+Two changes came in before it. The ECO branch now runs its sign-off run
+beside the scan check, the loop report and the two link-off proofs once
+the views are written, and the bench after the sign-off run
+(``e411845``). The ECO layout stage now ends in a sizing pass on the
+laid-out database's own extraction (``0097ff1``, link-23 and signoff-e5 in
+``runs/eco-layout.rst``). A run at ``e411845`` (place-8) was stopped in
+global routing once the pass was committed, and its folder emptied.
+
+The base stages repeated the earlier tries to the figure: synthesis 31,343
+cells, floorplan 45.95%, placement +0.022 ns at ss (place-9), and then::
+
+    cts: after repair, setup WNS 0.243 ns TNS 0.000 ns (ss), hold WNS 0.356 ns (ss) 0.095 ns (ff)
+    5_1_global_route: setup WNS 0.050 ns TNS 0.000 ns (ss), hold WNS 0.350 ns (ss) 0.054 ns (ff)
+    route: 0 router violations
+    5_3_repair: 61 cells changed, 154 nets changed, 2215 nets within 10.0 um of them
+    5_4_repair: 6 cells changed, 12 nets changed, 63 nets within 0 um of them
+
+cts-21, route-13 and repair-10 are these stages. Synthesis to the views
+took 2 hours 19 minutes (87 minutes to the end of detailed routing), more
+than the first try's 67 minutes to routing, since signoff-e5 ran beside it
+for its first hour.
+
+The base branch's sign-off run (signoff-13) ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and rewrote the ``kangaroo_tnr`` rows of ``runs/signoff.csv`` without a
+change, so every base figure of signoff-12 stands for signoff-13: setup at
+ss +0.341 ns, hold at ff +0.076 ns, no pin over slew or capacitance, clock
+slew 138.0 ps at tt, IR drop 0.55%, DRC clean and LVS pass, 46,568 cells
+at 48.69%. The branch then passed FOUR-STATE, the bench's 12 runs, the
+clock report (``pix_clk`` mean insertion 4.057 ns at ss, SRAM clock pins
+0.319 ns at ss and 0.089 ns at ff from their registers), SCAN PASS through
+nine chains of 730 to 744 and 365 flops, the derate check, the placed-design
+check and the loop report (+6.191 ns long, +6.349 ns short at ss).
+
+The ECO branch laid the revision out on repair-10's database with the
+stage of ``0097ff1`` (link-24, six threads). Every line of the layout
+stage's log repeated link-22's but the last, which now names the database
+that it hands to the sizing pass, and every line of the sizing pass
+repeated link-23's::
+
+    eco: 40 of 61 base nets buffered for the slew of their new loads
+    eco: after routing, 240 cells added, moved or resized, against a limit of 250
+    eco_resize: laid out, setup WNS 0.0010 ns (ss), hold WNS 0.0671 ns (ff), 138 slew misses
+    eco_resize: 22 new cells sized up
+    eco_resize: 10 of 27 base drivers sized up
+    eco_resize: 294 nets routed again, 0 router violations, 0 nets with antenna violations
+    eco: after sizing, cells added 236, removed 0, resized 12, moved 2; antenna diodes added 112
+
+The layout took 57 minutes, its extraction 2 and the sizing pass 17. Its
+sign-off run (signoff-e6, ``--record``) ended::
+
+    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: frozen, electrical; not applicable: rebuilt, levels, faults, record
+
+==========================  ===============  ===============
+check                       signoff-e4       signoff-e6
+==========================  ===============  ===============
+base database               repair-9         repair-10
+ECO layout                  link-22          link-24
+cells changed (of 250)      240              250
+setup at ss                 +0.0004 ns       +0.022 ns
+hold at ff                  +0.066 ns        +0.065 ns
+shift setup                 +4.379 ns        +4.374 ns
+clock slew at tt            138.8 ps         138.8 ps
+slew pins at ss             138 on 29 nets   83 on 17 nets
+worst slew at ss            0.776 ns         0.776 ns
+capacitance misses          none             none
+antenna nets                none             none
+met5 and via4 changes       2                2
+DRC, LVS                    clean, pass      clean, pass
+IR drop                     0.55%            0.55%
+==========================  ===============  ===============
+
+Its figures are signoff-e5's, and it rewrote the ``kangaroo_tnr_eco``
+rows of ``runs/signoff.csv``. Its DRC took 48 minutes and the base's 50.
+The open rows of ``signoff/pending`` now cite it. Beside it,
+``make eco-scan-check`` passed (chains of 745 and 366), the loop report
+gave +4.986 ns long and +6.281 ns short at ss, ``make
+eco-prove-link-off`` passed (32,183 pairs) and its fault run failed as it
+must (9 pairs unproven), and after it ``make eco-bench`` passed its 13
+runs. ``make signoff`` ended ``signoff: every step passed`` at 22:10,
+4 hours 33 minutes after it started. ``make pin-order``, ``make
+image-cells`` and ``make image`` on the release database left
+``doc/pin_order.txt`` and both pictures unchanged.
+
+Earlier tries
+-------------
 
 First try, at ``38beebb``
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stages up to detailed routing repeated route-11's runs exactly
 (place-7, cts-20, route-12): synthesis 31,343 cells, floorplan 45.95%,
@@ -67,7 +160,7 @@ layout on it, finished its route (240 cells changed, 3,670 nets routed
 again) and was stopped in its views with the rest of the run.
 
 Second try, at ``cd34176`` and ``5dca33d``
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The passes after the first now route only the changed nets again (a reach
 of 0 um, ``REPAIR_REACH``), and the router's clean-up rounds still take up
@@ -124,8 +217,8 @@ flops, the derate check, the placed-design check and the loop report
 ``make pin-order`` wrote ``doc/pin_order.txt`` again without a change, and
 ``make image-cells image`` renewed the layout pictures from this database.
 
-The ECO branch: link-22 and signoff-e4
----------------------------------------
+The ECO branch of the second try: link-22 and signoff-e4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO branch of the second ``make signoff`` laid the revision out on
 repair-9's database (link-22, six threads), with the stage of ``e1cef07``

@@ -12,6 +12,8 @@ flow settings changed, make redid synthesis, floorplan and placement, which
 gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, and from link-18 on of 2026-12-21.
+The ECO sizing runs give the worst setup and hold on the laid-out
+database's own extraction after sizing, before their route.
 The commit is the last one under the run, and ``+`` marks files not yet
 committed. The ECO layout runs give the changed paths' setup and hold on
 placement estimates before routing, or on the flow's extraction where the
@@ -111,6 +113,16 @@ signoff-11  cd34176    sign-off      --        --        --        --        -- 
 signoff-12  5dca33d    sign-off      +0.341    0.000     +0.076    --        0       PASS, 46,568, 48.69%
 link-22     cd34176    ECO layout    +0.312    --        +0.274    --        0       240 cells, 0 antenna nets
 signoff-e4  5dca33d    ECO sign-off  +0.000    0.000     +0.066    --        0       OPEN, 46,916, 48.73%
+place-8     e411845    flow          --        --        --        --        --      stopped for 0097ff1
+link-23     0097ff1    ECO sizing    +0.016    --        +0.067    --        0       250 cells, on link-22
+signoff-e5  0097ff1    ECO sign-off  +0.022    0.000     +0.065    --        0       FAIL, record only
+place-9     0097ff1    placement     +0.022    --        --        0         --      31,343 synthesized
+cts-21      0097ff1    tree          +0.243    0.000     +0.095    --        --      as cts-20
+route-13    0097ff1    routed        +0.050    0.000     +0.054    0         0       as route-12
+repair-10   0097ff1    repair        +0.341    0.000     +0.076    --        0       as repair-9
+signoff-13  0097ff1    sign-off      +0.341    0.000     +0.076    --        0       PASS, 46,568, 48.69%
+link-24     0097ff1    ECO layout    +0.016    --        +0.067    --        0       as link-22, sized as link-23
+signoff-e6  0097ff1    ECO sign-off  +0.022    0.000     +0.065    --        0       OPEN, 46,916, 48.73%
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -142,13 +154,18 @@ Records
   (link-1 to link-13): the select takeover, the knee comparison's
   structure, and the neighbourhood route that converged; and on route-11's
   (link-14 to link-18) with the revision's sign-off run (signoff-e1); and
-  on repair-7's (link-19, link-20) with its sign-off
+  on repair-7's (link-19, link-20) with its sign-off; and the sizing pass
+  on link-22's database (link-23, signoff-e5)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
 - ``release.rst``: ``make signoff`` from an empty build folder (place-7 to
   repair-8, signoff-10 and link-21 at its first try; repair-9, signoff-11,
-  signoff-12, link-22 and signoff-e4 at its second)
+  signoff-12, link-22 and signoff-e4 at its second; place-9 to signoff-e6,
+  the release run, at its third)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
-from the GDS.
+from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
+signoff-13 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
+the worst setup path of signoff-e6, each cut from the sign-off command's
+timing reports.

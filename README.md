@@ -14,7 +14,7 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `repair-9`): the four
+The picture shows the cells of the final database (run `repair-10`): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -32,34 +32,26 @@ synthesizes to 31,334 cells, and the floorplan derives a core of 3,760.04
 by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
 
 The base revision is **signed off**: `SIGNOFF PASS kangaroo_tnr` (run
-signoff-12). The ECO revision is **not signed off** (below).
+signoff-13). The ECO revision is **not signed off** (below).
 
 ### Base revision
 
-Every base figure below comes from one build folder that `make signoff`
-filled from an empty `build/` in a fresh clone of the repository
-(`runs/release.rst`). Its first try, at `38beebb`, built synthesis to
-detailed routing (place-7, cts-20, route-12, which repeated route-11 to the
-figure) and a post-route repair of two passes (repair-8), whose second
-pass sent three unchanged nets on detours over the slew limit (signoff-10,
-13 pins). `make signoff` then ran again in the same clone and build folder
-at `cd34176`: make kept the stages up to detailed routing, whose inputs'
-content had not changed, and redid the post-route repair, now three passes
-whose later ones route only the changed nets again (repair-9), the final
-database and the views. Its base sign-off run (signoff-11) was stopped once
-it had read no slew miss and failed only on the pending row that no longer
-covered anything; the row was taken out at `5dca33d`, and `signoff run
-signoff/kangaroo_tnr.toml --record` on the same database (signoff-12)
-ended:
+Every figure below comes from one `make signoff` at `0097ff1`, run in a
+fresh clone of the repository with `build/` linked to an empty folder
+(`runs/release.rst`). It built synthesis to detailed routing (place-9,
+cts-21, route-13), the three passes of the post-route repair (repair-10)
+and the views, and then ran the base's sign-off and checks beside the ECO
+revision's layout and sign-off. Every stage repeated the runs of the
+earlier release tries to the figure (place-7 to repair-9), and the base's
+sign-off run (signoff-13, `--record`) wrote `runs/signoff.csv`'s base
+rows without a change from signoff-12:
 
     SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The project's checks passed on the same database in `make signoff`'s base
-branch: FOUR-STATE PASS, the bench (12 runs), the clock report, SCAN PASS
-through all nine chains, the derate check, the placed-design check and the
-loop report. A single `make signoff` from an empty `build/` at the last
-commit was not run: the second run reused the first one's stages up to
-detailed routing.
+The project's checks passed on the same database in the same run:
+FOUR-STATE PASS, the bench (12 runs), the clock report, SCAN PASS through
+all nine chains, the derate check, the placed-design check and the loop
+report.
 
 route-11 moved the repairs that route-10 lacked to the tree stage, each at
 the cause that signoff-6's reports showed, and left 63 pins over slew on
@@ -75,27 +67,27 @@ one net that the first pass sized on wire-load estimates (6 cells changed,
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.341 ns | signoff-12 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.076 ns | signoff-12 |
-| shift mode at 50 ns | slack >= 0 | setup +4.41 ns, hold +0.076 ns | signoff-12 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.022 ns | place-7 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.341 ns | signoff-13 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.076 ns | signoff-13 |
+| shift mode at 50 ns | slack >= 0 | setup +4.41 ns, hold +0.076 ns | signoff-13 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | +0.022 ns | place-9 |
 | throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 31,334 synthesized, 46,568 routed | signoff-12 |
-| starting utilization | 46% +/- 1 | 45.95% (48.7% routed) | place-7, signoff-12 |
-| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-12 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.8 mV) | signoff-12 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-12 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-12, repair-9, signoff-12 |
-| antennas | none | none | signoff-12 |
-| pix_clk port registers | within 0.5 ns of the mean | 0.271 ns | signoff-12 |
-| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.319 ns and 0.089 ns | clock report on repair-9 |
-| clock slew at tt | <= 150 ps | 138.0 ps | signoff-12 |
-| slew and capacitance | Liberty and SDC limits | none over slew, none over capacitance | signoff-12 |
-| motion loops, setup at ss | room for the ECO's selects | +6.19 ns long, +6.35 ns short | loop report on repair-9 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-12 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-12 |
-| power, workload | (recorded) | 117.4 mW, 82.5 mW of it in the SRAMs | signoff-12 |
+| cells | about 36,000 (at most 72,000) | 31,334 synthesized, 46,568 routed | signoff-13 |
+| starting utilization | 46% +/- 1 | 45.95% (48.7% routed) | place-9, signoff-13 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-13 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.8 mV) | signoff-13 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-13 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-13, repair-10, signoff-13 |
+| antennas | none | none | signoff-13 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.271 ns | signoff-13 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.319 ns and 0.089 ns | clock report on repair-10 |
+| clock slew at tt | <= 150 ps | 138.0 ps | signoff-13 |
+| slew and capacitance | Liberty and SDC limits | none over slew, none over capacitance | signoff-13 |
+| motion loops, setup at ss | room for the ECO's selects | +6.19 ns long, +6.35 ns short | loop report on repair-10 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-13 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-13 |
+| power, workload | (recorded) | 117.4 mW, 82.5 mW of it in the SRAMs | signoff-13 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
@@ -106,10 +98,11 @@ cases, the RTL apart from the two listed misses below, the testbench with
 its twelve runs, coverage and mutants, the motion loop, prefetch FIFO and
 clock gate proofs, the four-state reset check, the SRAM derate check, the
 clock report, the constraints, the flow to GDS that `make` runs, the
-base revision's sign-off (signoff-12), the ECO revision's function, and the
+base revision's sign-off (signoff-13), the ECO revision's function, and the
 integration notes (`doc/integration.rst`). Open: the two rows of
 `signoff/pending` (the ECO revision's slew and its met5 changes), the
-listed misses, and the ECO revision's sign-off.
+listed misses, the ECO revision's sign-off, and a bench run that catches
+the reorder mutant below (only `make prove-reorder` shows it).
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
 16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
@@ -122,6 +115,20 @@ not prove clock gates, so it stays a survivor there (the bar holds), and
 `make prove-gate` proves that it changes no output of the merge or the
 short write-back FIFO, the only readers of the filter. The proof fails with
 the term stuck at 0 and with free data in valid cycles.
+
+An earlier draw left `u_reorder.current_is_b` without its reset alive, on
+the argument that the two read-ahead buffers are alike. They are not: their
+credits reset to 0 and 5, so a reset that leaves `current_is_b` at 1 gives
+the current buffer's leftover reads priority over the next buffer's read
+ahead. `make prove-reorder` runs the pixel input and the reorder as written
+beside the same pair with that reset removed, and searches 14 clocks from
+reset for a long pair that the interface specifies, the original gives and
+the mutant does not. It finds one: a long row of three beats, four idle
+clocks and its short row (B + g = 7), where the mutant gives 0 for the
+third pair (PASS in 103 s). With the mutant's `current_is_b` kept at 0 the
+search must fail, and it does (`REORDER_KEPT=0`, no witness, 249 s). No
+bench run catches this mutant yet: the bench has no long row that short
+right after a pixel reset.
 
 ### ECO revision
 
@@ -141,75 +148,96 @@ new gates load get a buffer beside their driver when they run over 500 um
 (with a second one halfway past 800 um) or when their slew at ss is over
 0.45 ns on placement estimates, slowest first as far as the cell limit
 allows. Obstructions cover met5's free space while the changed nets are
-routed, and three antenna rounds follow the route. On repair-9's database
-(run link-22, in `make signoff`'s ECO branch at `cd34176`,
-`runs/release.rst`) the patch is 168 cells and two flops. The stage added
-236 cells, resized 2 and moved 2 (240 against the 250 allowed; none
-removed), took up 3,674 nets and routed them to no violation and no
-antenna net, with 112 diodes, which sign-off does not count as cells. Its
-views were written by `make eco-views`.
+routed, and three antenna rounds follow the route. A sizing pass
+(`eco/eco_resize.tcl`) then reads the laid-out database with its own
+extraction. It sizes up each new cell whose net is over 0.45 ns at ss, which
+costs nothing against the limit, and then, slowest first, the base driver
+of each slow base net with new loads where the larger cell fits on its own
+sites, as far as the limit allows. A size stays only where the worst setup
+and hold slacks keep 0.02 ns or their value before it. The pass routes the
+nets of the changed cells again.
+
+In the release run (`make signoff` at `0097ff1`, `runs/release.rst`) the
+stage laid the revision out on repair-10's database exactly as it had on
+repair-9's (link-22), and the sizing pass repeated its trial on link-22's
+database (link-23) to the cell (run link-24). The patch is 168 cells and two
+flops. The stage added 236 cells, resized 2 and moved 2, and routed 3,674
+nets to no violation and no antenna net with 112 diodes, which sign-off
+does not count as cells. The pass sized up 22 new cells and 10 base
+drivers, which brought the count to 250 of the 250 allowed (236 added, 12
+resized, 2 moved, none removed), and routed 294 nets again to no
+violation.
 
 `signoff run signoff/kangaroo_tnr_eco.toml --record` on that database
-(signoff-e4) ended `SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28
+(signoff-e6) ended `SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28
 passed; open: frozen, electrical`. Its equivalence check proved the routed
 ECO netlist against the resynthesized patched RTL, and setup at ss
-(+0.0004 ns, on the knee comparison from `u_config.cfg_knee[0]` into
-`motion1[2]`, with no margin left), hold at ff (+0.066 ns), shift
-(+4.379 ns), the clocks (138.8 ps at tt), the antennas, DRC, LVS, IR drop
-(0.55%) and its goals (240 cells changed, latency 16) passed. Two rows of
-`signoff/pending` stay open. Slew at ss is over 0.5 ns at 138 pins on 29
-nets (156 in signoff-e3, worst 0.776 ns): ten nets of the revision's own
-cells, which the stage sizes on placement estimates, and 19 base nets that
-new gates load, 18 of them among the 21 that the cell limit left no room to
-buffer. Two base nets have new M4M5 vias (six in signoff-e3): the router
-routed them again with the change, although obstructions covered met5's
-free space.
+(+0.022 ns, +0.0004 ns before the sizing pass), hold at ff (+0.065 ns),
+shift (+4.374 ns), the clocks (138.8 ps at tt), the antennas, DRC, LVS, IR
+drop (0.55%) and its goals (250 cells changed, latency 16) passed. Two rows
+of `signoff/pending` stay open. Slew at ss is over 0.5 ns at 83 pins on 17
+nets (138 pins on 29 nets in signoff-e4, worst 0.776 ns), and every one of
+them needs a cell that the limit has no room for: four nets of new cells at
+their largest size or grown in the pass's own route, and 13 base nets that
+new gates load, most of them the long filter's delay stages that the long
+pixel's rebuild taps. Two base nets have new M4M5 vias: the router routed
+them again with the change, although obstructions covered met5's free
+space.
 
 | target (ECO revision) | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.0004 ns | signoff-e4 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.066 ns | signoff-e4 |
-| shift mode at 50 ns | slack >= 0 | setup +4.38 ns | signoff-e4 |
-| latency | exactly 16 clocks | 16 for every pair | signoff-e4, `make eco-bench` |
-| cells added, moved and resized | at most 250 | 236 + 2 + 2 = 240, none removed | link-22, signoff-e4 |
-| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | met5 and via4 changed on 2 nets, the rest held | signoff-e4, open |
-| slew and capacitance | Liberty and SDC limits | 138 pins over slew at ss on 29 nets (0.776 ns), none over capacitance | signoff-e4, open |
-| clock slew at tt | <= 150 ps | 138.8 ps | signoff-e4 |
-| static IR drop | <= 3% per rail | 0.55% | signoff-e4 |
-| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e4 |
-| cells, utilization | (recorded) | 46,916 at 48.73% | signoff-e4 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.022 ns | signoff-e6 |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.065 ns | signoff-e6 |
+| shift mode at 50 ns | slack >= 0 | setup +4.37 ns | signoff-e6 |
+| latency | exactly 16 clocks | 16 for every pair | signoff-e6, `make eco-bench` |
+| cells added, moved and resized | at most 250 | 236 + 2 + 12 = 250, none removed | link-24, signoff-e6 |
+| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | met5 and via4 changed on 2 nets, the rest held | signoff-e6, open |
+| slew and capacitance | Liberty and SDC limits | 83 pins over slew at ss on 17 nets (0.776 ns), none over capacitance | signoff-e6, open |
+| clock slew at tt | <= 150 ps | 138.8 ps | signoff-e6 |
+| static IR drop | <= 3% per rail | 0.55% | signoff-e6 |
+| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e6 |
+| cells, utilization | (recorded) | 46,916 at 48.73% | signoff-e6 |
 
-On the same database `make eco-scan-check` passed through all nine
-chains, the new flops in a `pix_clk` chain of 745 and the `pclk` chain of
-366. With the link held off, its routed netlist is proved equal to the
-base's final netlist (`make eco-prove-link-off`, PASS, 32,183 pairs), and
-the proof fails with the link held on (9 of 32,183 pairs unproven,
+The worst setup path is still the knee comparison, from
+`u_config.cfg_knee[0]` through its slew buffer and the comparison's maj3
+chain into `u_filter_long.u_motion_loop.motion1[2]`
+(`runs/paths_eco_func_ss_100C_1v60_setup.txt`).
+
+In the same run `make eco-scan-check` passed through all nine chains, the
+new flops in a `pix_clk` chain of 745 and the `pclk` chain of 366. With
+the link held off, the routed netlist is proved equal to the base's final
+netlist (`make eco-prove-link-off`, PASS, 32,183 pairs), and the proof
+fails with the link held on (9 of 32,183 pairs unproven,
 `make eco-prove-link-off-fault`). The loop report gives the long filter's
 motion loop +4.99 ns and the short filter's +6.28 ns at ss. `make
 eco-bench` passed its 13 runs on the patched RTL, with latency 16 for
-every pair.
+every pair. `make eco-prove-loop` is not part of `make signoff`; run in
+the release clone after it, it passed (45 s), and its fault run failed on
+the select wired to the wrong lane, as it must.
 
 ## Release 1.0
 
-Release 1.0 is the commit that this README comes with. The base revision
-is signed off: `SIGNOFF PASS kangaroo_tnr` (signoff-12 on repair-9's
-database). The ECO revision is not signed off: its sign-off run
-(signoff-e4 on link-22's database, laid out on repair-9's) reads `SIGNOFF
-OPEN`, with slew at 138 pins and two nets changed on met5 open in
-`signoff/pending`, and its setup at ss has no margin. Both revisions'
-views, the integration notes (`doc/integration.rst`) and the pin order file
-(`doc/pin_order.txt`, written by `make pin-order`) come from these
-databases.
+Release 1.0 is commit `0097ff1`, and the figures in this README come from
+one `make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at
+that commit, run in a fresh clone with `build/` linked to an empty folder
+(`runs/release.rst`). It rebuilt the base to GDS, ran the base's sign-off
+command and checks, laid the ECO revision out on the base's final database,
+and ran the revision's sign-off command and checks. The commits after
+`0097ff1` change only the README, the run records, `doc/`, the pending
+rows' text, the reorder proof (`make prove-reorder`) and `.ci/run`, and
+none of them changes what `make signoff` runs.
 
-`make signoff` from a clean checkout with an empty `build/` rebuilds the
-base to GDS and then runs, side by side, the base's sign-off command and
-checks, and the ECO revision's layout, views, sign-off and checks
-(`make eco-signoff`) on the base's final database. In this release it ran
-in a fresh clone from an empty `build/` at `38beebb`, and again in the same
-clone and build folder at `cd34176`, where make redid the stages from the
-post-route repair on and kept the rest; the base's record run was repeated
-by hand at `5dca33d` on the same database (`runs/release.rst`). The
-figures above are from those runs.
+- Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`
+  (signoff-13 on repair-10's database).
+- ECO revision: **not signed off**, `SIGNOFF OPEN kangaroo_tnr_eco: 28
+  passed; open: frozen, electrical` (signoff-e6 on link-24's database).
+  Slew at 83 pins on 17 nets and two base nets with new M4M5 vias stay open
+  in `signoff/pending`; each slow net needs a cell beyond the 250 that the
+  change may use.
+
+Both revisions' views, the integration notes (`doc/integration.rst`) and
+the pin order file (`doc/pin_order.txt`, written by `make pin-order`) come
+from these databases.
 
 ## Using the repository
 
@@ -222,6 +250,7 @@ figures above are from those runs.
 | `make prove-loop` | Proves the restructured motion loop equal to the loop as first written |
 | `make prove-fifo` | Proves that a prefetch FIFO never holds more than 512 words |
 | `make prove-gate` | Proves the short filter's clock gate enable term unobservable when stuck open |
+| `make prove-reorder` | Finds a specified long pair that the reorder gets wrong when a reset leaves its read buffer select at 1 |
 | `make four-state` | Four-state reset check of the RTL in Icarus |
 | `make place` | Synthesis, scan flops, floorplan, power grid, placement with timing repair and scan stitching, into `build/flow/` |
 | `make check-placed` | Holds the placed design to the floorplan and scan targets |
@@ -235,7 +264,7 @@ figures above are from those runs.
 | `make eco-tree`, `make eco-bench`, `make eco-prove-loop` | Applies the ECO patch to a copy in `build/eco/tree`, runs the base runs and `motion_link` on it, and proves its loop |
 | `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database, writes its views, and signs it off with its own checks |
 
-`.ci/run` runs the cases check, the loop, FIFO and clock gate proofs, the derate check, the test
+`.ci/run` runs the cases check, the loop, FIFO, clock gate and reorder proofs, the derate check, the test
 command, the flow through placement and the two placed-design checks. Make `build/` a link to a
 folder outside the checkout before a long run.
 
@@ -254,7 +283,7 @@ sky130hd platform files in `$FLOW_HOME`.
 | `model/` | The C++ reference model and the generator of `tests/cases/` |
 | `tb/` | The self-checking testbench and the SRAM simulation model |
 | `tests/` | Generated cases (`cases/`, `eco_cases/`), the listed misses (`misses/`), the four-state check and the scan bench |
-| `formal/` | The motion loop, prefetch FIFO and clock gate proofs |
+| `formal/` | The motion loop, prefetch FIFO, clock gate and reorder proofs |
 | `eco/` | The ECO revision's patch, its layout stage and its make targets |
 | `constraints/` | The SDC files by mode |
 | `flow/` | The block's Tcl flow, driven by `flow/flow.mk` |
