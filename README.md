@@ -235,6 +235,9 @@ none of them changes what `make signoff` runs.
   in `signoff/pending`; each slow net needs a cell beyond the 250 that the
   change may use.
 
+The block is therefore not signed off as a whole: release 1.0 ships a
+signed-off base revision and an ECO revision whose sign-off stays open.
+
 Both revisions' views, the integration notes (`doc/integration.rst`) and
 the pin order file (`doc/pin_order.txt`, written by `make pin-order`) come
 from these databases.
