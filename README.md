@@ -265,7 +265,7 @@ from these databases.
 | `make clock-report`, `make loop-report` | Clock arrival figures and the motion loops' worst paths on the final database |
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on the final database with the project's own checks, and `make eco-signoff` for the ECO revision (`SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make eco-tree`, `make eco-bench`, `make eco-prove-loop` | Applies the ECO patch to a copy in `build/eco/tree`, runs the base runs and `motion_link` on it, and proves its loop |
-| `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database, writes its views, and signs it off with its own checks |
+| `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database and sizes its cells again on the routed parasitics, writes its views, and signs it off with its own checks |
 
 `.ci/run` runs the cases check, the loop, FIFO, clock gate and reorder proofs, the derate check, the test
 command, the flow through placement and the two placed-design checks. Make `build/` a link to a
