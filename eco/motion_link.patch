@@ -288,7 +288,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1200,6 +1200,143 @@
+@@ -1233,6 +1233,143 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -432,7 +432,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1215,8 +1352,10 @@
+@@ -1248,8 +1385,10 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},

@@ -512,7 +512,8 @@ void build_config_frames(TestCase& test)
     apb.read(frames.end[5] - 200, address::status);
 }
 
-// Pixel side reset in each phase of the update handshake, on the row marks and in scan mode
+// Pixel side reset in each phase of the update handshake, on the row marks, in scan mode
+// and before a long row of three beats
 
 void build_pix_reset(TestCase& test)
 {
@@ -607,6 +608,32 @@ void build_pix_reset(TestCase& test)
     for (int f = 22; f < 25; ++f)
         next_frame();
 
+    // Pulse in L2, and start a frame at the first edge after the release with L0 of 3 beats,
+    // S0 4 clocks later (B + g = 7) and L1. Pulse again in L1 and repeat the frame.
+    // A read buffer select that a reset misses holds 1 at one of the two pulses, because S0
+    // lies between them. Buffer B, which leaves reset with credit, is then the current buffer
+    // and its reads come before the read-ahead of slot 0, so S0 gets a stale third long pair.
+    FrameShape tight = shape;
+    tight.order = {long_row(0), short_row(0), long_row(1)};
+    tight.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (index != 0)
+            return;
+        row.beats = 3;
+        if (!is_short)
+            row.gap_after = 4;
+    };
+    next_frame();
+    int64_t tight_pulse = frames.start[25] + 220;
+    for (int k = 0; k < 2; ++k) {
+        release.push_back(pulse_pix_reset(stimulus, frames, tight_pulse));
+        emit(stimulus, frames, scene, number++, tight);
+        tight_pulse = stimulus.short_rows.back().second + 20;
+    }
+
+    // Run a normal frame after the update
+    stimulus.idle_until(release[6] + 400);
+    next_frame();
+
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
     setup(apb, config);
@@ -652,6 +679,12 @@ void build_pix_reset(TestCase& test)
     apb.clear(0, status_bit::pixel_reset);
     apb.update(scan_pulse + 300);
     apb.read(frames.start[24] + 600, address::status);
+
+    // Idle handshake, pulses before a long row of three beats
+    apb.read(release[6] + 40, address::status);
+    apb.clear(0, status_bit::pixel_reset);
+    apb.update(release[6] + 300);
+    apb.read(frames.start[28] + 600, address::status);
 }
 
 // APB reset around a frame start with an update request pending
