@@ -18,8 +18,11 @@ include eco/eco.mk
 all: place
 
 # Run the test command of the README
+# signoff takes every core unless TEST_CORES caps it, as CI does to share the
+# machine with the flow.
+TEST_CORES ?=
 test:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test$(if $(TEST_CORES), -j $(TEST_CORES))
 
 # Hold the SRAM derates to the kit's corner ratios
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
