@@ -391,30 +391,33 @@ Unit placement
 ~~~~~~~~~~~~~~
 
 The placer is given the pins and the macros and no region for any unit.
-It gathers the logic between x = 1,190 and 2,430 um of the 3,760 um core,
+It gathers the logic between x = 1,160 and 2,460 um of the 3,760 um core,
 about 1.8 mm from the end SRAMs of both rows. The table gives where each
-unit's cells lie in run place-4 (10th, 50th and 90th percentile of x) against
-the macros that it uses.
+unit's cells lie in the final database of run repair-10 (10th, 50th and
+90th percentile of x, from ``make unit-placement``) against the macros
+that it uses. The buffers that the flow adds at the top carry no unit and
+are not counted.
 
 ==================  ======  ========================  ==========================================
 unit                cells   x, p10 / p50 / p90 (um)   macros and pins that it uses, x (um)
 ==================  ======  ========================  ==========================================
-``u_input``         417     1,735 / 1,805 / 1,919     pixel pins at x = 0
-``u_reorder``       695     1,353 / 1,533 / 1,946     ring SRAMs at 63 to 3,718 (centre 1,890)
-``u_filter_long``   1,364   1,191 / 1,386 / 1,686     ``PF_long`` 434 to 1,117, ``WB_long``
+``u_input``         417     1,749 / 1,842 / 2,020     pixel pins at x = 0
+``u_reorder``       695     1,418 / 1,592 / 2,107     ring SRAMs at 63 to 3,718 (centre 1,890)
+``u_filter_long``   1,364   1,162 / 1,393 / 1,716     ``PF_long`` 434 to 1,117, ``WB_long``
                                                       1,177 to 1,860
-``u_filter_short``  1,495   1,890 / 2,241 / 2,429     ``PF_short`` 1,920 to 2,603, ``WB_short``
+``u_filter_short``  1,495   1,922 / 2,227 / 2,458     ``PF_short`` 1,920 to 2,603, ``WB_short``
                                                       2,663 to 3,347
-``u_merge``         374     1,822 / 2,057 / 2,168     merged pins at x = 3,780
-``u_apb``           371     1,741 / 1,783 / 1,844     APB pins in the middle third of the south
+``u_merge``         374     1,756 / 2,030 / 2,121     merged pins at x = 3,780
+``u_apb``           371     1,759 / 1,799 / 1,860     APB pins in the middle third of the south
                                                       edge
+``u_config``        67      1,745 / 1,805 / 2,133     none
 ==================  ======  ========================  ==========================================
 
 This is the right place for each unit. Each filter lies between its prefetch
 and write-back SRAMs, so both history streams stay under 700 um. The ring's
 write address, data and enables go to all five SRAMs and their 160 read data
 bits come back to one selection, so the ring logic belongs at the ring's
-centre, where its longest bus is 1.8 mm. It sits 360 um west of the centre,
+centre, where its longest bus is 1.8 mm. It sits 300 um west of the centre,
 pulled by the long filter that takes its read data. The 48 bits of pixel
 pairs cross 1.8 mm from the west pins and the 32 merged bits 1.7 mm to the
 east pins whichever side of the band the input and merge units take, since

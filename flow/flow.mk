@@ -31,9 +31,13 @@ place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/3_place_summary.txt
 
 # Rewrite a stage's digest only when the content of its inputs or the
 # tools change, so that a stage is redone for content and not for dates.
+# A SPEF file is read without its *DATE line, because the extraction rules
+# follow dates and a fresh checkout makes them run again.
 define flow_digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)) | sed 's/ .*//'; $(1); } > $@.new
+	@{ for input in $(sort $(filter-out FORCE,$^)); do \
+		case $$input in *.spef) grep -v '^\*DATE ' $$input | sha256sum ;; *) sha256sum < $$input ;; esac; \
+	done | sed 's/ .*//'; $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
 endef
 
@@ -212,6 +216,11 @@ pin-order: doc/pin_order.txt
 
 doc/pin_order.txt: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
 	set -o pipefail; PIN_DATABASE=$< PIN_ORDER=$@ $(FLOW_OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(FLOW_LOGS)/6_pin_order.log
+
+# Cells and spread in x of each unit on the final layout
+.PHONY: unit-placement
+unit-placement: $(FLOW_DIR)/6_final.odb
+	set -o pipefail; UNIT_DATABASE=$< $(FLOW_OPENROAD) scripts/unit_placement.tcl 2>&1 | tee $(FLOW_LOGS)/6_unit_placement.log
 
 # Clock report on the final layout with its extracted parasitics
 # Limits go on the command line as name=ns pairs, for example
