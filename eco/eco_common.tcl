@@ -72,60 +72,68 @@ proc count_changes {when} {
     return $changes
 }
 
-# Hold met5 as the base left it while the changed nets are routed
-# Sign-off holds met5 and via4 shape for shape. In link-17 the detailed
-# router laid new M4M5 vias on an ECO net and on base nets around it, and
-# took one off a kept net, although the changed nets' global routes end at
-# met4 and the kept nets are left out of every rip-up. Obstructions over
-# all the free space of met5, kept eco_met5_gap from every shape on it, go
-# in once the changed nets are routed globally (the global router would
-# take them for lost capacity), and come out before anything is written
-# (release_layer_free_space).
+# Shapes of a net on a layer, supply and signal wiring and the vias that
+# reach it, each as {kind name x0 y0 x1 y1}: kind is special or routed, and
+# name is the layer's or the via's
+proc net_layer_shapes {net layer_name} {
+    set shapes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                    continue
+                }
+                set name [$via getName]
+            } elseif {[[$sbox getTechLayer] getName] ne $layer_name} {
+                continue
+            } else {
+                set name $layer_name
+            }
+            lappend shapes [list special $name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                continue
+            }
+            set name [$via getName]
+        } elseif {[[$shape getTechLayer] getName] ne $layer_name} {
+            continue
+        } else {
+            set name $layer_name
+        }
+        lappend shapes [list routed $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    }
+    return $shapes
+}
+
 # Boxes of every shape on a layer: supply and signal wiring, the vias that
 # reach it and the pins on it
 proc layer_boxes {block layer_name} {
     set boxes {}
     foreach net [$block getNets] {
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {[$sbox isVia]} {
-                    set via [$sbox getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$sbox getBlockVia]
-                    }
-                    if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
-                        continue
-                    }
-                } elseif {[[$sbox getTechLayer] getName] ne $layer_name} {
-                    continue
-                }
-                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-            }
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set paths [odb::new_dbWirePathItr]
-        $paths begin $wire
-        set path [odb::new_dbWirePath]
-        set path_shape [odb::new_dbWirePathShape]
-        while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
-                    continue
-                }
-            } elseif {[[$shape getTechLayer] getName] ne $layer_name} {
-                continue
-            }
-            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
+        foreach shape [net_layer_shapes $net $layer_name] {
+            lappend boxes [lrange $shape 2 5]
         }
     }
     foreach bterm [$block getBTerms] {
@@ -140,6 +148,15 @@ proc layer_boxes {block layer_name} {
     return $boxes
 }
 
+# Hold met5 as the base left it while the changed nets are routed
+# Sign-off holds met5 and via4 shape for shape. In link-17 the detailed
+# router laid new M4M5 vias on an ECO net and on base nets around it, and
+# took one off a kept net, although the changed nets' global routes end at
+# met4 and the kept nets are left out of every rip-up. Obstructions over
+# all the free space of met5, kept eco_met5_gap from every shape on it, go
+# in once the changed nets are routed globally (the global router would
+# take them for lost capacity), and come out before anything is written
+# (release_layer_free_space).
 # Cover the free space of a layer with obstructions, so that the router
 # lays nothing new on it and keeps clear of what is there
 # Every shape on the layer keeps a gap of bloat_um around it, at least the
@@ -224,7 +241,27 @@ proc release_layer_free_space {block} {
     }
     set held_obstructions {}
 }
-# From here on, the end of each incremental global route holds met5
+
+# Hold the kept nets that the route leaves alone as special wiring
+# The router still moved the M4M5 vias of kept nets beside the change while
+# it cleared violations: two signal nets in link-24 and a clock leaf too in
+# link-29. A special net's wiring is a fixed shape to it. Nets that reach
+# an SRAM stay as they are, since held they stopped the router with
+# DRT-0218 (link-16), and so do nets routed again, which have no wiring.
+proc hold_kept_apart {block} {
+    global kept_nets
+    set all $kept_nets
+    set kept_nets [dict filter $all script {name value} {
+        set net [$block findNet $name]
+        expr {$net ne "NULL" && [$net getWire] ne "NULL" && ![macro_net $net]}
+    }]
+    set held [hold_kept_wires $block]
+    set kept_nets $all
+    return $held
+}
+
+# From here on, the end of each incremental global route holds met5 and
+# the kept nets
 proc hold_met5_in_route {} {
     rename global_route eco_global_route
     proc global_route {args} {
@@ -233,6 +270,7 @@ proc hold_met5_in_route {} {
         if {[lsearch -exact $args -end_incremental] >= 0} {
             set made [hold_layer_free_space [ord::get_db_block] met5 $eco_met5_gap]
             puts "eco: met5 held by $made obstructions over its free space"
+            hold_kept_apart [ord::get_db_block]
         }
         return $result
     }

@@ -14,6 +14,23 @@ set eco_padding 2
 # Rounds of moving each new cell to the middle of its pins
 set eco_spread_rounds 30
 
+# Units whose nets are left out of the place of the new gates that they feed
+# The knee bits come from u_config, 300 to 400 um east of the delay line
+# taps. Pulled both ways, the comparison settled between them, and 40 tap
+# nets of the delay lines needed a buffer for slew (link-24).
+set eco_far_units {u_config}
+
+# Base nets that are left out of the place of the new gates in the same way
+# The history and difference taps of a bit lie 150 to 390 um apart, more
+# than a delay stage (sdfxtp_1) can drive at ss. The comparison sits at its
+# difference taps, and each history tap takes a buffer: this kept the
+# changed paths at +0.448 ns on placement estimates, against +0.341 ns the
+# other way round (link-27, link-28).
+set eco_far_nets {u_filter_long.u_history_delay.stages*}
+
+# Weight of a base pin against a new one when a new gate is placed
+set eco_base_pull 4.0
+
 # A dead gate takes over a new gate of its cell within this distance (um)
 set eco_reuse_distance 200.0
 
@@ -24,6 +41,9 @@ set eco_reuse_distance 200.0
 # filter's state nets lie 1,130 to 1,250 um away.
 set eco_tap_distance 500.0
 set eco_tap_buffer sky130_fd_sc_hd__buf_4
+
+# Reach over which a far unit's net gives its new loads a buffer
+set eco_far_tap_distance 150.0
 
 # A tap net longer than this (um) gets a second buffer halfway
 set eco_repeat_distance 800.0

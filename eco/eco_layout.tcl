@@ -250,12 +250,49 @@ proc pin_spot {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Find the unit of the register or gate behind a net, through buffers and inverters
+proc source_unit {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[string first . $name] > 0} {
+            return [lindex [split $name .] 0]
+        }
+        set input [$inst findITerm A]
+        if {![regexp {__(clk)?(inv|buf)_[0-9]+$} [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set far_nets {}
+proc far_net {net} {
+    global far_nets eco_far_units eco_far_nets new_nets
+    if {![dict exists $far_nets $net]} {
+        set name [$net getName]
+        set far [expr {![dict exists $new_nets $name] && [source_unit $net] in $eco_far_units}]
+        foreach pattern $eco_far_nets {
+            if {[string match $pattern $name]} {
+                set far 1
+            }
+        }
+        dict set far_nets $net $far
+    }
+    return [dict get $far_nets $net]
+}
+
 proc spread {cells rounds} {
+    global eco_base_pull new_nets flop_feeders
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $cells {
             set x 0.0
             set y 0.0
-            set count 0
+            set count 0.0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {SCD SCE CLK RESET_B SET_B}} {
@@ -264,17 +301,21 @@ proc spread {cells rounds} {
                 if {[$iterm isOutputSignal]} {
                     set others [$net getITerms]
                 } else {
+                    if {![dict exists $flop_feeders $inst] && [far_net $net]} {
+                        continue
+                    }
                     set driver [$net getFirstOutput]
                     set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
                 }
+                set weight [expr {[dict exists $new_nets [$net getName]] ? 1.0 : $eco_base_pull}]
                 foreach other $others {
                     if {[$other getInst] eq $inst} {
                         continue
                     }
                     lassign [pin_spot $other] px py
-                    set x [expr {$x + $px}]
-                    set y [expr {$y + $py}]
-                    incr count
+                    set x [expr {$x + $weight * $px}]
+                    set y [expr {$y + $weight * $py}]
+                    set count [expr {$count + $weight}]
                 }
             }
             if {$count > 0} {
@@ -316,41 +357,98 @@ foreach pair $eco_rectify anchor $anchors {
     }
 }
 puts "eco: [dict size $fixed] link selects placed at the select logic that they follow"
+# Find the new gates in front of the new flops
+# They stay with the registers whose values they take, while the other new
+# gates leave the far units' nets out of their place (eco_far_units).
+set flop_feeders {}
+set stack [lmap inst [dict keys $new_flops] {$inst findITerm D}]
+while {[llength $stack] > 0} {
+    set net [[lindex $stack end] getNet]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || ![dict exists $new_nets [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $flop_feeders [$driver getInst]] || [dict exists $new_flops [$driver getInst]]} {
+        continue
+    }
+    dict set flop_feeders [$driver getInst] 1
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend stack $iterm
+        }
+    }
+}
+puts "eco: [dict size $flop_feeders] new gates feed the new flops"
 set movable [lmap inst $new_cells {expr {[dict exists $fixed $inst] ? [continue] : $inst}}]
 spread $movable $eco_spread_rounds
 
-# Put each new flop beside the nearest register of its unit with the same clock and gating, on its leaf
-# The flop then sits where its leaf already runs, and the gates spread again
-# between it and the changed registers. Registers of other units serve only
-# when its unit has none on that clock.
-dict for {inst peers} $new_flops {
-    set unit [lindex [split [$inst getName] .] 0]
-    set own [lsearch -all -inline -glob $peers "$unit.*"]
-    if {[llength $own] > 0} {
-        set peers $own
+# Put each new flop beside the register of its clock and gating nearest to its loads
+# The loads are the new gates that take its output, apart from those that
+# feed it. A flop with a reset takes the register's own copy of the same
+# reset, so that no reset net reaches across the block.
+proc reset_root {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__(clk)?buf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    set spot [$inst getLocation]
+    return [$net getName]
+}
+dict for {inst peers} $new_flops {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $inst && ![dict exists $flop_feeders [$iterm getInst]]} {
+            lassign [pin_spot $iterm] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+            incr count
+        }
+    }
+    set spot [expr {$count > 0 ? [list [expr {round($x / $count)}] [expr {round($y / $count)}]] : [$inst getLocation]}]
+    set reset [$inst findITerm RESET_B]
     set best ""
     foreach peer $peers {
         set peer_inst [$block findInst $peer]
+        if {$reset ne "NULL"} {
+            set peer_reset [$peer_inst findITerm RESET_B]
+            if {$peer_reset eq "NULL" || [reset_root [$peer_reset getNet]] ne [reset_root [$reset getNet]]} {
+                continue
+            }
+        }
         set length [distance $spot [$peer_inst getLocation]]
         if {$best eq "" || $length < [lindex $best 0]} {
             set best [list $length $peer_inst]
         }
+    }
+    if {$best eq ""} {
+        error "eco: no register shares the clock and reset of [$inst getName]"
     }
     lassign $best length peer_inst
     set leaf [[$peer_inst findITerm CLK] getNet]
     lassign [$peer_inst getLocation] x y
     $inst setLocation $x $y
     [$inst findITerm CLK] connect $leaf
-    puts [format "eco: %s clocked from %s by leaf %s, beside %s (%.1f um from the middle of its pins)" [$inst getName] \
-        [clock_source [$inst findITerm CLK]] [$leaf getName] [$peer_inst getName] [expr {$length / double($dbu)}]]
+    if {$reset ne "NULL"} {
+        set peer_reset [[$peer_inst findITerm RESET_B] getNet]
+        $reset disconnect
+        $reset connect $peer_reset
+    }
+    puts [format "eco: %s clocked from %s by leaf %s, beside %s (%.1f um from the middle of its loads)%s" [$inst getName] \
+        [clock_source [$inst findITerm CLK]] [$leaf getName] [$peer_inst getName] [expr {$length / double($dbu)}] \
+        [expr {$reset ne "NULL" ? ", reset from [[$reset getNet] getName]" : ""}]]
 }
 set new_gates [lmap inst $new_cells {expr {[dict exists $new_flops $inst] ? [continue] : $inst}}]
 spread [lmap inst $new_gates {expr {[dict exists $fixed $inst] ? [continue] : $inst}}] $eco_spread_rounds
 
 # Give the base nets that new gates load far from their drivers a buffer of their own
-# The link reads the short filter's motion state in the long filter. Loaded
+# The nets of the far units (the knee bits from u_config) take a buffer at
+# a shorter reach, since the comparison is placed by its delay line taps
+# and leaves them out. The link reads the short filter's motion state in the long filter. Loaded
 # directly, the short loop's state nets carried that wire too: in link-10
 # the short loop lost 2.3 ns of its slack, and antenna repair put 22 diodes
 # on one of them, one for each gate that the long wire reached. A buffer
@@ -398,7 +496,8 @@ foreach net [$block getNets] {
         set y [expr {$y + $py / [llength $loads]}]
     }
     set spot [pin_spot $driver]
-    if {[distance $spot [list $x $y]] <= $eco_tap_distance * $dbu} {
+    set reach [expr {[far_net $net] ? $eco_far_tap_distance : $eco_tap_distance}]
+    if {[distance $spot [list $x $y]] <= $reach * $dbu} {
         continue
     }
     set tap [tap_new_loads $net $loads]
@@ -891,11 +990,18 @@ if {$slow_taps > 0} {
     legalize_new
 }
 
-# Repair the changed paths again with the slew buffers in
+# Repair the changed paths again with the slew buffers in, on the new cells alone
 # In link-19 the buffers took the changed paths from +0.300 ns to +0.119 ns
-# on placement estimates, and routing left them at -0.162 ns.
+# on placement estimates, and routing left them at -0.162 ns. With the base
+# cells around them free as well, this repair resized 9 base cells and moved
+# 7 of them in link-28, 14 changes of the 250.
 if {$slow_taps > 0} {
+    set free_cells {}
+    set free_nets {}
     foreach inst [dict keys $new_set] {
+        if {[dict exists $before_cells [$inst getName]]} {
+            continue
+        }
         dict set free_cells $inst 1
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
@@ -974,6 +1080,15 @@ if {$changes > $eco_cell_limit} {
     reject "$changes cells changed before routing, over the limit of $eco_cell_limit"
 }
 
+# Stop here for a placement trial (ECO_STOP=placed)
+# The placed database serves to judge a change of placement before an hour
+# of routing is spent on it.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+    write_db $flow_dir/eco_placed.odb
+    puts "eco: placement trial, eco_placed.odb written, not routed"
+    exit 0
+}
+
 # Route every net whose pins changed or moved again, then repair its antennas
 set region {}
 foreach inst [$block getInsts] {
@@ -992,6 +1107,7 @@ puts "eco: [llength $changed] nets changed, [llength $around] nets within $eco_r
 hold_met5_in_route
 set rerouted [reroute $block [lsort -unique [concat $changed $around]] eco]
 release_layer_free_space $block
+release_kept_wires $block
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
 
 # Fill the rows again and connect the supplies

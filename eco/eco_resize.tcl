@@ -1,23 +1,4 @@
-# Kangaroo-TNR ECO revision, sizing pass on the routed parasitics
-#
-# The layout stage (eco/eco_layout.tcl) sizes the new gates on placement
-# estimates and writes the routed change as 6_1_eco. On link-22's database
-# sign-off found 138 pins over 0.5 ns of slew at ss on 29 nets (signoff-e4):
-# ten nets of new cells, sized on estimates, and 19 base nets whose small
-# drivers now also reach new gates 140 to 340 um away, for which the cell
-# limit left no buffer. This pass reads 6_1_eco with its own extraction, on
-# which the routed wires are known, and
-#  - sizes up each new cell whose net is over the target at ss; a new cell
-#    counts once as added whatever its size;
-#  - sizes up the base driver of each base net with new loads that is over
-#    the target, slowest first, where the larger cell fits on its own place
-#    (it then counts once, as resized) and as far as the cell limit allows;
-# keeping each size only where the worst setup slack at ss and the worst
-# hold slack at ff of the whole design stay at or above the lesser of
-# their value before it and eco_sizing_margin. It then legalizes the new
-# cells that grew, every other cell locked, routes the nets of every cell
-# that it changed again with met5 held, repairs their antennas, fills the
-# rows, and writes 6_final's database, DEF, netlist and abstract.
+# Kangaroo-TNR ECO revision, sizing pass
 
 source flow/setup.tcl
 source flow/config_route.tcl
@@ -28,9 +9,14 @@ source eco/eco_common.tcl
 set_thread_count $eco_threads
 set tag eco_resize
 
+# Clear the outputs of an earlier run
 foreach suffix {odb def v lef gds} {
     file delete -force $flow_dir/6_final.$suffix
 }
+
+# Read the laid-out change
+# Its own extraction, read below, knows the routed wires that the layout
+# stage only estimated.
 read_db $flow_dir/6_1_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -321,6 +307,7 @@ if {[llength $region] > 0} {
     hold_met5_in_route
     set rerouted [reroute $block [lsort -unique [concat $changed $around]] $tag]
     release_layer_free_space $block
+    release_kept_wires $block
     if {[dict size $grown] > 0} {
         set_placement_padding -instances [get_cells [lmap inst [dict keys $grown] {$inst getName}]] -left 0 -right 0
     }
