@@ -242,18 +242,38 @@ proc release_layer_free_space {block} {
     set held_obstructions {}
 }
 
+# Whether the global route's guides of a net cover every pin of it on li1 or met1
+proc guides_cover_pins {net} {
+    set guides [lmap guide [$net getGuides] {expr {[[$guide getLayer] getName] in {li1 met1} ? [$guide getBox] : [continue]}}]
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set covered 0
+        foreach box $guides {
+            if {[$box xMax] >= [$pin xMin] && [$box xMin] <= [$pin xMax] && [$box yMax] >= [$pin yMin] && [$box yMin] <= [$pin yMax]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered && [llength [$net getGuides]] > 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Hold the kept nets that the route leaves alone as special wiring
 # The router still moved the M4M5 vias of kept nets beside the change while
 # it cleared violations: two signal nets in link-24 and a clock leaf too in
-# link-29. A special net's wiring is a fixed shape to it. Nets that reach
-# an SRAM stay as they are, since held they stopped the router with
-# DRT-0218 (link-16), and so do nets routed again, which have no wiring.
+# link-29. A special net's wiring is a fixed shape to it. A held net whose
+# guides miss one of its pins stops the router with DRT-0218 (link-16,
+# link-31), so such nets stay as they are, and so do nets that reach an
+# SRAM and nets routed again, which have no wiring.
 proc hold_kept_apart {block} {
     global kept_nets
     set all $kept_nets
     set kept_nets [dict filter $all script {name value} {
         set net [$block findNet $name]
-        expr {$net ne "NULL" && [$net getWire] ne "NULL" && ![macro_net $net]}
+        expr {$net ne "NULL" && [$net getWire] ne "NULL" && ![macro_net $net] && [guides_cover_pins $net]}
     }]
     set held [hold_kept_wires $block]
     set kept_nets $all
@@ -262,7 +282,20 @@ proc hold_kept_apart {block} {
 
 # From here on, the end of each incremental global route holds met5 and
 # the kept nets
+# Should the router still stop on DRT-0218, the hold goes and the route
+# runs again without it, as it did before link-31.
 proc hold_met5_in_route {} {
+    rename detailed_route eco_detailed_route
+    proc detailed_route {args} {
+        if {[catch {eco_detailed_route {*}$args} message]} {
+            if {![regexp {DRT-0218} $message]} {
+                error $message
+            }
+            puts "eco: the router stopped on DRT-0218 with kept nets held, routing again without the hold"
+            release_kept_wires [ord::get_db_block]
+            eco_detailed_route {*}$args
+        }
+    }
     rename global_route eco_global_route
     proc global_route {args} {
         global eco_met5_gap
