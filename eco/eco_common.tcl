@@ -72,10 +72,23 @@ proc count_changes {when} {
     return $changes
 }
 
+# Whether a via reaches a routing layer, or has its cut on a cut layer
+proc via_on_layer {via layer_name cut_below} {
+    if {$cut_below ne ""} {
+        return [expr {[[$via getBottomLayer] getName] eq $cut_below}]
+    }
+    return [expr {[[$via getTopLayer] getName] eq $layer_name || [[$via getBottomLayer] getName] eq $layer_name}]
+}
+
 # Shapes of a net on a layer, supply and signal wiring and the vias that
 # reach it, each as {kind name x0 y0 x1 y1}: kind is special or routed, and
 # name is the layer's or the via's
 proc net_layer_shapes {net layer_name} {
+    set layer [[[[$net getBlock] getDataBase] getTech] findLayer $layer_name]
+    set cut_below ""
+    if {[$layer getType] eq "CUT"} {
+        set cut_below [[$layer getLowerLayer] getName]
+    }
     set shapes {}
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -84,7 +97,7 @@ proc net_layer_shapes {net layer_name} {
                 if {$via eq "NULL"} {
                     set via [$sbox getBlockVia]
                 }
-                if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+                if {![via_on_layer $via $layer_name $cut_below]} {
                     continue
                 }
                 set name [$via getName]
@@ -112,7 +125,7 @@ proc net_layer_shapes {net layer_name} {
             if {$via eq "NULL"} {
                 set via [$shape getVia]
             }
-            if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
+            if {![via_on_layer $via $layer_name $cut_below]} {
                 continue
             }
             set name [$via getName]
@@ -242,68 +255,24 @@ proc release_layer_free_space {block} {
     set held_obstructions {}
 }
 
-# Whether the global route's guides of a net cover every pin of it on li1 or met1
-proc guides_cover_pins {net} {
-    set guides [lmap guide [$net getGuides] {expr {[[$guide getLayer] getName] in {li1 met1} ? [$guide getBox] : [continue]}}]
-    foreach iterm [$net getITerms] {
-        set pin [$iterm getBBox]
-        set covered 0
-        foreach box $guides {
-            if {[$box xMax] >= [$pin xMin] && [$box xMin] <= [$pin xMax] && [$box yMax] >= [$pin yMin] && [$box yMin] <= [$pin yMax]} {
-                set covered 1
-                break
-            }
-        }
-        if {!$covered && [llength [$net getGuides]] > 0} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# Hold the kept nets that the route leaves alone as special wiring
+# From here on, the end of each incremental global route holds met5 and via4
 # The router still moved the M4M5 vias of kept nets beside the change while
-# it cleared violations: two signal nets in link-24 and a clock leaf too in
-# link-29. A special net's wiring is a fixed shape to it. A held net whose
-# guides miss one of its pins stops the router with DRT-0218 (link-16,
-# link-31), so such nets stay as they are, and so do nets that reach an
-# SRAM and nets routed again, which have no wiring.
-proc hold_kept_apart {block} {
-    global kept_nets
-    set all $kept_nets
-    set kept_nets [dict filter $all script {name value} {
-        set net [$block findNet $name]
-        expr {$net ne "NULL" && [$net getWire] ne "NULL" && ![macro_net $net] && [guides_cover_pins $net]}
-    }]
-    set held [hold_kept_wires $block]
-    set kept_nets $all
-    return $held
-}
-
-# From here on, the end of each incremental global route holds met5 and
-# the kept nets
-# Should the router still stop on DRT-0218, the hold goes and the route
-# runs again without it, as it did before link-31.
+# it cleared violations, on two signal nets in link-24 and a clock leaf too
+# in link-29, since met5 held beside a kept net's met5 wire leaves it free
+# to drop a via anywhere along it. Holding the kept nets as special wiring
+# stopped the router with DRT-0218 (link-16, link-31, link-32). Obstructions
+# on via4 leave a hole only at each via there, one cut spacing wide, so a
+# kept net that the router takes up can only come back to its own vias.
 proc hold_met5_in_route {} {
-    rename detailed_route eco_detailed_route
-    proc detailed_route {args} {
-        if {[catch {eco_detailed_route {*}$args} message]} {
-            if {![regexp {DRT-0218} $message]} {
-                error $message
-            }
-            puts "eco: the router stopped on DRT-0218 with kept nets held, routing again without the hold"
-            release_kept_wires [ord::get_db_block]
-            eco_detailed_route {*}$args
-        }
-    }
     rename global_route eco_global_route
     proc global_route {args} {
-        global eco_met5_gap
+        global eco_met5_gap eco_via4_gap
         set result [eco_global_route {*}$args]
         if {[lsearch -exact $args -end_incremental] >= 0} {
             set made [hold_layer_free_space [ord::get_db_block] met5 $eco_met5_gap]
             puts "eco: met5 held by $made obstructions over its free space"
-            hold_kept_apart [ord::get_db_block]
+            set made [hold_layer_free_space [ord::get_db_block] via4 $eco_via4_gap]
+            puts "eco: via4 held by $made obstructions over its free space"
         }
         return $result
     }

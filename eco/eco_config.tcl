@@ -72,6 +72,10 @@ set eco_routed_slew_target 0.45
 # their value before it
 set eco_sizing_margin 0.02
 
+# The sizing pass sizes up new cells on the worst setup path at ss until it
+# reaches this slack (ns) or no size gains
+set eco_setup_goal 0.1
+
 # Rounds of timing repair and legalization of the changed paths
 set eco_repair_rounds 6
 
@@ -91,6 +95,12 @@ set eco_rectify_groups {
 # Gap (um) kept between the obstructions that hold met5 during the ECO's
 # route and every shape on met5: the layer's spacing is 1.6 um
 set eco_met5_gap 1.7
+
+# Gap (um) of the via4 obstructions around each via whose cut is on via4
+# An M4M5 via is 1.42 um square with a 0.8 um cut in its middle, and cuts
+# keep 0.8 um apart, so 0.49 um around the via lets a cut in at its own
+# place only.
+set eco_via4_gap 0.49
 
 # Cells within this distance (um) of a changed cell have their nets routed
 # again with the changed ones, so that the router has the neighbourhood to

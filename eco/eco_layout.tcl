@@ -967,6 +967,42 @@ foreach net [$block getNets] {
     lappend candidates [list $worst $net $loads]
 }
 
+# Give the loads of a new cell at its largest size a buffer as well
+# The cfg_link flop (sdfrtp_4) beside the comparison also drives its load
+# mux by u_config, and that pin was at 0.69 ns at ss in signoff-e7. A scan
+# chain's next flop stays on the flop's own net.
+set sizes [cell_sizes]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $before_cells [[$driver getInst] getName]]} {
+        continue
+    }
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [[[$driver getInst] getMaster] getName] -> family size] \
+        || $size < [lindex [dict get $sizes $family] end 0]} {
+        continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {[[$iterm getMTerm] getName] ni {SCD SCE}} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] > 0 && $worst > $eco_tap_slew} {
+        lappend candidates [list $worst $net $loads]
+    }
+}
+
 # Buffer the slowest nets first, as far as the cell limit allows
 # On route-11's database 61 nets were over 0.45 ns here, three more than
 # the limit left room for.

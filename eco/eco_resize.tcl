@@ -128,40 +128,6 @@ proc try_master {inst master} {
 set sizes [cell_sizes]
 set antenna_master [$db findMaster $antenna_diode]
 
-# Size up the new cells, a size a round
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![physical_cell $inst] && [$inst getMaster] ne $antenna_master && ![dict exists $before_cells [$inst getName]]} {
-        lappend new_cells $inst
-    }
-}
-set grown {}
-for {set round 1} {$round <= 4} {incr round} {
-    set swapped 0
-    foreach inst $new_cells {
-        set slew [inst_slew $inst]
-        if {$slew <= $eco_routed_slew_target} {
-            continue
-        }
-        set from [[$inst getMaster] getName]
-        foreach master [lrange [larger_sizes $inst] 0 0] {
-            if {[try_master $inst $master]} {
-                dict set grown $inst 1
-                incr swapped
-                puts [format "%s: new cell %s from %s to %s, its net at %.3f ns (ss), now %.3f ns" $tag [$inst getName] \
-                    $from [$master getName] $slew [inst_slew $inst]]
-            } else {
-                puts [format "%s: new cell %s kept at %s, since %s would cost slack" $tag [$inst getName] $from [$master getName]]
-            }
-        }
-    }
-    if {$swapped == 0} {
-        break
-    }
-}
-puts "$tag: [dict size $grown] new cells sized up"
-report_state "new cells sized"
-
 # Whether a cell can take a wider master on its own place
 # The sites it would grow into must hold no cell (the fillers are out),
 # and the row must go on that far; a tie cell keeps a site of its own on
@@ -207,6 +173,94 @@ proc fits_in_place {inst master} {
     return 1
 }
 
+row_index
+
+# Size up the new cells, a size a round, where the larger cell fits on its own sites
+# A new cell that grew past its neighbours was moved up to 66 um by the
+# legalizer, and the route that followed left the changed paths 0.17 ns
+# slower at sign-off than the pass had measured (link-29, signoff-e7).
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![physical_cell $inst] && [$inst getMaster] ne $antenna_master && ![dict exists $before_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+set grown {}
+for {set round 1} {$round <= 4} {incr round} {
+    set swapped 0
+    foreach inst $new_cells {
+        set slew [inst_slew $inst]
+        if {$slew <= $eco_routed_slew_target} {
+            continue
+        }
+        set from [[$inst getMaster] getName]
+        foreach master [lrange [larger_sizes $inst] 0 0] {
+            if {![fits_in_place $inst $master]} {
+                puts [format "%s: new cell %s kept at %s, since %s does not fit its place" $tag [$inst getName] $from [$master getName]]
+                continue
+            }
+            if {[try_master $inst $master]} {
+                set box [$inst getBBox]
+                dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+                dict set grown $inst 1
+                incr swapped
+                puts [format "%s: new cell %s from %s to %s, its net at %.3f ns (ss), now %.3f ns" $tag [$inst getName] \
+                    $from [$master getName] $slew [inst_slew $inst]]
+            } else {
+                puts [format "%s: new cell %s kept at %s, since %s would cost slack" $tag [$inst getName] $from [$master getName]]
+            }
+        }
+    }
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "$tag: [dict size $grown] new cells sized up"
+report_state "new cells sized"
+
+# Size up the new cells on the worst setup path, one at a time, while it gains
+# New cells cost nothing against the limit at any size, and the routed
+# parasitics show the comparison's maj3 chain slower than the layout
+# stage's estimates did.
+set timed 0
+for {set round 1} {$round <= 40} {incr round} {
+    lassign [slacks] setup hold
+    if {$setup >= $eco_setup_goal} {
+        break
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    set gained 0
+    foreach point [get_property $path_end points] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+        if {$inst eq "NULL" || [dict exists $before_cells [$inst getName]] || [$inst getMaster] eq $antenna_master} {
+            continue
+        }
+        set master [lindex [larger_sizes $inst] 0]
+        if {$master eq "" || ![fits_in_place $inst $master]} {
+            continue
+        }
+        set from [$inst getMaster]
+        $inst swapMaster $master
+        lassign [slacks] new_setup new_hold
+        if {$new_setup > $setup + 0.001 && $new_hold >= min($hold, $eco_sizing_margin)} {
+            dict set grown $inst 1
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+            puts [format "%s: new cell %s from %s to %s on the worst path, setup %.4f ns to %.4f ns (ss)" $tag [$inst getName] \
+                [$from getName] [$master getName] $setup $new_setup]
+            incr timed
+            set gained 1
+            break
+        }
+        $inst swapMaster $from
+    }
+    if {!$gained} {
+        break
+    }
+}
+puts "$tag: $timed new cells sized up for setup"
+report_state "new cells sized for setup"
+
 # Size up the base drivers of the slow nets with new loads, slowest first
 set candidates {}
 foreach net [$block getNets] {
@@ -232,7 +286,6 @@ foreach net [$block getNets] {
         lappend candidates [list $slew $inst]
     }
 }
-row_index
 set base_sized {}
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate slew inst
