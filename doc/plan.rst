@@ -508,8 +508,32 @@ each by SAT, moves their logic onto a new net, and lets the link select
 drive the old net and every load on it. The second table select and both
 state registers then need no copy. This takes the patch from 223 cells,
 where the loop's cones were copied, to 168 cells and the two flops
-(``eco/eco_cones.py`` on the route-10 and route-11 databases), which is still twice the
-80 gates planned, because of the comparisons.
+(``eco/eco_cones.py`` on the route-10 and route-11 databases).
+
+The measured size of the change, laid out on repair-10's database (run
+link-33, ``make eco-cell-functions``), is 243 of the 250 cells that it may
+add, move or resize:
+
+======================================================  =====
+function                                                cells
+======================================================  =====
+knee comparisons (74 and 64 for the two lanes)          138
+link gating and the link selects after the table        14
+selects
+``control_link``, ``cfg_link``, the copy's load mux     4
+and the read-back gate
+inverters on the nets that the link selects take over   13
+buffers for new loads of far nets (17 for the short     64
+filter's state, 19 for the knee bits, 25 for the
+history taps, 3 others)
+timing repair buffers                                   6
+base cells resized (2) and moved (2)                    4
+======================================================  =====
+
+The comparisons are most of it, and the buffers the rest: the short
+filter's state lies 1.2 mm from the long loop, the knee bits 300 to 400 um
+from the comparisons, and a history tap 150 to 390 um from the difference
+tap of its bit.
 
 Building and checking the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -508,3 +508,177 @@ delay and one of its difference delay, sdfxtp_1), two placement buffers
 0.776 ns, is on history delay stage 151. The same two base nets as in
 signoff-e4 carry new M4M5 vias, so the pass's route of 294 nets added
 none.
+
+link-25 to link-33: the comparison by its taps
+----------------------------------------------
+
+signoff-e6 left 83 pins over slew on 17 nets with all 250 cells used.
+The layout stage had placed each new gate at the middle of its pins, so
+the comparison settled between the delay line taps of the long filter and
+the knee registers in ``u_config``, 300 to 400 um east of them. Each tap
+net (a delay stage, ``sdfxtp_1``) then reached gates 100 to 250 um away,
+and 61 base nets were over 0.45 ns on placement estimates before the slew
+buffers, of which the limit left room to buffer 40. The change spent 56
+cells on tap buffers and repeaters and 11 on timing repair. The history
+and difference taps of one bit lie 150 to 390 um apart, more than a delay
+stage can drive at ss, so no place of a bit's gates serves both taps.
+
+The stage now leaves the knee bits (every net whose source register is in
+``u_config``, ``eco_far_units``) out of the place of the gates that they
+feed, and gives each of them a buffer beside its register once its loads
+lie over 150 um away. New cells are sized for free, so these long nets
+cost one cell each and no slew. Trials stopped before routing
+(``ECO_STOP=placed``) compared the ways of placing the comparison against
+link-24's figures at the same point:
+
+=======  ========================================  ========  ==========  ===========  =======================
+run      comparison placed by                      before    slew        before       changed paths, setup
+                                                   slew      buffers     routing      (estimates)
+                                                   buffers
+=======  ========================================  ========  ==========  ===========  =======================
+link-24  all its pins                              200       40 of 61    240          +0.312 ns
+link-25  its taps, base pins weighted 2            210       30 of 34    254, over    +0.321 ns
+link-26  its taps, base pins weighted 4            207       33 of 33    251, over    +0.315 ns
+link-27  its history taps, difference taps         234       5 of 5      256, over    +0.341 ns
+         buffered
+link-28  its difference taps, history taps         235       4 of 4      251, over    +0.448 ns
+         buffered
+=======  ========================================  ========  ==========  ===========  =======================
+
+With one tap of each bit buffered beside its register and the gates at
+the other, only four or five base nets were over 0.45 ns. link-27 and
+link-28 went over the limit because the repair that follows the slew
+buffers also sized the base cells around the changed paths (11 and 9
+resized, 9 and 7 of them moved). That repair now sizes new cells only.
+The stage keeps link-28's way (``eco_far_nets``), which left the changed
+paths 0.1 ns more slack on estimates. The ``u_config.cfg_link`` flop now
+sits beside the ``pix_clk`` register with the same reset nearest its
+loads in the long filter (``u_prefetch_long.prefetch.available[7]``),
+and takes that register's copy of the reset.
+
+link-29 (the kept way, ``9b338f0``) and link-30 (the comparison by its
+history taps) were routed and sized:
+
+==========================  ==============  ==============  ==============
+figure                      link-24         link-29         link-30
+==========================  ==============  ==============  ==============
+cells before routing        240             242             241
+slew misses, laid out       138             13              --
+after the sizing pass       250 cells       242 cells       241 cells
+setup at ss, sizing pass    +0.016 ns       +0.130 ns       +0.215 ns
+hold at ff, sizing pass     +0.067 ns       +0.075 ns       +0.062 ns
+met5 and via4 changes       2 nets          3 nets          1 net
+==========================  ==============  ==============  ==============
+
+``make eco-signoff ECO_FIRST_STEPS=eco-views`` on link-29's database
+(signoff-e7, not recorded) ended ``SIGNOFF FAIL kangaroo_tnr_eco (not
+signed off): 27 passed; failed: slack, record; open: frozen,
+electrical``. Slew fell to 19 pins on 6 nets (83 on 17 in signoff-e6),
+none of them a delay line tap. Setup at ss missed by 0.037 ns on the knee
+path (``u_config.cfg_knee[3]`` through its buffer and the maj3 chain into
+``motion1[2]``), where the sizing pass had read +0.130 ns before its own
+route. Two new cells that the pass sized up had grown past their
+neighbours, the legalizer moved them, and their nets came back longer.
+The flop's own net to its load mux by ``u_config`` was the slowest
+(``eco_cell_165/A0``, 0.690 ns), and three small new gates (an xor2_1,
+an o221ai_1 and a nor2_1) whose nets the pass's route lengthened were
+over 0.5 ns. A clock leaf of the long filter's shadow registers had a
+new M4M5 via 0.46 um from its old one, beside the two signal nets of
+signoff-e6. The record check failed because the run was not a
+``--record`` run. Every other check passed, and so did the revision's
+own checks (scan, both link-off proofs, the bench, the loop report).
+
+Three changes followed for link-33:
+
+- The router moves a kept net's M4M5 via because met5 held beside a kept
+  met5 wire leaves it free to drop a via anywhere along that wire.
+  Holding the kept nets as special wiring (link-31 and link-32) stopped
+  the router with ``DRT-0218`` at ``net33192``, whose guide missed a pin,
+  so obstructions now also cover via4 with a hole one cut spacing wide at
+  each via (``eco_via4_gap``).
+- A new cell at its largest size whose net is over 0.45 ns on estimates
+  gives its loads a buffer, the scan chain's next flop apart.
+- The sizing pass sizes a new cell only where the larger cell fits on its
+  own sites, and then sizes new cells on the worst setup path at ss, one
+  size at a time while each gains, up to +0.1 ns (``eco_setup_goal``).
+
+link-33 (``c765305``) held via4 and routed to no violation, with 116
+antenna diodes, and its sizing pass found the knee path short at first
+and one size of a maj3 enough::
+
+    eco: before routing, 243 cells added, moved or resized, against a limit of 250
+    eco: via4 held by 4714 obstructions over its free space
+    eco_resize: laid out, setup WNS -0.0594 ns (ss), hold WNS 0.0756 ns (ff), 7 slew misses
+    eco_resize: new cell eco_cell_63 from sky130_fd_sc_hd__maj3_1 to sky130_fd_sc_hd__maj3_2 on the worst path, setup -0.0594 ns to 0.1093 ns (ss)
+    eco: after sizing, 243 cells added, moved or resized, against a limit of 250
+
+The hold on via4 kept every via where it was, but the router still took
+up ``net28311`` and laid ``net32935``, a kept net on the next met5 track,
+on its met5 wire and vias, while ``net28311`` came back below met5. Both
+are signal nets. The revision's ``frozen.except`` now names exactly these
+two nets with that reason, and ``make eco-frozen-report``, which lists
+every changed met5 and via4 shape with its net and fails on a supply
+net's, gives::
+
+    frozen-report: 4807 shapes on met5 and via4 in the start database, 3613 of them supply
+    frozen-report: 2 nets changed: net28311 (SIGNAL), net32935 (SIGNAL)
+    frozen-report: PASS, no supply shape on met5 or via4 changed
+
+With one via of the ground grid taken out of the final shapes, it fails
+(``make eco-frozen-report-fault``)::
+
+    frozen-report: 3 nets changed: VGND (GROUND), net28311 (SIGNAL), net32935 (SIGNAL)
+    frozen-report: FAIL, supply nets changed on met5 or via4: VGND
+
+``make eco-signoff ECO_FIRST_STEPS=eco-views ECO_SIGNOFF_FLAGS=--record``
+on link-33's database, in the clone of ``c765305`` with this configuration
+(signoff-e8), ended::
+
+    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+==============================  ======================  ======================  ======================
+figure                          signoff-e6 (link-24)    signoff-e7 (link-29)    signoff-e8 (link-33)
+==============================  ======================  ======================  ======================
+cells added, resized, moved     236, 12, 2 = 250        238, 2, 2 = 242         239, 2, 2 = 243
+knee comparisons                138                     138                     138
+link gating and selects         14                      14                      14
+register and copy               4                       4                       4
+inverters around kept nets      13                      13                      13
+short filter state buffers      16                      17                      17
+knee bit buffers                11                      19                      19
+delay line tap buffers          29                      25                      25
+other buffers                   0                       2                       3
+timing repair buffers           11                      6                       6
+base cells resized, moved       12, 2                   2, 2                    2, 2
+setup at ss                     +0.022 ns               -0.037 ns               +0.111 ns
+hold at ff                      +0.065 ns               +0.073 ns               +0.074 ns
+slew pins at ss, nets           83 on 17                19 on 6                 7 on 2
+worst slew at ss                0.776 ns                0.690 ns                0.669 ns
+slow base nets                  13                      1                       0
+met5 and via4 changes           2 nets                  3 nets                  2 nets, excepted
+DRC, LVS, antennas              clean, pass, none       clean, pass, none       clean, pass, none
+==============================  ======================  ======================  ======================
+
+Every other check passed, and so did the revision's own checks in the
+same run: ``make eco-scan-check`` (SCAN PASS), ``make eco-prove-link-off``
+(32,183 pairs) with its fault run failing (9 pairs unproven), ``make
+eco-bench`` (13 runs, latency 16), and the loop report (+4.764 ns long,
++6.349 ns short at ss). The worst setup path is still the knee comparison
+(``u_config.cfg_knee[2]`` through its buffer, the carry-save bit and the
+maj3 chain into ``motion1[2]``, ``paths_eco_func_ss_100C_1v60_setup.txt``).
+
+The two slow nets are the change's own. The cfg_link flop's buffer
+(``eco_tap_59``, a buf_4) takes its loads and drives the load mux by
+``u_config`` 500 um away at 0.669 ns, and ``eco_cell_13``, an a21oi_1 on
+the comparison's carry, drives its maj3 at 0.502 ns. The sizing pass
+found no free site on the right of either for a larger size, and the
+layout stage sizes the buffers that it adds for slew only before the slew
+buffers. No base net is slow any more. This is the best figure of the three
+layouts (link-24, link-29, link-33), and the row stays in
+``signoff/pending``.
+
+Not tried: a layer range for each long net (the global router of this
+OpenROAD has only block-wide layer ranges, ``set_routing_layers``), and a
+single buffer in place of the buffer and repeater on each of the short
+filter's state bits, since link-18's 1.2 mm tap nets broke the antenna
+rule after three rounds of repair.

@@ -11,7 +11,9 @@ repair (``cts-1`` went on into it), and not built by make. Whenever the
 flow settings changed, make redid synthesis, floorplan and placement, which
 gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
-the later ones of 2026-12-20 and 12-21, and from link-18 on of 2026-12-21.
+the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
+and from link-25 on of 2026-12-22. The ECO trials stopped before routing
+(``ECO_STOP=placed``).
 The ECO sizing runs give the worst setup and hold on the laid-out
 database's own extraction after sizing, before their route.
 The commit is the last one under the run, and ``+`` marks files not yet
@@ -123,6 +125,17 @@ repair-10   0097ff1    repair        +0.341    0.000     +0.076    --        0  
 signoff-13  0097ff1    sign-off      +0.341    0.000     +0.076    --        0       PASS, 46,568, 48.69%
 link-24     0097ff1    ECO layout    +0.016    --        +0.067    --        0       as link-22, sized as link-23
 signoff-e6  0097ff1    ECO sign-off  +0.022    0.000     +0.065    --        0       OPEN, 46,916, 48.73%
+link-25     6dc4d16+   ECO trial     +0.321    --        +0.281    --        --      254 cells, placed only
+link-26     6dc4d16+   ECO trial     +0.315    --        +0.281    --        --      251 cells, placed only
+link-27     6dc4d16+   ECO trial     +0.341    --        +0.281    --        --      256 cells, placed only
+link-28     6dc4d16+   ECO trial     +0.448    --        +0.281    --        --      251 cells, placed only
+link-29     6dc4d16+   ECO layout    +0.130    --        +0.075    --        0       242 cells, 13 slew misses
+link-30     6dc4d16+   ECO layout    +0.215    --        +0.062    --        0       241 cells, copy of tree
+signoff-e7  9b338f0    ECO sign-off  -0.037    -0.037    +0.073    --        0       FAIL, 46,909, 48.72%
+link-31     9b338f0    ECO layout    --        --        --        --        --      stopped, DRT-0218
+link-32     8fbf722    ECO layout    --        --        --        --        --      stopped, DRT-0218
+link-33     c765305    ECO layout    +0.109    --        +0.076    --        0       243 cells, 7 slew misses
+signoff-e8  c765305+   ECO sign-off  +0.111    0.000     +0.074    --        0       OPEN, 46,923, 48.72%
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -154,8 +167,10 @@ Records
   (link-1 to link-13): the select takeover, the knee comparison's
   structure, and the neighbourhood route that converged; and on route-11's
   (link-14 to link-18) with the revision's sign-off run (signoff-e1); and
-  on repair-7's (link-19, link-20) with its sign-off; and the sizing pass
-  on link-22's database (link-23, signoff-e5)
+  on repair-7's (link-19, link-20) with its sign-off; the sizing pass
+  on link-22's database (link-23, signoff-e5); and the comparison placed
+  by its taps on repair-10's database (link-25 to link-33, signoff-e7,
+  signoff-e8)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
@@ -167,5 +182,5 @@ Records
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
 signoff-13 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
-the worst setup path of signoff-e6, each cut from the sign-off command's
+the worst setup path of signoff-e8, each cut from the sign-off command's
 timing reports.

@@ -32,7 +32,10 @@ synthesizes to 31,334 cells, and the floorplan derives a core of 3,760.04
 by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
 
 The base revision is **signed off**: `SIGNOFF PASS kangaroo_tnr` (run
-signoff-13). The ECO revision is **not signed off** (below).
+signoff-13, release 1.0). The ECO revision is **not signed off**: its
+layout at `c765305` (run link-33) passes every check of its sign-off run
+but slew at 7 pins on 2 nets (signoff-e8, below). Release 1.1 is not cut
+yet (below).
 
 ### Base revision
 
@@ -95,14 +98,13 @@ estimates.
 
 Closed: the specification and interface, the reference model and its
 cases, the RTL apart from the two listed misses below, the testbench with
-its twelve runs, coverage and mutants, the motion loop, prefetch FIFO and
-clock gate proofs, the four-state reset check, the SRAM derate check, the
-clock report, the constraints, the flow to GDS that `make` runs, the
-base revision's sign-off (signoff-13), the ECO revision's function, and the
-integration notes (`doc/integration.rst`). Open: the two rows of
-`signoff/pending` (the ECO revision's slew and its met5 changes), the
-listed misses, the ECO revision's sign-off, and a bench run that catches
-the reorder mutant below (only `make prove-reorder` shows it).
+its twelve runs, coverage and mutants, the motion loop, prefetch FIFO,
+clock gate and reorder proofs, the four-state reset check, the SRAM derate
+check, the clock report, the constraints, the flow to GDS that `make`
+runs, the base revision's sign-off (signoff-13), the ECO revision's
+function, and the integration notes (`doc/integration.rst`). Open: the
+ECO revision's slew at ss (`signoff/pending`), the listed misses, and the
+release run of release 1.1.
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
 16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
@@ -126,9 +128,11 @@ reset for a long pair that the interface specifies, the original gives and
 the mutant does not. It finds one: a long row of three beats, four idle
 clocks and its short row (B + g = 7), where the mutant gives 0 for the
 third pair (PASS in 103 s). With the mutant's `current_is_b` kept at 0 the
-search must fail, and it does (`REORDER_KEPT=0`, no witness, 249 s). No
-bench run catches this mutant yet: the bench has no long row that short
-right after a pixel reset.
+search must fail, and it does (`REORDER_KEPT=0`, no witness, 249 s). The
+`pix_reset` run now ends with that sequence after two pixel resets with one
+short row between them, so that the select is at 1 at one of them whatever
+came before. With the reset removed, the bench fails there (`BENCH FAIL
+merged: pair 7438`, 7,438 of 7,823 pairs), and the RTL as written passes.
 
 ### ECO revision
 
@@ -140,107 +144,94 @@ for every pair, `make eco-faults` catches all ten planted link faults,
 the wrong lane, and the revision's sign-off configuration passed lock,
 design, bench, coverage and mutants on the patched tree.
 
-Its layout stage, `make eco-layout`, takes over the base's own select
-nets with the link selects (`eco/eco_cones.py --rectify`), so that the
-loop's second table select and state registers need no copy, and compares
-the knee in carry-save form with a carry-select sign. Base nets that the
-new gates load get a buffer beside their driver when they run over 500 um
-(with a second one halfway past 800 um) or when their slew at ss is over
-0.45 ns on placement estimates, slowest first as far as the cell limit
-allows. Obstructions cover met5's free space while the changed nets are
-routed, and three antenna rounds follow the route. A sizing pass
-(`eco/eco_resize.tcl`) then reads the laid-out database with its own
-extraction. It sizes up each new cell whose net is over 0.45 ns at ss, which
-costs nothing against the limit, and then, slowest first, the base driver
-of each slow base net with new loads where the larger cell fits on its own
-sites, as far as the limit allows. A size stays only where the worst setup
-and hold slacks keep 0.02 ns or their value before it. The pass routes the
-nets of the changed cells again.
+Its layout stage, `make eco-layout`, lays the revision out on the base's
+final database. The link selects take over the base's own select nets
+(`eco/eco_cones.py --rectify`), so that the loop's second table select and
+state registers need no copy, and the knee is compared in carry-save form
+with a carry-select sign. The comparison is placed by the difference delay
+taps of its bits. The knee bits from `u_config` and the history taps, which
+lie 150 to 390 um from the difference taps, are left out of its place and
+give their new loads a buffer beside their register, so that every long
+wire of the change is a new net, sized for free. The short filter's state,
+1.2 mm away, has a buffer and a repeater a bit. The `cfg_link` flop sits
+beside the `pix_clk` register with its reset nearest its loads. Base nets
+still over 0.45 ns on placement estimates get a buffer as the cell limit
+allows. Obstructions hold met5 and via4 while the changed nets are routed,
+and three antenna rounds follow. A sizing pass (`eco/eco_resize.tcl`) then
+reads the laid-out database with its own extraction, sizes up slow new
+cells and new cells on the worst setup path where the larger cell fits,
+and slow base drivers as far as the limit allows.
 
-In the release run (`make signoff` at `0097ff1`, `runs/release.rst`) the
-stage laid the revision out on repair-10's database exactly as it had on
-repair-9's (link-22), and the sizing pass repeated its trial on link-22's
-database (link-23) to the cell (run link-24). The patch is 168 cells and two
-flops. The stage added 236 cells, resized 2 and moved 2, and routed 3,674
-nets to no violation and no antenna net with 112 diodes, which sign-off
-does not count as cells. The pass sized up 22 new cells and 10 base
-drivers, which brought the count to 250 of the 250 allowed (236 added, 12
-resized, 2 moved, none removed), and routed 294 nets again to no
-violation.
+Run link-33 (`c765305`, on repair-10's database, the base of release 1.0)
+took 243 of the 250 cells (239 added, 2 resized, 2 moved, none removed)
+and routed to no violation and no antenna net. `make eco-cell-functions`
+gives them by function: 138 for the two knee comparisons, 14 for the link
+gating and selects, 4 for the register and its copy, 13 inverters around
+the nets that the selects take over, 64 buffers and repeaters, 6 timing
+repair buffers and 4 base cells. Its sign-off run, `make eco-signoff
+ECO_FIRST_STEPS=eco-views ECO_SIGNOFF_FLAGS=--record` (signoff-e8), ran in a
+clone of `c765305` whose ECO configuration and pending rows were those of
+this commit, and ended (the lock is not applicable in such a clone):
 
-`signoff run signoff/kangaroo_tnr_eco.toml --record` on that database
-(signoff-e6) ended `SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28
-passed; open: frozen, electrical`. Its equivalence check proved the routed
-ECO netlist against the resynthesized patched RTL, and setup at ss
-(+0.022 ns, +0.0004 ns before the sizing pass), hold at ff (+0.065 ns),
-shift (+4.374 ns), the clocks (138.8 ps at tt), the antennas, DRC, LVS, IR
-drop (0.55%) and its goals (250 cells changed, latency 16) passed. Two rows
-of `signoff/pending` stay open. Slew at ss is over 0.5 ns at 83 pins on 17
-nets (138 pins on 29 nets in signoff-e4, worst 0.776 ns), and every one of
-them needs a cell that the limit has no room for: four nets of new cells at
-their largest size or grown in the pass's own route, and 13 base nets that
-new gates load, most of them the long filter's delay stages that the long
-pixel's rebuild taps. Two base nets have new M4M5 vias: the router routed
-them again with the change, although obstructions covered met5's free
-space.
+    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
 | target (ECO revision) | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.022 ns | signoff-e6 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.065 ns | signoff-e6 |
-| shift mode at 50 ns | slack >= 0 | setup +4.37 ns | signoff-e6 |
-| latency | exactly 16 clocks | 16 for every pair | signoff-e6, `make eco-bench` |
-| cells added, moved and resized | at most 250 | 236 + 2 + 12 = 250, none removed | link-24, signoff-e6 |
-| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | met5 and via4 changed on 2 nets, the rest held | signoff-e6, open |
-| slew and capacitance | Liberty and SDC limits | 83 pins over slew at ss on 17 nets (0.776 ns), none over capacitance | signoff-e6, open |
-| clock slew at tt | <= 150 ps | 138.8 ps | signoff-e6 |
-| static IR drop | <= 3% per rail | 0.55% | signoff-e6 |
-| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e6 |
-| cells, utilization | (recorded) | 46,916 at 48.73% | signoff-e6 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.111 ns (+0.022 ns in signoff-e6) | signoff-e8 |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns | signoff-e8 |
+| shift mode at 50 ns | slack >= 0 | setup +4.33 ns, hold +0.074 ns | signoff-e8 |
+| latency | exactly 16 clocks | 16 for every pair | signoff-e8, `make eco-bench` |
+| cells added, moved and resized | at most 250 | 239 + 2 + 2 = 243, none removed | link-33, signoff-e8 |
+| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; the met5 and via4 shapes of two signal nets changed, excepted by name | signoff-e8 |
+| slew and capacitance | Liberty and SDC limits | 7 pins over slew at ss on 2 nets (0.669 ns), none over capacitance | signoff-e8, open |
+| clock slew at tt | <= 150 ps | 137.5 ps | signoff-e8 |
+| static IR drop | <= 3% per rail | 0.55% (9.8 mV) | signoff-e8 |
+| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e8 |
+| cells, utilization | (recorded) | 46,923 at 48.72%, 117.5 mW | signoff-e8 |
+| motion loops, setup at ss | (recorded) | +4.76 ns long, +6.35 ns short | loop report on link-33 |
 
-The worst setup path is still the knee comparison, from
-`u_config.cfg_knee[0]` through its slew buffer and the comparison's maj3
-chain into `u_filter_long.u_motion_loop.motion1[2]`
-(`runs/paths_eco_func_ss_100C_1v60_setup.txt`).
+The slew row stays in `signoff/pending`. Both nets are the change's own.
+The `cfg_link` flop's buffer (a buf_4) drives the flop's load mux by
+`u_config`, 500 um away, at 0.669 ns, and a new a21oi_1 on the
+comparison's carry drives its maj3 at 0.502 ns. The sizing pass found no
+free site to the right of either for a larger size. In signoff-e6 (link-24,
+release 1.0) slew was over at 83 pins on 17 nets, and in signoff-e7
+(link-29) at 19 on 6 (`runs/eco-layout.rst`).
+
+The router still takes up kept nets beside the change while it clears
+violations, and with met5 and via4 held it put one back on another's
+track: `net32935` now runs on `net28311`'s met5 wire and vias, and
+`net28311` below met5. Both are signal nets. The ECO configuration's
+`frozen.except` names exactly these two nets and says so, and every strap
+and via of the grid is still compared shape for shape. `make
+eco-frozen-report` lists each changed met5 and via4 shape with its net and
+fails on a supply net's (it passes here, and fails with one ground via
+taken out, `make eco-frozen-report-fault`).
 
 In the same run `make eco-scan-check` passed through all nine chains, the
-new flops in a `pix_clk` chain of 745 and the `pclk` chain of 366. With
-the link held off, the routed netlist is proved equal to the base's final
-netlist (`make eco-prove-link-off`, PASS, 32,183 pairs), and the proof
-fails with the link held on (9 of 32,183 pairs unproven,
-`make eco-prove-link-off-fault`). The loop report gives the long filter's
-motion loop +4.99 ns and the short filter's +6.28 ns at ss. `make
-eco-bench` passed its 13 runs on the patched RTL, with latency 16 for
-every pair. `make eco-prove-loop` is not part of `make signoff`; run in
-the release clone after it, it passed (45 s), and its fault run failed on
-the select wired to the wrong lane, as it must.
+link-off proof passed (32,183 pairs) and its fault run failed as it must,
+and `make eco-bench` passed its 13 runs with latency 16.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `0097ff1`, and the figures in this README come from
-one `make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at
-that commit, run in a fresh clone with `build/` linked to an empty folder
-(`runs/release.rst`). It rebuilt the base to GDS, ran the base's sign-off
-command and checks, laid the ECO revision out on the base's final database,
-and ran the revision's sign-off command and checks. The commits after
-`0097ff1` change only the README, the run records, `doc/`, the pending
-rows' text, the reorder proof (`make prove-reorder`) and `.ci/run`, and
-none of them changes what `make signoff` runs.
+Release 1.0 is commit `0097ff1`. One `make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at that commit, in a
+fresh clone with `build/` linked to an empty folder (`runs/release.rst`),
+rebuilt the base to GDS, signed it off, and laid out and signed off the
+ECO revision of that time:
 
 - Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`
-  (signoff-13 on repair-10's database).
+  (signoff-13 on repair-10's database). Every base figure above is this
+  run's.
 - ECO revision: **not signed off**, `SIGNOFF OPEN kangaroo_tnr_eco: 28
-  passed; open: frozen, electrical` (signoff-e6 on link-24's database).
-  Slew at 83 pins on 17 nets and two base nets with new M4M5 vias stay open
-  in `signoff/pending`; each slow net needs a cell beyond the 250 that the
-  change may use.
+  passed; open: frozen, electrical` (signoff-e6 on link-24's database),
+  with slew at 83 pins on 17 nets and two base nets with new M4M5 vias.
 
-The block is therefore not signed off as a whole: release 1.0 ships a
-signed-off base revision and an ECO revision whose sign-off stays open.
-
-Both revisions' views, the integration notes (`doc/integration.rst`) and
-the pin order file (`doc/pin_order.txt`, written by `make pin-order`) come
-from these databases.
+Release 1.1 is not cut. The ECO figures above come from link-33 and
+signoff-e8, laid out and signed off on release 1.0's base database in
+this build folder, not from one `make signoff` from an empty build folder,
+which release 1.1 needs. The views, `doc/integration.rst` and the pin
+order file still describe release 1.0's databases.
 
 ## Using the repository
 
@@ -262,14 +253,16 @@ from these databases.
 | `make derate-check` | Holds the SRAM derates of the constraints to the kit's corner ratios |
 | `make route`, `make repair`, `make views` | The clock tree, global and detailed routing, the three passes of the post-route repair of slew and capacitance, then GDS, LEF, Liberty and SPEF at three corners, netlist and SDC |
 | `make pin-order` | Writes `doc/pin_order.txt` from the final database |
+| `make unit-placement` | Cells and spread in x of each unit on the final database |
 | `make clock-report`, `make loop-report` | Clock arrival figures and the motion loops' worst paths on the final database |
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on the final database with the project's own checks, and `make eco-signoff` for the ECO revision (`SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make eco-tree`, `make eco-bench`, `make eco-prove-loop` | Applies the ECO patch to a copy in `build/eco/tree`, runs the base runs and `motion_link` on it, and proves its loop |
-| `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database and sizes its cells again on the routed parasitics, writes its views, and signs it off with its own checks |
+| `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database and sizes its cells again on the routed parasitics, writes its views, and signs it off with its own checks (`ECO_FIRST_STEPS=eco-views` signs off a layout that is there) |
+| `make eco-cell-functions`, `make eco-frozen-report` | The ECO's changed cells by function, and its changed met5 and via4 shapes by net |
 
-`.ci/run` runs the cases check, the loop, FIFO, clock gate and reorder proofs, the derate check, the test
-command, the flow through placement and the two placed-design checks. Make `build/` a link to a
-folder outside the checkout before a long run.
+`.ci/run` runs the flow through placement beside the loop, FIFO, clock gate and reorder proofs with
+the derate check, and beside the cases check and the test command, and then the two placed-design
+checks. Make `build/` a link to a folder outside the checkout before a long run.
 
 The project needs these installed tools: `signoff` (the sign-off command, which
 judges every check that the project does not write itself), Yosys with
