@@ -170,8 +170,8 @@ gating and selects, 4 for the register and its copy, 13 inverters around
 the nets that the selects take over, 64 buffers and repeaters, 6 timing
 repair buffers and 4 base cells. Its sign-off run, `make eco-signoff
 ECO_FIRST_STEPS=eco-views ECO_SIGNOFF_FLAGS=--record` (signoff-e8), ran in a
-clone of `c765305` whose ECO configuration and pending rows were those of
-this commit, and ended (the lock is not applicable in such a clone):
+clone of `c765305` with the ECO configuration and pending keys of this
+commit, and ended (the lock is not applicable in such a clone):
 
     SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
@@ -228,9 +228,9 @@ ECO revision of that time:
   with slew at 83 pins on 17 nets and two base nets with new M4M5 vias.
 
 Release 1.1 is not cut. The ECO figures above come from link-33 and
-signoff-e8, laid out and signed off on release 1.0's base database in
-this build folder, not from one `make signoff` from an empty build folder,
-which release 1.1 needs. The views, `doc/integration.rst` and the pin
+signoff-e8, laid out and signed off on release 1.0's base database in a
+copy of the release run's build folder, not from one `make signoff` from
+an empty build folder, which release 1.1 needs. The views, `doc/integration.rst` and the pin
 order file still describe release 1.0's databases.
 
 ## Using the repository
