@@ -673,8 +673,8 @@ The two slow nets are the change's own. The cfg_link flop's buffer
 the comparison's carry, drives its maj3 at 0.502 ns. The sizing pass
 found no free site on the right of either for a larger size, and the
 layout stage sizes the buffers that it adds for slew only before the slew
-buffers. No base net is slow any more. This is the best figure of the three
-layouts (link-24, link-29, link-33), and the row stays in
+buffers. No base net is slow any more. This is the best figure of the layouts
+(link-24, link-29, link-33, and link-34 below), and the row stays in
 ``signoff/pending``.
 
 Not tried: a layer range for each long net (the global router of this
@@ -682,3 +682,26 @@ OpenROAD has only block-wide layer ranges, ``set_routing_layers``), and a
 single buffer in place of the buffer and repeater on each of the short
 filter's state bits, since link-18's 1.2 mm tap nets broke the antenna
 rule after three rounds of repair.
+
+link-34 and signoff-e9: sizing in free sites on both sides
+----------------------------------------------------------
+
+link-34 tried the fix for signoff-e8's two nets on a branch of
+``c765305``: the layout stage sized the buffers that it adds for slew (4
+sizes), and the sizing pass moved a new cell left within the free sites
+beside it where a larger size fits there. On the pass's own extraction
+that left no slew miss and setup at +0.127 ns::
+
+    eco_resize: new cell eco_cell_13 from sky130_fd_sc_hd__a21oi_1 to sky130_fd_sc_hd__a21oi_2, its net at 0.528 ns (ss), now 0.323 ns
+    eco_resize: sized, setup WNS 0.1272 ns (ss), hold WNS 0.0768 ns (ff), 0 slew misses
+
+Its sign-off run (signoff-e9, stopped after these checks) read setup at
+ss -0.019 ns on the knee path, slew at 6 pins on 3 nets of small new gates
+(worst ``eco_cell_111/B1``, 0.670 ns), and three nets changed on met5:
+``net29751`` and ``net32375`` took each other's M4M5 via sites, and a new
+met5 patch on ``net28311``. The pass's route of the 29 nets around the
+four cells that it had moved lengthened the nets that failed, as in
+link-29. ``make eco-frozen-report`` had listed only the first two, since
+it walks the wire paths and misses the router's patch shapes, which the
+sign-off command reads. link-34 is worse than link-33 on every count, so
+its changes were left out and link-33 stays the revision's layout.

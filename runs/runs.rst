@@ -136,6 +136,8 @@ link-31     9b338f0    ECO layout    --        --        --        --        -- 
 link-32     8fbf722    ECO layout    --        --        --        --        --      stopped, DRT-0218
 link-33     c765305    ECO layout    +0.109    --        +0.076    --        0       243 cells, 7 slew misses
 signoff-e8  c765305+   ECO sign-off  +0.111    0.000     +0.074    --        0       OPEN, 46,923, 48.72%
+link-34     c765305+   ECO layout    +0.127    --        +0.077    --        0       243 cells, 0 slew misses
+signoff-e9  c765305+   ECO sign-off  -0.019    -0.019    --        --        --      FAIL, stopped
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -169,8 +171,8 @@ Records
   (link-14 to link-18) with the revision's sign-off run (signoff-e1); and
   on repair-7's (link-19, link-20) with its sign-off; the sizing pass
   on link-22's database (link-23, signoff-e5); and the comparison placed
-  by its taps on repair-10's database (link-25 to link-33, signoff-e7,
-  signoff-e8)
+  by its taps on repair-10's database (link-25 to link-34, signoff-e7 to
+  signoff-e9)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)

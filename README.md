@@ -196,7 +196,10 @@ The `cfg_link` flop's buffer (a buf_4) drives the flop's load mux by
 comparison's carry drives its maj3 at 0.502 ns. The sizing pass found no
 free site to the right of either for a larger size. In signoff-e6 (link-24,
 release 1.0) slew was over at 83 pins on 17 nets, and in signoff-e7
-(link-29) at 19 on 6 (`runs/eco-layout.rst`).
+(link-29) at 19 on 6 (`runs/eco-layout.rst`). link-34, whose sizing pass
+moved such cells left into free sites, read 6 pins on 3 nets and missed
+setup by 0.019 ns at sign-off (signoff-e9), because the pass's route
+lengthened the moved cells' nets, so it was left out.
 
 The router still takes up kept nets beside the change while it clears
 violations, and with met5 and via4 held it put one back on another's
@@ -206,7 +209,9 @@ track: `net32935` now runs on `net28311`'s met5 wire and vias, and
 and via of the grid is still compared shape for shape. `make
 eco-frozen-report` lists each changed met5 and via4 shape with its net and
 fails on a supply net's (it passes here, and fails with one ground via
-taken out, `make eco-frozen-report-fault`).
+taken out, `make eco-frozen-report-fault`). It walks the wire paths and
+does not see the router's patch shapes, which the sign-off command reads
+(signoff-e9 found one that it had missed).
 
 In the same run `make eco-scan-check` passed through all nine chains, the
 link-off proof passed (32,183 pairs) and its fault run failed as it must,
