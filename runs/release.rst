@@ -12,6 +12,39 @@ at ``0097ff1``, is the release: one command in a fresh clone of the
 repository with ``build`` linked to an empty folder under ``/var/cache``.
 The first two are kept below as they ran.
 
+Release 1.1, at ``06f83bc``
+---------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in
+a fresh clone of ``06f83bc``, ``build`` linked to an empty folder under
+``/var/cache``, on a new machine of the same kind (15 cores). It started
+at 09:33 and ended ``signoff: every step passed`` at 11:07. Synthesis to
+the end of detailed routing took 29 minutes and the three repair passes
+16. The base stages repeated release 1.0's lines::
+
+    floorplan: utilization 45.95% (target 46% +/- 1)
+    cts: after repair, setup WNS 0.243 ns TNS 0.000 ns (ss), hold WNS 0.356 ns (ss) 0.095 ns (ff)
+    5_1_global_route: setup WNS 0.050 ns TNS 0.000 ns (ss), hold WNS 0.350 ns (ss) 0.054 ns (ff)
+    route: 0 router violations
+    5_3_repair: 61 cells changed, 154 nets changed, 2215 nets within 10.0 um of them
+    5_4_repair: 6 cells changed, 12 nets changed, 63 nets within 0 um of them
+    5_5_repair: 0 cells changed, 0 nets changed, 0 nets within 0 um of them
+
+The two sign-off runs ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+Both ``--record`` runs left ``runs/signoff.csv`` without a change: the
+base rows are signoff-13's and the ECO rows signoff-e8's. The ECO layout
+stage repeated link-33 (cells added 239, resized 2, moved 2, 116 antenna
+diodes; the sizing pass from -0.0594 ns to +0.1093 ns at ss, with
+``eco_tap_59`` and ``eco_cell_13`` kept at their size, since the next did
+not fit their place). The slew misses are the pending row's: 7 pins on
+the nets of ``eco_tap_59`` (0.669 ns at ``eco_cell_165/A0``) and
+``eco_cell_13`` (0.502 ns). The project's checks of both branches passed
+(README, section Releases).
+
 The release run, at ``0097ff1``
 -------------------------------
 

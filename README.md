@@ -34,8 +34,8 @@ by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
 The base revision is **signed off**: `SIGNOFF PASS kangaroo_tnr` (run
 signoff-13, release 1.0). The ECO revision is **not signed off**: its
 layout at `c765305` (run link-33) passes every check of its sign-off run
-but slew at 7 pins on 2 nets (signoff-e8, below). Release 1.1 is not cut
-yet (below).
+but slew at 7 pins on 2 nets (signoff-e8, below). Release 1.1 is cut
+at `06f83bc` with the ECO revision still open on slew (below).
 
 ### Base revision
 
@@ -103,8 +103,7 @@ clock gate and reorder proofs, the four-state reset check, the SRAM derate
 check, the clock report, the constraints, the flow to GDS that `make`
 runs, the base revision's sign-off (signoff-13), the ECO revision's
 function, and the integration notes (`doc/integration.rst`). Open: the
-ECO revision's slew at ss (`signoff/pending`), the listed misses, and the
-release run of release 1.1.
+ECO revision's slew at ss (`signoff/pending`) and the listed misses.
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
 16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
@@ -232,11 +231,34 @@ ECO revision of that time:
   passed; open: frozen, electrical` (signoff-e6 on link-24's database),
   with slew at 83 pins on 17 nets and two base nets with new M4M5 vias.
 
-Release 1.1 is not cut. The ECO figures above come from link-33 and
-signoff-e8, laid out and signed off on release 1.0's base database in a
-copy of the release run's build folder, not from one `make signoff` from
-an empty build folder, which release 1.1 needs. The views, `doc/integration.rst` and the pin
-order file still describe release 1.0's databases.
+Release 1.1 is commit `06f83bc`. One `make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at that commit, in a
+fresh clone with `build/` linked to an empty folder on a new machine of
+the same kind, ran synthesis to the views in 45 minutes and ended
+`signoff: every step passed` after 1 hour 34 minutes (`runs/release.rst`):
+
+- Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`.
+  Every stage line repeated release 1.0's (place-9, cts-21, route-13,
+  repair-10), and the `--record` run left the base rows of
+  `runs/signoff.csv` unchanged, so the base figures above stand for it.
+- ECO revision: **not signed off**, `SIGNOFF OPEN kangaroo_tnr_eco: 29
+  passed; open: electrical` (the lock now passes, beside the locked
+  limits). The layout stage repeated link-33 line for line (239 added,
+  2 resized, 2 moved, 116 diodes), and the `--record` run left the ECO
+  rows of `runs/signoff.csv` unchanged from signoff-e8: setup at ss
+  +0.111 ns, hold at ff +0.074 ns, slew at 7 pins on 2 nets (the pending
+  row), frozen check passing with its two excepted signal nets.
+
+Its checks on the same databases passed: FOUR-STATE, bench 12 runs,
+clock report, SCAN PASS, derate check, placed-design check, loop report
+(+6.191 / +6.349 ns) for the base; eco-scan-check (chains of 730 to 744
+and 366), eco-prove-link-off (32,183 pairs) and its fault run failing as
+required (9 unproven), eco-bench 13/13 at latency 16, loop report
+(+4.764 ns long, +6.349 ns short), eco-cell-functions (243 cells) and
+eco-frozen-report with its fault run, for the ECO. `make eco-prove-loop`
+passed and its fault run failed as required at `06f83bc`, outside the
+release run. The views were written by that run; `doc/pin_order.txt` and
+the pictures were not rewritten from it.
 
 ## Using the repository
 
