@@ -137,8 +137,52 @@ proc net_layer_shapes {net layer_name} {
         lappend shapes [list routed $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
     }
+    # The router's patch shapes are rectangles in the wire's encoding, each
+    # placed from the last point, which the path walk passes over: signoff-e9
+    # found one on met5 of net28311 that the walk had not listed. Only metal
+    # takes a patch, so a cut layer has none.
+    if {$cut_below ne ""} {
+        return $shapes
+    }
+    # The decoder gives each rectangle's point and layer; its offsets are
+    # read from the encoding itself (a rectangle opcode and three operands),
+    # since the decoder's getRect takes references that Tcl cannot pass.
+    set offsets {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == $::wire_rect_opcode} {
+            lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+            incr index 3
+        }
+    }
+    set decoder $::wire_decoder
+    $decoder begin $wire
+    set x 0
+    set y 0
+    set rects 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            if {$rects >= [llength $offsets]} {
+                error "net_layer_shapes: [$net getName] has more rectangles in its decoded wire than in its encoding"
+            }
+            lassign [lindex $offsets $rects] dx0 dy0 dx1 dy1
+            incr rects
+            if {[[$decoder getLayer] getName] eq $layer_name} {
+                lappend shapes [list patch $layer_name [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+    }
+    if {$rects != [llength $offsets]} {
+        error "net_layer_shapes: [$net getName] has [llength $offsets] rectangles in its encoding and $rects decoded"
+    }
     return $shapes
 }
+# The opcode of a rectangle in a wire's encoding (WOP_RECT), and one
+# decoder for every wire
+set wire_rect_opcode 14
+set wire_decoder [odb::new_dbWireDecoder]
 
 # Boxes of every shape on a layer: supply and signal wiring, the vias that
 # reach it and the pins on it

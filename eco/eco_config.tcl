@@ -59,7 +59,9 @@ set eco_tap_reserve 10
 # Slew that a new gate may give its net at ss on placement estimates
 # At 0.25 ns (link-19) the new gates grew by 283 sizes and loaded the base
 # nets that feed them: 65 base nets then needed a slew buffer instead of
-# 61, and the changed paths kept +0.119 ns instead of +0.244 ns.
+# 61, and the changed paths kept +0.119 ns instead of +0.244 ns. The
+# routed slews of signoff-e1 came within 0.1 ns of their placement
+# estimates, so this target leaves that margin inside the limit of 0.5 ns.
 set eco_slew_target 0.4
 
 # Slew that the sizing pass (eco/eco_resize.tcl) allows a net at ss on the

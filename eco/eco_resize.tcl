@@ -112,18 +112,102 @@ proc larger_sizes {inst} {
     }
     return $larger
 }
-# Swap a cell's master and keep it only where the slacks hold their floors
+# The nets that drive a cell's inputs
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+# Size the new drivers of a cell that grew, where its larger input loads
+# them past the slew target, on their own sites
+# Repair sized eco_cell_12 to a maj3_4 and left its driver eco_cell_13, an
+# a21oi_1, at 0.502 ns (signoff-e8). Returns the drivers sized, as
+# {inst master} pairs, or "fail" when a driver stays over the target.
+proc size_drivers {inst before} {
+    global eco_routed_slew_target before_cells
+    set sized {}
+    foreach net [input_nets $inst] {
+        set slew [net_slew $net]
+        if {$slew <= max($eco_routed_slew_target, [dict get $before $net])} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        set ok 0
+        if {$driver ne "NULL" && ![dict exists $before_cells [[$driver getInst] getName]]} {
+            set driver [$driver getInst]
+            set from [$driver getMaster]
+            foreach master [larger_sizes $driver] {
+                if {![fits_in_place $driver $master]} {
+                    break
+                }
+                $driver swapMaster $master
+                if {[net_slew $net] <= $eco_routed_slew_target} {
+                    lappend sized [list $driver $from]
+                    set ok 1
+                    break
+                }
+            }
+            if {!$ok} {
+                $driver swapMaster $from
+            }
+        }
+        if {!$ok} {
+            foreach pair $sized {
+                lassign $pair driver from
+                $driver swapMaster $from
+            }
+            return fail
+        }
+    }
+    return $sized
+}
+proc input_slews {inst} {
+    set slews {}
+    foreach net [input_nets $inst] {
+        dict set slews $net [net_slew $net]
+    }
+    return $slews
+}
+# Swap a cell's master, with its drivers where they need it, and keep it
+# only where the slacks hold their floors
 proc try_master {inst master} {
     global eco_sizing_margin
     lassign [slacks] setup hold
     set old [$inst getMaster]
+    set before [input_slews $inst]
     $inst swapMaster $master
-    lassign [slacks] new_setup new_hold
-    if {$new_setup < min($setup, $eco_sizing_margin) || $new_hold < min($hold, $eco_sizing_margin)} {
+    set drivers [size_drivers $inst $before]
+    if {$drivers eq "fail"} {
         $inst swapMaster $old
         return 0
     }
+    lassign [slacks] new_setup new_hold
+    if {$new_setup < min($setup, $eco_sizing_margin) || $new_hold < min($hold, $eco_sizing_margin)} {
+        $inst swapMaster $old
+        foreach pair $drivers {
+            lassign $pair driver from
+            $driver swapMaster $from
+        }
+        return 0
+    }
+    report_drivers $inst $drivers
     return 1
+}
+proc report_drivers {inst drivers} {
+    global tag grown rows
+    foreach pair $drivers {
+        lassign $pair driver from
+        dict set grown $driver 1
+        set box [$driver getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $driver]
+        puts [format "%s: new cell %s from %s to %s with its load %s" $tag [$driver getName] [$from getName] \
+            [[$driver getMaster] getName] [$inst getName]]
+    }
 }
 set sizes [cell_sizes]
 set antenna_master [$db findMaster $antenna_diode]
@@ -240,9 +324,16 @@ for {set round 1} {$round <= 40} {incr round} {
             continue
         }
         set from [$inst getMaster]
+        set before [input_slews $inst]
         $inst swapMaster $master
+        set drivers [size_drivers $inst $before]
+        if {$drivers eq "fail"} {
+            $inst swapMaster $from
+            continue
+        }
         lassign [slacks] new_setup new_hold
         if {$new_setup > $setup + 0.001 && $new_hold >= min($hold, $eco_sizing_margin)} {
+            report_drivers $inst $drivers
             dict set grown $inst 1
             set box [$inst getBBox]
             dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
@@ -253,6 +344,10 @@ for {set round 1} {$round <= 40} {incr round} {
             break
         }
         $inst swapMaster $from
+        foreach pair $drivers {
+            lassign $pair driver was
+            $driver swapMaster $was
+        }
     }
     if {!$gained} {
         break
@@ -333,8 +428,11 @@ puts "$tag: [llength $base_sized] of [llength $candidates] base drivers sized up
 report_state "sized"
 report_check_types -max_slew -violators > $report_dir/${tag}_sized.txt
 
-# Legalize the new cells that grew, every other cell locked, and route the
-# nets of every changed cell again with met5 held
+# Route the nets of every changed cell again with met5 held
+# Each cell that grew fits on its own sites (fits_in_place), so none is
+# legalized and none moves. The legalizer pads the cells that it places,
+# so it could move a cell that fits tightly, and the route of moved
+# cells' nets brought back slew and setup misses (link-29, link-34).
 set region {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -344,9 +442,6 @@ foreach inst [$block getInsts] {
 }
 set rerouted {}
 if {[llength $region] > 0} {
-    if {[dict size $grown] > 0} {
-        legalize_cells $block [dict keys $grown] $eco_padding $tag
-    }
     set region {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -361,9 +456,6 @@ if {[llength $region] > 0} {
     set rerouted [reroute $block [lsort -unique [concat $changed $around]] $tag]
     release_layer_free_space $block
     release_kept_wires $block
-    if {[dict size $grown] > 0} {
-        set_placement_padding -instances [get_cells [lmap inst [dict keys $grown] {$inst getName}]] -left 0 -right 0
-    }
 }
 filler_placement $fill_cells
 global_connect

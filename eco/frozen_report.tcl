@@ -26,11 +26,56 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start_path
 set final_db [odb::dbDatabase_create]
 odb::read_db $final_db $final_path
+set fault [expr {[info exists ::env(FROZEN_FAULT)] ? $::env(FROZEN_FAULT) : ""}]
+if {$fault ni {"" via patch}} {
+    puts "frozen-report: FAIL, FROZEN_FAULT is $fault, not via or patch"
+    exit 1
+}
+
+# Plant a patch shape on met5 of the power grid, in the wire encoding where
+# the router puts its patches, to show that the report reads it
+if {$fault eq "patch"} {
+    set final_block [[$final_db getChip] getBlock]
+    set met5 [[$final_db getTech] findLayer met5]
+    set planted 0
+    foreach net [$final_block getNets] {
+        if {[$net getSigType] ne "POWER"} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {$planted || [$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} {
+                    continue
+                }
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                set wire [$net getWire]
+                if {$wire eq "NULL"} {
+                    set wire [odb::dbWire_create $net]
+                }
+                set encoder [odb::dbWireEncoder]
+                $encoder begin $wire
+                $encoder newPath $met5 ROUTED
+                $encoder addPoint $x $y
+                $encoder addRect -200 -200 200 200
+                $encoder end
+                set planted 1
+                puts [format "frozen-report: fault planted, a met5 patch on %s at %.2f %.2f" [$net getName] \
+                    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+            }
+        }
+    }
+    if {!$planted} {
+        puts "frozen-report: FAIL, no met5 strap of a supply net to plant the patch on"
+        exit 1
+    }
+}
+
 set start [frozen_shapes [[$start_db getChip] getBlock]]
 set final [frozen_shapes [[$final_db getChip] getBlock]]
 
 # Take one shape of the ground grid out, to show that the report fails on it
-if {[info exists ::env(FROZEN_FAULT)]} {
+if {$fault eq "via"} {
     dict for {name list} $final {
         if {[lindex $list 0 0] eq "GROUND"} {
             dict set final $name [lrange $list 1 end]

@@ -33,8 +33,8 @@ gds = "build/eco/flow/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["u_apb.control_link*", "u_config.cfg_link*", "net28311", "net32935"]
-reason = "The two new flops join the clock tree as sinks and change none of its cells. u_apb.control_link hangs on the net of the CONTROL clock gate beside control_history, and u_config.cfg_link on the pix_clk leaf of u_prefetch_long.prefetch.available[7], the register with its clock and reset nearest its loads. net28311 and net32935 are signal nets that the detailed router took up beside the change while it cleared violations, with met5 and via4 held: net32935 came back on net28311's met5 track and vias, and net28311 below met5. Every strap and via of the power grid on met5 and via4 is still compared shape for shape, and make eco-frozen-report lists each changed shape with its net and fails on any shape of a supply net."
+except = ["u_apb.control_link*", "u_config.cfg_link*"]
+reason = "The two new flops join the clock tree as sinks and change none of its cells. u_apb.control_link hangs on the net of the CONTROL clock gate beside control_history, and u_config.cfg_link on the pix_clk leaf of u_status.flags[4], the register with its clock and reset nearest its load strobe and the control_link value, with its load mux beside it. No signal net's met5 or via4 shapes changed in this layout (make eco-frozen-report, which reads the router's patch shapes too), so no signal net is excepted; every shape on met5 and via4, of the power grid and of every signal net, is compared shape for shape."
 
 # Cells that the ECO adds, moves or resizes, and the latency it must keep
 [[goal]]
