@@ -511,7 +511,7 @@ where the loop's cones were copied, to 168 cells and the two flops
 (``eco/eco_cones.py`` on the route-10 and route-11 databases).
 
 The measured size of the change, laid out on repair-10's database (run
-link-33, ``make eco-cell-functions``), is 243 of the 250 cells that it may
+link-35, ``make eco-cell-functions``), is 244 of the 250 cells that it may
 add, move or resize:
 
 ======================================================  =====
@@ -526,7 +526,7 @@ inverters on the nets that the link selects take over   13
 buffers for new loads of far nets (17 for the short     64
 filter's state, 19 for the knee bits, 25 for the
 history taps, 3 others)
-timing repair buffers                                   6
+timing repair buffers                                   7
 base cells resized (2) and moved (2)                    4
 ======================================================  =====
 

@@ -12,6 +12,22 @@ at ``0097ff1``, is the release: one command in a fresh clone of the
 repository with ``build`` linked to an empty folder under ``/var/cache``.
 The first two are kept below as they ran.
 
+Release 1.2, at ``abaa6b3``: not run to the end
+-------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in
+a fresh clone of ``a2fc62e``, with ``build`` linked to an empty folder,
+started at 21:23 and was stopped at 21:39, since its ECO branch would fail
+on the pending slew row (signoff-e10, ``runs/eco-layout.rst``). A second,
+in a fresh clone of ``abaa6b3``, started at 21:39 and was stopped at
+22:27 in the base's detailed routing (place-10, at global routing by
+22:05): on this machine the base had taken 1 hour 44 minutes to its final
+database that evening, link-35's layout and sizing 57 minutes and
+``make eco-signoff`` on it (signoff-e10) about 55 minutes, of which the
+sign-off command's DRC check took 49, more than the session had left. Release 1.2 is
+therefore not cut; the ECO revision's sign-off figures are signoff-e11's,
+on link-35's database, in the working checkout.
+
 Release 1.1, at ``06f83bc``
 ---------------------------
 

@@ -12,7 +12,7 @@ flow settings changed, make redid synthesis, floorplan and placement, which
 gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
-and from link-25 on of 2026-12-22. The ECO trials stopped before routing
+and from link-25 on of 2026-12-22 (repair-11 on of the evening). The ECO trials stopped before routing
 (``ECO_STOP=placed``).
 The ECO sizing runs give the worst setup and hold on the laid-out
 database's own extraction after sizing, before their route.
@@ -138,6 +138,11 @@ link-33     c765305    ECO layout    +0.109    --        +0.076    --        0  
 signoff-e8  c765305+   ECO sign-off  +0.111    0.000     +0.074    --        0       OPEN, 46,923, 48.72%
 link-34     c765305+   ECO layout    +0.127    --        +0.077    --        0       243 cells, 0 slew misses
 signoff-e9  c765305+   ECO sign-off  -0.019    -0.019    --        --        --      FAIL, stopped
+repair-11   25dafa3    repair        +0.341    0.000     +0.076    --        0       rebuilt, as repair-10
+link-35     a2fc62e+   ECO layout    +0.123    --        +0.076    --        0       244 cells, 0 slew misses
+signoff-e10 a2fc62e+   ECO sign-off  +0.123    0.000     +0.074    --        0       FAIL, pending row only
+signoff-e11 abaa6b3+   ECO sign-off  +0.123    0.000     +0.074    --        0       PASS, 46,918, 48.72%
+place-10    abaa6b3    flow          --        --        --        --        --      release try, stopped
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -172,7 +177,9 @@ Records
   on repair-7's (link-19, link-20) with its sign-off; the sizing pass
   on link-22's database (link-23, signoff-e5); and the comparison placed
   by its taps on repair-10's database (link-25 to link-34, signoff-e7 to
-  signoff-e9)
+  signoff-e9); the cfg_link register with its load mux, sizing for slew
+  before the one route, and the frozen report's patch shapes (link-35,
+  signoff-e10, signoff-e11)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
@@ -184,5 +191,5 @@ Records
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
 signoff-13 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
-the worst setup path of signoff-e8, each cut from the sign-off command's
+the worst setup path of signoff-e11, each cut from the sign-off command's
 timing reports.

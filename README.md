@@ -32,10 +32,13 @@ synthesizes to 31,334 cells, and the floorplan derives a core of 3,760.04
 by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
 
 The base revision is **signed off**: `SIGNOFF PASS kangaroo_tnr` (run
-signoff-13, release 1.0). The ECO revision is **not signed off**: its
-layout at `c765305` (run link-33) passes every check of its sign-off run
-but slew at 7 pins on 2 nets (signoff-e8, below). Release 1.1 is cut
-at `06f83bc` with the ECO revision still open on slew (below).
+signoff-13, release 1.0, repeated by release 1.1's release run; a
+rebuild by `make finish` at `25dafa3`, repair-11, repeated its stages).
+The ECO revision is **signed off** as well: `SIGNOFF PASS
+kangaroo_tnr_eco` on its layout link-35 (run signoff-e11, with the
+configuration of `abaa6b3`, below). Release 1.2 is not cut yet: its
+release run from an empty build folder has not been run to the end
+(section Releases).
 
 ### Base revision
 
@@ -102,8 +105,8 @@ its twelve runs, coverage and mutants, the motion loop, prefetch FIFO,
 clock gate and reorder proofs, the four-state reset check, the SRAM derate
 check, the clock report, the constraints, the flow to GDS that `make`
 runs, the base revision's sign-off (signoff-13), the ECO revision's
-function, and the integration notes (`doc/integration.rst`). Open: the
-ECO revision's slew at ss (`signoff/pending`) and the listed misses.
+function, layout and sign-off (signoff-e11), and the integration notes
+(`doc/integration.rst`). Open: the listed misses.
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
 16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
@@ -152,69 +155,73 @@ taps of its bits. The knee bits from `u_config` and the history taps, which
 lie 150 to 390 um from the difference taps, are left out of its place and
 give their new loads a buffer beside their register, so that every long
 wire of the change is a new net, sized for free. The short filter's state,
-1.2 mm away, has a buffer and a repeater a bit. The `cfg_link` flop sits
-beside the `pix_clk` register with its reset nearest its loads. Base nets
-still over 0.45 ns on placement estimates get a buffer as the cell limit
-allows. Obstructions hold met5 and via4 while the changed nets are routed,
-and three antenna rounds follow. A sizing pass (`eco/eco_resize.tcl`) then
-reads the laid-out database with its own extraction, sizes up slow new
-cells and new cells on the worst setup path where the larger cell fits,
-and slow base drivers as far as the limit allows.
+1.2 mm away, has a buffer and a repeater a bit. A new flop goes with its
+load logic beside the register of its clock and reset nearest where that
+logic's inputs come from: the `cfg_link` flop and its load mux sit by
+`u_status.flags[4]`, beside the load strobe and the `control_link` flop,
+and a buffer beside them and a repeater halfway drive its loads in the
+long filter, 1,018 um away. Base nets still over 0.45 ns on placement
+estimates get a buffer as the cell limit allows. Every new cell is then
+sized for slew, each driver with the loads that grew, against 0.4 ns at ss
+on placement estimates, and legalized before the one route, with met5 and
+via4 held by obstructions; three antenna rounds follow. A sizing pass
+(`eco/eco_resize.tcl`) then reads the laid-out database with its own
+extraction and takes only sizes that fit on a cell's own sites, with the
+cell's new drivers where they need it, so that no cell moves after the
+route (`runs/eco-layout.rst`, link-35).
 
-Run link-33 (`c765305`, on repair-10's database, the base of release 1.0)
-took 243 of the 250 cells (239 added, 2 resized, 2 moved, none removed)
-and routed to no violation and no antenna net. `make eco-cell-functions`
-gives them by function: 138 for the two knee comparisons, 14 for the link
-gating and selects, 4 for the register and its copy, 13 inverters around
-the nets that the selects take over, 64 buffers and repeaters, 6 timing
-repair buffers and 4 base cells. Its sign-off run, `make eco-signoff
-ECO_FIRST_STEPS=eco-views ECO_SIGNOFF_FLAGS=--record` (signoff-e8), ran in a
-clone of `c765305` with the ECO configuration and pending keys of this
-commit, and ended (the lock is not applicable in such a clone):
+Every figure below comes from link-35 and its sign-off run. link-35 is
+the layout stage of `a2fc62e` (run before that commit moved the walk of a
+flop's load logic into one procedure, which finds the same cells) on the
+base database that `make finish` rebuilt at `25dafa3`, whose stages
+repeated release 1.1's line for line. It took 244 of the 250 cells (240
+added, 2 resized, 2 moved, none removed) and routed to no violation and
+no antenna net with 110 diodes. `make eco-cell-functions` gives them by
+function: 138 for the two knee comparisons, 14 for the link gating and
+selects, 4 for the register and its copy, 13 inverters around the nets
+that the selects take over, 64 buffers and repeaters, 7 timing repair
+buffers and 4 base cells. Its first sign-off run (signoff-e10) failed only
+on the pending slew row, since nothing was left under it; with the row
+gone at `abaa6b3`, `signoff run signoff/kangaroo_tnr_eco.toml --record`
+on the same database (signoff-e11) ended:
 
-    SIGNOFF OPEN kangaroo_tnr_eco (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 | target (ECO revision) | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.111 ns (+0.022 ns in signoff-e6) | signoff-e8 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns | signoff-e8 |
-| shift mode at 50 ns | slack >= 0 | setup +4.33 ns, hold +0.074 ns | signoff-e8 |
-| latency | exactly 16 clocks | 16 for every pair | signoff-e8, `make eco-bench` |
-| cells added, moved and resized | at most 250 | 239 + 2 + 2 = 243, none removed | link-33, signoff-e8 |
-| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; the met5 and via4 shapes of two signal nets changed, excepted by name | signoff-e8 |
-| slew and capacitance | Liberty and SDC limits | 7 pins over slew at ss on 2 nets (0.669 ns), none over capacitance | signoff-e8, open |
-| clock slew at tt | <= 150 ps | 137.5 ps | signoff-e8 |
-| static IR drop | <= 3% per rail | 0.55% (9.8 mV) | signoff-e8 |
-| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e8 |
-| cells, utilization | (recorded) | 46,923 at 48.72%, 117.5 mW | signoff-e8 |
-| motion loops, setup at ss | (recorded) | +4.76 ns long, +6.35 ns short | loop report on link-33 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.123 ns (+0.111 ns in signoff-e8) | signoff-e11 |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns | signoff-e11 |
+| shift mode at 50 ns | slack >= 0 | setup +4.35 ns, hold +0.074 ns | signoff-e11 |
+| latency | exactly 16 clocks | 16 for every pair | signoff-e11, `make eco-bench` |
+| cells added, moved and resized | at most 250 | 240 + 2 + 2 = 244, none removed | link-35, signoff-e11 |
+| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; no met5 or via4 shape changed, and no signal net is excepted | signoff-e11, `make eco-frozen-report` |
+| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.473 ns, a base SRAM address pin (0.669 ns on a new net in signoff-e8) | signoff-e11 |
+| clock slew at tt | <= 150 ps | 141.1 ps | signoff-e11 |
+| static IR drop | <= 3% per rail | 0.55% (9.8 mV) | signoff-e11 |
+| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e11 |
+| cells, utilization | (recorded) | 46,918 at 48.72%, 117.5 mW | signoff-e11 |
+| motion loops, setup at ss | (recorded) | +4.77 ns long, +6.33 ns short | loop report on link-35 (signoff-e10 run) |
 
-The slew row stays in `signoff/pending`. Both nets are the change's own.
-The `cfg_link` flop's buffer (a buf_4) drives the flop's load mux by
-`u_config`, 500 um away, at 0.669 ns, and a new a21oi_1 on the
-comparison's carry drives its maj3 at 0.502 ns. The sizing pass found no
-free site to the right of either for a larger size. In signoff-e6 (link-24,
-release 1.0) slew was over at 83 pins on 17 nets, and in signoff-e7
-(link-29) at 19 on 6 (`runs/eco-layout.rst`). link-34, whose sizing pass
-moved such cells left into free sites, read 6 pins on 3 nets and missed
-setup by 0.019 ns at sign-off (signoff-e9), because the pass's route
-lengthened the moved cells' nets, so it was left out.
+The slew row of `signoff/pending` went: the `cfg_link` mux's hold input,
+the worst pin of signoff-e8 at 0.669 ns, is now 16 um from its flop, and
+the a21oi that drove a maj3_4 at 0.502 ns is an a21oi_2 (link-35's records
+by net in `runs/eco-layout.rst`). In signoff-e6 (link-24, release 1.0)
+slew was over at 83 pins on 17 nets, in signoff-e7 (link-29) at 19 on 6,
+and in signoff-e8 (link-33, release 1.1) at 7 on 2.
 
-The router still takes up kept nets beside the change while it clears
-violations, and with met5 and via4 held it put one back on another's
-track: `net32935` now runs on `net28311`'s met5 wire and vias, and
-`net28311` below met5. Both are signal nets. The ECO configuration's
-`frozen.except` names exactly these two nets and says so, and every strap
-and via of the grid is still compared shape for shape. `make
-eco-frozen-report` lists each changed met5 and via4 shape with its net and
-fails on a supply net's (it passes here, and fails with one ground via
-taken out, `make eco-frozen-report-fault`). It walks the wire paths and
-does not see the router's patch shapes, which the sign-off command reads
-(signoff-e9 found one that it had missed).
+`make eco-frozen-report` lists each changed met5 and via4 shape with its
+net, the router's patch shapes included, and fails on a supply net's. It
+passes here with no net changed. `make eco-frozen-report-fault` needs it
+to fail twice, with one ground via taken out and with a met5 patch planted
+on the power net, and it does. The ECO configuration's `frozen.except`
+names only the two new flops.
 
-In the same run `make eco-scan-check` passed through all nine chains, the
-link-off proof passed (32,183 pairs) and its fault run failed as it must,
-and `make eco-bench` passed its 13 runs with latency 16.
+On the same database, in the signoff-e10 run of `make eco-signoff`, `make
+eco-scan-check` passed through all nine chains (730 to 745 flops and
+366), the link-off proof passed (32,183 pairs) and its fault run failed as
+it must, and `make eco-bench` passed its 13 runs with latency 16. `make
+eco-prove-loop` passed and its fault run failed as required at
+`a2fc62e`.
 
 ## Releases
 
@@ -259,6 +266,16 @@ eco-frozen-report with its fault run, for the ECO. `make eco-prove-loop`
 passed and its fault run failed as required at `06f83bc`, outside the
 release run. The views were written by that run; `doc/pin_order.txt` and
 the pictures were not rewritten from it.
+
+Release 1.2 is not cut. Its release run, one `make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at `abaa6b3` in a fresh
+clone with `build/` linked to an empty folder, was started and stopped in
+detailed routing: on this machine the base took 1 hour 44 minutes to its
+final database, the ECO layout 57 minutes and the ECO sign-off about 55
+minutes, more than the session had left. The ECO figures above are
+link-35's and signoff-e11's, not a release run's, and the views,
+`doc/pin_order.txt` and the pictures were not written from a release run
+of `abaa6b3`.
 
 ## Using the repository
 
