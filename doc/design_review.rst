@@ -18,8 +18,9 @@ of the testbench) or the flow step that covers it. At the commit that the
 README names, every run named here passes except the listed misses of
 findings 16 and 17, which fail where they are listed to, the loop proof passes and the
 floorplan measures 46.00%. For finding 8 the ECO revision adds its own bench
-run, faults and loop proof. Its layout (run link-35 on repair-10's database)
-is signed off (run signoff-e11);
+run, faults and loop proof. Its layout (run link-35 on repair-10's database,
+repeated to the byte as link-36 by release 1.2's run) is signed off (runs
+signoff-e11 and signoff-e12);
 on it the sign-off command's equivalence of
 the ECO netlist with the patched RTL passed, and the project's link-off
 proof passed on its routed netlist against the base netlist.
@@ -111,8 +112,8 @@ proof passed on its routed netlist against the base netlist.
        ``motion_link`` on the ECO revision (``make eco-bench``), which
        catches ten planted link faults (``make eco-faults``), among them
        the odd table select fed from the unlinked even state; on the ECO
-       layout of link-35, the sign-off command's equivalence with the
-       patched RTL (signoff-e11) and ``make eco-prove-link-off``, which
+       layout of link-35 and link-36, the sign-off command's equivalence
+       with the patched RTL (signoff-e11, signoff-e12) and ``make eco-prove-link-off``, which
        fails with the link held on (``make eco-prove-link-off-fault``).
    * - 9
      - 2.561 mm2 of macros, 0.45 mm2 of cells and 0.074 mm2 of taps on a

@@ -511,7 +511,8 @@ where the loop's cones were copied, to 168 cells and the two flops
 (``eco/eco_cones.py`` on the route-10 and route-11 databases).
 
 The measured size of the change, laid out on repair-10's database (run
-link-35, ``make eco-cell-functions``), is 244 of the 250 cells that it may
+link-35, ``make eco-cell-functions``, and release 1.2's link-36, which
+is the same layout), is 244 of the 250 cells that it may
 add, move or resize:
 
 ======================================================  =====

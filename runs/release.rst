@@ -6,27 +6,92 @@ the views first and then runs two branches side by side: the base
 revision's sign-off run and the project's checks, and the ECO revision's
 layout, views, sign-off run and checks (``make eco-signoff``). The two
 sign-off runs take turns on a lock, since with ``--record`` each writes
-``runs/signoff.csv``. It ran three times on this machine of 15 cores, at
-the flow's pinned eight threads (six for the ECO layout). The third run,
-at ``0097ff1``, is the release: one command in a fresh clone of the
-repository with ``build`` linked to an empty folder under ``/var/cache``.
-The first two are kept below as they ran.
+``runs/signoff.csv``. Each release is one such command in a fresh clone
+of the repository with ``build`` linked to an empty folder under
+``/var/cache``, at the flow's pinned eight threads (six for the ECO
+layout). The newest release comes first; for release 1.0 the command ran
+three times, and the first two tries are kept below as they ran.
 
-Release 1.2, at ``abaa6b3``: not run to the end
--------------------------------------------------
+Release 1.2, at ``60ba11a``
+---------------------------
 
 One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in
-a fresh clone of ``a2fc62e``, with ``build`` linked to an empty folder,
-started at 21:23 and was stopped at 21:39, since its ECO branch would fail
-on the pending slew row (signoff-e10, ``runs/eco-layout.rst``). A second,
-in a fresh clone of ``abaa6b3``, started at 21:39 and was stopped at
-22:27 in the base's detailed routing (place-10, at global routing by
-22:05): on this machine the base had taken 1 hour 44 minutes to its final
-database that evening, link-35's layout and sizing 57 minutes and
-``make eco-signoff`` on it (signoff-e10) about 55 minutes, of which the
-sign-off command's DRC check took 49, more than the session had left. Release 1.2 is
-therefore not cut; the ECO revision's sign-off figures are signoff-e11's,
-on link-35's database, in the working checkout.
+a fresh clone of ``60ba11a``, ``build`` linked to an empty folder under
+``/var/cache``, on this machine of 15 cores at the flow's pinned eight
+threads (six for the ECO layout), on 2026-12-23. It started at 00:01 and ended
+``signoff: every step passed`` at 03:42 (3 hours 41 minutes). Synthesis to the end of detailed
+routing took 75 minutes (detailed routing 49), the three repair passes 39
+and the views 6. Two tries before it, at ``a2fc62e`` and ``abaa6b3``, were
+stopped (the first because it kept the stale pending row, the second for
+the session's time) and their folders emptied. The commit after
+``abaa6b3``, ``60ba11a``, changes only how the Liberty views are written
+(below); nothing that the stages or the sign-off runs read.
+
+The base stages repeated release 1.1's lines (place-11, cts-22, route-14,
+repair-12)::
+
+    floorplan: utilization 45.95% (target 46% +/- 1)
+    cts: after repair, setup WNS 0.243 ns TNS 0.000 ns (ss), hold WNS 0.356 ns (ss) 0.095 ns (ff)
+    5_1_global_route: setup WNS 0.050 ns TNS 0.000 ns (ss), hold WNS 0.350 ns (ss) 0.054 ns (ff)
+    route: 0 router violations
+    5_3_repair: 61 cells changed, 154 nets changed, 2215 nets within 10.0 um of them
+    5_4_repair: 6 cells changed, 12 nets changed, 63 nets within 0 um of them
+    5_5_repair: 0 cells changed, 0 nets changed, 0 nets within 0 um of them
+
+Its final DEF, netlist, abstract, Liberty views and SDC files are equal,
+date lines aside, to those that ``make finish`` and ``make liberty sdc``
+wrote from repair-11's rebuild at ``25dafa3`` with the view scripts of
+``60ba11a``. The base branch's sign-off run (signoff-14) ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and left the ``kangaroo_tnr`` rows of ``runs/signoff.csv`` without a
+change, so signoff-13's figures stand for it. The branch passed
+FOUR-STATE, the bench's 12 runs, the clock report, SCAN PASS through nine
+chains of 730 to 744 and 365 flops, the derate check, the placed-design
+check and the loop report (+6.191 ns long, +6.349 ns short at ss).
+
+The ECO branch laid the revision out with the committed stage (link-36,
+53 minutes). Its 142 ``eco:`` lines are link-35's, and its final DEF and
+netlist are link-35's to the byte, so the walk of a flop's load logic as
+one procedure (``a2fc62e``) found the same cells::
+
+    eco: before routing, cells added 240, removed 0, resized 2, moved 2; antenna diodes added 0
+    eco: after sizing, cells added 240, removed 0, resized 2, moved 2; antenna diodes added 110
+
+Its sign-off run (signoff-e12, ``--record``) ended::
+
+    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and left the ECO rows of ``runs/signoff.csv`` without a change, so its
+figures are signoff-e11's to the digit: setup at ss +0.123 ns, hold at ff
++0.074 ns, shift setup +4.35 ns and hold +0.074 ns, no slew or
+capacitance miss (worst slew at ss 0.473 ns, a base SRAM address pin),
+clock slew 141.1 ps at tt, IR drop 0.55%, DRC clean (its check took 42
+minutes), LVS pass, no antenna net, the frozen check passing with only the
+two new flops excepted, and 46,918 cells at 48.72%.
+
+On the same database the branch passed ``make eco-scan-check`` (chains of
+730 to 745 and 366 flops), ``make eco-prove-link-off`` (32,183 pairs)
+with its fault run failing as it must (9 of 32,183 pairs unproven), the
+loop report (+4.766 ns long, +6.331 ns short at ss), ``make
+eco-cell-functions`` (240 added, 2 resized, 2 moved, 0 removed, all in
+the rows), ``make eco-frozen-report`` (no net changed on met5 or via4)
+with both fault runs failing (a ground via taken out, a met5 patch on
+the power net), and ``make eco-bench``'s 13 runs at latency 16 for every pair.
+
+``make image-cells``, ``make image`` and ``make pin-order`` in the same
+clone, on the run's base database, wrote ``runs/layout_cells.png``,
+``runs/layout_routed.png`` and ``doc/pin_order.txt`` equal to the
+committed files. ``make eco-prove-loop`` is not part of the run; run in
+the same clone after it, it passed in 52 s and ``make
+eco-prove-loop-fault`` failed as it must.
+
+The commit ``60ba11a`` writes each Liberty view without the constraints'
+driving cell, which ``write_timing_model`` had counted into every clock
+arc (``doc/integration.rst``, section Views); the SDC files keep it. The
+base's views therefore differ from release 1.1's in their arc values and
+in nothing else; no sign-off run reads them.
 
 Release 1.1, at ``06f83bc``
 ---------------------------

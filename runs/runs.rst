@@ -12,7 +12,8 @@ flow settings changed, make redid synthesis, floorplan and placement, which
 gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
-and from link-25 on of 2026-12-22 (repair-11 on of the evening). The ECO trials stopped before routing
+from link-25 on of 2026-12-22 (repair-11 on of the evening), and from
+place-11 on of 2026-12-23. The ECO trials stopped before routing
 (``ECO_STOP=placed``).
 The ECO sizing runs give the worst setup and hold on the laid-out
 database's own extraction after sizing, before their route.
@@ -143,6 +144,13 @@ link-35     a2fc62e+   ECO layout    +0.123    --        +0.076    --        0  
 signoff-e10 a2fc62e+   ECO sign-off  +0.123    0.000     +0.074    --        0       FAIL, pending row only
 signoff-e11 abaa6b3+   ECO sign-off  +0.123    0.000     +0.074    --        0       PASS, 46,918, 48.72%
 place-10    abaa6b3    flow          --        --        --        --        --      release try, stopped
+place-11    60ba11a    placement     +0.022    --        --        0         --      release 1.2, as place-9
+cts-22      60ba11a    tree          +0.243    0.000     +0.095    --        --      as cts-21
+route-14    60ba11a    routed        +0.050    0.000     +0.054    0         0       as route-13
+repair-12   60ba11a    repair        +0.341    0.000     +0.076    --        0       as repair-11
+signoff-14  60ba11a    sign-off      +0.341    0.000     +0.076    --        0       PASS, 46,568, 48.69%
+link-36     60ba11a    ECO layout    +0.123    --        +0.076    --        0       as link-35, to the byte
+signoff-e12 60ba11a    ECO sign-off  +0.123    0.000     +0.074    --        0       PASS, 46,918, 48.72%
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -186,10 +194,11 @@ Records
 - ``release.rst``: ``make signoff`` from an empty build folder (place-7 to
   repair-8, signoff-10 and link-21 at its first try; repair-9, signoff-11,
   signoff-12, link-22 and signoff-e4 at its second; place-9 to signoff-e6,
-  the release run, at its third)
+  the release run, at its third); release 1.1's run, release 1.2's tries
+  (place-10) and its run (place-11 to signoff-e12)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
 signoff-13 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
-the worst setup path of signoff-e11, each cut from the sign-off command's
+the worst setup path of signoff-e11 (signoff-e12's is the same), each cut from the sign-off command's
 timing reports.

@@ -14,7 +14,8 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `repair-10`): the four
+The picture shows the cells of the final database (run `repair-10`, and
+written again to the byte from repair-12 in release 1.2's run): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -31,20 +32,23 @@ found. Latency stayed 16 clocks (`doc/interface.rst`). The block now
 synthesizes to 31,334 cells, and the floorplan derives a core of 3,760.04
 by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
 
-The base revision is **signed off**: `SIGNOFF PASS kangaroo_tnr` (run
-signoff-13, release 1.0, repeated by release 1.1's release run; a
-rebuild by `make finish` at `25dafa3`, repair-11, repeated its stages).
-The ECO revision is **signed off** as well: `SIGNOFF PASS
-kangaroo_tnr_eco` on its layout link-35 (run signoff-e11, with the
-configuration of `abaa6b3`, below). Release 1.2 is not cut yet: its
-release run from an empty build folder has not been run to the end
-(section Releases).
+Release 1.2 is commit `60ba11a`, and both revisions are **signed off**
+there. One `make signoff SIGNOFF_FLAGS=--record
+ECO_SIGNOFF_FLAGS=--record` at that commit, from a fresh clone with
+`build/` linked to an empty folder, ended `SIGNOFF PASS kangaroo_tnr`
+(signoff-14, repeating release 1.0's signoff-13) and `SIGNOFF PASS
+kangaroo_tnr_eco` (signoff-e12 on link-36, which is link-35 to the byte)
+(section Releases, `runs/release.rst`). Nothing of either revision is open
+but the two listed misses below.
 
 ### Base revision
 
 Every figure below comes from one `make signoff` at `0097ff1`, run in a
 fresh clone of the repository with `build/` linked to an empty folder
-(`runs/release.rst`). It built synthesis to detailed routing (place-9,
+(`runs/release.rst`), and release 1.2's run at `60ba11a` repeated each of
+them (place-11 to repair-12, signoff-14: the same stage lines, a final DEF,
+netlist and abstract equal to the byte to those that `make finish` rebuilt
+at `25dafa3`, and the base rows of `runs/signoff.csv` unchanged). It built synthesis to detailed routing (place-9,
 cts-21, route-13), the three passes of the post-route repair (repair-10)
 and the views, and then ran the base's sign-off and checks beside the ECO
 revision's layout and sign-off. Every stage repeated the runs of the
@@ -105,7 +109,7 @@ its twelve runs, coverage and mutants, the motion loop, prefetch FIFO,
 clock gate and reorder proofs, the four-state reset check, the SRAM derate
 check, the clock report, the constraints, the flow to GDS that `make`
 runs, the base revision's sign-off (signoff-13), the ECO revision's
-function, layout and sign-off (signoff-e11), and the integration notes
+function, layout and sign-off (signoff-e12, release 1.2), and the integration notes
 (`doc/integration.rst`). Open: the listed misses.
 
 Two cases that the RTL gets wrong remain open as listed misses (findings
@@ -170,37 +174,39 @@ extraction and takes only sizes that fit on a cell's own sites, with the
 cell's new drivers where they need it, so that no cell moves after the
 route (`runs/eco-layout.rst`, link-35).
 
-Every figure below comes from link-35 and its sign-off run. link-35 is
-the layout stage of `a2fc62e` (run before that commit moved the walk of a
-flop's load logic into one procedure, which finds the same cells) on the
-base database that `make finish` rebuilt at `25dafa3`, whose stages
-repeated release 1.1's line for line. It took 244 of the 250 cells (240
-added, 2 resized, 2 moved, none removed) and routed to no violation and
-no antenna net with 110 diodes. `make eco-cell-functions` gives them by
-function: 138 for the two knee comparisons, 14 for the link gating and
-selects, 4 for the register and its copy, 13 inverters around the nets
-that the selects take over, 64 buffers and repeaters, 7 timing repair
-buffers and 4 base cells. Its first sign-off run (signoff-e10) failed only
-on the pending slew row, since nothing was left under it; with the row
-gone at `abaa6b3`, `signoff run signoff/kangaroo_tnr_eco.toml --record`
-on the same database (signoff-e11) ended:
+Every figure below comes from release 1.2's run at `60ba11a`: its layout
+link-36 and its sign-off run signoff-e12. link-36 is the committed layout
+stage on the base database of the same run; its log lines, final DEF and
+netlist are those of link-35 (the trial of the evening before, on the
+base that `make finish` rebuilt at `25dafa3`) to the byte. It took 244 of
+the 250 cells (240 added, 2 resized, 2 moved, none removed) and routed to
+no violation and no antenna net with 110 diodes. `make eco-cell-functions`
+gives them by function: 138 for the two knee comparisons, 14 for the link
+gating and selects, 4 for the register and its copy, 13 inverters around
+the nets that the selects take over, 64 buffers and repeaters, 7 timing
+repair buffers and 4 base cells. The trial's first sign-off run
+(signoff-e10) failed only on the pending slew row, since nothing was left
+under it, and the row went at `abaa6b3`. `signoff run
+signoff/kangaroo_tnr_eco.toml --record` in the release run (signoff-e12)
+ended as signoff-e11 had on link-35, and left the ECO rows of
+`runs/signoff.csv` unchanged:
 
     SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 | target (ECO revision) | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.123 ns (+0.111 ns in signoff-e8) | signoff-e11 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns | signoff-e11 |
-| shift mode at 50 ns | slack >= 0 | setup +4.35 ns, hold +0.074 ns | signoff-e11 |
-| latency | exactly 16 clocks | 16 for every pair | signoff-e11, `make eco-bench` |
-| cells added, moved and resized | at most 250 | 240 + 2 + 2 = 244, none removed | link-35, signoff-e11 |
-| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; no met5 or via4 shape changed, and no signal net is excepted | signoff-e11, `make eco-frozen-report` |
-| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.473 ns, a base SRAM address pin (0.669 ns on a new net in signoff-e8) | signoff-e11 |
-| clock slew at tt | <= 150 ps | 141.1 ps | signoff-e11 |
-| static IR drop | <= 3% per rail | 0.55% (9.8 mV) | signoff-e11 |
-| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e11 |
-| cells, utilization | (recorded) | 46,918 at 48.72%, 117.5 mW | signoff-e11 |
-| motion loops, setup at ss | (recorded) | +4.77 ns long, +6.33 ns short | loop report on link-35 (signoff-e10 run) |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.123 ns (+0.111 ns in signoff-e8) | signoff-e12 |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns | signoff-e12 |
+| shift mode at 50 ns | slack >= 0 | setup +4.35 ns, hold +0.074 ns | signoff-e12 |
+| latency | exactly 16 clocks | 16 for every pair | signoff-e12, `make eco-bench` |
+| cells added, moved and resized | at most 250 | 240 + 2 + 2 = 244, none removed | link-36, signoff-e12 |
+| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; no met5 or via4 shape changed, and no signal net is excepted | signoff-e12, `make eco-frozen-report` |
+| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.473 ns, a base SRAM address pin (0.669 ns on a new net in signoff-e8) | signoff-e12 |
+| clock slew at tt | <= 150 ps | 141.1 ps | signoff-e12 |
+| static IR drop | <= 3% per rail | 0.55% (9.8 mV) | signoff-e12 |
+| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e12 |
+| cells, utilization | (recorded) | 46,918 at 48.72%, 117.5 mW | signoff-e12 |
+| motion loops, setup at ss | (recorded) | +4.77 ns long, +6.33 ns short | loop report on link-36 (release 1.2 run) |
 
 The slew row of `signoff/pending` went: the `cfg_link` mux's hold input,
 the worst pin of signoff-e8 at 0.669 ns, is now 16 um from its flop, and
@@ -216,12 +222,13 @@ to fail twice, with one ground via taken out and with a met5 patch planted
 on the power net, and it does. The ECO configuration's `frozen.except`
 names only the two new flops.
 
-On the same database, in the signoff-e10 run of `make eco-signoff`, `make
+On the same database, in release 1.2's run of `make eco-signoff`, `make
 eco-scan-check` passed through all nine chains (730 to 745 flops and
 366), the link-off proof passed (32,183 pairs) and its fault run failed as
-it must, and `make eco-bench` passed its 13 runs with latency 16. `make
-eco-prove-loop` passed and its fault run failed as required at
-`a2fc62e`.
+it must (9 pairs unproven), `make eco-frozen-report` passed with both its
+fault runs failing, and `make eco-bench` passed its 13 runs with latency
+16. `make eco-prove-loop` passed and `make eco-prove-loop-fault` failed as
+required, in the same clone after the run.
 
 ## Releases
 
@@ -267,15 +274,30 @@ passed and its fault run failed as required at `06f83bc`, outside the
 release run. The views were written by that run; `doc/pin_order.txt` and
 the pictures were not rewritten from it.
 
-Release 1.2 is not cut. Its release run, one `make signoff
-SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at `abaa6b3` in a fresh
-clone with `build/` linked to an empty folder, was started and stopped in
-detailed routing: on this machine the base took 1 hour 44 minutes to its
-final database, the ECO layout 57 minutes and the ECO sign-off about 55
-minutes, more than the session had left. The ECO figures above are
-link-35's and signoff-e11's, not a release run's, and the views,
-`doc/pin_order.txt` and the pictures were not written from a release run
-of `abaa6b3`.
+Release 1.2 is commit `60ba11a`. One `make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at that commit, in a
+fresh clone with `build/` linked to an empty folder, ran synthesis to the
+views in 2 hours and ended `signoff: every step passed` after 3 hours 41
+minutes (`runs/release.rst`):
+
+- Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`
+  (signoff-14 on repair-12's database). Every stage line repeated
+  release 1.1's, and the `--record` run left the base rows of
+  `runs/signoff.csv` unchanged, so the base figures above stand for it.
+- ECO revision: **signed off**, `SIGNOFF PASS kangaroo_tnr_eco: 30
+  passed` (signoff-e12 on link-36's database, which is link-35's), with
+  the figures of the ECO table above.
+
+Nothing of either revision is open but the two listed misses of the RTL
+(section Base revision). The run's checks on both databases passed as
+the two revisions' sections say. The views of both revisions were written
+by the run; from `60ba11a` on, each Liberty view leaves the constraints'
+driving cell out, since `write_timing_model` counted it into every clock
+arc (57 ps of clock-to-output at ff, 154 to 159 ps at ss;
+`doc/integration.rst`, section Views). `make pin-order`, `make image-cells`
+and `make image` on the run's base database wrote `doc/pin_order.txt`
+and the two pictures equal to the committed files. The ECO revision has
+no picture of its own.
 
 ## Using the repository
 
