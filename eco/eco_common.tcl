@@ -24,6 +24,32 @@ proc cell_sizes {} {
     return [dict map {family list} $sizes {lsort -integer -index 0 $list}]
 }
 
+# Worst slew at ss on the input pins of a net
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Worst slew at ss on the loads of a cell's outputs
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set worst [expr {max($worst, [net_slew [$iterm getNet]])}]
+        }
+    }
+    return $worst
+}
+
 # Count the cells added, removed, resized and moved against the base
 # A resized cell that also moved counts twice, as the sign-off figures do.
 # Antenna diodes are counted apart, as sign-off's frozen check does: its

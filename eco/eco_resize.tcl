@@ -59,36 +59,6 @@ proc report_state {when} {
 report_state "laid out"
 report_check_types -max_slew -violators > $report_dir/${tag}_before.txt
 
-# The worst slew at ss on the input pins of a net
-proc net_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin ne ""} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    return $worst
-}
-proc output_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    return $nets
-}
-proc inst_slew {inst} {
-    set worst 0.0
-    foreach net [output_nets $inst] {
-        set worst [expr {max($worst, [net_slew $net])}]
-    }
-    return $worst
-}
 proc banned {master} {
     global dont_use
     foreach pattern $dont_use {
@@ -273,7 +243,7 @@ set grown {}
 for {set round 1} {$round <= 4} {incr round} {
     set swapped 0
     foreach inst $new_cells {
-        set slew [inst_slew $inst]
+        set slew [load_slew $inst]
         if {$slew <= $eco_routed_slew_target} {
             continue
         }
@@ -289,7 +259,7 @@ for {set round 1} {$round <= 4} {incr round} {
                 dict set grown $inst 1
                 incr swapped
                 puts [format "%s: new cell %s from %s to %s, its net at %.3f ns (ss), now %.3f ns" $tag [$inst getName] \
-                    $from [$master getName] $slew [inst_slew $inst]]
+                    $from [$master getName] $slew [load_slew $inst]]
             } else {
                 puts [format "%s: new cell %s kept at %s, since %s would cost slack" $tag [$inst getName] $from [$master getName]]
             }
@@ -400,7 +370,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         if {![try_master $inst $master]} {
             continue
         }
-        set now [inst_slew $inst]
+        set now [load_slew $inst]
         if {$now <= $eco_routed_slew_target} {
             set chosen $master
             break
@@ -422,7 +392,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     puts [format "%s: base cell %s from %s to %s, its net at %.3f ns (ss), now %.3f ns" $tag $name [$from getName] \
-        [$chosen getName] $slew [inst_slew $inst]]
+        [$chosen getName] $slew [load_slew $inst]]
 }
 puts "$tag: [llength $base_sized] of [llength $candidates] base drivers sized up"
 report_state "sized"

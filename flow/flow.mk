@@ -164,20 +164,20 @@ $(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/config_route.tc
 # With both corners loaded, the fast view would take the slow clock-to-output.
 # The Liberty leaves the ports' driving cell out, and the SDC keeps it, so
 # each is written in a session of its own (flow/timing_view.tcl).
-$(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+$(FLOW_DIR)/kangaroo_tnr_ss_100C_1v60.lib: flow/timing_view.tcl flow/view_driving_cell.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
 	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=func VIEW_WRITE=liberty $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_func.log
 
-$(FLOW_DIR)/6_final_func.sdc: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+$(FLOW_DIR)/6_final_func.sdc: flow/timing_view.tcl flow/view_driving_cell.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
 	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=func VIEW_WRITE=sdc $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_func_sdc.log
 
-$(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_fast.spef
+$(FLOW_DIR)/kangaroo_tnr_ff_n40C_1v95.lib: flow/timing_view.tcl flow/view_driving_cell.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_fast.spef
 	set -o pipefail; VIEW_CORNER=fast VIEW_MODE=func VIEW_WRITE=liberty $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_fast_func.log
 
 # Typical corner, extracted and written in a session of its own
-$(FLOW_DIR)/kangaroo_tnr_tt_025C_1v80.lib $(FLOW_DIR)/6_final_typical.spef &: flow/typical_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/kangaroo_tnr_tt_025C_1v80.lib $(FLOW_DIR)/6_final_typical.spef &: flow/typical_view.tcl flow/view_driving_cell.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final.odb
 	set -o pipefail; $(FLOW_OPENROAD) flow/typical_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_typical.log
 
-$(FLOW_DIR)/6_final_shift.sdc: flow/timing_view.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
+$(FLOW_DIR)/6_final_shift.sdc: flow/timing_view.tcl flow/view_driving_cell.tcl flow/config_route.tcl $(FLOW_SDC) $(FLOW_DIR)/6_final_slow.spef
 	set -o pipefail; VIEW_CORNER=slow VIEW_MODE=shift VIEW_WRITE=sdc $(FLOW_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(FLOW_LOGS)/6_view_slow_shift.log
 
 # GDS, streamed by KLayout from the final DEF

@@ -6,6 +6,7 @@
 source flow/config.tcl
 source flow/config_late.tcl
 source flow/config_route.tcl
+source flow/view_driving_cell.tcl
 set_thread_count $threads
 read_lef $tech_lef
 read_lef $cell_lef
@@ -29,20 +30,12 @@ file rename -force $flow_dir/6_final_typical.spef.tmp $flow_dir/6_final_typical.
 read_spef $flow_dir/6_final_typical.spef
 
 # Write the Liberty of the functional mode on the built tree
-# without the ports' driving cell, as flow/timing_view.tcl says why
-rename set_driving_cell ::view_set_driving_cell
-proc set_driving_cell {args} {
-    puts "typical_view: set_driving_cell left out of the Liberty session"
-    incr ::driving_cells_left_out
-}
-set ::driving_cells_left_out 0
+# without the ports' driving cell
+leave_out_driving_cells typical_view
 set ::clock_tree_built 1
 source constraints/func.sdc
 source constraints/kangaroo_tnr.sdc
-if {$::driving_cells_left_out == 0} {
-    puts "typical_view: error: no set_driving_cell read, so none was left out"
-    exit 1
-}
+check_driving_cells_left_out typical_view
 puts [format "typical_view: func mode at typical, setup WNS %.3f ns, hold WNS %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 write_timing_model -library_name ${design}_tt_025C_1v80 -cell_name $design $flow_dir/${design}_tt_025C_1v80.lib
