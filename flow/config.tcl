@@ -44,6 +44,10 @@ set scan_chains {pix_clk 8 pclk 1}
 # Floorplan
 set core_width 3760.0
 set target_utilization 0.46
+# The core height is held at the released outline, which the first
+# synthesis sized for the target. A larger netlist raises the utilization,
+# which must stay within the tolerance.
+set core_height 1710.88
 set utilization_tolerance 0.01
 set strip_height 120.0
 set channel_width 60.0

@@ -35,7 +35,7 @@ set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization
+# Size the core against the target utilization
 # Taps take one tap cell in every two tap distances of row, and there are
 # no rows under the SRAMs and their halos.
 set site_master [$db findMaster $tap_cell]
@@ -44,8 +44,10 @@ set row_height [expr {[[$site_master getSite] getHeight] / double($dbu)}]
 set tap_density [expr {[$site_master getWidth] / double($dbu) / (2.0 * $tap_distance)}]
 set rowless [expr {[llength $macros] * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
 set width [expr {ceil($core_width / $site_width) * $site_width}]
-set height [expr {($cell_area + $macro_area - $tap_density * $rowless) / ($width * ($target_utilization - $tap_density))}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set sized [expr {($cell_area + $macro_area - $tap_density * $rowless) / ($width * ($target_utilization - $tap_density))}]
+set sized [expr {ceil($sized / $row_height) * $row_height}]
+set height [expr {round($core_height / $row_height) * $row_height}]
+puts [format "floorplan: the target sizes the core %.2f um high, the outline holds it at %.2f um" $sized $height]
 set bands [expr {2 * $strip_height + 2 * ($macro_height + 2 * $macro_halo)}]
 if {$height < $bands} {
     error [format "floorplan: a core of %.1f um leaves no logic band (strips and macro rows need %.1f um)" $height $bands]
