@@ -59,7 +59,6 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
-      "+test=slots",
       "+test=config_frames",
       "+test=pix_reset",
       "+test=apb_reset",
@@ -68,7 +67,8 @@
       "+test=history_start",
       "+test=random",
       "+test=missing_rows",
-      "+test=history_restart"
+      "+test=history_restart",
+      "+test=read_ahead_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,22 +8,21 @@ review of the specification, after the first layout, read the requirements
 and the architecture again and gave five more cases (findings 10 to 14).
 Finding 15 came from a directed probe of short long rows during the
 mutant work. Findings 16 and 17 came from probes of short rows at stagger 1
-after finding 15. Both are open. The RTL fails them, and their cases are
-listed misses, which ``make bench-misses`` expects to fail. Each
-was run as a directed test or a timing check on the design as it stood.
-Findings 10 to 12 were already handled by the specification and passed
-unchanged; findings 13 and 14 failed and were fixed. Every fault is fixed in
-the specification. The last column names the test run (``+test=NAME``
-of the testbench) or the flow step that covers it. At the commit that the
-README names, every run named here passes except the listed misses of
-findings 16 and 17, which fail where they are listed to, the loop proof passes and the
-floorplan measures 46.00%. For finding 8 the ECO revision adds its own bench
-run, faults and loop proof. Its layout (run link-35 on repair-10's database,
-repeated to the byte as link-36 by release 1.2's run) is signed off (runs
-signoff-e11 and signoff-e12);
-on it the sign-off command's equivalence of
-the ECO netlist with the patched RTL passed, and the project's link-off
-proof passed on its routed netlist against the base netlist.
+after finding 15, and were kept as failing bench cases until the row reorder
+was changed for them. While that RTL was drafted, its new text in the
+specification (Ring writes and read-ahead) was reviewed against the
+interface's sections Gaps and row lengths and Ring order by a reviewer with
+no part in it, working cases at the limits. That review gave findings 18 to
+21, and three wording faults that were fixed in the text (the zero words of
+one-beat rows across a frame start, the state after a pixel side reset, and
+which start beat issues a row's word 3). The text was fixed, and the RTL
+checked against it, before the RTL was committed. Each finding was run as a
+directed test, a timing check or a model run on the design as it stood. Findings 10 to 12 were
+already handled by the specification and passed unchanged; findings 13 and
+14 failed and were fixed. Every fault is fixed in the specification. The
+last column names the test run (``+test=NAME`` of the testbench) or the
+flow step that covers it. The ECO revision adds its own bench run, faults
+and loop proof for finding 8.
 
 .. list-table::
    :header-rows: 1
@@ -199,34 +198,74 @@ proof passed on its routed netlist against the base netlist.
        S(2) reads ring slot 2, which L(2) filled in full long before, but
        its pairs from position 2 on carry stale long pixels.
      - low
-     - Open. The buffer that reads ahead the next short row's slot is
-       emptied and given that slot only at the start beat of the short row
-       before it. It gets the SRAM read port only in clocks where that row's
-       own buffer does not refill, and its first word takes 4 clocks from
-       issue to buffer. In a sweep at stagger 1, 2 and 4, S(n+1) failed
-       whenever it started fewer than 5 + P clocks after S(n), P being the
-       words that S(n) used up (0 for 1 beat, 3 for 4, 6 for 8). No S(n) of
-       10 or more beats failed. A fix must have the next slot's first words
-       in the buffer by the next short row's start beat however short the
-       rows between, for example with a third buffer that reads two short
-       rows ahead, or with the first group of each slot held in flops.
-     - ``read_ahead_late``, a listed miss in ``tests/misses``. ``make
-       bench-misses`` expects it to fail within S(2)'s merged pairs (840 to
-       903), and it fails at pair 842.
+     - The first group of every slot (words 0 to 2) is kept in flops, so a
+       short row takes pairs 0 to 3 without a read, and the read port goes
+       to the starting row's buffer in its start beat's clock and to the
+       current row's buffer in the clocks of its pairs (specification,
+       Ring writes and read-ahead). Before, the next slot's buffer was
+       given its slot only at the previous short row's start beat and
+       needed 5 + P clocks, P being the words the previous row used. A
+       third buffer was rejected, since short rows can start two to four
+       clocks apart.
+     - ``read_ahead_late`` and ``read_ahead_sweep`` (stagger 1, 2 and 4,
+       S(n) of 1 to 10 beats, 0 to 6 idle clocks, with and without the long
+       row between), bit exact. The released RTL fails both, at pairs 842
+       and 61.
    * - 17
      - Stagger 1, 128 pixels. Long row L(0) of 9 beats ends one pair into a
        group, and L(1) of 1 beat follows at once. The full-length S(0)
        should see long pixels of 0 at pairs 9 to 11, but pair 9 carries the
        previous frame's pixels.
      - low
-     - Open. A long row that ends inside a group writes its part-filled word
-       at once and leaves the group's zero words pending. Their count and
-       address are kept once for the whole ring, and they are written only
-       in clocks without a packed word. When the next long row ends inside
-       its own group first, its part-filled word overwrites them, and the
-       zero words are never written. A fix needs the pending zero words kept
-       for each slot, or written before the next part-filled word replaces
-       them, with the read-ahead waiting behind each slot's pending zeros.
-     - ``zero_words_lost``, a listed miss in ``tests/misses``. ``make
-       bench-misses`` expects it to fail within S(0)'s merged pairs (768 to
-       831), and it fails at pair 777.
+     - Pending zero words are kept for each slot (words 1 and 2 straight in
+       the first group's flops, words 4 and 5 in a mask, one further group
+       in a record), each SRAM writes its own slot's zeros when the packer
+       leaves its port free, and a read waits behind its slot's pending zeros.
+       Before, one record served the whole ring and the next part-filled
+       word replaced it.
+     - ``zero_words_lost`` and the frame starts of ``read_ahead_sweep``
+       (long rows of 1 to 10 beats ending inside a group back to back),
+       bit exact. The released RTL fails ``zero_words_lost`` at pair 777.
+   * - 18
+     - Stagger 0, or stagger 4 across a frame start. The next row's buffer
+       reads words 3 to 7 of its slot at the current short row's start
+       beat, and the long row of that slot arrives afterwards. The review of
+       the read-ahead text found that the text let the buffer keep the old
+       words.
+     - high
+     - The text now says what the RTL does: a long row that starts writing
+       the next row's slot empties that buffer, and its reads wait behind
+       that row's writer.
+     - ``gaps`` (stagger 0) and the stagger 0 and resent-row frames of
+       ``read_ahead_sweep``, bit exact.
+   * - 19
+     - FRAME_HEIGHT 7, or the last short rows of a frame missing. At the
+       last short row's start the next slot is n mod 5, but the new frame's
+       S(0) reads slot 0. The text did not say what a frame start does.
+     - high
+     - The text now says what the RTL does: a frame start empties the next
+       row's buffer and points it at slot 0, and a pixel side reset empties
+       both buffers and clears the pending zeros.
+     - ``missing_rows``, ``pix_reset`` and the frame-start frames of
+       ``read_ahead_sweep``, bit exact.
+   * - 20
+     - A long row of 1 beat, 6 idle clocks, then a short row whose start
+       beat cuts it. The interface counted g from the long row's last
+       beat (B + g = 7, specified), while the model ends a cut row in the
+       clock before the start beat (g = 0) and refuses the case. The
+       part-filled word of a cut row is written only when the start beat
+       shows that the row has ended.
+     - medium
+     - The model was right by the packer's rule, and the interface (Gaps
+       and row lengths) now counts g of a cut row from the clock before
+       the start beat.
+     - The model, which refuses a case that compares such pixels.
+   * - 21
+     - A long row of 5 beats, then a repeated short row that reads its slot
+       2 clocks later (B + g = 5), then S(1) reading the same slot. The
+       interface left only the first short row unspecified, and the model
+       gives up the slot until a long row writes it again.
+     - medium
+     - The interface now gives up every later short row that reads the
+       slot before a long row writes it again, as the model does.
+     - The model, which refuses a case that compares such pixels.

@@ -234,9 +234,12 @@ reach the ring read no earlier than 7 clocks after its start beat. Let the
 long row last written into the slot that a short row reads (see
 `Ring order`_) have B beats, and let g clocks lie between its last beat and
 the short row's start beat (g is 0 when the start beat follows at once).
-When B + g is less than 7, the long pixels of that short row are
-unspecified. A long row of ROW_WIDTH/2 beats always meets this limit, and a
-shorter one has already set STATUS bit 5.
+For a long row that a start beat ends, g counts from the clock before that
+start beat, whatever gap came before it. When B + g is less than 7, the long
+pixels of that short row are unspecified, and so are those of every later
+short row that reads the slot before a long row writes it again. A long row
+of ROW_WIDTH/2 beats always meets this limit, and a shorter one has already
+set STATUS bit 5.
 
 A start beat inside an open row ends the open row at its last beat and starts
 a new one. No pair of the ended row carries ``mrg_out_end``, because its last

@@ -20,11 +20,12 @@ stagger of ``d`` rows the input order is L(r+d), S(r), L(r+d+1), S(r+1), so at
 most ``d`` + 1 long rows are held and five slots cover ``d`` up to 4.
 
 When a short row streams in, the long row of the same index is read from its
-slot in lockstep. The slot of the next short row is known when the previous
-short row ends, so its first words are read ahead into a small buffer beside
-the long filter and the buffer is kept topped up. The ring read is therefore
-off the latency path. Likewise the prefetch FIFOs keep their head words at the
-filters.
+slot in lockstep. The first group of every slot is also kept in flops, so a
+short row's first four pairs need no SRAM read. The slot of the next short
+row is known when the current one starts, so its later words are read ahead
+into a small buffer beside the long filter, and the buffer is kept topped up.
+The ring read is therefore off the latency path. Likewise the prefetch FIFOs
+keep their head words at the filters.
 
 Both exposures are filtered at once by two ``temporal_filter`` instances, one
 per exposure, with two pixel lanes each (lane 0 takes the even pixel of a pair,
@@ -200,6 +201,81 @@ concatenated as ``{p7, ..., p0}`` (``p0`` in bits 11:0) and stored as words
 ends inside a group writes the group with its missing pairs as zero. Words
 beyond a row's end keep what the slot held before.
 
+Ring writes and read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clocks here are those of the ring, which takes each long pair one clock after
+the west pin registers. The packer writes word ``3j`` of a row in the clock of
+its pair ``4j+1``, word ``3j+1`` in that of pair ``4j+2`` and word ``3j+2`` in
+that of pair ``4j+3``, so the clock of pair ``4j`` writes nothing of the row.
+A row that ends inside a group writes its part-filled word in the clock after
+its last pair, or in the clock of the start beat that cuts it. The zero words
+that complete the group (two when the row ends one pair into the group, one
+when it ends two pairs in) are then pending for the row's slot. A packed word
+of a later row to the same address cancels the pending zero there. Each SRAM
+writes its own slot's pending zeros in any clock in which the packer does not
+write that slot, so in normal order within a frame they are written in the two
+clocks after the part-filled word, even when every row is one beat long. A
+read issued in the clock after a write sees the new word.
+
+Words 0 to 2 of every slot, the first group, are also kept in flops, written
+together with the SRAM, and the SRAM's copy of them is never read. Zeros in
+words 1 and 2 go straight into the flops. Each slot holds its other pending
+zeros as a mask over words 4 and 5 and one record of a group beyond them
+(the address of its first zero word and two mask bits), and the record is
+written first. A row leaves zeros while an earlier row of the same slot still
+has some pending only when it starts at most one clock after that row's
+part-filled word and has at most eight beats. A longer row has two clocks
+without a packed word before its own part-filled word (at pairs 4 and 8),
+which empty the record. Its zeros therefore lie in words 1 to 5, and the
+record never has to hold two groups.
+
+A short row takes its pairs 0 to 3 from the first group's flops, so its start
+beat needs nothing read ahead. Two word buffers of five words read words 3
+onward, and a word takes four clocks from issue to buffer. One buffer serves
+the current short row. The other reads the slot of the next short row, and is
+emptied when the current row starts, when a frame starts (it then reads slot
+0), and when a long row starts writing its slot, so that it reads only
+behind that row's writer. A read waits while the writer of its slot has not
+yet passed its address, and while its address holds a pending zero, so that
+no word is written and read in one clock.
+
+Both buffers share one read port. In a clock in which the current row takes
+a pair, the current row's buffer reads first. In every other clock the
+buffer of the row that starts next reads first, and in a start beat's clock
+that is the buffer of the row that starts there. Word ``w`` of a row is used
+at pair ``w + floor(w/3)``, so its word 3 must be issued in the clock of its
+start beat and words 4 and 5 in the clocks of its pairs 1 and 2. The two
+rules give this with nothing issued before the start beat, however short the
+rows before it. After ``pix_rst_n`` both buffers are empty and no zero is
+pending. The first group's flops have no reset, like the SRAM, because the
+ring keeps its contents.
+
+================================================  =============  ==============
+figure                                            one more       first group
+                                                  buffer         in flops
+================================================  =============  ==============
+flops added to ``row_reorder`` alone              164            582
+cells added to ``row_reorder`` alone              about 800      3,132
+SRAM reads per short row of 640 pairs             480            477
+ring read slack at placement, ss (ns)             not placed     +1.04, +2.26
+short rows that follow within 4 clocks            fail           pass
+================================================  =============  ==============
+
+The figures compare with the unit of release 1.2, 2,732 cells and 674 flops
+with the same recipe. The third buffer's cells are the word buffer's 608 and
+an estimate for its selection. The slacks are those of the read issue and of
+the capture of read data, from run place-14 (``scripts/ring_paths.tcl``),
+against +1.61 and +1.94 ns in release 1.2's placement. The issue path is
+longer by the compare with the slot's pending zeros. A third buffer that
+reads two short rows ahead still needs words 0 to 2 issued four to two
+clocks before the start beat.
+At stagger 4 one-beat short rows and one-beat long rows meet the interface's
+read-ahead limit, and two short rows then start only four clocks apart (two
+when the long rows are missing), so that buffer is assigned too late. The
+first group in flops was chosen, and its cost is mostly the 480 flops and
+their write and read selection.
+
 Window width
 ------------
 
@@ -228,7 +304,9 @@ to the flat count.
 unit                   planned   synthesized    note
 =====================  ========  =============  ===========================
 ``pixel_input``        1,000     1,153
-``row_reorder``        2,500     2,677          five SRAMs as black boxes
+``row_reorder``        2,500     5,864          five SRAMs as black boxes;
+                                                2,732 before the first
+                                                group went to flops
 ``history_fifo`` (x4)  2,000     6,276          1,474 prefetch, 1,664
                                                 write-back, each
 ``temporal_filter``    22,000    18,315         8,795 long, 9,520 short,
@@ -237,14 +315,15 @@ unit                   planned   synthesized    note
 registers, crossings   3,500     1,177          ``apb_registers``,
                                                 ``config_sync``,
                                                 ``status_sync``
-block, flat            36,000    31,201         before scan and repair
+block, flat            36,000    34,681         before scan and repair
 =====================  ========  =============  ===========================
 
 The FRAME_HEIGHT register and the control for missing rows added about 1,100
-cells to the first frozen RTL (30,107 cells flat). The units that they changed
-were synthesized alone again before and after the change, and the table
-carries the difference. Placement adds about 11,500 buffers and resized cells
-for timing and slew, so the placed block holds about 42,700 cells.
+cells to the first frozen RTL (30,107 cells flat), and the ring's first group
+in flops about 3,000 more (31,334 before it). The units that they changed
+were synthesized alone again before and after each change, and the table
+carries the difference. Placement adds about 12,700 buffers and resized cells
+for timing and slew.
 
 Pipeline and latency
 --------------------

@@ -47,7 +47,7 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -48,18 +48,18 @@
+@@ -48,11 +48,12 @@
    "bench": {
      "top": "kangaroo_tnr_tb",
      "files": [
@@ -62,21 +62,14 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
      ],
      "seconds": 5,
      "timescale": "1ns/1ps",
-     "plusargs": [
-       "+test=workload",
-       "+test=gaps",
--      "+test=slots",
-       "+test=config_frames",
-       "+test=pix_reset",
-       "+test=apb_reset",
-@@ -67,12 +67,13 @@
+@@ -66,13 +67,13 @@
        "+test=writeback_stall",
        "+test=history_start",
        "+test=random",
 -      "+test=missing_rows",
--      "+test=history_restart"
 +      "+test=missing_rows +cases=tests/eco_cases",
-+      "+test=history_restart",
+       "+test=history_restart",
+-      "+test=read_ahead_sweep"
 +      "+test=motion_link +cases=tests/eco_cases"
      ]
    },
@@ -167,10 +160,10 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
      int window = 5;
      std::string output = "tests/cases";
 +    std::string eco_output = "tests/eco_cases";
-     std::string misses_output;
      std::string only;
  };
-@@ -42,10 +43,11 @@
+ 
+@@ -41,10 +42,11 @@
  }
  
  void write_case(const std::filesystem::path& directory, const std::string& name, int window,
@@ -184,7 +177,7 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
                           std::to_string(window) + "). Do not edit.";
  
      const std::vector<StimulusLine>& lines = test.stimulus.lines;
-@@ -127,6 +129,11 @@
+@@ -101,6 +103,11 @@
                  (long long)statistics.drops[0], (long long)statistics.drops[1],
                  (long long)statistics.fillers[0], (long long)statistics.fillers[1],
                  (long long)statistics.segments, model.copies().size());
@@ -196,51 +189,50 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
  
      if (test.apb->copy_lead() >= 0)
          std::printf("  updates reach the pixel side at least %lld cycles before their copy point\n",
-@@ -158,12 +165,14 @@
+@@ -132,10 +139,13 @@
              options.window = std::atoi(argv[++i]);
          else if (argument == "--out" && i + 1 < argc)
              options.output = argv[++i];
 +        else if (argument == "--eco-out" && i + 1 < argc)
 +            options.eco_output = argv[++i];
-         else if (argument == "--misses-out" && i + 1 < argc)
-             options.misses_output = argv[++i];
          else if (argument == "--only" && i + 1 < argc)
              options.only = argv[++i];
          else
--            throw ModelError("usage: generate_cases [--window 3|5|7] [--out DIR] "
+-            throw ModelError("usage: generate_cases [--window 3|5|7] [--out DIR] [--only CASE]");
 +            throw ModelError("usage: generate_cases [--window 3|5|7] [--out DIR] [--eco-out DIR] "
-                              "[--misses-out DIR] [--only CASE]");
++                             "[--only CASE]");
      }
      return options;
-@@ -186,7 +195,7 @@
+ }
+@@ -156,7 +166,7 @@
          test.check(model);
  
      std::filesystem::path directory = std::filesystem::path(folder) / scenario.name;
 -    write_case(directory, scenario.name, options.window, test, model);
 +    write_case(directory, scenario.name, options.window, scenario.eco, test, model);
      report(scenario.name, test, model);
-     if (miss)
-         write_miss(directory, scenario.name, options.window, test, model);
-@@ -200,11 +209,14 @@
+     return int64_t(test.stimulus.lines.size()) + drain_cycles;
+ }
+@@ -168,11 +178,14 @@
      try {
          Options options = parse(argc, argv);
          int64_t total = 0;
 -        for (const Scenario& scenario : scenarios())
 -            if (options.only.empty() || options.only == scenario.name)
--                total += generate(scenario, options.output, false, options);
+-                total += generate(scenario, options.output, options);
 -        std::printf("cases written to %s, %lld cycles with drains\n", options.output.c_str(),
 -                    (long long)total);
 +        for (const Scenario& scenario : scenarios()) {
 +            if (!options.only.empty() && options.only != scenario.name)
 +                continue;
 +            std::string folder = scenario.eco ? options.eco_output : options.output;
-+            total += generate(scenario, folder, false, options);
++            total += generate(scenario, folder, options);
 +        }
 +        std::printf("cases written to %s and %s, %lld cycles with drains\n",
 +                    options.output.c_str(), options.eco_output.c_str(), (long long)total);
- 
-         // Listed misses only when a folder is given for them
-         if (options.misses_output.empty())
+     } catch (const std::exception& error) {
+         std::fprintf(stderr, "generate_cases: %s\n", error.what());
+         return 1;
 diff -ru --unidirectional-new-file a/model/processing.cpp b/model/processing.cpp
 --- a/model/processing.cpp
 +++ b/model/processing.cpp
@@ -288,7 +280,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1233,6 +1233,143 @@
+@@ -1571,6 +1571,143 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -432,7 +424,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1248,8 +1385,10 @@
+@@ -1586,11 +1723,13 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},
@@ -440,6 +432,9 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 +        // CONTROL bit 1 reads back in the ECO revision, which changes this case's reads
 +        {"missing_rows", 0x3155, build_missing_rows, true},
          {"history_restart", 0x4E57, build_history_restart},
+         {"read_ahead_late", 0x4EAD, build_read_ahead_late},
+         {"zero_words_lost", 0x2E05, build_zero_words_lost},
+         {"read_ahead_sweep", 0x5EE9, build_read_ahead_sweep},
 +        {"motion_link", 0x11ED, build_motion_link, true},
      };
      return list;
@@ -447,7 +442,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.h b/model/scenarios.h
 --- a/model/scenarios.h
 +++ b/model/scenarios.h
-@@ -28,10 +28,12 @@
+@@ -25,10 +25,12 @@
      std::function<void(const BlockModel& model)> check;
  };
  

@@ -28,11 +28,12 @@ prove-gate: rtl/temporal_filter.v rtl/clock_gate.v rtl/window_sad.v rtl/noise_mo
 	mkdir -p $(FORMAL_BUILD)
 	FORMAL_BUILD=$(FORMAL_BUILD) GATE_STUCK=$(GATE_STUCK) GATE_FREE=$(GATE_FREE) yosys -q -l $(FORMAL_BUILD)/prove_gate.log -c formal/prove_gate.tcl
 
-# Prove that row_reorder without the reset of current_is_b gets a long pair
-# wrong that the interface specifies and the original gets right
-# REORDER_KEPT=0 must fail, which shows that the proof can.
-REORDER_KEPT ?= 1
+# Show that row_reorder without the reset of current_is_b gets no long pair
+# wrong that the interface specifies, within 16 clocks from reset
+# REORDER_FAULT=priority, the current buffer reading first in every clock as
+# in release 1.2, must fail, which shows that the search can find one.
+REORDER_FAULT ?=
 prove-reorder: rtl/row_reorder.v rtl/pixel_input.v rtl/word_buffer.v rtl/sram_512x32.v rtl/clock_gate.v \
 		formal/gate_cell_enable.v formal/reorder_swap_check.sv formal/prove_reorder.tcl
 	mkdir -p $(FORMAL_BUILD)
-	FORMAL_BUILD=$(FORMAL_BUILD) REORDER_KEPT=$(REORDER_KEPT) yosys -q -l $(FORMAL_BUILD)/prove_reorder.log -c formal/prove_reorder.tcl
+	FORMAL_BUILD=$(FORMAL_BUILD) REORDER_FAULT=$(REORDER_FAULT) yosys -q -l $(FORMAL_BUILD)/prove_reorder.log -c formal/prove_reorder.tcl

@@ -8,20 +8,21 @@ if {[info exists ::env(FORMAL_BUILD)]} {
 }
 file mkdir $build_dir
 
-# Pick the value that the mutant's current_is_b keeps through the reset
-# 1 is the case in question. With 0 the mutant starts as the original does,
-# so no witness exists, and the proof must fail.
-set kept 1
-if {[info exists ::env(REORDER_KEPT)] && $::env(REORDER_KEPT) ne ""} {
-    set kept $::env(REORDER_KEPT)
+# Pick the fault run
+# The mutant always keeps current_is_b at 1 through the reset. With
+# REORDER_FAULT=priority it also lets the current buffer read first in every
+# clock, as the reorder of release 1.2 did, and then a witness must exist.
+set fault ""
+if {[info exists ::env(REORDER_FAULT)]} {
+    set fault $::env(REORDER_FAULT)
 }
-if {$kept ni {0 1}} {
-    puts "prove-reorder: REORDER_KEPT must be 0 or 1"
+if {$fault ni {"" priority}} {
+    puts "prove-reorder: REORDER_FAULT must be empty or priority"
     exit 1
 }
 
 # Clocks from reset, and the limit of the sat run in seconds
-set steps 14
+set steps 16
 set sat_timeout 900
 
 proc finish {verdict} {
@@ -47,21 +48,28 @@ proc read_text {path} {
 set mutant $build_dir/row_reorder_mutant.v
 set lines {}
 set dropped 0
+set priority 0
 foreach line [split [read_text rtl/row_reorder.v] "\n"] {
     if {[regexp {^\s*current_is_b <= 1'b0;\s*$} $line]} {
         incr dropped
         continue
     }
     regsub {^module row_reorder \(} $line {module row_reorder_mutant (} line
+    if {$fault eq "priority"} {
+        incr priority [regsub {^  wire a_first = .*;$} $line {  wire a_first = ~current_is_b;} line]
+    }
     lappend lines $line
 }
 if {$dropped != 1} {
     finish "FAIL (expected one reset of current_is_b in rtl/row_reorder.v, found $dropped)"
 }
+if {$fault eq "priority" && $priority != 1} {
+    finish "FAIL (expected one a_first in rtl/row_reorder.v, found $priority)"
+}
 set handle [open $mutant w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
-puts "prove-reorder: mutant written to $mutant, current_is_b kept at $kept through the reset"
+puts "prove-reorder: mutant written to $mutant, current_is_b kept at 1 through the reset[expr {$fault eq "priority" ? ", the current buffer first in every clock" : ""}]"
 
 # Read the check with the clock gate cells as enables
 puts "prove-reorder: reading pixel_input, row_reorder and its mutant"
@@ -111,7 +119,10 @@ if {![regexp {cell \$dffe } [read_text $dump]]} {
 
 # Search the pin sequences from reset for a witness
 # Reset is low in the first clock and high after it, every other flop starts
-# at 0 except the mutant's current_is_b, and no beat is irregular.
+# at 0 except the mutant's current_is_b, and no beat is irregular. The reset
+# of current_is_b serves no specified long pair when no witness exists: the
+# frame start before every short row empties the next row's buffer, which
+# reads first outside the current row's pairs.
 set holds {}
 for {set step 2} {$step <= $steps} {incr step} {
     lappend holds -set-at $step rst_n 1
@@ -119,13 +130,14 @@ for {set step 2} {$step <= $steps} {incr step} {
 puts "prove-reorder: search for a known long pair that only the mutant gets wrong, $steps clocks from reset"
 set report $build_dir/reorder_witness
 set start [clock seconds]
-yosys tee -q -o $report.log sat -seq $steps -set-init-zero -set-init mutant.current_is_b $kept \
+yosys tee -q -o $report.log sat -seq $steps -set-init-zero -set-init mutant.current_is_b 1 \
     -set-at 1 rst_n 0 {*}$holds -set irregular 0 -prove witness 0 -timeout $sat_timeout \
     -show-inputs -show original_pair,mutant_pair,expected_pair,witness -dump_vcd $report.vcd reorder_swap_check
 puts "prove-reorder: search took [expr {[clock seconds] - $start}] s"
 
 if {[log_has $report.log "SAT proof finished - no model found: SUCCESS!"]} {
-    finish "FAIL (no witness within $steps clocks, see $report.log)"
+    puts "prove-reorder: no specified long pair differs within $steps clocks"
+    finish PASS
 }
 if {![log_has $report.log "SAT proof finished - model found: FAIL!"]} {
     finish "FAIL (the search is undecided, see $report.log)"
@@ -151,4 +163,4 @@ foreach step [dict keys $table] {
     }
 }
 puts "prove-reorder: at clock $last the original gives the ring's long pair and the mutant does not, see $report.vcd"
-finish PASS
+finish "FAIL (a witness exists)"

@@ -185,21 +185,21 @@ module reorder_swap_check (
   wire [4:0] macro_write = {original.u_slot4.u_macro.write_pending, original.u_slot3.u_macro.write_pending,
       original.u_slot2.u_macro.write_pending, original.u_slot1.u_macro.write_pending,
       original.u_slot0.u_macro.write_pending};
-  wire [24:0] macro_address = {original.u_slot4.u_macro.write_address[4:0],
-      original.u_slot3.u_macro.write_address[4:0], original.u_slot2.u_macro.write_address[4:0],
-      original.u_slot1.u_macro.write_address[4:0], original.u_slot0.u_macro.write_address[4:0]};
+  wire [14:0] macro_address = {original.u_slot4.u_macro.write_address[2:0],
+      original.u_slot3.u_macro.write_address[2:0], original.u_slot2.u_macro.write_address[2:0],
+      original.u_slot1.u_macro.write_address[2:0], original.u_slot0.u_macro.write_address[2:0]};
 
-  reg [159:0] known;
+  reg [39:0] known;
   reg [4:0] tainted;
 
   always @(posedge clk) begin
     for (k = 0; k < 5; k = k + 1) begin
       if (limited && read_slot == k) begin
-        known[k * 32 +: 32] <= 32'd0;
+        known[k * 8 +: 8] <= 8'd0;
         tainted[k] <= 1'b1;
       end else begin
         if (macro_write[k] && !tainted[k]) begin
-          known[k * 32 + macro_address[k * 5 +: 5]] <= 1'b1;
+          known[k * 8 + macro_address[k * 3 +: 3]] <= 1'b1;
         end
         if (long_start && u_input.row_slot == k) begin
           tainted[k] <= 1'b0;
@@ -231,7 +231,7 @@ module reorder_swap_check (
   end
 
   // Read the long pair that the ring holds for this position
-  wire [1023:0] slot_words [0:4];
+  wire [255:0] slot_words [0:4];
   assign slot_words[0] = original.u_slot0.u_macro.words;
   assign slot_words[1] = original.u_slot1.u_macro.words;
   assign slot_words[2] = original.u_slot2.u_macro.words;
@@ -239,9 +239,9 @@ module reorder_swap_check (
   assign slot_words[4] = original.u_slot4.u_macro.words;
 
   wire [9:0] first_address = 10'd3 * {4'd0, position[7:2]};
-  wire in_model = first_address < 10'd30;
-  wire [95:0] group = slot_words[short_slot][first_address[4:0] * 32 +: 96];
-  wire [2:0] group_known = known[short_slot * 32 + first_address[4:0] +: 3];
+  wire in_model = first_address < 10'd6;
+  wire [95:0] group = slot_words[short_slot][first_address[2:0] * 32 +: 96];
+  wire [2:0] group_known = known[short_slot * 8 + first_address[2:0] +: 3];
   (* keep *) wire [23:0] expected_pair = group[position[1:0] * 24 +: 24];
 
   // Stop at the first limit of the SRAM model
@@ -267,10 +267,12 @@ module reorder_swap_check (
 
 endmodule
 
-// SRAM macro with 32 words
+// SRAM macro with 8 words
 // Port 0 writes at the falling edge and port 1 reads at it, each from the
-// address registered at the rising edge. An access beyond 32 words, or a
+// address registered at the rising edge. An access beyond 8 words, or a
 // read of the word being written, sets left, and no witness counts after it.
+// Eight words hold the first two groups, which is as far as a witness within
+// the search reaches.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input clk0,
   input csb0,
@@ -285,7 +287,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output [31:0] dout1
 );
 
-  reg [1023:0] words;
+  reg [255:0] words;
   reg write_pending;
   reg [8:0] write_address;
   reg [31:0] write_data;
@@ -295,17 +297,17 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg left = 1'b0;
 
   wire collision = write_pending & read_pending & (write_address == read_address);
-  wire beyond = (~csb0 & ~web0 & (addr0[8:5] != 4'd0)) | (~csb1 & (addr1[8:5] != 4'd0));
+  wire beyond = (~csb0 & ~web0 & (addr0[8:3] != 6'd0)) | (~csb1 & (addr1[8:3] != 6'd0));
 
   assign dout0 = 32'd0;
-  assign dout1 = read_pending ? words[read_address[4:0] * 32 +: 32] : read_held;
+  assign dout1 = read_pending ? words[read_address[2:0] * 32 +: 32] : read_held;
 
   always @(posedge clk0) begin
     write_pending <= ~csb0 & ~web0;
     write_address <= addr0;
     write_data <= din0;
     if (write_pending) begin
-      words[write_address[4:0] * 32 +: 32] <= write_data;
+      words[write_address[2:0] * 32 +: 32] <= write_data;
     end
   end
 

@@ -21,18 +21,15 @@ $(MODEL_BUILD)/generate_cases: model/generate_cases.cpp $(MODEL_LIBRARY) $(MODEL
 	$(MODEL_CXX) -o $@ model/generate_cases.cpp $(MODEL_LIBRARY)
 
 # Check the arithmetic first, so that a failed check stops the generation
-# The listed misses go to tests/misses, which make bench leaves out.
 cases: $(MODEL_BUILD)/check_processing $(MODEL_BUILD)/generate_cases
 	$(MODEL_BUILD)/check_processing
-	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out tests/cases --misses-out tests/misses
+	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out tests/cases
 
 # Regenerate into the build folder and compare with the committed cases
 .PHONY: cases-check
 cases-check: $(MODEL_BUILD)/check_processing $(MODEL_BUILD)/generate_cases
 	$(MODEL_BUILD)/check_processing
-	rm -rf $(MODEL_BUILD)/cases $(MODEL_BUILD)/misses
-	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out $(MODEL_BUILD)/cases \
-		--misses-out $(MODEL_BUILD)/misses
+	rm -rf $(MODEL_BUILD)/cases
+	$(MODEL_BUILD)/generate_cases --window $(MODEL_WINDOW) --out $(MODEL_BUILD)/cases
 	diff -r -q tests/cases $(MODEL_BUILD)/cases
-	diff -r -q tests/misses $(MODEL_BUILD)/misses
-	@echo "cases-check: committed cases and listed misses match the model"
+	@echo "cases-check: committed cases match the model"

@@ -332,20 +332,11 @@ void build_gaps(TestCase& test)
     apb.update(0);
 }
 
-// Listed misses: ring cases that the RTL gets wrong
-
-// Find the cycles of the first short row of an index from a cycle on
-std::pair<int64_t, int64_t> short_row_cycles(const Stimulus& stimulus, int64_t from, int index)
-{
-    for (const auto& row : stimulus.short_rows)
-        if (row.first >= from && stimulus.lines[row.first].row == index)
-            return row;
-    throw ModelError("the short row of a listed miss is not in the stimulus");
-}
+// Short rows against the ring read-ahead and its zero words
 
 // At stagger 1, S(1) of 8 beats, L(3) of 1 beat and S(2) follow each other at
-// once. The read-ahead of S(2)'s slot starts only at S(1)'s start beat and
-// yields the read port to S(1)'s own buffer, so S(2) begins with stale long pixels.
+// once, so S(2) starts nine clocks after S(1), and its long pixels are those
+// that L(2) wrote long before (design review, finding 16)
 void build_read_ahead_late(TestCase& test)
 {
     Stimulus& stimulus = test.stimulus;
@@ -377,16 +368,15 @@ void build_read_ahead_late(TestCase& test)
         emit(stimulus, frames, scene, f, f < 2 ? shape : close);
         stimulus.idle(40);
     }
-    test.missed_row = short_row_cycles(stimulus, frames.start[2], 2);
 
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     setup(*test.apb, config);
 }
 
-// At stagger 1, L(0) of 9 beats leaves two zero words of its last group
-// pending, and L(1) of 1 beat follows at once and ends inside its own group.
-// L(1)'s part-filled word overwrites the pending count, so S(0) reads the
-// previous frame's pixels where L(0) has zeros.
+// At stagger 1, L(0) of 9 beats ends one pair into a group, and L(1) of 1 beat
+// follows at once and ends inside its own group, so both rows leave zero words
+// to write. The full S(0) reads long pixels of 0 at pairs 9 to 11, where the slot
+// held the previous frame's (design review, finding 17).
 void build_zero_words_lost(TestCase& test)
 {
     Stimulus& stimulus = test.stimulus;
@@ -418,10 +408,521 @@ void build_zero_words_lost(TestCase& test)
         emit(stimulus, frames, scene, f, f < 2 ? shape : cut);
         stimulus.idle(40);
     }
-    test.missed_row = short_row_cycles(stimulus, frames.start[2], 0);
 
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     setup(*test.apb, config);
+}
+
+// Read-ahead sweep at 128 pixels and stagger 4, 2 and 1, as the sweep of finding
+// 16 of the design review. A short row S(n) of 1 to 10 beats is followed by S(n+1)
+// after 0 to 6 idle clocks, in one frame of each stagger with the long row between
+// them of one beat, and in the other with that long row missing, so that S(n+1)
+// starts 1 to 17 clocks after S(n). S(n+1) is a full row whose own long row is
+// full, and S(n+2) of four beats stands between it and the next S(n). Every frame
+// but the first starts with long rows that end inside a group, back to back, which
+// short rows of 12 beats read past their ends.
+
+constexpr int sweep_width = 128;
+constexpr int sweep_row_gap = 2;
+constexpr int sweep_lengths = 10;
+constexpr int sweep_gaps = 7;
+constexpr int sweep_steps = sweep_lengths * sweep_gaps;
+
+// S(n) of the first step is S(stagger + 1), and the long row after the last S(n)
+// must lie inside the frame at stagger 4
+constexpr int sweep_height = 2 * 4 + 3 * sweep_steps;
+
+struct SweepFrame {
+    int stagger = 1;
+    bool missing = false;
+    // Beats of L(0) to L(stagger); full rows when empty
+    std::vector<int> first_long;
+};
+
+FrameShape sweep_frame(const SweepFrame& frame)
+{
+    const int stagger = frame.stagger;
+    constexpr int full = -1;
+    constexpr int row_gap = -1;
+
+    // S(n+2) and the short rows after the last one have 4 beats, and the long
+    // rows that no full short row reads have 12, the three groups that S(n) reads
+    std::vector<int> short_beats(sweep_height, 4);
+    std::vector<int> long_beats(sweep_height, 12);
+    std::vector<int> short_gap(sweep_height, row_gap);
+    std::vector<int> long_gap(sweep_height, row_gap);
+
+    // S(0) to S(stagger) read the first long rows up to 12 pairs
+    for (int m = 0; m <= stagger; ++m) {
+        short_beats[m] = 12;
+        long_beats[m] = frame.first_long.empty() ? full : frame.first_long.at(m);
+        if (!frame.first_long.empty() && m < stagger)
+            long_gap[m] = 0;
+    }
+
+    RowOrder order = standard_order(sweep_height, stagger);
+    std::set<int> between_rows;
+    std::set<int> full_rows;
+    for (int step = 0; step < sweep_steps; ++step) {
+        int n = stagger + 1 + 3 * step;
+        int between = n + stagger + 1;
+        int gap = step % sweep_gaps;
+        if (between >= sweep_height)
+            throw ModelError("read-ahead sweep: the frame ends before a row between");
+        short_beats[n] = 1 + step / sweep_gaps;
+        short_beats[n + 1] = full;
+        long_beats[n + 1] = full;
+        full_rows.insert(n + 1);
+        between_rows.insert(between);
+        if (frame.missing) {
+            short_gap[n] = gap;
+            order = without(order, {long_row(between)});
+        } else {
+            short_gap[n] = 0;
+            long_beats[between] = 1;
+            long_gap[between] = gap;
+        }
+    }
+
+    // Three short rows a step keep each row between off the long row of a full S(n+1)
+    for (int row : between_rows)
+        if (full_rows.count(row))
+            throw ModelError("read-ahead sweep: a row between is the long row of a full short row");
+
+    FrameShape shape;
+    shape.width = sweep_width;
+    shape.rows = sweep_height;
+    shape.stagger = stagger;
+    shape.row_gap = sweep_row_gap;
+    shape.order = order;
+    shape.shape_row = [short_beats, long_beats, short_gap, long_gap](bool is_short, int index,
+                                                                     RowShape& row) {
+        row.beats = is_short ? short_beats[index] : long_beats[index];
+        row.gap_after = is_short ? short_gap[index] : long_gap[index];
+    };
+    return shape;
+}
+
+// The sweep's later frames list their rows one by one, since they send rows twice.
+// They move to stagger 0, where each L(n+1) follows S(n) and so rewrites the slot
+// that S(n+1)'s buffer reads ahead, and then to FRAME_HEIGHT 7 and 6, where the
+// slot of the next short row moves back to 0 at a frame start. Their long pixels
+// are random and never above the knee, so that the merge passes each of them to
+// the output as it is, and a row sent twice differs in every pixel.
+
+struct ListedRow {
+    bool is_short = false;
+    int index = 0;
+    int beats = -1;
+    int gap_after = sweep_row_gap;
+};
+
+struct ListedFrame {
+    int stagger = 0;
+    int height = 0;
+    std::vector<ListedRow> rows;
+    int blank = 40;
+
+    void add(bool is_short, int index, int beats = -1, int gap_after = sweep_row_gap)
+    {
+        rows.push_back({is_short, index, beats, gap_after});
+    }
+};
+
+// Long rows of 5, 6, 7 and 9 beats and the clocks to their short rows, which give
+// B + g of 7 and 8, or 9 and 10 at 9 beats. Rows five indices apart take entries
+// of other lengths, so that each long row ends at another pair than the slot's row
+// before it.
+constexpr std::array<std::array<int, 2>, 8> tight_long_rows = {
+    {{5, 2}, {5, 3}, {6, 1}, {6, 2}, {7, 0}, {7, 1}, {9, 0}, {9, 1}}};
+
+// Stagger 1, FRAME_HEIGHT 12. S(2) and S(4) read the next slot ahead, and then
+// L(3) comes again after L(4), and L(10) goes into S(5)'s slot after L(6). L(9) is
+// lost, and S(7), S(7) again and S(8), full rows back to back, all read slot 3.
+ListedFrame resent_rows_frame()
+{
+    ListedFrame frame{1, 12, {}};
+    frame.add(false, 0);
+    frame.add(false, 1);
+    frame.add(true, 0);
+    frame.add(false, 2);
+    frame.add(true, 1);
+    frame.add(false, 3);
+    frame.add(true, 2, 12);
+    frame.add(false, 4);
+    frame.add(false, 3);
+    frame.add(true, 3);
+    frame.add(false, 5);
+    frame.add(true, 4, 12);
+    frame.add(false, 6);
+    frame.add(false, 10);
+    frame.add(true, 5);
+    frame.add(false, 7);
+    frame.add(true, 6);
+    frame.add(false, 8);
+    frame.add(true, 7, -1, 0);
+    frame.add(true, 7, -1, 0);
+    frame.add(true, 8);
+    frame.add(false, 10);
+    frame.add(true, 9);
+    frame.add(false, 11);
+    frame.add(true, 10);
+    frame.add(true, 11);
+    return frame;
+}
+
+// Stagger 0, FRAME_HEIGHT 32: L(1) to L(24) take the tight lengths three times over,
+// and S(n) of 12 to 16 beats or full rows read their words 3 to 8. L(25) is sent
+// again with 9 beats and L(31) goes into S(26)'s slot, each 12 clocks after the
+// long row before it.
+ListedFrame stagger_zero_frame()
+{
+    ListedFrame frame{0, 32, {}};
+    frame.add(false, 0);
+    frame.add(true, 0);
+    for (int k = 1; k <= 24; ++k) {
+        const auto& [beats, gap] = tight_long_rows[(k - 1) % 8];
+        frame.add(false, k, beats, gap);
+        frame.add(true, k, k % 2 ? -1 : 12 + k / 2 % 5, k / 2 % 4);
+    }
+    frame.add(false, 25, -1, 12);
+    frame.add(false, 25, 9, 0);
+    frame.add(true, 25);
+    frame.add(false, 26, -1, 12);
+    frame.add(false, 31);
+    frame.add(true, 26);
+    for (int k = 27; k < 32; ++k) {
+        frame.add(false, k);
+        frame.add(true, k);
+    }
+    return frame;
+}
+
+// Stagger 0 frames of 7 and 6 rows, most of them starting with a long row of 5 to
+// 9 beats that S(0) reads past its end
+std::vector<ListedFrame> frame_height_frames()
+{
+    std::vector<ListedFrame> list;
+
+    // Seven rows in full, after which the next short row's slot is 2
+    ListedFrame full{0, 7, {}};
+    full.add(false, 0, 5, 2);
+    full.add(true, 0, 12);
+    for (int k = 1; k < 7; ++k) {
+        const auto& [beats, gap] = tight_long_rows[(k + 2) % 8];
+        full.add(false, k, beats, gap);
+        full.add(true, k);
+    }
+    list.push_back(full);
+
+    // Start again after L(6) without S(6). S(0) is sent twice and S(1) follows
+    // without L(1), so that three full short rows run back to back.
+    ListedFrame cut{0, 7, {}};
+    cut.add(false, 0, 6, 1);
+    cut.add(true, 0, -1, 0);
+    cut.add(true, 0, -1, 0);
+    cut.add(true, 1);
+    for (int k = 2; k < 6; ++k) {
+        cut.add(false, k);
+        cut.add(true, k);
+    }
+    cut.add(false, 6);
+    cut.blank = 2;
+    list.push_back(cut);
+
+    // Six rows in full, after which the next short row's slot is 1
+    ListedFrame six{0, 6, {}};
+    six.add(false, 0, 7, 0);
+    six.add(true, 0, 12);
+    for (int k = 1; k < 6; ++k) {
+        six.add(false, k);
+        six.add(true, k);
+    }
+    list.push_back(six);
+
+    // Lose S(3) to S(5) but send their long rows
+    ListedFrame short_rows_lost{0, 6, {}};
+    short_rows_lost.add(false, 0, 9, 0);
+    short_rows_lost.add(true, 0, 12);
+    for (int k = 1; k < 3; ++k) {
+        short_rows_lost.add(false, k);
+        short_rows_lost.add(true, k);
+    }
+    for (int k = 3; k < 6; ++k)
+        short_rows_lost.add(false, k);
+    list.push_back(short_rows_lost);
+
+    // Lose every row from L(2) on
+    ListedFrame rows_lost{0, 6, {}};
+    rows_lost.add(false, 0, 5, 3);
+    rows_lost.add(true, 0, 16);
+    rows_lost.add(false, 1);
+    rows_lost.add(true, 1);
+    list.push_back(rows_lost);
+
+    // End on a frame of full rows
+    ListedFrame last{0, 6, {}};
+    for (int k = 0; k < 6; ++k) {
+        last.add(false, k);
+        last.add(true, k);
+    }
+    list.push_back(last);
+    return list;
+}
+
+// The last frames start short rows one right after another and end each run with a full
+// short row, whose words 3 to 5 are read in the clocks around its start beat. Each frame
+// opens with a full L(0), so that L(1) comes after the copy point that raises the stagger.
+
+// Stagger 1, 2 or 4. A chain of 2 to 4 short rows of 1 or 2 beats, 0 or 1 idle clocks
+// apart, runs straight into a full short row, and the long rows between them in normal
+// order are lost. Where a chain is longer than the stagger, the long rows of its later
+// rows and of its full row go ahead of it, so that every row of the chain reads its own
+// long row. STAGGER short rows of 4 beats come next, some of which read a slot whose long
+// row was lost.
+ListedFrame chain_frame(int stagger)
+{
+    ListedFrame frame{stagger, 0, {}};
+    int next_short = 0;
+    int next_long = 0;
+    auto long_rows_to = [&frame, &next_long](int last) {
+        for (; next_long <= last; ++next_long)
+            frame.add(false, next_long);
+    };
+
+    long_rows_to(stagger);
+    for (int idle = 0; idle < 2; ++idle) {
+        for (int beats = 1; beats <= 2; ++beats) {
+            for (int rows = 2; rows <= 4; ++rows) {
+                // Send ahead the long rows beyond the stagger
+                long_rows_to(next_short + rows);
+
+                // Run the chain and its full row
+                for (int k = 0; k < rows; ++k)
+                    frame.add(true, next_short++, beats, idle);
+                frame.add(true, next_short++);
+
+                // Lose the long rows that the chain stood in for
+                next_long = next_short + stagger;
+                long_rows_to(next_short + stagger);
+
+                // Fill the stagger with short rows of 4 beats
+                for (int k = 0; k < stagger; ++k) {
+                    frame.add(true, next_short++, 4);
+                    long_rows_to(next_short + stagger);
+                }
+            }
+        }
+    }
+
+    // Close with the short rows of the long rows sent
+    while (next_short < next_long)
+        frame.add(true, next_short++);
+    frame.height = next_short;
+    return frame;
+}
+
+// Stagger 4 in normal order with every row back to back. The listed short rows and their
+// long rows are full and all other rows have one beat, so that a full short row follows
+// up to four one-beat short rows and four one-beat long rows in turn. A one-beat long
+// row is read at least 8 clocks after its beat, B + g >= 9.
+ListedFrame alternating_frame()
+{
+    const std::set<int> full = {0, 1, 2, 3, 4, 9, 14, 19, 20, 26, 28, 34, 37, 43};
+    ListedFrame frame{4, 48, {}};
+    for (const auto& [is_short, index] : standard_order(frame.height, frame.stagger))
+        frame.add(is_short, index, full.count(index) ? -1 : 1, 0);
+    return frame;
+}
+
+// The closing frames send long rows of one slot back to back ahead of their short row,
+// so that the zero words of one row are still pending while the next row writes the
+// slot. A run lists its long rows as index and beats, and the idle clocks between the
+// last of them and the full short row that reads the slot.
+
+struct SlotRun {
+    int row = 0;
+    std::vector<std::pair<int, int>> long_rows;
+    int short_gap = 0;
+};
+
+// Stagger 0 in normal order, with each run in place of its row's long row
+// The other rows have 12 long and 4 short beats, but for a full L(0) that puts L(1)
+// after the copy point.
+ListedFrame slot_run_frame(int height, const std::vector<SlotRun>& runs)
+{
+    ListedFrame frame{0, height, {}};
+    for (int k = 0; k < height; ++k) {
+        auto run = std::find_if(runs.begin(), runs.end(),
+                                [k](const SlotRun& listed) { return listed.row == k; });
+        if (run == runs.end()) {
+            frame.add(false, k, k == 0 ? -1 : 12);
+            frame.add(true, k, 4);
+            continue;
+        }
+        for (size_t i = 0; i < run->long_rows.size(); ++i) {
+            const auto& [index, beats] = run->long_rows[i];
+            bool last = i + 1 == run->long_rows.size();
+            frame.add(false, index, beats, last ? run->short_gap : 0);
+        }
+        frame.add(true, k);
+    }
+    return frame;
+}
+
+// A row of 5 beats leaves zeros pending in words 4 and 5. The zero of word 4 goes out
+// at the next row's pair 4, and that row packs word 5 at its pair 7, before its next
+// clock without a packed word, so that the packed word must cancel the pending zero. A
+// row of 6 beats leaves only word 5, whose zero goes out at the next row's pair 4.
+// Runs k = 5, 10, 15, 20 and 25 use slot 0, the others slots 1 and 2, and where the
+// second row has index k + 5, S(k) reads that row's pixels.
+ListedFrame near_zero_frame()
+{
+    return slot_run_frame(26, {
+        {5, {{5, 5}, {5, 8}}, 0},
+        {6, {{6, 5}, {6, 9}}, 3},
+        {10, {{10, 5}, {10, 12}}, 1},
+        {11, {{11, 6}, {16, 8}}, 1},
+        {15, {{15, 5}, {20, 9}}, 2},
+        {17, {{17, 5}, {17, 12}}, 0},
+        {20, {{20, 6}, {20, 9}}, 4},
+        {22, {{22, 5}, {22, 8}}, 0},
+        {25, {{25, 5}, {25, 7}}, 0},
+    });
+}
+
+// A row of 9 or 13 beats leaves two zero words in the far record, and rows of 1 or 2
+// beats after it keep the slot's port busy. A closing row of 7 or 8 beats writes the
+// first far zero at its pair 4 and the second only after its last word, so that the
+// buffer of S(k), which starts 0 or 1 clocks later, must read words 3 to 5 while the
+// second is pending. Where the closing row has 1 or 2 beats, S(k) starts at the
+// read-ahead limit. Runs come in pairs of consecutive rows, so that each buffer reads
+// ahead in one of them.
+ListedFrame far_zero_frame()
+{
+    std::vector<SlotRun> runs;
+    auto pair_of_runs = [&runs](int row, std::vector<int> beats, int gap) {
+        for (int k = row; k < row + 2; ++k) {
+            SlotRun run{k, {}, gap};
+            for (int length : beats)
+                run.long_rows.emplace_back(k, length);
+            runs.push_back(run);
+        }
+    };
+    pair_of_runs(2, {9, 7}, 0);
+    pair_of_runs(5, {9, 1, 1, 8}, 0);
+    pair_of_runs(8, {9, 2, 2, 7}, 1);
+    pair_of_runs(11, {13, 1, 7}, 0);
+    pair_of_runs(14, {9, 2, 8}, 1);
+    pair_of_runs(17, {9, 1, 2}, 5);
+    pair_of_runs(20, {9, 1, 1, 1}, 6);
+    return slot_run_frame(24, runs);
+}
+
+// Refuse a frame in which a full short row would not read its own full long row
+void check_own_long_rows(const ListedFrame& frame)
+{
+    std::array<const ListedRow*, 5> written{};
+    for (const ListedRow& row : frame.rows) {
+        const ListedRow*& slot = written[row.index % written.size()];
+        if (!row.is_short) {
+            slot = &row;
+            continue;
+        }
+        if (row.beats < 0 && (!slot || slot->index != row.index || slot->beats >= 0))
+            throw ModelError("read-ahead sweep: full short row " + std::to_string(row.index) +
+                             " does not read its own full long row");
+    }
+}
+
+int64_t emit_listed(Stimulus& stimulus, FrameLog& log, const Scene& scene, Random& random,
+                    int number, const ListedFrame& frame)
+{
+    const int knee = Config().knee;
+    int64_t start = stimulus.now();
+    for (size_t i = 0; i < frame.rows.size(); ++i) {
+        const ListedRow& listed = frame.rows[i];
+        std::vector<int> pixels = scene.row(number, listed.index, listed.is_short, sweep_width);
+        if (!listed.is_short)
+            for (int& pixel : pixels)
+                pixel = random.below(knee + 1);
+        RowShape shape;
+        shape.beats = listed.beats;
+        stimulus.row(listed.is_short, listed.index, pixels, shape);
+        if (i + 1 < frame.rows.size())
+            stimulus.idle(listed.gap_after);
+    }
+    log.start.push_back(start);
+    log.end.push_back(stimulus.now() - 1);
+    return start;
+}
+
+void build_read_ahead_sweep(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    Random random(test.seed);
+    FrameLog frames;
+
+    // The first frame fills every slot with full rows. Up to the chain frames the
+    // stagger only falls, so that the long rows at a frame start, sent before the copy
+    // point, never run ahead of the stagger still in force.
+    const std::vector<SweepFrame> plan = {
+        {4, false, {}},
+        {4, true, {9, 1, 10, 2, 5}},
+        {2, false, {1, 1, 6}},
+        {2, true, {6, 5, 9}},
+        {1, false, {9, 1}},
+        {1, true, {10, 6}},
+    };
+
+    std::vector<ListedFrame> listed = {resent_rows_frame(), stagger_zero_frame()};
+    for (const ListedFrame& frame : frame_height_frames())
+        listed.push_back(frame);
+
+    // Add the chain frames
+    for (const ListedFrame& frame :
+         {chain_frame(1), chain_frame(2), chain_frame(4), alternating_frame()}) {
+        check_own_long_rows(frame);
+        listed.push_back(frame);
+    }
+
+    // Add the runs of one slot
+    listed.push_back(near_zero_frame());
+    listed.push_back(far_zero_frame());
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    std::vector<std::pair<int, int>> staggers_and_heights;
+    for (size_t f = 0; f < plan.size(); ++f) {
+        emit(stimulus, frames, scene, int(f), sweep_frame(plan[f]));
+        stimulus.idle(40);
+        staggers_and_heights.emplace_back(plan[f].stagger, sweep_height);
+    }
+    for (const ListedFrame& frame : listed) {
+        emit_listed(stimulus, frames, scene, random, int(staggers_and_heights.size()), frame);
+        stimulus.idle(frame.blank);
+        staggers_and_heights.emplace_back(frame.stagger, frame.height);
+    }
+
+    // History stays off, since the short rows would leave the history streams
+    // mostly fillers, and so FRAME_HEIGHT may change with any update
+    auto config = [&staggers_and_heights](size_t f) {
+        const auto& [stagger, height] = staggers_and_heights[f];
+        Config config = history_config(sweep_width, stagger, height);
+        config.history_enable = 0;
+        return config;
+    };
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, config(0));
+    for (size_t f = 1; f < staggers_and_heights.size(); ++f) {
+        if (staggers_and_heights[f] == staggers_and_heights[f - 1])
+            continue;
+        apb.configure(frames.start[f - 1] + 100, config(f));
+        apb.update(0);
+    }
+    apb.read(frames.end.back() - 100, address::status);
 }
 
 // Every ring slot at stagger 0 and at stagger 4
@@ -513,7 +1014,7 @@ void build_config_frames(TestCase& test)
 }
 
 // Pixel side reset in each phase of the update handshake, on the row marks, in scan mode
-// and before a long row of three beats
+// and before long rows of three and five beats
 
 void build_pix_reset(TestCase& test)
 {
@@ -622,16 +1123,47 @@ void build_pix_reset(TestCase& test)
         if (!is_short)
             row.gap_after = 4;
     };
+
+    // Pulse twice more in the same way, each time before L0 of 5 beats, which ends one
+    // pair into group 1 and so leaves its pair 4 in word 3 and zeros in words 4 and 5,
+    // and S0 of 12 beats 2 clocks later (B + g = 7), whose pairs 4 to 7 read them
+    FrameShape five_beats = tight;
+    five_beats.shape_row = [](bool is_short, int index, RowShape& row) {
+        if (index != 0)
+            return;
+        row.beats = is_short ? 12 : 5;
+        if (!is_short)
+            row.gap_after = 2;
+    };
+
+    // Give the last L0 a ramp below the knee, unlike the L0 before it in every pixel, so
+    // that a read buffer still holding words 3 to 5 of the earlier row gives other long pixels
+    FrameShape ramp = five_beats;
+    ramp.paint_row = [](bool is_short, int index, std::vector<int>& pixels) {
+        if (!is_short && index == 0)
+            for (size_t x = 0; x < pixels.size(); ++x)
+                pixels[x] = 2000 + 7 * int(x);
+    };
+
     next_frame();
     int64_t tight_pulse = frames.start[25] + 220;
-    for (int k = 0; k < 2; ++k) {
+    std::vector<int64_t> after_pulse_starts;
+    for (const FrameShape* after_pulse : {&tight, &tight, &five_beats, &ramp}) {
         release.push_back(pulse_pix_reset(stimulus, frames, tight_pulse));
-        emit(stimulus, frames, scene, number++, tight);
+        after_pulse_starts.push_back(emit(stimulus, frames, scene, number++, *after_pulse));
         tight_pulse = stimulus.short_rows.back().second + 20;
     }
 
+    // Check that both pixels of every beat differ between the two L0 rows
+    for (int k = 0; k < 5; ++k) {
+        uint32_t earlier = stimulus.lines[after_pulse_starts[2] + k].data;
+        uint32_t later = stimulus.lines[after_pulse_starts[3] + k].data;
+        if ((earlier & 0xFFF) == (later & 0xFFF) || (earlier >> 12) == (later >> 12))
+            throw ModelError("pix_reset: the last L0 repeats a pixel of the L0 before it");
+    }
+
     // Run a normal frame after the update
-    stimulus.idle_until(release[6] + 400);
+    stimulus.idle_until(release.back() + 400);
     next_frame();
 
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
@@ -680,11 +1212,11 @@ void build_pix_reset(TestCase& test)
     apb.update(scan_pulse + 300);
     apb.read(frames.start[24] + 600, address::status);
 
-    // Idle handshake, pulses before a long row of three beats
-    apb.read(release[6] + 40, address::status);
+    // Idle handshake, pulses before long rows of three and five beats
+    apb.read(release.back() + 40, address::status);
     apb.clear(0, status_bit::pixel_reset);
-    apb.update(release[6] + 300);
-    apb.read(frames.start[28] + 600, address::status);
+    apb.update(release.back() + 300);
+    apb.read(frames.start[number - 1] + 600, address::status);
 }
 
 // APB reset around a frame start with an update request pending
@@ -1250,16 +1782,9 @@ const std::vector<Scenario>& scenarios()
         {"random", 0x2A7D, build_random},
         {"missing_rows", 0x3155, build_missing_rows},
         {"history_restart", 0x4E57, build_history_restart},
-    };
-    return list;
-}
-
-// Cases that the RTL fails, kept apart from the cases that the bench runs
-const std::vector<Scenario>& misses()
-{
-    static const std::vector<Scenario> list = {
         {"read_ahead_late", 0x4EAD, build_read_ahead_late},
         {"zero_words_lost", 0x2E05, build_zero_words_lost},
+        {"read_ahead_sweep", 0x5EE9, build_read_ahead_sweep},
     };
     return list;
 }

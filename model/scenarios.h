@@ -9,7 +9,6 @@
 #include <functional>
 #include <memory>
 #include <string>
-#include <utility>
 #include <vector>
 
 namespace kangaroo {
@@ -23,8 +22,6 @@ struct TestCase {
     bool workload = false;
     int64_t window_start = 0;
     int64_t window_end = 0;
-    // Cycles of the short row whose merged pairs the RTL gets wrong in a listed miss
-    std::pair<int64_t, int64_t> missed_row = {-1, -1};
     std::function<void(const BlockModel& model)> check;
 };
 
@@ -35,6 +32,5 @@ struct Scenario {
 };
 
 const std::vector<Scenario>& scenarios();
-const std::vector<Scenario>& misses();
 
 }  // namespace kangaroo

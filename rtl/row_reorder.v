@@ -25,24 +25,22 @@ module row_reorder (
 );
 
   localparam DEPTH = 5;
+  localparam [9:0] FIRST_READ = 10'd3;
 
   // Write path state
   reg row_active;
   reg flush_pending;
-  reg [1:0] zero_count;
   reg [4:0] slot_write_enable;
   reg [2:0] row_slot;
   reg [1:0] row_phase;
   reg [8:0] row_address;
   reg [23:0] hold;
-  reg [2:0] zero_slot;
-  reg [8:0] zero_address;
   reg [8:0] write_address;
   reg [31:0] write_data;
 
   // Gate the write path outside long rows
   wire write_clock;
-  wire write_activity = write_valid | write_close | flush_pending | (zero_count != 2'd0);
+  wire write_activity = write_valid | write_close | flush_pending;
 
   clock_gate u_write_gate (
     .clk(clk),
@@ -75,11 +73,10 @@ module row_reorder (
 
   // Finish a group that a row left incomplete
   // The part-filled word goes out in the cycle after the last pair, or at
-  // once when a start beat closes the row. The zero words of the group wait
-  // for cycles without a packed word.
+  // once when a start beat closes the row. Its zero words are left pending
+  // for the slot.
   wire close_now = write_close & row_active & (row_phase != 2'd0);
   wire partial_now = close_now | flush_pending;
-  wire [1:0] zeros_after = (row_phase == 2'd1) ? 2'd2 : ((row_phase == 2'd2) ? 2'd1 : 2'd0);
   reg [31:0] partial_word;
 
   always @* begin
@@ -90,13 +87,10 @@ module row_reorder (
     endcase
   end
 
-  wire emit_zero = (zero_count != 2'd0) & ~emit_pair & ~partial_now;
-  wire emit = emit_pair | partial_now | emit_zero;
-  wire [2:0] emit_slot = emit_zero ? zero_slot : row_slot;
-  wire [8:0] emit_address = emit_zero ? zero_address : row_address;
-  wire [31:0] emit_data = emit_zero ? 32'd0 : (partial_now ? partial_word : pair_word);
+  wire emit = emit_pair | partial_now;
+  wire [31:0] emit_data = partial_now ? partial_word : pair_word;
 
-  // Update the row and zero-word state on the gated clock
+  // Update the row state on the gated clock
   always @(posedge write_clock) begin
     if (write_valid) begin
       hold <= hold_next;
@@ -108,13 +102,7 @@ module row_reorder (
     end else if (emit_pair) begin
       row_address <= row_address + 9'd1;
     end
-    if (partial_now) begin
-      zero_slot <= row_slot;
-      zero_address <= row_address + 9'd1;
-    end else if (emit_zero) begin
-      zero_address <= zero_address + 9'd1;
-    end
-    write_address <= emit_address;
+    write_address <= row_address;
     write_data <= emit_data;
   end
 
@@ -125,7 +113,6 @@ module row_reorder (
     if (!rst_n) begin
       row_active <= 1'b0;
       flush_pending <= 1'b0;
-      zero_count <= 2'd0;
       slot_write_enable <= 5'd0;
     end else begin
       if (write_valid && write_first) begin
@@ -136,14 +123,119 @@ module row_reorder (
         row_active <= 1'b0;
       end
       flush_pending <= write_valid & write_last & (pair_phase != 2'd3);
-      if (partial_now) begin
-        zero_count <= zeros_after;
-      end else if (emit_zero) begin
-        zero_count <= zero_count - 2'd1;
-      end
-      slot_write_enable <= emit ? (5'd1 << emit_slot) : 5'd0;
+      slot_write_enable <= emit ? (5'd1 << row_slot) : 5'd0;
     end
   end
+
+  // Place the zero words of a part-filled group
+  // Zeros in words 1 and 2 go straight into the first group's flops, whose
+  // SRAM words are never read. Zeros in words 4 and 5 go to a mask, and
+  // zeros further on to the slot's far record, which holds one group.
+  wire [1:0] new_zeros = (row_phase == 2'd1) ? 2'b11 : ((row_phase == 2'd2) ? 2'b01 : 2'b00);
+  wire new_record = partial_now & (new_zeros != 2'b00);
+  wire new_far = row_address > 9'd4;
+  wire [1:0] new_near_zeros = (row_address == 9'd3) ? new_zeros : ((row_address == 9'd4) ? {new_zeros[0], 1'b0} : 2'b00);
+  wire [1:0] new_group_zeros = (row_address == 9'd0) ? new_zeros : ((row_address == 9'd1) ? {new_zeros[0], 1'b0} : 2'b00);
+
+  // Pending zero words of each slot
+  // A packed word to the same address cancels a pending word, and each SRAM
+  // writes its own slot's pending words, the far record first, in clocks
+  // when the packer does not write that slot.
+  wire [64:0] zero_state;
+  wire [4:0] zero_write_enable;
+  wire [44:0] slot_write_address;
+  wire [159:0] slot_write_data;
+  wire [479:0] first_group;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 5; slot = slot + 1) begin : ring_slot
+      reg [1:0] near;
+      reg [1:0] far;
+      reg [8:0] far_first;
+      reg zero_write;
+      reg [8:0] zero_address;
+      reg [95:0] group;
+      reg [8:0] drain_address;
+      wire packing = emit & (row_slot == slot);
+      wire recording = new_record & (row_slot == slot);
+      wire [8:0] far_second = far_first + 9'd1;
+      wire pending = (near != 2'd0) | (far != 2'd0);
+      wire draining = pending & ~packing;
+      wire [1:0] near_written = {row_address == 9'd5, row_address == 9'd4} & {2{packing}};
+      wire [1:0] far_written = {row_address == far_second, row_address == far_first} & {2{packing}};
+      wire [1:0] far_drained = {far == 2'b10, far[0]} & {2{draining}};
+      wire [1:0] near_drained = {near == 2'b10, near[0]} & {2{draining & (far == 2'b00)}};
+      wire [8:0] port_address = slot_write_enable[slot] ? write_address : zero_address;
+      wire [31:0] port_data = write_data & {32{slot_write_enable[slot]}};
+      wire port_write = slot_write_enable[slot] | zero_write;
+
+      // Drain one zero word a clock, the far record first
+      always @* begin
+        if (far[0]) begin
+          drain_address = far_first;
+        end else if (far[1]) begin
+          drain_address = far_second;
+        end else if (near[0]) begin
+          drain_address = 9'd4;
+        end else begin
+          drain_address = 9'd5;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          near <= 2'd0;
+          far <= 2'd0;
+          zero_write <= 1'b0;
+        end else begin
+          near <= (near & ~near_written & ~near_drained) | ({2{recording}} & new_near_zeros);
+          if (recording && new_far) begin
+            far <= new_zeros;
+          end else begin
+            far <= far & ~far_written & ~far_drained;
+          end
+          zero_write <= draining;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (recording && new_far) begin
+          far_first <= row_address + 9'd1;
+        end
+        if (draining) begin
+          zero_address <= drain_address;
+        end
+      end
+
+      // Keep the first group of the slot in flops
+      // A zero of the row that ended last wins over a word still on its way
+      // from the row before.
+      always @(posedge clk) begin
+        if (port_write && port_address == 9'd0) begin
+          group[31:0] <= port_data;
+        end
+        if (port_write && port_address == 9'd1) begin
+          group[63:32] <= port_data;
+        end
+        if (port_write && port_address == 9'd2) begin
+          group[95:64] <= port_data;
+        end
+        if (recording && new_group_zeros[0]) begin
+          group[63:32] <= 32'd0;
+        end
+        if (recording && new_group_zeros[1]) begin
+          group[95:64] <= 32'd0;
+        end
+      end
+
+      assign zero_state[slot * 13 +: 13] = {far_first, far, near};
+      assign zero_write_enable[slot] = zero_write;
+      assign slot_write_address[slot * 9 +: 9] = port_address;
+      assign slot_write_data[slot * 32 +: 32] = port_data;
+      assign first_group[slot * 96 +: 96] = group;
+    end
+  endgenerate
 
   // Ring slots
   reg [4:0] read_enable;
@@ -156,9 +248,9 @@ module row_reorder (
 
   sram_512x32 u_slot0 (
     .clk(clk),
-    .write_enable(slot_write_enable[0]),
-    .write_address(write_address),
-    .write_data(write_data),
+    .write_enable(slot_write_enable[0] | zero_write_enable[0]),
+    .write_address(slot_write_address[8:0]),
+    .write_data(slot_write_data[31:0]),
     .read_enable(read_enable[0]),
     .read_address(read_address),
     .read_data(read_data0)
@@ -166,9 +258,9 @@ module row_reorder (
 
   sram_512x32 u_slot1 (
     .clk(clk),
-    .write_enable(slot_write_enable[1]),
-    .write_address(write_address),
-    .write_data(write_data),
+    .write_enable(slot_write_enable[1] | zero_write_enable[1]),
+    .write_address(slot_write_address[17:9]),
+    .write_data(slot_write_data[63:32]),
     .read_enable(read_enable[1]),
     .read_address(read_address),
     .read_data(read_data1)
@@ -176,9 +268,9 @@ module row_reorder (
 
   sram_512x32 u_slot2 (
     .clk(clk),
-    .write_enable(slot_write_enable[2]),
-    .write_address(write_address),
-    .write_data(write_data),
+    .write_enable(slot_write_enable[2] | zero_write_enable[2]),
+    .write_address(slot_write_address[26:18]),
+    .write_data(slot_write_data[95:64]),
     .read_enable(read_enable[2]),
     .read_address(read_address),
     .read_data(read_data2)
@@ -186,9 +278,9 @@ module row_reorder (
 
   sram_512x32 u_slot3 (
     .clk(clk),
-    .write_enable(slot_write_enable[3]),
-    .write_address(write_address),
-    .write_data(write_data),
+    .write_enable(slot_write_enable[3] | zero_write_enable[3]),
+    .write_address(slot_write_address[35:27]),
+    .write_data(slot_write_data[127:96]),
     .read_enable(read_enable[3]),
     .read_address(read_address),
     .read_data(read_data3)
@@ -196,9 +288,9 @@ module row_reorder (
 
   sram_512x32 u_slot4 (
     .clk(clk),
-    .write_enable(slot_write_enable[4]),
-    .write_address(write_address),
-    .write_data(write_data),
+    .write_enable(slot_write_enable[4] | zero_write_enable[4]),
+    .write_address(slot_write_address[44:36]),
+    .write_data(slot_write_data[159:128]),
     .read_enable(read_enable[4]),
     .read_address(read_address),
     .read_data(read_data4)
@@ -206,10 +298,12 @@ module row_reorder (
 
   // Read-ahead buffers
   // One buffer serves the short row in progress and the other reads ahead
-  // the slot of the next short row. They change roles at each short row start.
+  // the slot of the next short row. They change roles at each short row
+  // start. Both read from word 3, since the first group is in flops.
   reg current_is_b;
   reg [2:0] current_slot;
   reg [1:0] phase;
+  reg in_first_group;
   reg pop_lag_a;
   reg pop_lag_b;
   reg [9:0] address_a;
@@ -238,20 +332,46 @@ module row_reorder (
   wire clear_a = (read_swap & ~current_is_b) | (read_restart & current_is_b) | (starting & current_is_b & (write_slot == slot_a));
   wire clear_b = (read_swap & current_is_b) | (read_restart & ~current_is_b) | (starting & ~current_is_b & (write_slot == slot_b));
 
-  // Read only behind the writer of the same slot
+  // Find the reads of pending zero words
+  function automatic zero_at;
+    input [64:0] state;
+    input [2:0] slot_index;
+    input [9:0] address;
+    reg [12:0] pending;
+    begin
+      case (slot_index)
+        3'd0: pending = state[12:0];
+        3'd1: pending = state[25:13];
+        3'd2: pending = state[38:26];
+        3'd3: pending = state[51:39];
+        default: pending = state[64:52];
+      endcase
+      zero_at = (pending[0] & (address == 10'd4)) | (pending[1] & (address == 10'd5))
+          | (pending[2] & (address == {1'b0, pending[12:4]})) | (pending[3] & (address == {1'b0, pending[12:4]} + 10'd1));
+    end
+  endfunction
+
+  wire zero_a = zero_at(zero_state, slot_a, address_a);
+  wire zero_b = zero_at(zero_state, slot_b, address_b);
+
+  // Read only behind the writer of the same slot and its pending zeros
   wire row_context = row_active | flush_pending;
-  wire zero_context = zero_count != 2'd0;
-  wire blocked_a = (row_context & (row_slot == slot_a) & (address_a >= {1'b0, row_address})) | (zero_context & (zero_slot == slot_a) & (address_a >= {1'b0, zero_address})) | (starting & (write_slot == slot_a));
-  wire blocked_b = (row_context & (row_slot == slot_b) & (address_b >= {1'b0, row_address})) | (zero_context & (zero_slot == slot_b) & (address_b >= {1'b0, zero_address})) | (starting & (write_slot == slot_b));
+  wire blocked_a = (row_context & (row_slot == slot_a) & (address_a >= {1'b0, row_address})) | (starting & (write_slot == slot_a)) | zero_a;
+  wire blocked_b = (row_context & (row_slot == slot_b) & (address_b >= {1'b0, row_address})) | (starting & (write_slot == slot_b)) | zero_b;
 
   wire captured = captured_slot != 5'd0;
 
-  // Issue one read a clock, the current buffer first
-  // Each credit counts the entries of its buffer neither filled nor awaited.
+  // Issue one read a clock
+  // In a clock in which the current row takes a pair its buffer reads
+  // first. In any other clock the next row's buffer does, so that a short
+  // row's word 3 is issued by its start beat. Each credit counts the entries
+  // of its buffer neither filled nor awaited.
+  wire current_first = read_pop & ~read_swap;
+  wire a_first = current_is_b ? ~current_first : current_first;
   wire want_a = ((credit_a != 3'd0) | pop_lag_a) & (address_a < row_words) & ~blocked_a;
   wire want_b = ((credit_b != 3'd0) | pop_lag_b) & (address_b < row_words) & ~blocked_b;
-  wire issue_a = want_a & (~current_is_b | ~want_b);
-  wire issue_b = want_b & (current_is_b | ~want_a);
+  wire issue_a = want_a & (a_first | ~want_b);
+  wire issue_b = want_b & (~a_first | ~want_a);
   wire [2:0] issue_slot = issue_b ? slot_b : slot_a;
   wire [9:0] issue_address = issue_b ? address_b : address_a;
 
@@ -272,8 +392,8 @@ module row_reorder (
       latched_buffer <= 1'b0;
       captured_slot <= 5'd0;
       captured_buffer <= 1'b0;
-      address_a <= 10'd0;
-      address_b <= 10'd0;
+      address_a <= FIRST_READ;
+      address_b <= FIRST_READ;
       // A is the current buffer after reset but serves no row, so it starts
       // without credit to leave the read port to B.
       credit_a <= 3'd0;
@@ -288,8 +408,8 @@ module row_reorder (
       latched_buffer <= issue_buffer;
       captured_slot <= clear_latched ? 5'd0 : latched_slot;
       captured_buffer <= latched_buffer;
-      address_a <= clear_a ? 10'd0 : (issue_a ? address_a_up : address_a);
-      address_b <= clear_b ? 10'd0 : (issue_b ? address_b_up : address_b);
+      address_a <= clear_a ? FIRST_READ : (issue_a ? address_a_up : address_a);
+      address_b <= clear_b ? FIRST_READ : (issue_b ? address_b_up : address_b);
     end
   end
 
@@ -308,7 +428,8 @@ module row_reorder (
   // Shift a buffer one edge after its word is used
   // The pop decision comes late from the pin registers, so it only sets a
   // flag here, and the unpack view skips the word that is still in place.
-  wire pop_word = read_pop & ~read_swap & (phase != 2'd0);
+  // The first group comes from flops and pops nothing.
+  wire pop_word = read_pop & ~read_swap & (phase != 2'd0) & ~in_first_group;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,12 +465,36 @@ module row_reorder (
     .entries(entries_b)
   );
 
+  // Read the first group of a slot
+  function automatic [95:0] slot_group;
+    input [479:0] groups;
+    input [2:0] slot_index;
+    begin
+      case (slot_index)
+        3'd0: slot_group = groups[95:0];
+        3'd1: slot_group = groups[191:96];
+        3'd2: slot_group = groups[287:192];
+        3'd3: slot_group = groups[383:288];
+        default: slot_group = groups[479:384];
+      endcase
+    end
+  endfunction
+
+  wire [95:0] current_group = slot_group(first_group, current_slot);
+  wire [95:0] start_group = slot_group(first_group, read_slot);
+  wire [31:0] group_word0 = current_group[31:0];
+  wire [31:0] group_word1 = current_group[63:32];
+  wire [31:0] group_word2 = current_group[95:64];
+
   // Unpack the long pair of the current position
   wire pop_lag = current_is_b ? pop_lag_b : pop_lag_a;
   wire [95:0] current_entries = current_is_b ? entries_b[95:0] : entries_a[95:0];
-  wire [31:0] first_word = pop_lag ? current_entries[63:32] : current_entries[31:0];
-  wire [31:0] second_word = pop_lag ? current_entries[95:64] : current_entries[63:32];
-  wire [31:0] next_row_word = current_is_b ? entries_a[31:0] : entries_b[31:0];
+  wire [31:0] buffer_first = pop_lag ? current_entries[63:32] : current_entries[31:0];
+  wire [31:0] buffer_second = pop_lag ? current_entries[95:64] : current_entries[63:32];
+  wire [31:0] group_first = (phase == 2'd1) ? group_word0 : ((phase == 2'd2) ? group_word1 : group_word2);
+  wire [31:0] group_second = (phase == 2'd1) ? group_word1 : group_word2;
+  wire [31:0] first_word = in_first_group ? group_first : buffer_first;
+  wire [31:0] second_word = in_first_group ? group_second : buffer_second;
   reg [23:0] unpacked;
 
   always @* begin
@@ -362,7 +507,7 @@ module row_reorder (
   end
 
   always @(posedge clk) begin
-    long_pair <= read_swap ? next_row_word[23:0] : unpacked;
+    long_pair <= read_swap ? start_group[23:0] : unpacked;
   end
 
   // Swap the buffer roles and step the pair phase
@@ -371,13 +516,18 @@ module row_reorder (
       current_is_b <= 1'b0;
       current_slot <= 3'd0;
       phase <= 2'd0;
+      in_first_group <= 1'b0;
     end else begin
       if (read_swap) begin
         current_is_b <= ~current_is_b;
         current_slot <= read_slot;
         phase <= 2'd1;
+        in_first_group <= 1'b1;
       end else if (read_pop) begin
         phase <= phase + 2'd1;
+        if (phase == 2'd3) begin
+          in_first_group <= 1'b0;
+        end
       end
     end
   end

@@ -8,7 +8,8 @@ BENCH_PERIOD_NS := 13.333
 BENCH_SECONDS := 40
 BENCH_CASES ?= tests/cases
 BENCH_TESTS ?= workload gaps slots config_frames pix_reset apb_reset underrun writeback_stall \
-	history_start random missing_rows history_restart
+	history_start random missing_rows history_restart read_ahead_late zero_words_lost \
+	read_ahead_sweep
 BENCH_DESIGN ?= -f rtl/files.f tb/sram_model.v
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SOURCES := tb/kangaroo_tnr_tb.sv $(wildcard rtl/*.v rtl/files.f tb/sram_model.v)
@@ -55,46 +56,3 @@ bench: $(BENCH_BIN)
 		echo "bench: the runs took longer than $(BENCH_SECONDS) s together"; exit 1; \
 	fi; \
 	[ $$failed -eq 0 ]
-
-# Listed misses
-
-BENCH_MISSES ?= tests/misses
-
-.PHONY: bench-misses
-
-# Run each listed miss and hold its failure to the pairs that miss.txt names
-# A run that passes means that the miss is gone, and a failure anywhere else
-# means that the run no longer shows it, so both fail the target.
-bench-misses: $(BENCH_BIN)
-	@mkdir -p $(BENCH_DIR)/misses
-	@listed=0; shown=0; \
-	for folder in $(BENCH_MISSES)/*/; do \
-		test -d $$folder || continue; \
-		test=$$(basename $$folder); \
-		listed=$$(( listed + 1 )); \
-		if ! read -r group first last < <(grep -v '^//' $$folder/miss.txt 2>/dev/null); then \
-			echo "bench-misses $$test: no miss.txt names the failing pairs"; continue; \
-		fi; \
-		log=$(BENCH_DIR)/misses/$$test.log; \
-		$(BENCH_BIN) +cases=$(BENCH_MISSES) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-		status=$$?; \
-		last_line=$$(grep -v '^- ' $$log | tail -n 1); \
-		failure=$$(grep -m 1 '^BENCH FAIL' $$log); \
-		failed_group=$$(sed -n 's/^BENCH FAIL \([a-z_]*\): .*/\1/p' <<< "$$failure"); \
-		pair=$$(sed -n 's/^BENCH FAIL [a-z_]*: pair \([0-9]*\) .*/\1/p' <<< "$$failure"); \
-		if [ $$status -eq 0 ] && [ "$$last_line" = "BENCH PASS" ] && [ -z "$$failure" ]; then \
-			echo "bench-misses $$test: PASSES, so the miss is gone; take it off the listed misses"; \
-		elif [ "$$failed_group" = "$$group" ] && [ -n "$$pair" ] && [ $$pair -ge $$first ] && [ $$pair -le $$last ]; then \
-			shown=$$(( shown + 1 )); \
-			echo "bench-misses $$test: miss, fails at $$group pair $$pair (listed $$first to $$last)"; \
-			echo "    $$failure"; \
-		elif [ -n "$$failure" ]; then \
-			echo "bench-misses $$test: fails outside the listed $$group pairs $$first to $$last"; \
-			echo "    $$failure"; \
-		else \
-			echo "bench-misses $$test: ends without a verdict (exit status $$status), see $$log"; \
-		fi; \
-	done; \
-	echo "bench-misses: $$shown of $$listed listed misses fail as listed"; \
-	[ $$listed -gt 0 ] || { echo "bench-misses: no listed misses under $(BENCH_MISSES)"; exit 1; }; \
-	[ $$shown -eq $$listed ]
