@@ -47,17 +47,8 @@ def write_png(path, image):
         file.write(chunk(b"IEND", b""))
 
 
-def main():
-    dump, output, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    with open(dump) as file:
-        lines = [line.split() for line in file]
-    die_x, die_y = float(lines[0][1]), float(lines[0][2])
-    scale = width / die_x
-    height = int(die_y * scale) + 1
-    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
-
-    # Draw the macros, then every cell as a dot of its unit's colour
-    print(f"render: {len(lines) - 1} instances on a {width} x {height} picture")
+def draw_macros(image, lines, scale):
+    height = image.shape[0]
     for kind, name, *box in lines[1:]:
         if kind != "macro":
             continue
@@ -65,6 +56,32 @@ def main():
         image[height - y1:height - y0, x0:x1] = macro_fill
         image[height - y1:height - y0, [x0, x1 - 1]] = macro_edge
         image[[height - y1, height - y0 - 1], x0:x1] = macro_edge
+
+
+def frame(image):
+    height, width, _ = image.shape
+    image[[0, height - 1], :] = macro_edge
+    image[:, [0, width - 1]] = macro_edge
+
+
+def blank_picture(dump, width):
+    with open(dump) as file:
+        lines = [line.split() for line in file]
+    die_x, die_y = float(lines[0][1]), float(lines[0][2])
+    scale = width / die_x
+    height = int(die_y * scale) + 1
+    image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+    return lines, scale, image
+
+
+def main():
+    dump, output, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    lines, scale, image = blank_picture(dump, width)
+    height = image.shape[0]
+
+    # Draw the macros, then every cell as a dot of its unit's colour
+    print(f"render: {len(lines) - 1} instances on a {width} x {height} picture")
+    draw_macros(image, lines, scale)
     # Named cells (the flops) go last, so that their units show over the gates
     cells = [line for line in lines[1:] if line[0] == "cell" and not line[1].upper().startswith(("TAP", "PHY"))]
     cells.sort(key=lambda line: colour(line[1]) != other)
@@ -73,9 +90,7 @@ def main():
         y = height - 1 - int((float(box[1]) + float(box[3])) / 2 * scale)
         image[y, x] = colour(name)
 
-    # Frame the die
-    image[[0, height - 1], :] = macro_edge
-    image[:, [0, width - 1]] = macro_edge
+    frame(image)
     write_png(output, image)
     print(f"render: wrote {output}")
 
