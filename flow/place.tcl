@@ -82,8 +82,12 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -pre_placement
 
-# Place for timing
-global_placement -timing_driven -density $place_density
+# Place for timing and routability
+# The ring's first group of flops and its write path share the 119 um
+# south strip with the SRAM write buses and the APB, where timing-driven
+# placement alone left 53 global-route overflows (place-14). Routability
+# mode spreads the cells of overflowing tiles.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

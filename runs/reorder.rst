@@ -1,0 +1,93 @@
+place-12 to place-15: the row reorder change laid out
+=====================================================
+
+The row reorder changed for findings 16 and 17 (specification, Ring
+writes and read-ahead): the first group of every ring slot is held in 480
+flops, and each SRAM writes its own slot's pending zero words. The flow
+restarted at synthesis on the floorplan and pin order of release 1.2.
+
+Outline
+-------
+
+The floorplan sized the core from the netlist's area, and the larger
+netlist (34,681 cells against 31,334) grew it from 1,710.88 to 1,729.92 um,
+which moved the north macro row and the pins. That first placement was
+stopped. The core height is now held at the released outline, and the
+floorplan checks the utilization, 46.42% against 46% +/- 1::
+
+    floorplan: the target sizes the core 1729.92 um high, the outline holds it at 1710.88 um
+    floorplan: utilization 46.42% (target 46% +/- 1)
+
+Void runs
+---------
+
+place-12 and place-13 (with cts-23 and cts-24) were laid out from a netlist
+that Yosys had misread. The first group's write used an index scaled by a
+product (``port_address[1:0] * 32``), which Yosys took narrower than
+Verilator did, so that words 1 and 2 of each slot were never written and
+much of their logic was swept away. The sign-off command's mutant step
+found it, since the RTL as Yosys reads it failed every bench run with no
+mutant on. The slot selects are now case statements. Both runs were
+stopped and their figures stand for nothing.
+
+place-14: congestion in the south strip
+---------------------------------------
+
+place-14 was the first placement of the RTL as committed. Its ring paths
+at ss on placement estimates (``scripts/ring_paths.tcl``), against release
+1.2's placement:
+
+==========================  ===========  ========
+path group                  release 1.2  place-14
+==========================  ===========  ========
+SRAM write inputs           +8.845       +5.210
+SRAM read data to capture   +1.943       +2.257
+read issue                  +1.611       +1.042
+buffer entries              +6.250       +6.183
+long pair                   +4.191       +2.281
+==========================  ===========  ========
+
+The issue path now runs from ``current_slot`` through the compare with the
+slot's pending zeros, and the long pair through the first group's
+selection, both with over 1 ns left. The block's worst placed path was in
+``u_merge`` (-0.088 ns), a unit that did not change, and the tree stage
+closed it as before (cts-25, +0.336 ns setup, +0.087 ns hold at ff).
+
+Placement's global route left 53 overflows (3 horizontal and 1 vertical
+at most in a tile), where release 1.2 had none, at 14.78% usage against
+13.15%. Every overflowed tile lies in the south strip below the ring SRAMs,
+between x = 1,550 and 1,950 um, and the nets in them are the ring's write
+path and the first group's selection. All 481 cells of the first group were
+placed in that 119 um strip, beside the SRAM write pins whose data they
+copy, with the SRAM write buses and the APB register file::
+
+    other band 600
+    other south 86
+    group south 481
+
+The flow's own global route after the tree (route-15) ran 37 extra
+iterations against the overflow, and it was stopped. Timing-driven
+placement alone keeps cells at the target density wherever their nets
+pull them, so global placement now runs in routability mode as well, which
+inflates the cells of overflowing tiles (place-15).
+
+place-15: routability mode
+--------------------------
+
+=========================  ==========  ==========
+figure                     place-14    place-15
+=========================  ==========  ==========
+setup WNS at ss            -0.088 ns   -0.007 ns
+hold WNS at ff             +0.074 ns   +0.090 ns
+cells                      47,621      48,019
+utilization                48.52%      48.56%
+global route usage         14.78%      13.89%
+overflows                  53          0
+read issue slack           +1.042 ns   +0.959 ns
+long pair slack            +2.281 ns   +2.088 ns
+=========================  ==========  ==========
+
+The routability iterations inflated the cells of overflowing tiles by 2.8%
+of their area at first and 1.4% to 1.7% later, and the placement's global
+route then had no overflow. The tree stage (cts-26) repaired to +0.301 ns
+setup at ss and +0.079 ns hold at ff.
