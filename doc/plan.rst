@@ -218,8 +218,9 @@ write that slot, so in normal order within a frame they are written in the two
 clocks after the part-filled word, even when every row is one beat long. A
 read issued in the clock after a write sees the new word.
 
-Words 0 to 2 of every slot, the first group, are also kept in flops, written
-together with the SRAM, and the SRAM's copy of them is never read. Zeros in
+Words 0 to 2 of every slot, the first group, are also kept in flops, which
+take each word from the packer in the clock before the SRAM does, and the
+SRAM's copy of them is never read. Zeros in
 words 1 and 2 go straight into the flops. Each slot holds its other pending
 zeros as a mask over words 4 and 5 and one record of a group beyond them
 (the address of its first zero word and two mask bits), and the record is
@@ -258,14 +259,14 @@ figure                                            one more       first group
 flops added to ``row_reorder`` alone              164            582
 cells added to ``row_reorder`` alone              about 800      3,132
 SRAM reads per short row of 640 pairs             480            477
-ring read slack at placement, ss (ns)             not placed     +1.04, +2.26
+ring read slack at placement, ss (ns)             not placed     +1.32, +2.30
 short rows that follow within 4 clocks            fail           pass
 ================================================  =============  ==============
 
 The figures compare with the unit of release 1.2, 2,732 cells and 674 flops
 with the same recipe. The third buffer's cells are the word buffer's 608 and
 an estimate for its selection. The slacks are those of the read issue and of
-the capture of read data, from run place-14 (``scripts/ring_paths.tcl``),
+the capture of read data, from run place-16 (``scripts/ring_paths.tcl``),
 against +1.61 and +1.94 ns in release 1.2's placement. The issue path is
 longer by the compare with the slot's pending zeros. A third buffer that
 reads two short rows ahead still needs words 0 to 2 issued four to two
@@ -679,10 +680,11 @@ base. All other base cases come out of the patched model byte for byte with
 the link off, and ``make eco-cases-check`` holds them to that.
 
 The sign-off bench takes at most twelve runs, so the revision's
-``design.json`` lists the base runs without ``slots``, with ``missing_rows``
-from ``tests/eco_cases``, and adds ``motion_link``. ``slots`` is left out
-because the ECO does not touch the ring, and ``make eco-bench`` still runs it
-with all other base runs.
+``design.json`` lists the base's sign-off runs without ``gaps``, with
+``missing_rows`` from ``tests/eco_cases``, and adds ``motion_link``.
+``gaps`` is left out because the ECO does not touch the ring, whose
+stagger 0 rows ``read_ahead_sweep`` also runs, and ``make eco-bench`` still
+runs it with all other base runs.
 
 The faults of ``make eco-faults`` cover the selects (the even select fed
 from the odd short state, the odd select left out, the odd table select fed

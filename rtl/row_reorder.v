@@ -209,17 +209,18 @@ module row_reorder (
       end
 
       // Keep the first group of the slot in flops
-      // A zero of the row that ended last wins over a word still on its way
-      // from the row before.
+      // The flops take each word from the packer, a clock before the SRAM
+      // does, so that they sit with the unpack in the logic band and not
+      // with the write registers below the ring.
       always @(posedge clk) begin
-        if (port_write && port_address == 9'd0) begin
-          group[31:0] <= port_data;
+        if (packing && row_address == 9'd0) begin
+          group[31:0] <= emit_data;
         end
-        if (port_write && port_address == 9'd1) begin
-          group[63:32] <= port_data;
+        if (packing && row_address == 9'd1) begin
+          group[63:32] <= emit_data;
         end
-        if (port_write && port_address == 9'd2) begin
-          group[95:64] <= port_data;
+        if (packing && row_address == 9'd2) begin
+          group[95:64] <= emit_data;
         end
         if (recording && new_group_zeros[0]) begin
           group[63:32] <= 32'd0;

@@ -1,4 +1,4 @@
-place-12 to place-15: the row reorder change laid out
+place-12 to place-16: the row reorder change laid out
 =====================================================
 
 The row reorder changed for findings 16 and 17 (specification, Ring
@@ -91,3 +91,53 @@ The routability iterations inflated the cells of overflowing tiles by 2.8%
 of their area at first and 1.4% to 1.7% later, and the placement's global
 route then had no overflow. The tree stage (cts-26) repaired to +0.301 ns
 setup at ss and +0.079 ns hold at ff.
+
+route-16: the channel between ring slots 1 and 2
+------------------------------------------------
+
+The tree stage's database overflowed in the route stage's global route
+after 50 extra iterations, at 14.53% usage::
+
+    met2            676724        112077           16.56%             0 /  1 /  4
+    met3            712035        107878           15.15%             2 /  0 / 38
+    met4            556674         30619            5.50%             0 /  1 / 23
+    Total          2724584        395874           14.53%             3 /  2 / 66
+
+All 24 overflowed regions lie in the 60 um channel between ring slots 1 and
+2 (x = 1,470 to 1,553 um, y = 124 to 538 um), 22 of them vertical. The 480
+first-group flops still sat in the south strip, since they took their words
+from the SRAM write ports there, and their 480 outputs crossed the ring row
+through that channel to the selection in the logic band. The flops now take
+each word from the packer a clock earlier, as the packer forms it, so that
+they are pulled to the logic band with the unpack, and only the packer's
+32 data bits cross to the SRAMs as before (place-16).
+
+place-16: first group taken from the packer
+-------------------------------------------
+
+With the flops fed by the packer, all 481 first-group cells were placed in
+the logic band and the south strip kept 53 of the reorder's cells::
+
+    group band 481
+    other band 637
+    other south 49
+
+=========================  ==========  ==========
+figure                     place-15    place-16
+=========================  ==========  ==========
+setup WNS at ss            -0.007 ns   +0.182 ns
+hold WNS at ff             +0.090 ns   +0.087 ns
+cells                      48,019      47,232
+utilization                48.56%      48.38%
+global route usage         13.89%      11.62%
+overflows                  0           0
+SRAM write inputs          +5.682 ns   +7.377 ns
+SRAM read data to capture  +2.223 ns   +2.298 ns
+read issue                 +0.959 ns   +1.324 ns
+buffer entries             +5.882 ns   +6.547 ns
+long pair                  +2.088 ns   +3.825 ns
+=========================  ==========  ==========
+
+Global route usage is now below release 1.2's 13.15%. The tree stage and
+the route that follow ran from place-16; their lines are in
+``runs.rst``.

@@ -151,6 +151,18 @@ repair-12   60ba11a    repair        +0.341    0.000     +0.076    --        0  
 signoff-14  60ba11a    sign-off      +0.341    0.000     +0.076    --        0       PASS, 46,568, 48.69%
 link-36     60ba11a    ECO layout    +0.123    --        +0.076    --        0       as link-35, to the byte
 signoff-e12 60ba11a    ECO sign-off  +0.123    0.000     +0.074    --        0       PASS, 46,918, 48.72%
+place-12    0fc8840+   placement     -0.018    -0.035    +0.075    0         --      void, misread netlist
+cts-23      0fc8840+   tree          +0.296    0.000     +0.098    --        --      void, stopped
+place-13    0fc8840+   placement     --        --        --        --        --      void, misread netlist
+cts-24      0fc8840+   tree          +0.400    0.000     +0.100    --        --      void, stopped
+place-14    0fc8840+   placement     -0.088    -0.145    +0.074    53        --      47,621, 48.52%
+cts-25      0fc8840+   tree          +0.336    0.000     +0.087    --        --      as placed
+route-15    0fc8840+   global route  --        --        --        --        --      stopped, overflow
+place-15    67bc050+   placement     -0.007    -0.007    +0.090    0         --      48,019, 48.56%
+cts-26      67bc050+   tree          +0.301    0.000     +0.079    --        --      routability mode
+route-16    67bc050+   global route  --        --        --        66        --      stopped, ring channel
+place-16    c48e121+   placement     +0.182    0.000     +0.087    0         --      47,232, 48.38%
+@@ROWS@@
 ==========  =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -191,6 +203,11 @@ Records
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
+- ``reorder.rst``: the row reorder change from synthesis: the outline
+  held, two runs void on a misread netlist (place-12, place-13), the south
+  strip's congestion (place-14), routability mode (place-15), the ring
+  channel's overflow (route-16) and the first group fed by the packer
+  (place-16 on)
 - ``release.rst``: ``make signoff`` from an empty build folder (place-7 to
   repair-8, signoff-10 and link-21 at its first try; repair-9, signoff-11,
   signoff-12, link-22 and signoff-e4 at its second; place-9 to signoff-e6,
