@@ -257,7 +257,7 @@ figure                                            one more       first group
                                                   buffer         in flops
 ================================================  =============  ==============
 flops added to ``row_reorder`` alone              164            582
-cells added to ``row_reorder`` alone              about 800      3,132
+cells added to ``row_reorder`` alone              about 800      3,007
 SRAM reads per short row of 640 pairs             480            477
 ring read slack at placement, ss (ns)             not placed     +1.32, +2.30
 short rows that follow within 4 clocks            fail           pass
@@ -305,7 +305,7 @@ to the flat count.
 unit                   planned   synthesized    note
 =====================  ========  =============  ===========================
 ``pixel_input``        1,000     1,153
-``row_reorder``        2,500     5,864          five SRAMs as black boxes;
+``row_reorder``        2,500     5,739          five SRAMs as black boxes;
                                                 2,732 before the first
                                                 group went to flops
 ``history_fifo`` (x4)  2,000     6,276          1,474 prefetch, 1,664
@@ -316,15 +316,15 @@ unit                   planned   synthesized    note
 registers, crossings   3,500     1,177          ``apb_registers``,
                                                 ``config_sync``,
                                                 ``status_sync``
-block, flat            36,000    34,681         before scan and repair
+block, flat            36,000    34,285         before scan and repair
 =====================  ========  =============  ===========================
 
 The FRAME_HEIGHT register and the control for missing rows added about 1,100
 cells to the first frozen RTL (30,107 cells flat), and the ring's first group
 in flops about 3,000 more (31,334 before it). The units that they changed
 were synthesized alone again before and after each change, and the table
-carries the difference. Placement adds about 12,700 buffers and resized cells
-for timing and slew.
+carries the difference. Placement adds about 12,900 buffers and resized cells
+for timing and slew (place-16).
 
 Pipeline and latency
 --------------------
@@ -701,9 +701,9 @@ Results
 ========================================  ====================================================
 check                                     result
 ========================================  ====================================================
-``make eco-cases-check``                  11 base cases byte for byte, 2 ECO cases match
-``make eco-bench``                        13 of 13 runs pass, latency 16 clocks for every pair
-``make eco-test`` (12 runs)               coverage 100% of 685 lines and 384 branches,
+``make eco-cases-check``                  14 base cases byte for byte, 2 ECO cases match
+``make eco-bench``                        16 of 16 runs pass, latency 16 clocks for every pair
+``make eco-test`` (12 runs)               coverage 100% of 740 lines and 426 branches,
                                           mutants 30 of 30 and 20 of 20 caught
 ``make eco-faults``                       10 of 10 faults caught by the ``motion_link`` run,
                                           on the carry-select comparison

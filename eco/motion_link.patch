@@ -47,7 +47,7 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -48,11 +48,12 @@
+@@ -48,17 +48,17 @@
    "bench": {
      "top": "kangaroo_tnr_tb",
      "files": [
@@ -62,7 +62,13 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
      ],
      "seconds": 5,
      "timescale": "1ns/1ps",
-@@ -66,13 +67,13 @@
+     "plusargs": [
+       "+test=workload",
+-      "+test=gaps",
+       "+test=config_frames",
+       "+test=pix_reset",
+       "+test=apb_reset",
+@@ -66,13 +66,14 @@
        "+test=writeback_stall",
        "+test=history_start",
        "+test=random",
@@ -70,6 +76,7 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
 +      "+test=missing_rows +cases=tests/eco_cases",
        "+test=history_restart",
 -      "+test=read_ahead_sweep"
++      "+test=read_ahead_sweep",
 +      "+test=motion_link +cases=tests/eco_cases"
      ]
    },
@@ -280,7 +287,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1571,6 +1571,143 @@
+@@ -1765,6 +1765,143 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -424,7 +431,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1586,11 +1723,13 @@
+@@ -1780,11 +1917,13 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},
