@@ -10,7 +10,7 @@ Outline
 -------
 
 The floorplan sized the core from the netlist's area, and the larger
-netlist (34,681 cells against 31,334) grew it from 1,710.88 to 1,729.92 um,
+netlist (34,681 cells against 31,334 at the time) grew it from 1,710.88 to 1,729.92 um,
 which moved the north macro row and the pins. That first placement was
 stopped. The core height is now held at the released outline, and the
 floorplan checks the utilization, 46.42% against 46% +/- 1::
@@ -54,8 +54,7 @@ selection, both with over 1 ns left. The block's worst placed path was in
 closed it as before (cts-25, +0.336 ns setup, +0.087 ns hold at ff).
 
 Placement's global route left 53 overflows (3 horizontal and 1 vertical
-at most in a tile), where release 1.2 had none, at 14.78% usage against
-13.15%. Every overflowed tile lies in the south strip below the ring SRAMs,
+at most in a tile) at 14.78% usage, where release 1.2 had none. Every overflowed tile lies in the south strip below the ring SRAMs,
 between x = 1,550 and 1,950 um, and the nets in them are the ring's write
 path and the first group's selection. All 481 cells of the first group were
 placed in that 119 um strip, beside the SRAM write pins whose data they
@@ -138,6 +137,5 @@ buffer entries             +5.882 ns   +6.547 ns
 long pair                  +2.088 ns   +3.825 ns
 =========================  ==========  ==========
 
-Global route usage is now below release 1.2's 13.15%. The tree stage and
-the route that follow ran from place-16; their lines are in
-``runs.rst``.
+The tree stage and the route that follow ran from place-16; their lines
+are in ``runs.rst``.

@@ -23,9 +23,9 @@ placement estimates before routing, or on the flow's extraction where the
 route ended. The post-route repair runs give sign-off's figures on their
 result.
 
-==========  =========  ============  ========  ========  ========  ========  ======  ====================
+=========== =========  ============  ========  ========  ========  ========  ======  ====================
 run         commit     stage         WNS       TNS       hold      overflow  DRC     cells, utilization
-==========  =========  ============  ========  ========  ========  ========  ======  ====================
+=========== =========  ============  ========  ========  ========  ========  ======  ====================
 place-1     4d989f3    placement     +0.163    0.000     +0.085    0         --      41,301, 47.62%
 cts-1       4d989f3+   tree, trial   -4.195    --        --        --        --      stopped in repair
 cts-2       4d989f3+   tree, trial   --        --        --        --        --      stopped, script
@@ -162,8 +162,8 @@ place-15    67bc050+   placement     -0.007    -0.007    +0.090    0         -- 
 cts-26      67bc050+   tree          +0.301    0.000     +0.079    --        --      routability mode
 route-16    67bc050+   global route  --        --        --        66        --      stopped, ring channel
 place-16    c48e121+   placement     +0.182    0.000     +0.087    0         --      47,232, 48.38%
-@@ROWS@@
-==========  =========  ============  ========  ========  ========  ========  ======  ====================
+cts-27      8afdbee+   tree          +0.364    0.000     +0.097    --        --      from place-16
+=========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
 -------

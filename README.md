@@ -24,24 +24,156 @@ shows its routing on met1 to met3.
 
 ## Status
 
-The RTL was first frozen at `3cc4c4d`. It changed at `d553a18` for finding
-13 of the second design review (`doc/design_review.rst`), a FRAME_HEIGHT
-register with the handling of missing short rows, and at `541fe92` for
-finding 15, a read-ahead fault on short long rows that a directed probe
-found. Latency stayed 16 clocks (`doc/interface.rst`). The block now
-synthesizes to 31,334 cells, and the floorplan derives a core of 3,760.04
-by 1,710.88 um and a die of 3,780.28 by 1,732.64 um (6.55 mm2) at 45.95%.
-
-Release 1.2 is commit `60ba11a`, and both revisions are **signed off**
-there. One `make signoff SIGNOFF_FLAGS=--record
+Release 1.2 is commit `60ba11a`, and it is the **signed-off release** of
+both revisions: one `make signoff SIGNOFF_FLAGS=--record
 ECO_SIGNOFF_FLAGS=--record` at that commit, from a fresh clone with
 `build/` linked to an empty folder, ended `SIGNOFF PASS kangaroo_tnr`
-(signoff-14, repeating release 1.0's signoff-13) and `SIGNOFF PASS
-kangaroo_tnr_eco` (signoff-e12 on link-36, which is link-35 to the byte)
-(section Releases, `runs/release.rst`). Nothing of either revision is open
-but the two listed misses below.
+(signoff-14) and `SIGNOFF PASS kangaroo_tnr_eco` (signoff-e12 on link-36)
+(section Releases, `runs/release.rst`). It stays buildable at its commit.
+Its figures are in the two sections after the next.
 
-### Base revision
+After release 1.2 the RTL changed for the row reorder alone, for two cases
+that the interface specifies and the reorder got wrong (findings 16 and 17
+of `doc/design_review.rst`, rows of a wrong length at stagger 1). The RTL
+was first frozen at `3cc4c4d`, and changed before at `d553a18` (finding
+13, a FRAME_HEIGHT register and missing short rows) and `541fe92` (finding
+15). Latency stays 16 clocks (`doc/interface.rst`). Release 2.0 is to sign
+off both revisions on the new RTL. At this commit:
+
+- **Closed on the new RTL:** the specification's and interface's text, the
+  reorder RTL, the model's cases, the testbench (15 runs) and the test
+  command (coverage and mutants), the reorder, four-state, clock gate,
+  FIFO and motion loop proofs, and the ECO revision's function (its bench,
+  faults and loop proof), with the results in the table below.
+- **Open on the new RTL:** the base layout, which has reached detailed routing from place-16 and the tree of cts-27
+  (section Row reorder change, `runs/reorder.rst`), and its sign-off; the
+  ECO revision's layout on the new base and its sign-off, with its picture
+  (`make eco-image`, not yet run on an ECO database of the new RTL); and
+  release 2.0's run from an empty build folder. Until then, the views,
+  `doc/pin_order.txt`, the two pictures, `doc/integration.rst` and the
+  specification's unit placement table are those of release 1.2's
+  databases.
+
+### Row reorder change
+
+The reorder now keeps the first group of every ring slot (words 0 to 2,
+pairs 0 to 3) in flops beside the SRAM, so a short row starts without any
+read ahead, however short the rows before it, and the SRAM read port goes
+to the buffer of the row that starts next except in the clocks where the
+current row takes a pair. The zero words that complete a long row's last
+group are kept for each slot and written by that slot's SRAM whenever the
+packer leaves it free, and reads wait behind them. The specification's
+section Ring writes and read-ahead gives the rules and the figures that
+chose this over a third read buffer: 582 flops and 3,007 cells more in the
+unit (5,739 cells synthesized alone), 477 SRAM reads per 640-pair short row,
+and +1.32 ns and +2.30 ns on the ring's read issue and capture paths at
+placement (place-16), against a third buffer that cannot serve short rows
+starting two to four clocks apart. The block synthesizes to 34,285 cells.
+The floorplan keeps the released outline, a core of 3,760.04 by 1,710.88 um
+and a die of 3,780.28 by 1,732.64 um, now at 46.42%.
+
+Before the RTL was committed, its text in the specification was reviewed
+against the interface by a reviewer with no part in it (findings 18 to
+21). Two findings were text that did not say what the buffer does on a
+frame start and on a long row that rewrites the next row's slot, and were
+fixed in the text. Two were gaps between the interface and the reference
+model, and the interface now reads as the model does: a long row cut by a
+start beat counts its gap from the clock before that beat, and a short row
+that breaks the read-ahead limit gives up its slot to every later short row
+until a long row writes it again (section Gaps and row lengths).
+
+With `--seed 2`, the mutant draw leaves `u_filter_short`'s clock gate
+enable `valid[10]` stuck at 1 alive. The sign-off command does not prove
+clock gates, so it stays a survivor there (the bar holds), and `make
+prove-gate` proves that it changes no output of the merge or the short
+write-back FIFO, the only readers of the filter. The proof fails with the
+term stuck at 0 and with free data in valid cycles.
+
+A draw of release 1.0's RTL left `u_reorder.current_is_b` without its reset
+alive, and `make prove-reorder` then found a specified long pair that the
+reorder got wrong with that reset removed. In the new reorder the reset no
+longer matters: the frame start that comes before every short row empties
+the next row's buffer, and that buffer reads first outside the current
+row's pairs. `make prove-reorder` now runs the pixel input and the reorder
+as written beside the same pair with that reset removed, the select kept at
+1, and searches 16 clocks from reset for a long pair that the interface
+specifies, the original gives and the copy does not. It finds none (PASS,
+353 s). With `REORDER_FAULT=priority` the copy also lets the current buffer
+read first in every clock, as release 1.2 did, and the search must find a
+witness, which it does at clock 16 (a long row of five beats, two idle
+clocks and a short row whose pair 4 the copy gives as 0; 283 s). The search
+space is cut to eight words per SRAM, the first two groups, which is as far
+as a witness within 16 clocks reaches. The `pix_reset` run ends with two
+more pixel resets, each followed by a long row of five beats and a short row
+that reads its words 3 to 5, with other pixels after the second.
+
+The new RTL was checked as follows, each at commit `caf7ddc` or later
+with the same RTL:
+
+| check | result |
+|---|---|
+| `make cases-check` | the 15 committed cases match the model |
+| `make bench` | 15 of 15 runs pass, latency 16 for every pair, 75.002 Mpixel/s in `workload`, 8.4 s of 40 |
+| release 1.2's reorder on the same bench | fails `read_ahead_late` at pair 842, `zero_words_lost` at 777 and `read_ahead_sweep` at 61 |
+| `make test` (twelve sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 734 lines and 418 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make prove-reorder`, fault run | PASS, no witness within 16 clocks (353 s); `REORDER_FAULT=priority` fails with a witness, as it must |
+| `make four-state`, `make prove-gate`, `make prove-fifo`, `make prove-loop` | FOUR-STATE PASS; PASS; PASS; PASS |
+| `make eco-cases-check`, `make eco-bench` | pass; 16 of 16 runs pass (the fifteen base runs and `motion_link`), latency 16 |
+| `make eco-faults` | 10 of 10 planted link faults caught by `motion_link` |
+| ECO test command (`make eco-test`'s runs, twelve) | lock, design, bench, coverage and mutants pass: 100% of 740 lines and 426 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make eco-prove-loop`, fault run | PASS; fails on the planted fault, as it must |
+
+`make bench` runs fifteen runs, but the sign-off command's bench takes at
+most twelve, so `design.json` lists the twelve of release 1.2 without
+`slots` and with `read_ahead_sweep`, which covers all five slots at stagger
+1, 2 and 4 (`gaps` covers stagger 0). `read_ahead_late` and
+`zero_words_lost`, the cases of findings 16 and 17, run in `make bench`
+only. An earlier draw on the new RTL left two mutants of the pending zero
+words alive, a cancel of word 5 on the wrong address and buffer B's wait on
+the second word of a far record inverted. `read_ahead_sweep` now ends with
+long rows of one slot back to back that catch both. The ECO revision's
+list drew the same two survivors while it left `read_ahead_sweep` out, so
+it now takes `read_ahead_sweep` in the place of `gaps`, whose stagger 0
+rows the sweep also runs.
+
+The first draw on the new RTL could not run at all: the RTL as Yosys reads
+it failed every bench run, since Yosys took an index scaled by a product
+(`port_address[1:0] * 32`) narrower than Verilator did, and dropped writes
+to words 1 and 2 of the first group. The slot selects are now case
+statements, and a one-off simulation of the reorder against its Yosys
+reading, outside the repository, gave no difference in 200,000 random
+clocks. The runs place-12 and place-13 were
+laid out from the misread netlist and are void.
+
+The base layout of the new RTL restarted at synthesis on release 1.2's
+floorplan and pin order (`runs/reorder.rst`). Three changes came from its
+reports. The floorplan had sized the core from the netlist and would have
+grown it by 19 um, so the core height is now held at the released outline.
+The 481 first-group cells first sat below the ring beside the SRAM write
+pins, where placement's global route overflowed 53 times (place-14), so
+global placement runs in routability mode as well. Their 480 outputs then
+overflowed the 60 um channel between ring slots 1 and 2 in the route
+stage's global route (route-16), so the flops now take each word from the
+packer, and they sit in the logic band with the unpack (place-16):
+
+| figure at placement, ss | release 1.2 (place-11) | new RTL (place-16) |
+|---|---|---|
+| setup WNS, before the tree | +0.022 ns | +0.182 ns |
+| starting utilization | 45.95% | 46.42% |
+| global route overflow | none | none (11.62% usage) |
+| ring read issue, capture, long pair | +1.611, +1.943, +4.191 ns | +1.324, +2.298, +3.825 ns |
+
+place-16 holds 47,232 cells at 48.38% and +0.087 ns of hold at ff before
+the tree.
+
+The tree stage on place-16 (cts-27) repaired to +0.364 ns setup at ss and
++0.097 ns hold at ff, and the route stage's global route (route-17) found
+no overflow after placement. Detailed routing, the post-route repair,
+the views and the base's sign-off had not finished at this commit, so the
+base table above is release 1.2's, and no figure of the new RTL's routed
+base is claimed here.
+
+### Base revision, release 1.2
 
 Every figure below comes from one `make signoff` at `0097ff1`, run in a
 fresh clone of the repository with `build/` linked to an empty folder
@@ -103,44 +235,11 @@ Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
 estimates.
 
-Closed: the specification and interface, the reference model and its
-cases, the RTL apart from the two listed misses below, the testbench with
-its twelve runs, coverage and mutants, the motion loop, prefetch FIFO,
-clock gate and reorder proofs, the four-state reset check, the SRAM derate
-check, the clock report, the constraints, the flow to GDS that `make`
-runs, the base revision's sign-off (signoff-13), the ECO revision's
-function, layout and sign-off (signoff-e12, release 1.2), and the integration notes
-(`doc/integration.rst`). Open: the listed misses.
+At release 1.2 everything of the base revision was closed but two cases
+that the RTL got wrong, kept then as listed misses (findings 16 and 17).
+The row reorder change above closes them.
 
-Two cases that the RTL gets wrong remain open as listed misses (findings
-16 and 17). Both need rows of a wrong length, which set STATUS bit 5.
-`make cases` writes them to `tests/misses/`, which `make bench` and the
-sign-off bench leave out. `make bench-misses` passes while each still fails
-within the merged pairs that its `miss.txt` names, and fails once a miss
-starts to pass. With `--seed 2`, the mutant draw leaves `u_filter_short`'s
-clock gate enable `valid[10]` stuck at 1 alive. The sign-off command does
-not prove clock gates, so it stays a survivor there (the bar holds), and
-`make prove-gate` proves that it changes no output of the merge or the
-short write-back FIFO, the only readers of the filter. The proof fails with
-the term stuck at 0 and with free data in valid cycles.
-
-An earlier draw left `u_reorder.current_is_b` without its reset alive, on
-the argument that the two read-ahead buffers are alike. They are not: their
-credits reset to 0 and 5, so a reset that leaves `current_is_b` at 1 gives
-the current buffer's leftover reads priority over the next buffer's read
-ahead. `make prove-reorder` runs the pixel input and the reorder as written
-beside the same pair with that reset removed, and searches 14 clocks from
-reset for a long pair that the interface specifies, the original gives and
-the mutant does not. It finds one: a long row of three beats, four idle
-clocks and its short row (B + g = 7), where the mutant gives 0 for the
-third pair (PASS in 103 s). With the mutant's `current_is_b` kept at 0 the
-search must fail, and it does (`REORDER_KEPT=0`, no witness, 249 s). The
-`pix_reset` run now ends with that sequence after two pixel resets with one
-short row between them, so that the select is at 1 at one of them whatever
-came before. With the reset removed, the bench fails there (`BENCH FAIL
-merged: pair 7438`, 7,438 of 7,823 pairs), and the RTL as written passes.
-
-### ECO revision
+### ECO revision, release 1.2
 
 The ECO revision (the cross-exposure motion link on CONTROL bit 1) is a
 patch in `eco/` that `make eco-tree` applies to a copy of the tree. Its
@@ -304,13 +403,12 @@ no picture of its own.
 | command | what it does |
 |---|---|
 | `make test` | The test command: `signoff run signoff/kangaroo_tnr.toml --only lock,design,bench,coverage,mutants` |
-| `make bench` | Builds the testbench with Verilator and runs its twelve runs |
-| `make cases` | Rebuilds the C++ reference model and regenerates `tests/cases/` and the listed misses in `tests/misses/` |
-| `make bench-misses` | Runs the listed misses and passes only while each still fails where its `miss.txt` says |
+| `make bench` | Builds the testbench with Verilator and runs its fifteen runs |
+| `make cases` | Rebuilds the C++ reference model and regenerates `tests/cases/` |
 | `make prove-loop` | Proves the restructured motion loop equal to the loop as first written |
 | `make prove-fifo` | Proves that a prefetch FIFO never holds more than 512 words |
 | `make prove-gate` | Proves the short filter's clock gate enable term unobservable when stuck open |
-| `make prove-reorder` | Finds a specified long pair that the reorder gets wrong when a reset leaves its read buffer select at 1 |
+| `make prove-reorder` | Shows that no specified long pair changes within 16 clocks when a reset leaves the reorder's read buffer select at 1 (`REORDER_FAULT=priority` must fail) |
 | `make four-state` | Four-state reset check of the RTL in Icarus |
 | `make place` | Synthesis, scan flops, floorplan, power grid, placement with timing repair and scan stitching, into `build/flow/` |
 | `make check-placed` | Holds the placed design to the floorplan and scan targets |
@@ -325,6 +423,8 @@ no picture of its own.
 | `make eco-tree`, `make eco-bench`, `make eco-prove-loop` | Applies the ECO patch to a copy in `build/eco/tree`, runs the base runs and `motion_link` on it, and proves its loop |
 | `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database and sizes its cells again on the routed parasitics, writes its views, and signs it off with its own checks (`ECO_FIRST_STEPS=eco-views` signs off a layout that is there) |
 | `make eco-cell-functions`, `make eco-frozen-report` | The ECO's changed cells by function, and its changed met5 and via4 shapes by net |
+| `make eco-image` | Writes `runs/layout_eco.png` from the final ECO database, with the added, resized and moved cells marked |
+| `scripts/ring_paths.tcl` | The worst setup slack at ss into each group of ring registers of a stage (`RING_STAGE`, default `3_place`), run with `openroad` |
 
 `.ci/run` runs the flow through placement beside the loop, FIFO, clock gate and reorder proofs with
 the derate check, and beside the cases check and the test command, and then the two placed-design
@@ -344,7 +444,7 @@ sky130hd platform files in `$FLOW_HOME`.
 | `rtl/` | The RTL, one module per file; `rtl/reference/` holds the motion loop as first written |
 | `model/` | The C++ reference model and the generator of `tests/cases/` |
 | `tb/` | The self-checking testbench and the SRAM simulation model |
-| `tests/` | Generated cases (`cases/`, `eco_cases/`), the listed misses (`misses/`), the four-state check and the scan bench |
+| `tests/` | Generated cases (`cases/`, `eco_cases/`), the four-state check and the scan bench |
 | `formal/` | The motion loop, prefetch FIFO, clock gate and reorder proofs |
 | `eco/` | The ECO revision's patch, its layout stage and its make targets |
 | `constraints/` | The SDC files by mode |
