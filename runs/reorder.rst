@@ -137,5 +137,9 @@ buffer entries             +5.882 ns   +6.547 ns
 long pair                  +2.088 ns   +3.825 ns
 =========================  ==========  ==========
 
-The tree stage and the route that follow ran from place-16; their lines
-are in ``runs.rst``.
+The tree stage (cts-27) and the route (route-17, no router violation)
+followed from place-16. On route-17's extraction hold is short at both
+corners (-0.072 ns at ss, -0.042 ns at ff) and 133 pins are over slew,
+where release 1.2's route-14 had +0.287 ns, +0.075 ns and 63 pins. The
+post-route repair (repair-13) took them up; its paths were not read at
+this point.

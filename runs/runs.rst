@@ -163,6 +163,7 @@ cts-26      67bc050+   tree          +0.301    0.000     +0.079    --        -- 
 route-16    67bc050+   global route  --        --        --        66        --      stopped, ring channel
 place-16    c48e121+   placement     +0.182    0.000     +0.087    0         --      47,232, 48.38%
 cts-27      8afdbee+   tree          +0.364    0.000     +0.097    --        --      from place-16
+route-17    8afdbee+   routed        +0.344    0.000     -0.042    0         0       hold -0.072 ss, 133 slew
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records

@@ -45,7 +45,7 @@ off both revisions on the new RTL. At this commit:
   command (coverage and mutants), the reorder, four-state, clock gate,
   FIFO and motion loop proofs, and the ECO revision's function (its bench,
   faults and loop proof), with the results in the table below.
-- **Open on the new RTL:** the base layout, which has reached detailed routing from place-16 and the tree of cts-27
+- **Open on the new RTL:** the base layout, which has reached the post-route repair of route-17 (from place-16 and cts-27)
   (section Row reorder change, `runs/reorder.rst`), and its sign-off; the
   ECO revision's layout on the new base and its sign-off, with its picture
   (`make eco-image`, not yet run on an ECO database of the new RTL); and
@@ -167,11 +167,16 @@ place-16 holds 47,232 cells at 48.38% and +0.087 ns of hold at ff before
 the tree.
 
 The tree stage on place-16 (cts-27) repaired to +0.364 ns setup at ss and
-+0.097 ns hold at ff, and the route stage's global route (route-17) found
-no overflow after placement. Detailed routing, the post-route repair,
-the views and the base's sign-off had not finished at this commit, so the
-base table above is release 1.2's, and no figure of the new RTL's routed
-base is claimed here.
++0.097 ns hold at ff, and the route stage's global route found no overflow.
+Detailed routing (route-17) ended with no router violation. On its own
+extraction it has +0.344 ns setup at ss, but hold at -0.072 ns at ss and
+-0.042 ns at ff and 133 pins over slew, against +0.287 ns, +0.075 ns and 63
+pins in release 1.2's route-14. The post-route repair's first pass mended
+them before its route (+0.207 ns setup, +0.073 ns and +0.021 ns hold, 10
+slew pins on estimates) and was routing at this commit. The post-route
+repair, the views and the base's sign-off had not finished, so the base
+table above is release 1.2's, and no sign-off figure of the new RTL's base
+is claimed here.
 
 ### Base revision, release 1.2
 
