@@ -141,5 +141,14 @@ The tree stage (cts-27) and the route (route-17, no router violation)
 followed from place-16. On route-17's extraction hold is short at both
 corners (-0.072 ns at ss, -0.042 ns at ff) and 133 pins are over slew,
 where release 1.2's route-14 had +0.287 ns, +0.075 ns and 63 pins. The
-post-route repair (repair-13) took them up; its paths were not read at
-this point.
+post-route repair (repair-13) took them up. The worst hold path at ss is a
+scan hop, from a first-group flop on the free clock into the scan input of
+``u_reorder.row_address[0]`` on the write gate's clock, whose leaf comes
+1.05 ns later::
+
+    4.893   data arrival time (u_reorder.ring_slot[2].group[88] Q to row_address[0] SCD)
+    4.965   data required time
+   -0.072   slack (VIOLATED)
+
+The chains now pass between the band's first-group flops and the write
+path's gated registers, which the repair's hold buffers serve.

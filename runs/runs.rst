@@ -164,6 +164,7 @@ route-16    67bc050+   global route  --        --        --        66        -- 
 place-16    c48e121+   placement     +0.182    0.000     +0.087    0         --      47,232, 48.38%
 cts-27      8afdbee+   tree          +0.364    0.000     +0.097    --        --      from place-16
 route-17    8afdbee+   routed        +0.344    0.000     -0.042    0         0       hold -0.072 ss, 133 slew
+repair-13   eb624d3+   repair        +0.302    --        -0.026    --        --      2 of 3 passes, 8 slew
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records

@@ -173,8 +173,10 @@ extraction it has +0.344 ns setup at ss, but hold at -0.072 ns at ss and
 -0.042 ns at ff and 133 pins over slew, against +0.287 ns, +0.075 ns and 63
 pins in release 1.2's route-14. The post-route repair's first pass mended
 them before its route (+0.207 ns setup, +0.073 ns and +0.021 ns hold, 10
-slew pins on estimates) and was routing at this commit. The post-route
-repair, the views and the base's sign-off had not finished, so the base
+slew pins on estimates). On that pass's own extraction the block had
++0.319 ns setup, +0.049 ns hold at ff and 13 slew pins, and on the second
+pass's +0.302 ns setup, -0.026 ns hold at ff and 8 slew pins; the third
+pass was routing at this commit. The post-route repair, the views and the base's sign-off had not finished, so the base
 table above is release 1.2's, and no sign-off figure of the new RTL's base
 is claimed here.
 
