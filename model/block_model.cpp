@@ -417,7 +417,7 @@ void BlockModel::end_row(int64_t edge, bool cut)
         if (lacked > 0 && row.moves_history && history_ == HistoryState::on)
             prefetch_shortfall_[last_edge + 1] += lacked;
         if (lacked > 0 && row.moves_history && history_ != HistoryState::off)
-            writeback_shortfall_[last_edge + writeback_delay + 1] += lacked;
+            writeback_shortfall_[last_edge + writeback_delay] += lacked;
     } else {
         if (lacked > 0 && row.beats % 4 != 0)
             write_group(row.slot, row.beats / 4, row.group);
@@ -435,7 +435,7 @@ void BlockModel::skip_rows(int64_t edge, int rows)
     if (history_ == HistoryState::on)
         prefetch_shortfall_[edge + 1] += words;
     if (history_ != HistoryState::off)
-        writeback_shortfall_[edge + writeback_delay + 1] += words;
+        writeback_shortfall_[edge + writeback_delay] += words;
 }
 
 // Ring
@@ -564,6 +564,7 @@ void BlockModel::writeback(int64_t edge)
                 ++statistics_.fillers[e];
             } else {
                 fifo.push_back({word, edge});
+                pairs_[id].wrote[e] = true;
             }
         } else if (filler_[e] > 0 && held < fifo_words) {
             fifo.push_back({{-1, e, filler_word}, edge});
@@ -632,7 +633,7 @@ std::vector<PairView> BlockModel::pair_views() const
         view.row = rows_[pair.row_record].index;
         view.position = pair.position;
         view.moves_history = pair.moves_history;
-        view.wrote = pair.state != HistoryState::off;
+        view.wrote = pair.wrote;
         for (int e = 0; e < 2; ++e) {
             TakenWord& taken = view.history[e];
             taken.taken = pair.has_history[e];

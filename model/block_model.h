@@ -68,7 +68,7 @@ struct PairView {
     int row = 0;
     int position = 0;
     bool moves_history = false;
-    bool wrote = false;
+    std::array<bool, 2> wrote = {false, false};
     std::array<TakenWord, 2> history{};
 };
 
@@ -141,6 +141,7 @@ class BlockModel {
         int config = 0;
         std::array<std::array<int, 2>, 2> current{};
         std::array<bool, 2> has_history = {false, false};
+        std::array<bool, 2> wrote = {false, false};
         std::array<HistoryWord, 2> history{};
         std::array<std::array<int, 2>, 2> filtered{};
         std::array<std::array<int, 2>, 2> motion{};

@@ -84,8 +84,9 @@ RowOrder insert_after(RowOrder order, std::pair<bool, int> before, std::pair<boo
 }
 
 // Check that every history word taken from frame first on was written for the same row
-// and position in the frame before. A filler may stand only where that frame wrote no
-// word, and the frames listed in full leave no pair of a normal short row without one.
+// and position in the frame before. A filler may stand only where no word of that frame
+// entered the write-back stream, and the frames listed in full leave no pair of a normal
+// short row without one.
 void check_alignment(const BlockModel& model, const FrameLog& frames, int first,
                      const std::vector<int>& full)
 {
@@ -105,12 +106,15 @@ void check_alignment(const BlockModel& model, const FrameLog& frames, int first,
         throw ModelError(message.str());
     };
 
-    // Collect the positions that gave a write-back word
-    std::vector<std::set<std::pair<int, int>>> written(frames.start.size());
+    // Collect the positions whose write-back word entered the stream
+    std::array<std::vector<std::set<std::pair<int, int>>>, 2> written;
+    for (int e = 0; e < 2; ++e)
+        written[e].resize(frames.start.size());
     for (const PairView& pair : pairs) {
         int frame = frame_of(pair.edge);
-        if (frame >= 0 && pair.wrote)
-            written[frame].insert({pair.row, pair.position});
+        for (int e = 0; e < 2; ++e)
+            if (frame >= 0 && pair.wrote[e])
+                written[e][frame].insert({pair.row, pair.position});
     }
 
     for (int f = std::max(first, 1); f < int(frames.start.size()); ++f) {
@@ -128,7 +132,7 @@ void check_alignment(const BlockModel& model, const FrameLog& frames, int first,
                     continue;
                 }
                 if (taken.filler) {
-                    if (written[f - 1].count({pair.row, pair.position}))
+                    if (written[e][f - 1].count({pair.row, pair.position}))
                         fail(pair, e, "takes a filler where the frame before wrote a word");
                     ++fillers;
                     continue;
@@ -515,6 +519,7 @@ struct ListedRow {
     int index = 0;
     int beats = -1;
     int gap_after = sweep_row_gap;
+    bool end = true;
 };
 
 struct ListedFrame {
@@ -522,10 +527,13 @@ struct ListedFrame {
     int height = 0;
     std::vector<ListedRow> rows;
     int blank = 40;
+    int width = sweep_width;
+    std::function<void(bool is_short, int index, std::vector<int>& pixels)> paint_row = nullptr;
 
-    void add(bool is_short, int index, int beats = -1, int gap_after = sweep_row_gap)
+    void add(bool is_short, int index, int beats = -1, int gap_after = sweep_row_gap,
+             bool end = true)
     {
-        rows.push_back({is_short, index, beats, gap_after});
+        rows.push_back({is_short, index, beats, gap_after, end});
     }
 };
 
@@ -842,12 +850,15 @@ int64_t emit_listed(Stimulus& stimulus, FrameLog& log, const Scene& scene, Rando
     int64_t start = stimulus.now();
     for (size_t i = 0; i < frame.rows.size(); ++i) {
         const ListedRow& listed = frame.rows[i];
-        std::vector<int> pixels = scene.row(number, listed.index, listed.is_short, sweep_width);
+        std::vector<int> pixels = scene.row(number, listed.index, listed.is_short, frame.width);
         if (!listed.is_short)
             for (int& pixel : pixels)
                 pixel = random.below(knee + 1);
+        if (frame.paint_row)
+            frame.paint_row(listed.is_short, listed.index, pixels);
         RowShape shape;
         shape.beats = listed.beats;
+        shape.end = listed.end;
         stimulus.row(listed.is_short, listed.index, pixels, shape);
         if (i + 1 < frame.rows.size())
             stimulus.idle(listed.gap_after);
@@ -1717,6 +1728,165 @@ void build_history_restart(TestCase& test)
     };
 }
 
+// Owed history words next to the pairs that follow them, at ROW_WIDTH 64,
+// STAGGER 2 and FRAME_HEIGHT 6. S(2) has 27 beats and S(3) starts in the next
+// clock, after S(2)'s end beat or with its start beat ending S(2), or a one-beat
+// S(3) skips rows 2 and 3 and S(4) starts in the next clock.
+
+constexpr int owed_width = 64;
+
+enum class Owed { end_beat, start_beat, skipped_rows, none };
+
+ListedFrame owed_frame(Owed owed)
+{
+    ListedFrame frame;
+    frame.stagger = 2;
+    frame.height = 6;
+    frame.width = owed_width;
+    frame.blank = 200;
+
+    // Paint the same rows in every frame, with steps of a few codes between
+    // positions, so that a word of another position passes the motion test and
+    // changes the filtered pixel
+    frame.paint_row = [](bool, int index, std::vector<int>& pixels) {
+        for (size_t x = 0; x < pixels.size(); ++x)
+            pixels[x] = 1600 + 6 * int((3 * size_t(index) + x / 2) % 5);
+    };
+    for (int index : {0, 1, 2})
+        frame.add(false, index);
+    frame.add(true, 0);
+    frame.add(false, 3);
+    frame.add(true, 1);
+    frame.add(false, 4);
+    switch (owed) {
+    case Owed::end_beat:
+    case Owed::start_beat:
+        frame.add(true, 2, 27, 0, owed == Owed::end_beat);
+        frame.add(true, 3);
+        break;
+    case Owed::skipped_rows:
+        frame.add(true, 3, 1, 0);
+        frame.add(true, 4);
+        frame.add(false, 5);
+        frame.add(true, 5);
+        return frame;
+    case Owed::none:
+        frame.add(true, 2);
+        frame.add(true, 3);
+        break;
+    }
+    frame.add(false, 5);
+    frame.add(true, 4);
+    frame.add(true, 5);
+    return frame;
+}
+
+// Frames 0 and 2 owe the words, in the write-only and the on state, and a full
+// frame follows each of them, so that its pairs take the words and fillers at
+// the owed positions. The short row after the owed words underruns.
+void build_owed(TestCase& test, Owed owed)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    Random random(test.seed);
+    FrameLog frames;
+
+    const std::vector<ListedFrame> listed = {owed_frame(owed), owed_frame(Owed::none),
+                                             owed_frame(owed), owed_frame(Owed::none),
+                                             owed_frame(Owed::none)};
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (size_t f = 0; f < listed.size(); ++f) {
+        emit_listed(stimulus, frames, scene, random, int(f), listed[f]);
+        stimulus.idle(listed[f].blank);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, history_config(owed_width, 2, 6));
+    for (size_t f = 1; f < listed.size(); ++f) {
+        apb.read(frames.start[f] + 100, address::status);
+        apb.clear(0, status_bit::ring_order | status_bit::row_length);
+    }
+
+    test.check = [frames](const BlockModel& model) {
+        check_alignment(model, frames, 1, {1, 3, 4});
+    };
+}
+
+void build_owed_end_beat(TestCase& test)
+{
+    build_owed(test, Owed::end_beat);
+}
+
+void build_owed_start_beat(TestCase& test)
+{
+    build_owed(test, Owed::start_beat);
+}
+
+void build_owed_skipped_rows(TestCase& test)
+{
+    build_owed(test, Owed::skipped_rows);
+}
+
+// Frame starts 40 clocks apart at FRAME_HEIGHT 1023, each owing 1,023 rows, with
+// the DMA taking and offering a word every clock. Frame 0 holds only L(0) and has
+// the copy that turns history on, frames 1 to 5 only L(0) of 32 beats. Once the
+// 163,680 fillers have left, frames 6 and 7 send S(0) and S(1) after waiting for
+// the 32,736 words that their frame start owes to be discarded.
+
+void build_skip_burst(TestCase& test)
+{
+    Stimulus& stimulus = test.stimulus;
+    Scene scene(test.seed);
+    Random random(test.seed);
+    FrameLog frames;
+    constexpr int height = 1023;
+    constexpr int stagger = 4;
+    constexpr int frame_words = height * owed_width / 2;
+
+    ListedFrame burst;
+    burst.stagger = stagger;
+    burst.height = height;
+    burst.width = owed_width;
+    burst.add(false, 0);
+
+    ListedFrame rows = burst;
+    rows.rows.clear();
+    for (int index = 0; index <= stagger; ++index)
+        rows.add(false, index, -1, index == stagger ? frame_words + 500 : sweep_row_gap);
+    rows.add(true, 0);
+    rows.add(false, stagger + 1);
+    rows.add(true, 1);
+
+    stimulus.power_up();
+    stimulus.idle_until(first_frame);
+    for (int f = 0; f < 6; ++f) {
+        emit_listed(stimulus, frames, scene, random, f, burst);
+        stimulus.idle(8);
+    }
+    stimulus.idle(5 * frame_words + 2000);
+    for (int f = 6; f < 8; ++f) {
+        emit_listed(stimulus, frames, scene, random, f, rows);
+        stimulus.idle(200);
+    }
+
+    test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
+    ApbPlanner& apb = *test.apb;
+    setup(apb, history_config(owed_width, stagger, height));
+    apb.read(frames.start[6] + 100, address::status);
+    apb.clear(0, status_bit::ring_order);
+    apb.read(frames.end[7] - 10, address::status);
+
+    test.check = [frames](const BlockModel& model) {
+        const ModelStatistics& statistics = model.statistics();
+        for (int e = 0; e < 2; ++e)
+            if (statistics.fillers[e] < 5 * frame_words)
+                throw ModelError("skip burst: the frame starts owe fewer fillers than expected");
+        check_alignment(model, frames, 6, {6, 7});
+    };
+}
+
 // Write-back stalls at full width: stalls of 513 and 640 clocks that overflow, ready
 // low into a full short row, ready toggling every clock, and a stall ending in mid-row
 
@@ -1785,6 +1955,10 @@ const std::vector<Scenario>& scenarios()
         {"read_ahead_late", 0x4EAD, build_read_ahead_late},
         {"zero_words_lost", 0x2E05, build_zero_words_lost},
         {"read_ahead_sweep", 0x5EE9, build_read_ahead_sweep},
+        {"owed_end_beat", 0x0E3D, build_owed_end_beat},
+        {"owed_start_beat", 0x0E3E, build_owed_start_beat},
+        {"owed_skipped_rows", 0x0E3F, build_owed_skipped_rows},
+        {"skip_burst", 0x5B17, build_skip_burst},
     };
     return list;
 }

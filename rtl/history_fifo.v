@@ -19,9 +19,10 @@ module history_fifo #(
   input [31:0] hist_in_data,
   output hist_in_ready,
 
-  // Prefetch: pair command during t..t+1, shortfall, skipped rows and head
-  // word at t+1
+  // Prefetch: pair command and the lack of the row its start beat ends
+  // during t..t+1, shortfall, skipped rows and head word at t+1
   input prefetch_request,
+  input prefetch_close_lack,
   input [10:0] prefetch_shortfall,
   input [9:0] prefetch_skip_rows,
   output history_valid,
@@ -29,7 +30,7 @@ module history_fifo #(
   output underrun,
 
   // Write-back: filter output at t+11, mode at t+10, shortfall and skipped
-  // rows at e+12
+  // rows at e+11
   input word_valid,
   input [31:0] word_data,
   input word_write,
@@ -175,7 +176,7 @@ module history_fifo #(
       // A shortfall or rows registered at the flush edge belong to the
       // emptied state.
       reg [20:0] skip_count;
-      reg [10:0] pending_rows;
+      reg [20:0] pending_rows;
       reg skip_up;
       reg skip_down;
       reg flushed;
@@ -187,8 +188,8 @@ module history_fifo #(
       // against pending rows never takes the count below zero. The row
       // length is read as the rows move, because ROW_WIDTH changes only while
       // history is off and the copy that turns it off clears them.
-      wire rows_due = (pending_rows != 11'd0) | (new_rows != 10'd0);
-      wire [10:0] pending_next = pending_rows + {1'b0, new_rows} - {10'd0, rows_due};
+      wire rows_due = (pending_rows != 21'd0) | (new_rows != 10'd0);
+      wire [20:0] pending_next = pending_rows + {11'd0, new_rows} - {20'd0, rows_due};
       wire [20:0] rows_moved = rows_due ? row_words : 21'd0;
 
       wire [20:0] skip_stepped = skip_count + {20'd0, skip_up} - {20'd0, skip_down};
@@ -197,8 +198,9 @@ module history_fifo #(
       // Serve the pair sampled at t
       // Every term is a count, so the shortfall and the rows from
       // pixel_input enter the zero test by themselves rather than through
-      // the sum.
-      wire skip_zero = (skip_stepped == 21'd0) & (shortfall == 11'd0) & ~rows_due;
+      // the sum. The lack of a row that the pair's start beat ends reaches
+      // the sum one edge later.
+      wire skip_zero = (skip_stepped == 21'd0) & (shortfall == 11'd0) & ~rows_due & ~prefetch_close_lack;
       wire word_available = available != 10'd0;
       wire take = prefetch_request & skip_zero & word_available;
       wire miss = prefetch_request & ~(skip_zero & word_available);
@@ -228,7 +230,7 @@ module history_fifo #(
           available <= 10'd0;
           held <= 10'd0;
           skip_count <= 21'd0;
-          pending_rows <= 11'd0;
+          pending_rows <= 21'd0;
           skip_up <= 1'b0;
           skip_down <= 1'b0;
           head_valid <= 1'b0;
@@ -242,7 +244,7 @@ module history_fifo #(
           available <= 10'd0;
           held <= 10'd0;
           skip_count <= 21'd0;
-          pending_rows <= 11'd0;
+          pending_rows <= 21'd0;
           skip_up <= 1'b0;
           skip_down <= 1'b0;
           head_valid <= take;
@@ -304,7 +306,7 @@ module history_fifo #(
       reg [20:0] filler_count;
       reg [10:0] filler_shortfall;
       reg [9:0] filler_rows;
-      reg [10:0] pending_rows;
+      reg [20:0] pending_rows;
       reg [9:0] row_fillers;
       reg out_valid;
       reg [31:0] out_data;
@@ -316,8 +318,8 @@ module history_fifo #(
       // Move skipped rows into the filler count one row a clock
       // A row passes through row_fillers for one edge on its way, which
       // keeps the row test off the count's adder.
-      wire rows_due = (pending_rows != 11'd0) | (filler_rows != 10'd0);
-      wire [10:0] pending_next = pending_rows + {1'b0, filler_rows} - {10'd0, rows_due};
+      wire rows_due = (pending_rows != 21'd0) | (filler_rows != 10'd0);
+      wire [20:0] pending_next = pending_rows + {11'd0, filler_rows} - {20'd0, rows_due};
       wire filler_due = (filler_count != 21'd0) | (filler_shortfall != 11'd0) | rows_due | (row_fillers != 10'd0);
 
       // Enter, replace or drop the presented word
@@ -352,7 +354,7 @@ module history_fifo #(
           filler_count <= 21'd0;
           filler_shortfall <= 11'd0;
           filler_rows <= 10'd0;
-          pending_rows <= 11'd0;
+          pending_rows <= 21'd0;
           row_fillers <= 10'd0;
           out_valid <= 1'b0;
           drop_pulse <= 1'b0;
@@ -368,7 +370,7 @@ module history_fifo #(
           filler_count <= history_flush ? 21'd0 : filler_next;
           filler_shortfall <= history_flush ? 11'd0 : writeback_shortfall;
           filler_rows <= history_flush ? 10'd0 : writeback_skip_rows;
-          pending_rows <= history_flush ? 11'd0 : pending_next;
+          pending_rows <= history_flush ? 21'd0 : pending_next;
           row_fillers <= (history_flush | ~rows_due) ? 10'd0 : row_words[9:0];
           out_valid <= (visible_now > 10'd1) | ((visible_now == 10'd1) & ~transfer);
           drop_pulse <= drop;

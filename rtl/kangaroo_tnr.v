@@ -130,6 +130,7 @@ module kangaroo_tnr #(
   wire         ring_read_restart;
   wire [2:0]   ring_read_slot;
   wire         prefetch_request;
+  wire         prefetch_close_lack;
   wire [10:0]  prefetch_shortfall;
   wire [9:0]   prefetch_skip_rows;
   wire         writeback_write;
@@ -295,6 +296,7 @@ module kangaroo_tnr #(
     .ring_read_restart(ring_read_restart),
     .ring_read_slot(ring_read_slot),
     .prefetch_request(prefetch_request),
+    .prefetch_close_lack(prefetch_close_lack),
     .prefetch_shortfall(prefetch_shortfall),
     .prefetch_skip_rows(prefetch_skip_rows),
     .writeback_write(writeback_write),
@@ -339,6 +341,7 @@ module kangaroo_tnr #(
     .hist_in_data(hist_in_long_data),
     .hist_in_ready(hist_in_long_ready),
     .prefetch_request(prefetch_request),
+    .prefetch_close_lack(prefetch_close_lack),
     .prefetch_shortfall(prefetch_shortfall),
     .prefetch_skip_rows(prefetch_skip_rows),
     .history_valid(long_history_valid),
@@ -370,6 +373,7 @@ module kangaroo_tnr #(
     .hist_in_data(hist_in_short_data),
     .hist_in_ready(hist_in_short_ready),
     .prefetch_request(prefetch_request),
+    .prefetch_close_lack(prefetch_close_lack),
     .prefetch_shortfall(prefetch_shortfall),
     .prefetch_skip_rows(prefetch_skip_rows),
     .history_valid(short_history_valid),
@@ -449,6 +453,7 @@ module kangaroo_tnr #(
     .hist_in_data(32'd0),
     .hist_in_ready(writeback_long_in_ready),
     .prefetch_request(1'b0),
+    .prefetch_close_lack(1'b0),
     .prefetch_shortfall(11'd0),
     .prefetch_skip_rows(10'd0),
     .history_valid(writeback_long_history_valid),
@@ -480,6 +485,7 @@ module kangaroo_tnr #(
     .hist_in_data(32'd0),
     .hist_in_ready(writeback_short_in_ready),
     .prefetch_request(1'b0),
+    .prefetch_close_lack(1'b0),
     .prefetch_shortfall(11'd0),
     .prefetch_skip_rows(10'd0),
     .history_valid(writeback_short_history_valid),

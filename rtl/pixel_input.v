@@ -42,13 +42,15 @@ module pixel_input (
   output reg ring_read_restart,
   output [2:0] ring_read_slot,
 
-  // Prefetch commands: the pair decided during t..t+1, the shortfall and
-  // skipped rows at t+1
+  // Prefetch commands: the pair and the lack of the row that its start beat
+  // ends decided during t..t+1, the shortfall and skipped rows at t+1
   output prefetch_request,
+  output prefetch_close_lack,
   output reg [10:0] prefetch_shortfall,
   output reg [9:0] prefetch_skip_rows,
 
-  // Write-back mode at t+10, shortfall and skipped rows at e+12
+  // Write-back mode at t+10, shortfall and skipped rows at e+11, the lack of
+  // a row that a start beat ends at s+10
   output writeback_write,
   output writeback_force,
   output [10:0] writeback_shortfall,
@@ -285,6 +287,11 @@ module pixel_input (
   assign ring_read_slot = expected_slot;
   assign prefetch_request = history_pair & history_on;
 
+  // Flag the lack of a row that the start beat ends in the same clock
+  // The start beat's own pair is served before the shortfall register
+  // holds the lack, so the FIFO's zero test takes it from here.
+  assign prefetch_close_lack = lacks_at_close & history_on;
+
   // Delay the write-back mode of the pair to t+10
   // The FIFO registers it once more beside the filter outputs, so the long
   // wire to the north row ends at a flop.
@@ -302,32 +309,36 @@ module pixel_input (
   assign writeback_write = mode_delay[18];
   assign writeback_force = mode_delay[19];
 
-  // Delay the write-back shortfall to e+12, so the FIFO adds it at e+13
-  wire [10:0] writeback_lacked = writing ? short_lacked : 11'd0;
-  reg [131:0] shortfall_delay;
+  // Delay the write-back shortfall to e+11, so the FIFO adds it at e+12
+  // The lack of a row that a start beat ends joins one stage later, so it
+  // counts at s+11, ahead of the word of the start beat's own pair. The
+  // stage it joins is then empty, since no row ended in the clock before.
+  wire [10:0] end_lacked = writing ? lacked_at_end : 11'd0;
+  wire [10:0] close_lacked = writing ? lacked_at_close : 11'd0;
+  reg [120:0] shortfall_delay;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shortfall_delay <= 132'd0;
+      shortfall_delay <= 121'd0;
     end else begin
-      shortfall_delay <= {shortfall_delay[120:0], writeback_lacked};
+      shortfall_delay <= {shortfall_delay[109:11], shortfall_delay[10:0] + close_lacked, end_lacked};
     end
   end
 
-  assign writeback_shortfall = shortfall_delay[131:121];
+  assign writeback_shortfall = shortfall_delay[120:110];
 
-  // Delay the write-back skipped rows to s+12 in the same way
+  // Delay the write-back skipped rows to s+11 in the same way
   wire [9:0] writeback_rows = writing ? skip_rows : 10'd0;
-  reg [119:0] skip_rows_delay;
+  reg [109:0] skip_rows_delay;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skip_rows_delay <= 120'd0;
+      skip_rows_delay <= 110'd0;
     end else begin
-      skip_rows_delay <= {skip_rows_delay[109:0], writeback_rows};
+      skip_rows_delay <= {skip_rows_delay[99:0], writeback_rows};
     end
   end
 
-  assign writeback_skip_rows = skip_rows_delay[119:110];
+  assign writeback_skip_rows = skip_rows_delay[109:100];
 
 endmodule
