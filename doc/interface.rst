@@ -326,7 +326,7 @@ so that the next rows take and give the words of their own positions. Let
 When the beat was sampled at edge ``s`` in the on state, the skip count rises
 by ``m`` x ROW_WIDTH/2 at edge ``s + 1``. When it was sampled in the on or the
 write-only state, the filler count rises by ``m`` x ROW_WIDTH/2 at edge
-``s + 13``. The rules of the two FIFOs below then discard the skipped words
+``s + 12``. The rules of the two FIFOs below then discard the skipped words
 as they arrive and write the fillers where the write-back stream has room.
 The row that follows missing rows, and often the next one, therefore gets no
 history of its own.
@@ -352,10 +352,14 @@ also keeps a skip count, which is zero after reset. At each edge ``t + 1``:
 * If no such pair was sampled at ``t``, and the skip count is above zero and a
   word is available, the head word is discarded and the skip count falls by
   one.
-* If the beat sampled at ``t`` was the last beat of a normal short row, the
+* If the beat sampled at ``t`` was the end beat of a normal short row, the
   skip count also rises by the number of pairs that the row lacked against
   ROW_WIDTH/2.
 * The skip count also rises for missing rows, as given above.
+
+When a start beat sampled at edge ``s`` ends a normal short row, the skip
+count rises by the number of pairs that the ended row lacked at edge ``s``
+itself, so the start beat's own pair is served with it.
 
 A word that arrives late after an underrun is therefore discarded, and the
 following pairs take the words of their own positions.
@@ -377,9 +381,10 @@ as they stand before the edge:
 * At an edge without a presented word, when the filler count is above zero and
   the FIFO holds fewer than 512 words, a filler word enters and the filler count
   falls by one.
-* At edge ``e + 13``, where ``e`` is the edge of a normal short row's last
+* At edge ``e + 12``, where ``e`` is the edge of a normal short row's end
   beat, the filler count rises by the number of pairs that the row lacked
-  against ROW_WIDTH/2.
+  against ROW_WIDTH/2. For a normal short row that a start beat sampled at
+  edge ``s`` ends, it rises at edge ``s + 11``.
 * The filler count also rises for missing rows, as given above.
 
 ``hist_out_<e>_valid`` is high in the clock after edge ``u`` when the FIFO holds

@@ -115,7 +115,7 @@ diff -ru --unidirectional-new-file a/formal/prove_loop.tcl b/formal/prove_loop.t
 diff -ru --unidirectional-new-file a/model/block_model.cpp b/model/block_model.cpp
 --- a/model/block_model.cpp
 +++ b/model/block_model.cpp
-@@ -752,7 +752,8 @@
+@@ -755,7 +755,8 @@
      int first_pixel = 2 * first_position;
      int last_pixel = 2 * pairs_[segment.last].position + 1;
  
@@ -125,7 +125,7 @@ diff -ru --unidirectional-new-file a/model/block_model.cpp b/model/block_model.c
          // Differences around the pair, clamped to its segment
          std::vector<int> difference(last_pixel + 1, 0);
          int near_first = std::max(first_pixel, 2 * pair.position - window_ / 2);
-@@ -783,9 +784,20 @@
+@@ -786,9 +787,20 @@
                  previous = pairs_[id - 1].motion[e][1];
  
              pair.motion[e][lane] = motion_step(previous, weight, count);
@@ -149,7 +149,7 @@ diff -ru --unidirectional-new-file a/model/block_model.cpp b/model/block_model.c
 diff -ru --unidirectional-new-file a/model/block_model.h b/model/block_model.h
 --- a/model/block_model.h
 +++ b/model/block_model.h
-@@ -83,6 +83,9 @@
+@@ -84,6 +84,9 @@
      std::array<int64_t, 2> drops = {0, 0};
      std::array<int64_t, 2> fillers = {0, 0};
      int64_t segments = 0;
@@ -184,7 +184,7 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
                           std::to_string(window) + "). Do not edit.";
  
      const std::vector<StimulusLine>& lines = test.stimulus.lines;
-@@ -101,6 +103,11 @@
+@@ -104,6 +106,11 @@
                  (long long)statistics.drops[0], (long long)statistics.drops[1],
                  (long long)statistics.fillers[0], (long long)statistics.fillers[1],
                  (long long)statistics.segments, model.copies().size());
@@ -196,7 +196,7 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
  
      if (test.apb->copy_lead() >= 0)
          std::printf("  updates reach the pixel side at least %lld cycles before their copy point\n",
-@@ -132,10 +139,13 @@
+@@ -135,10 +142,13 @@
              options.window = std::atoi(argv[++i]);
          else if (argument == "--out" && i + 1 < argc)
              options.output = argv[++i];
@@ -211,7 +211,7 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
      }
      return options;
  }
-@@ -156,7 +166,7 @@
+@@ -161,7 +171,7 @@
          test.check(model);
  
      std::filesystem::path directory = std::filesystem::path(folder) / scenario.name;
@@ -220,7 +220,7 @@ diff -ru --unidirectional-new-file a/model/generate_cases.cpp b/model/generate_c
      report(scenario.name, test, model);
      return int64_t(test.stimulus.lines.size()) + drain_cycles;
  }
-@@ -168,11 +178,14 @@
+@@ -173,11 +183,14 @@
      try {
          Options options = parse(argc, argv);
          int64_t total = 0;
@@ -287,7 +287,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1765,6 +1765,143 @@
+@@ -1976,6 +1976,143 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -431,7 +431,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1780,11 +1917,13 @@
+@@ -1991,7 +2128,8 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},
@@ -441,7 +441,10 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
          {"history_restart", 0x4E57, build_history_restart},
          {"read_ahead_late", 0x4EAD, build_read_ahead_late},
          {"zero_words_lost", 0x2E05, build_zero_words_lost},
-         {"read_ahead_sweep", 0x5EE9, build_read_ahead_sweep},
+@@ -2001,6 +2139,7 @@
+         {"owed_skipped_rows", 0x0E3F, build_owed_skipped_rows},
+         {"owed_frame_start", 0x0E40, build_owed_frame_start},
+         {"skip_burst", 0x5B17, build_skip_burst},
 +        {"motion_link", 0x11ED, build_motion_link, true},
      };
      return list;
@@ -449,7 +452,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.h b/model/scenarios.h
 --- a/model/scenarios.h
 +++ b/model/scenarios.h
-@@ -25,10 +25,12 @@
+@@ -26,10 +26,12 @@
      std::function<void(const BlockModel& model)> check;
  };
  
@@ -564,7 +567,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
    wire         history_on;
    wire         history_write_only;
    wire         history_flush;
-@@ -158,6 +160,7 @@
+@@ -159,6 +161,7 @@
    wire [23:0]  short_out_pixels;
    wire [7:0]   short_out_motion;
    wire [11:0]  short_out_tag;
@@ -572,7 +575,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
  
    // Write-back drops
    wire         long_overflow;
-@@ -166,6 +169,7 @@
+@@ -167,6 +170,7 @@
    // Outputs left unread, mostly the FIFO half that PREFETCH leaves out
    /* verilator lint_off UNUSEDSIGNAL */
    wire [11:0]  long_out_tag;
@@ -580,7 +583,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
    wire         prefetch_long_overflow;
    wire         prefetch_long_out_valid;
    wire [31:0]  prefetch_long_out_data;
-@@ -196,6 +200,7 @@
+@@ -197,6 +201,7 @@
      .apb_pready(apb_pready),
      .apb_pslverr(apb_pslverr),
      .control_history(control_history),
@@ -588,7 +591,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
      .row_width(row_width),
      .stagger(stagger),
      .ratio(ratio),
-@@ -222,6 +227,7 @@
+@@ -223,6 +228,7 @@
      .update_request(update_request),
      .update_acknowledge(update_acknowledge),
      .control_history(control_history),
@@ -596,7 +599,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
      .row_width(row_width),
      .stagger(stagger),
      .ratio(ratio),
-@@ -240,6 +246,7 @@
+@@ -241,6 +247,7 @@
      .cfg_slope(cfg_slope),
      .cfg_motion_limit(cfg_motion_limit),
      .cfg_frame_height(cfg_frame_height),
@@ -604,7 +607,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
      .history_on(history_on),
      .history_write_only(history_write_only),
      .history_flush(history_flush)
-@@ -399,16 +406,20 @@
+@@ -403,16 +410,20 @@
      .cfg_knots(knots),
      .cfg_thresholds(thresholds),
      .cfg_ratio(ratio),
@@ -626,7 +629,7 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
    );
  
    temporal_filter #(
-@@ -422,16 +433,20 @@
+@@ -426,16 +437,20 @@
      .cfg_knots(knots),
      .cfg_thresholds(thresholds),
      .cfg_ratio(ratio),

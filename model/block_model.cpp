@@ -62,7 +62,7 @@ uint64_t StimulusLine::encode() const
 uint64_t MergedPair::encode_low() const
 {
     return uint64_t(data) | uint64_t(row & 0x3FF) << 32 | uint64_t(first) << 42 |
-           uint64_t(last) << 43;
+           uint64_t(last) << 43 | uint64_t(unspecified) << 44;
 }
 
 BlockModel::BlockModel(int window) : window_(window)
@@ -388,7 +388,9 @@ void BlockModel::short_beat(int64_t edge, int position, uint32_t data, bool afte
     try {
         pair.current[exposure_long] = read_ring(row.slot, position);
     } catch (const ModelError& error) {
-        throw ModelError(describe(edge, error.what()));
+        if (!allow_unspecified_long_)
+            throw ModelError(describe(edge, error.what()));
+        pair.long_unspecified = true;
     }
     pairs_.push_back(pair);
 
@@ -798,6 +800,7 @@ void BlockModel::evaluate()
             throw ModelError("pairs of a row are not consecutive");
         evaluate_pair(id);
     }
+    mark_unspecified();
 
     for (const PairRecord& pair : pairs_) {
         const Config& config = configs_[pair.config];
@@ -813,12 +816,42 @@ void BlockModel::evaluate()
         out.first = pair.position == 0;
         out.last = pair.last;
         out.edge = pair.edge;
+        out.unspecified = pair.long_unspecified;
         merged_.push_back(out);
     }
 
-    for (int e = 0; e < 2; ++e)
-        for (const HistoryWord& word : hist_out_words_[e])
+    for (int e = 0; e < 2; ++e) {
+        for (const HistoryWord& word : hist_out_words_[e]) {
             hist_out_[e].push_back(resolve(word));
+            hist_out_unspecified_[e].push_back(e == exposure_long && word.source >= 0 &&
+                                               pairs_[word.source].long_unspecified);
+        }
+    }
+}
+
+// Mark the long results that depend on unspecified long pixels
+// A pair reads its neighbours and the motion state of the pair before it, so
+// every pair of a row is marked once any pair of it reads an unspecified pixel
+// or takes a long history word that was computed from one.
+void BlockModel::mark_unspecified()
+{
+    size_t first = 0;
+    while (first < pairs_.size()) {
+        size_t last = first;
+        while (last + 1 < pairs_.size() && pairs_[last + 1].row_record == pairs_[first].row_record)
+            ++last;
+        bool unspecified = false;
+        for (size_t id = first; id <= last; ++id) {
+            const PairRecord& pair = pairs_[id];
+            const HistoryWord& word = pair.history[exposure_long];
+            if (pair.long_unspecified || (pair.has_history[exposure_long] && word.source >= 0 &&
+                                          pairs_[word.source].long_unspecified))
+                unspecified = true;
+        }
+        for (size_t id = first; id <= last; ++id)
+            pairs_[id].long_unspecified = unspecified;
+        first = last + 1;
+    }
 }
 
 }  // namespace kangaroo

@@ -43,6 +43,7 @@ struct MergedPair {
     int row = 0;
     bool first = false;
     bool last = false;
+    bool unspecified = false;
     int64_t edge = 0;
 
     uint64_t encode_low() const;
@@ -103,6 +104,14 @@ class BlockModel {
 
     const std::vector<MergedPair>& merged() const { return merged_; }
     const std::vector<uint32_t>& hist_out(int exposure) const { return hist_out_[exposure]; }
+    const std::vector<bool>& hist_out_unspecified(int exposure) const
+    {
+        return hist_out_unspecified_[exposure];
+    }
+
+    // Let short rows read long pixels that the interface leaves unspecified,
+    // and mark the outputs that depend on them
+    void allow_unspecified_long() { allow_unspecified_long_ = true; }
     const std::vector<int64_t>& frame_starts() const { return frame_starts_; }
     const std::vector<int64_t>& copy_points() const { return copy_points_; }
     const std::vector<int64_t>& copies() const { return copies_; }
@@ -142,6 +151,7 @@ class BlockModel {
         std::array<std::array<int, 2>, 2> current{};
         std::array<bool, 2> has_history = {false, false};
         std::array<bool, 2> wrote = {false, false};
+        bool long_unspecified = false;
         std::array<HistoryWord, 2> history{};
         std::array<std::array<int, 2>, 2> filtered{};
         std::array<std::array<int, 2>, 2> motion{};
@@ -206,6 +216,7 @@ class BlockModel {
     uint32_t resolve(const HistoryWord& word) const;
     int history_pixel(const PairRecord& pair, int exposure, int lane, int* count) const;
     void evaluate_pair(int64_t id);
+    void mark_unspecified();
     void evaluate();
 
     int window_;
@@ -267,6 +278,8 @@ class BlockModel {
     std::array<std::vector<HistoryWord>, 2> hist_out_words_;
     std::vector<MergedPair> merged_;
     std::array<std::vector<uint32_t>, 2> hist_out_;
+    std::array<std::vector<bool>, 2> hist_out_unspecified_;
+    bool allow_unspecified_long_ = false;
     std::vector<int64_t> frame_starts_;
     std::vector<int64_t> copy_points_;
     std::vector<int64_t> copies_;

@@ -78,10 +78,13 @@ void write_case(const std::filesystem::path& directory, const std::string& name,
     write_file(directory / "merged.hex", header, text);
 
     const char* stream_names[2] = {"hist_out_long.hex", "hist_out_short.hex"};
+    // An unspecified word is written with bit 32 set, and the bench skips its data
     for (int e = 0; e < 2; ++e) {
         text.clear();
-        for (uint32_t word : model.hist_out(e))
-            text.push_back(hex(word, 8));
+        const std::vector<uint32_t>& words = model.hist_out(e);
+        for (size_t k = 0; k < words.size(); ++k)
+            text.push_back(model.hist_out_unspecified(e)[k] ? hex(uint64_t(1) << 32 | words[k], 9)
+                                                            : hex(words[k], 8));
         write_file(directory / stream_names[e], header, text);
     }
 }
@@ -149,6 +152,8 @@ int64_t generate(const Scenario& scenario, const std::string& folder, const Opti
     TestCase test(scenario.seed);
     scenario.build(test);
     BlockModel model(options.window);
+    if (test.unspecified_long)
+        model.allow_unspecified_long();
     test.apb->schedule(model);
     model.run(test.stimulus.lines, drain_cycles);
     test.apb->check(model);

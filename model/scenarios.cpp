@@ -1781,19 +1781,16 @@ ListedFrame owed_frame(Owed owed)
     return frame;
 }
 
-// Frames 0 and 2 owe the words, in the write-only and the on state, and a full
-// frame follows each of them, so that its pairs take the words and fillers at
-// the owed positions. The short row after the owed words underruns.
-void build_owed(TestCase& test, Owed owed)
+// Send frames at ROW_WIDTH 64 and FRAME_HEIGHT 6 with history turned on at
+// frame 0's copy point, and check the words that the full frames take
+void send_owed_frames(TestCase& test, const std::vector<ListedFrame>& listed, int stagger,
+                      const std::vector<int>& full)
 {
     Stimulus& stimulus = test.stimulus;
     Scene scene(test.seed);
     Random random(test.seed);
     FrameLog frames;
 
-    const std::vector<ListedFrame> listed = {owed_frame(owed), owed_frame(Owed::none),
-                                             owed_frame(owed), owed_frame(Owed::none),
-                                             owed_frame(Owed::none)};
     stimulus.power_up();
     stimulus.idle_until(first_frame);
     for (size_t f = 0; f < listed.size(); ++f) {
@@ -1803,15 +1800,59 @@ void build_owed(TestCase& test, Owed owed)
 
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
-    setup(apb, history_config(owed_width, 2, 6));
+    setup(apb, history_config(owed_width, stagger, 6));
     for (size_t f = 1; f < listed.size(); ++f) {
         apb.read(frames.start[f] + 100, address::status);
         apb.clear(0, status_bit::ring_order | status_bit::row_length);
     }
 
-    test.check = [frames](const BlockModel& model) {
-        check_alignment(model, frames, 1, {1, 3, 4});
+    test.check = [frames, full](const BlockModel& model) {
+        check_alignment(model, frames, 1, full);
     };
+}
+
+// Frames 0 and 2 owe the words, in the write-only and the on state, and a full
+// frame follows each of them, so that its pairs take the words and fillers at
+// the owed positions. The short row after the owed words underruns.
+void build_owed(TestCase& test, Owed owed)
+{
+    send_owed_frames(test,
+                     {owed_frame(owed), owed_frame(Owed::none), owed_frame(owed),
+                      owed_frame(Owed::none), owed_frame(Owed::none)},
+                     2, {1, 3, 4});
+}
+
+// At STAGGER 0, a frame start ends a frame of six rows after S(0) and S(1), with
+// a one-beat L(0) and S(0) from the next clock. The frame start of frame 1 ends
+// the write-only frame 0 and that of frame 2 ends frame 1 in the on state. S(0)
+// of frames 1 and 2 starts one clock after its long row's only beat, so its long
+// pixels are unspecified (Gaps and row lengths), and the bench skips the merged
+// data and long words that depend on them.
+void build_owed_frame_start(TestCase& test)
+{
+    ListedFrame two_rows = owed_frame(Owed::none);
+    two_rows.stagger = 0;
+    two_rows.blank = 1;
+    two_rows.rows.clear();
+    two_rows.add(false, 0, -1, 0);
+    two_rows.add(true, 0);
+    two_rows.add(false, 1);
+    two_rows.add(true, 1);
+    ListedFrame cut_start = two_rows;
+    cut_start.rows[0].beats = 1;
+    ListedFrame full = two_rows;
+    full.blank = 201;
+    full.rows.clear();
+    for (const auto& [is_short, index] : standard_order(6, 0))
+        full.add(is_short, index);
+    ListedFrame cut_full = full;
+    cut_full.rows[0].beats = 1;
+    cut_full.rows[0].gap_after = 0;
+
+    // Frame 4 starts in the same way after a full frame, so that S(0)'s long
+    // words enter the stream and frame 5 takes them as history
+    test.unspecified_long = true;
+    send_owed_frames(test, {two_rows, cut_start, cut_full, full, cut_full, full}, 0, {3, 5});
 }
 
 void build_owed_end_beat(TestCase& test)
@@ -1958,6 +1999,7 @@ const std::vector<Scenario>& scenarios()
         {"owed_end_beat", 0x0E3D, build_owed_end_beat},
         {"owed_start_beat", 0x0E3E, build_owed_start_beat},
         {"owed_skipped_rows", 0x0E3F, build_owed_skipped_rows},
+        {"owed_frame_start", 0x0E40, build_owed_frame_start},
         {"skip_burst", 0x5B17, build_skip_burst},
     };
     return list;

@@ -22,6 +22,7 @@ struct TestCase {
     bool workload = false;
     int64_t window_start = 0;
     int64_t window_end = 0;
+    bool unspecified_long = false;
     std::function<void(const BlockModel& model)> check;
 };
 

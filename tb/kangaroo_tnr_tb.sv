@@ -135,8 +135,8 @@ module kangaroo_tnr_tb;
   logic [47:0] stimulus [0:StimulusDepth-1];
   logic [95:0] apb_ops [0:ApbDepth-1];
   logic [71:0] merged [0:MergedDepth-1];
-  logic [31:0] expected_long [0:HistoryDepth-1];
-  logic [31:0] expected_short [0:HistoryDepth-1];
+  logic [32:0] expected_long [0:HistoryDepth-1];
+  logic [32:0] expected_short [0:HistoryDepth-1];
 
   // Run settings
   string test_name;
@@ -148,6 +148,8 @@ module kangaroo_tnr_tb;
   int stimulus_count;
   int apb_count;
   int merged_count;
+  int unspecified_pairs;
+  int unspecified_words;
   int long_count;
   int short_count;
   bit workload;
@@ -203,10 +205,11 @@ module kangaroo_tnr_tb;
   endfunction
 
   task automatic print_summary();
-    $display("RESULT merged: %s, %0d of %0d pairs, latency %0d cycles",
-             verdict("merged", merged_seen == merged_count), merged_seen, merged_count, latency);
-    $display("RESULT hist_out_long: %s, %0d of %0d words",
-             verdict("hist_out_long", long_seen == long_count), long_seen, long_count);
+    $display("RESULT merged: %s, %0d of %0d pairs, latency %0d cycles, %0d with unspecified data",
+             verdict("merged", merged_seen == merged_count), merged_seen, merged_count, latency,
+             unspecified_pairs);
+    $display("RESULT hist_out_long: %s, %0d of %0d words, %0d unspecified",
+             verdict("hist_out_long", long_seen == long_count), long_seen, long_count, unspecified_words);
     $display("RESULT hist_out_short: %s, %0d of %0d words",
              verdict("hist_out_short", short_seen == short_count), short_seen, short_count);
     $display("RESULT apb: %s, %0d of %0d ops, %0d transfers, %0d reads compared",
@@ -304,27 +307,27 @@ module kangaroo_tnr_tb;
       merged[merged_count - 1] = 72'hF << 44;
     merged[merged_count] = 72'hF << 44;
     $readmemh({case_dir, "/merged.hex"}, merged);
-    if ((merged_count > 0 && merged[merged_count - 1][47:44] != 4'h0) || merged[merged_count][47:44] != 4'hF)
+    if ((merged_count > 0 && merged[merged_count - 1][47:45] != 3'h0) || merged[merged_count][47:44] != 4'hF)
       fail("setup", $sformatf("%s/merged.hex does not hold exactly %0d pairs", case_dir, merged_count));
 
     if (long_count > 0) begin
-      expected_long[long_count - 1] = 32'h0;
+      expected_long[long_count - 1] = '0;
       $readmemh({case_dir, "/hist_out_long.hex"}, expected_long);
-      if (expected_long[long_count - 1] == 32'h0) begin
-        expected_long[long_count - 1] = 32'hFFFF_FFFF;
+      if (expected_long[long_count - 1] == '0) begin
+        expected_long[long_count - 1] = '1;
         $readmemh({case_dir, "/hist_out_long.hex"}, expected_long);
-        if (expected_long[long_count - 1] == 32'hFFFF_FFFF)
+        if (expected_long[long_count - 1] == '1)
           fail("setup", $sformatf("%s/hist_out_long.hex holds fewer than %0d words", case_dir, long_count));
       end
     end
 
     if (short_count > 0) begin
-      expected_short[short_count - 1] = 32'h0;
+      expected_short[short_count - 1] = '0;
       $readmemh({case_dir, "/hist_out_short.hex"}, expected_short);
-      if (expected_short[short_count - 1] == 32'h0) begin
-        expected_short[short_count - 1] = 32'hFFFF_FFFF;
+      if (expected_short[short_count - 1] == '0) begin
+        expected_short[short_count - 1] = '1;
         $readmemh({case_dir, "/hist_out_short.hex"}, expected_short);
-        if (expected_short[short_count - 1] == 32'hFFFF_FFFF)
+        if (expected_short[short_count - 1] == '1)
           fail("setup", $sformatf("%s/hist_out_short.hex holds fewer than %0d words", case_dir, short_count));
       end
     end
@@ -475,7 +478,10 @@ module kangaroo_tnr_tb;
     expected = merged[merged_seen];
     input_cycle = int'(expected[71:48]);
     pair_latency = edge_index - input_cycle;
-    if (got != expected[43:0])
+    // A pair marked at bit 44 has unspecified data, so only its row and flags count
+    if (expected[44])
+      unspecified_pairs++;
+    if (expected[44] ? got[43:32] != expected[43:32] : got != expected[43:0])
       fail("merged", $sformatf("pair %0d (input cycle %0d, output edge %0d, latency %0d): expected data %08h row %0d start %b end %b, got data %08h row %0d start %b end %b",
            merged_seen, input_cycle, edge_index, pair_latency,
            expected[31:0], expected[41:32], expected[42], expected[43],
@@ -501,7 +507,7 @@ module kangaroo_tnr_tb;
     string group;
     int seen;
     int total;
-    logic [31:0] expected;
+    logic [32:0] expected;
 
     group = is_short ? "hist_out_short" : "hist_out_long";
     seen = is_short ? short_seen : long_seen;
@@ -511,8 +517,10 @@ module kangaroo_tnr_tb;
     if (seen >= total)
       fail(group, $sformatf("word %08h taken at edge %0d beyond the %0d expected", data, edge_index, total));
     expected = is_short ? expected_short[seen] : expected_long[seen];
-    if (data != expected)
-      fail(group, $sformatf("word %0d taken at edge %0d: expected %08h, got %08h", seen, edge_index, expected, data));
+    if (expected[32])
+      unspecified_words++;
+    if (!expected[32] && data != expected[31:0])
+      fail(group, $sformatf("word %0d taken at edge %0d: expected %08h, got %08h", seen, edge_index, expected[31:0], data));
     if (is_short)
       short_seen++;
     else
