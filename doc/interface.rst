@@ -57,6 +57,7 @@ port                       dir   width  meaning
 APB (south, ``pclk``, 16 ns both ways): ``pclk``, ``presetn``,
 ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``.
+``pclk`` must not run faster than ``pix_clk``.
 
 Scan (south): ``scan_en``, ``scan_mode``, ``scan_in[8:0]`` and
 ``scan_out[8:0]``. Hold ``scan_en`` and ``scan_mode`` at 0 in functional use.
@@ -130,8 +131,9 @@ STATUS bit    set when
               STATUS_CLEAR.
 ============  =================================================================
 
-ROW_WIDTH must lie between 64 and 1,280 pixels, and FRAME_HEIGHT between 1 and
-1,023 rows. Other values are stored as written and give unspecified results.
+ROW_WIDTH must lie between 64 and 1,280 pixels, FRAME_HEIGHT between 1 and
+1,023 rows and STAGGER between 0 and 4. Other values are stored as written and
+give unspecified results.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -145,11 +147,12 @@ file has taken its reset values (see `Resets`_), and high otherwise.
 ``apb_pslverr`` is 1, and a write changes nothing, in two cases: an address
 that the table does not list (unaligned addresses included), and a write to a
 configuration register while the update request or its acknowledge is high. A
-write to STATUS_CLEAR while the clear is busy is refused in the same way.
-Reads of listed addresses never fail, and a write to STATUS is taken without
-effect. The response and the write decision are both fixed at the setup
-phase. A read of STATUS_CLEAR returns the mask while the clear is busy and 0
-otherwise.
+write to STATUS_CLEAR while the clear is busy is refused in the same way. Reads
+of listed addresses never fail, and a write to STATUS is taken without effect.
+The response and the write decision are both fixed at the setup phase. A
+transfer that waits for ``apb_pready`` takes them from the registers as they
+are in the clock before ``apb_pready`` rises. A read of STATUS_CLEAR returns
+the mask while the clear is busy and 0 otherwise.
 
 Configuration update
 ~~~~~~~~~~~~~~~~~~~~
@@ -165,11 +168,13 @@ the configuration:
 The pixel side serves a request at the copy point of the next frame, 24 clocks
 after the edge at which the frame's first beat is sampled. At that edge every
 configuration register is copied into the shadow set, and the acknowledge
-rises. A request must reach the pixel side before the copy point to be served
-in that frame; it takes three ``pix_clk`` edges through the synchronizer. The
-new values apply from the clock after the copy point. Pairs of the previous
-frame have all left the filter and merge pipeline by then, and the frame's
-first short row cannot start earlier, because a row has at least 32 pairs.
+rises. When a frame starts less than 24 clocks after the previous one, a
+pending request is served at the copy point of either frame. A request must
+reach the pixel side before the copy point to be served in that frame; it takes
+three ``pix_clk`` edges through the synchronizer. The new values apply from the
+clock after the copy point. Pairs of the previous frame have all left the
+filter and merge pipeline by then, and the frame's first short row cannot start
+earlier, because a row has at least 32 pairs.
 
 While STATUS bit 6 (pixel side reset) is set, the pixel side acknowledges every
 request at once without copying, so the handshake always returns to idle.
@@ -212,15 +217,17 @@ only those of normal short rows (see `Ring order`_) take history words and
 give write-back words. Only short rows produce merged output.
 ``mrg_out_row`` is the short row's index, ``mrg_out_start`` marks its first pair and ``mrg_out_end`` its last.
 While ``mrg_out_valid`` is low, ``mrg_out_start`` and ``mrg_out_end`` are low
-and ``mrg_out_data`` and ``mrg_out_row`` hold the last pair's values.
+and ``mrg_out_data`` and ``mrg_out_row`` hold the last pair's values. After a
+pixel side reset and until the first pair, ``mrg_out_data`` and
+``mrg_out_row`` are unspecified.
 
 Gaps and row lengths
 ~~~~~~~~~~~~~~~~~~~~
 
-A clock without a beat between a row's start and its end is a gap. A gap sets
-STATUS bit 5. The window treats it as a row edge (edge pixels repeat), no pair
-is sent for it, and the pairs around it keep the fixed latency. The motion
-state carries across the gap.
+A clock without a beat while a row is open is a gap, even when no beat of the
+row follows. A gap sets STATUS bit 5. The window treats it as a row edge (edge
+pixels repeat), no pair is sent for it, and the pairs around it keep the fixed
+latency. The motion state carries across the gap.
 
 A row of another length sets STATUS bit 5 too. In a short row, pairs beyond
 ROW_WIDTH/2 are dropped: they give no merged pair and no history traffic, and
@@ -241,10 +248,10 @@ short row that reads the slot before a long row writes it again. A long row
 of ROW_WIDTH/2 beats always meets this limit, and a shorter one has already
 set STATUS bit 5.
 
-A start beat inside an open row ends the open row at its last beat and starts
-a new one. No pair of the ended row carries ``mrg_out_end``, because its last
-pair has already left when the start beat shows that the row has ended. A beat
-outside any row is ignored.
+A start beat inside an open row ends the open row at its last beat and starts a
+new one. No pair of the ended row carries ``mrg_out_end`` unless it is the pair
+at position ROW_WIDTH/2 - 1, because the row's last pair has already left when
+the start beat shows that the row has ended. A beat outside any row is ignored.
 
 Ring order
 ~~~~~~~~~~
@@ -275,10 +282,12 @@ History streams
 ---------------
 
 History has three states. After reset it is off. A copy with CONTROL[0] = 1
-turns it from off to write-only at the copy point, and the next frame start
-turns write-only into on at the edge after the frame start beat was sampled. A copy with CONTROL[0] = 0 turns it off; the prefetch FIFOs are then
-emptied, the skip and filler counts are cleared, and words that the write-back
-FIFOs hold are still sent.
+turns it from off to write-only at the copy point and leaves write-only and on
+as they are. The next frame start turns write-only into on at the edge after
+the frame start beat was sampled, and a short pair sampled at that edge is in
+the on state. A copy with CONTROL[0] = 0 turns it off; the prefetch FIFOs are
+then emptied, the skip and filler counts are cleared, and words that the
+write-back FIFOs hold are still sent.
 
 =============  ===================================  =====================================
 state          prefetch (``hist_in``)               write-back (``hist_out``)
@@ -330,6 +339,10 @@ write-only state, the filler count rises by ``m`` x ROW_WIDTH/2 at edge
 as they arrive and write the fillers where the write-back stream has room.
 The row that follows missing rows, and often the next one, therefore gets no
 history of its own.
+
+Each stream can owe at most 2,097,151 words (skipped or filler words not yet
+worked off). Beyond that the streams lose their alignment until history is
+turned off and on again.
 
 Prefetch FIFO
 ~~~~~~~~~~~~~
@@ -399,29 +412,37 @@ it is in reset.
 Pairs in the pipeline are lost, both kinds of FIFO are emptied, the skip and
 filler counts are cleared, history is off, the shadow registers take their
 reset values and STATUS bits 0 to 5 are cleared. Bit 6 is set. The ring keeps
-its contents. Beats sampled at the first two rising edges after ``pix_rst_n``
-rises are ignored, and from the third edge on the block waits for a frame
-start and ignores every beat before it. The APB side keeps running, and a
+its contents, except the group of four pairs that holds the last beat of a long
+row whose last beat was sampled within 6 clocks before ``pix_rst_n`` falls.
+That group is unspecified. For a long row that a start beat ends, the clocks
+count from the clock before that start beat, and every beat of a later long row
+of the same slot that is sampled in that time adds a clock. The group is also
+unspecified when its long row is still open as ``pix_rst_n`` falls. Beats
+sampled at the first two rising edges after ``pix_rst_n`` rises are ignored,
+and from the third edge on the block waits for a frame start and ignores every
+beat before it without setting a flag. The APB side keeps running, and a
 pending update is acknowledged without a copy, as above.
 
 ``presetn`` resets the APB side alone. The pixel side keeps running on its
 shadow registers. ``apb_pready`` is low during the reset. The update request
 and the status clear are withdrawn at once, but the configuration registers
 take their reset values only once both handshakes are idle, because the pixel
-side may be copying them. ``apb_pready`` rises when that is done, at the
-earliest on the fifth ``pclk`` edge after the release, and stays low while an
-acknowledge is still high. A transfer started in the first ``pclk`` cycle
-after the release waits for ``apb_pready``.
+side may be copying them. A copy can still happen at a copy point up to three
+``pix_clk`` edges after ``presetn`` falls, with the values written before it.
+``apb_pready`` rises on the seventh ``pclk`` edge after the release, or later
+while an acknowledge is still high. A transfer started in the first ``pclk``
+cycle after the release waits for ``apb_pready``.
 
-A status clear that is in flight when ``pix_rst_n`` is asserted is acknowledged
-after the release without clearing, so the new bit 6 is kept.
+A status clear that is in flight when ``pix_rst_n`` is asserted, or written
+while it is low, is acknowledged after the release without clearing, so the new
+bit 6 is kept.
 
 Test mode
 ---------
 
 ``scan_mode`` at 1 bypasses both reset synchronizers, so the logic behind each
-reset follows its pin directly: it is in reset while the pin is low and leaves
-reset at the first rising edge of its clock after the pin rises. ``scan_en`` at
+reset follows its pin directly. It is in reset while the pin is low, and a beat
+sampled at the first rising edge after the pin rises is taken. ``scan_en`` at
 1 makes every flop load its scan input and opens every clock gate. Both are 0 in
 functional use, and the chains are described in the specification (Test).
 
