@@ -304,11 +304,11 @@ to the flat count.
 =====================  ========  =============  ===========================
 unit                   planned   synthesized    note
 =====================  ========  =============  ===========================
-``pixel_input``        1,000     1,153
+``pixel_input``        1,000     1,174
 ``row_reorder``        2,500     5,739          five SRAMs as black boxes;
                                                 2,732 before the first
                                                 group went to flops
-``history_fifo`` (x4)  2,000     6,276          1,474 prefetch, 1,664
+``history_fifo`` (x4)  2,000     6,734          1,592 prefetch, 1,775
                                                 write-back, each
 ``temporal_filter``    22,000    18,315         8,795 long, 9,520 short,
 (x2)                                            W = 7
@@ -316,12 +316,14 @@ unit                   planned   synthesized    note
 registers, crossings   3,500     1,177          ``apb_registers``,
                                                 ``config_sync``,
                                                 ``status_sync``
-block, flat            36,000    34,285         before scan and repair
+block, flat            36,000    34,895         before scan and repair
 =====================  ========  =============  ===========================
 
 The FRAME_HEIGHT register and the control for missing rows added about 1,100
 cells to the first frozen RTL (30,107 cells flat), and the ring's first group
-in flops about 3,000 more (31,334 before it). The units that they changed
+in flops about 3,000 more (31,334 before it), and the queue of skipped rows
+at the width of the skip and filler counts about 115 in each history FIFO
+(34,285 before it). The units that they changed
 were synthesized alone again before and after each change, and the table
 carries the difference. Placement adds about 12,900 buffers and resized cells
 for timing and slew (place-16).
