@@ -1,7 +1,7 @@
 # Kangaroo-TNR final database
 
 source flow/setup.tcl
-read_db $flow_dir/5_6_pin_slew.odb
+read_db $flow_dir/5_7_edge_pins.odb
 set block [ord::get_db_block]
 
 # Connect every cell that repair and fill added

@@ -151,8 +151,16 @@ $(FLOW_DIR)/5_6_pin_slew.odb: $(FLOW_DIR)/5_6_pin_slew.digest
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/pin_slew.tcl 2>&1 | tee $(FLOW_LOGS)/5_6_pin_slew.log
 
+# Move placed edge pins off the fixed clock pins
+$(FLOW_DIR)/5_7_edge_pins.digest: flow/edge_pins.tcl flow/incremental.tcl flow/routing.tcl $(FLOW_ROUTE_SESSION) $(FLOW_DIR)/5_6_pin_slew.odb FORCE
+	$(call flow_digest,openroad -version)
+
+$(FLOW_DIR)/5_7_edge_pins.odb: $(FLOW_DIR)/5_7_edge_pins.digest
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(FLOW_OPENROAD) flow/edge_pins.tcl 2>&1 | tee $(FLOW_LOGS)/5_7_edge_pins.log
+
 # Final database, DEF, netlist and abstract, all written before extraction
-$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_6_pin_slew.odb FORCE
+$(FLOW_DIR)/6_final.digest: flow/finish.tcl $(FLOW_SESSION) $(FLOW_DIR)/5_7_edge_pins.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.lef &: $(FLOW_DIR)/6_final.digest
@@ -213,7 +221,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(FLOW_
 .PHONY: cts route repair finish gds lef liberty netlist spef sdc views
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_clocks.txt
 route: $(FLOW_DIR)/5_2_route.odb
-repair: $(FLOW_DIR)/5_6_pin_slew.odb
+repair: $(FLOW_DIR)/5_7_edge_pins.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 lef: $(FLOW_DIR)/6_final.lef

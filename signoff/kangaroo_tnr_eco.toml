@@ -34,7 +34,7 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 except = ["u_apb.control_link*", "u_config.cfg_link*"]
-reason = "The two new flops join the clock tree as sinks and change none of its cells. u_apb.control_link hangs on the net of the CONTROL clock gate beside control_history, and u_config.cfg_link on the pix_clk leaf of u_status.flags[4], the register with its clock and reset nearest its load strobe and the control_link value, with its load mux beside it. No signal net's met5 or via4 shapes changed in this layout (make eco-frozen-report, which reads the router's patch shapes too), so no signal net is excepted; every shape on met5 and via4, of the power grid and of every signal net, is compared shape for shape."
+reason = "The two new flops join the clock tree as sinks and change none of its cells. u_apb.control_link hangs on the net of the CONTROL clock gate beside control_history, and u_config.cfg_link on the pix_clk leaf of u_status.flags[0], the register with its clock and reset nearest the middle of its inputs, with its load mux beside it. No signal net's met5 or via4 shapes changed in this layout (make eco-frozen-report, which reads the router's patch shapes too), so no signal net is excepted; every shape on met5 and via4, of the power grid and of every signal net, is compared shape for shape."
 
 # Cells that the ECO adds, moves or resizes, and the latency it must keep
 [[goal]]
