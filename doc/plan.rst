@@ -325,8 +325,8 @@ in flops about 3,000 more (31,334 before it), and the queue of skipped rows
 at the width of the skip and filler counts about 115 in each history FIFO
 (34,285 before it). The units that they changed
 were synthesized alone again before and after each change, and the table
-carries the difference. Placement adds about 12,900 buffers and resized cells
-for timing and slew (place-16).
+carries the difference. Placement adds about 12,850 buffers and resized cells
+for timing and slew (place-17).
 
 Pipeline and latency
 --------------------
@@ -473,9 +473,9 @@ Unit placement
 ~~~~~~~~~~~~~~
 
 The placer is given the pins and the macros and no region for any unit.
-It gathers the logic between x = 1,160 and 2,460 um of the 3,760 um core,
+It gathers the logic between x = 1,140 and 2,460 um of the 3,760 um core,
 about 1.8 mm from the end SRAMs of both rows. The table gives where each
-unit's cells lie in the final database of run repair-10 (10th, 50th and
+unit's cells lie in the final database of run edge-pins-1 (10th, 50th and
 90th percentile of x, from ``make unit-placement``) against the macros
 that it uses. The buffers that the flow adds at the top carry no unit and
 are not counted.
@@ -483,23 +483,23 @@ are not counted.
 ==================  ======  ========================  ==========================================
 unit                cells   x, p10 / p50 / p90 (um)   macros and pins that it uses, x (um)
 ==================  ======  ========================  ==========================================
-``u_input``         417     1,749 / 1,842 / 2,020     pixel pins at x = 0
-``u_reorder``       695     1,418 / 1,592 / 2,107     ring SRAMs at 63 to 3,718 (centre 1,890)
-``u_filter_long``   1,364   1,162 / 1,393 / 1,716     ``PF_long`` 434 to 1,117, ``WB_long``
+``u_input``         395     1,567 / 1,635 / 1,750     pixel pins at x = 0
+``u_reorder``       1,277   1,432 / 1,673 / 2,038     ring SRAMs at 63 to 3,718 (centre 1,890)
+``u_filter_long``   1,364   1,137 / 1,300 / 1,821     ``PF_long`` 434 to 1,117, ``WB_long``
                                                       1,177 to 1,860
-``u_filter_short``  1,495   1,922 / 2,227 / 2,458     ``PF_short`` 1,920 to 2,603, ``WB_short``
+``u_filter_short``  1,495   1,976 / 2,269 / 2,454     ``PF_short`` 1,920 to 2,603, ``WB_short``
                                                       2,663 to 3,347
-``u_merge``         374     1,756 / 2,030 / 2,121     merged pins at x = 3,780
-``u_apb``           371     1,759 / 1,799 / 1,860     APB pins in the middle third of the south
+``u_merge``         374     1,760 / 2,044 / 2,199     merged pins at x = 3,780
+``u_apb``           371     1,772 / 1,902 / 1,962     APB pins in the middle third of the south
                                                       edge
-``u_config``        67      1,745 / 1,805 / 2,133     none
+``u_config``        67      1,672 / 1,771 / 2,171     none
 ==================  ======  ========================  ==========================================
 
 This is the right place for each unit. Each filter lies between its prefetch
 and write-back SRAMs, so both history streams stay under 700 um. The ring's
 write address, data and enables go to all five SRAMs and their 160 read data
 bits come back to one selection, so the ring logic belongs at the ring's
-centre, where its longest bus is 1.8 mm. It sits 300 um west of the centre,
+centre, where its longest bus is 1.8 mm. It sits 200 um west of the centre,
 pulled by the long filter that takes its read data. The 48 bits of pixel
 pairs cross 1.8 mm from the west pins and the 32 merged bits 1.7 mm to the
 east pins whichever side of the band the input and merge units take, since

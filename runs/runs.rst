@@ -13,8 +13,11 @@ gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
 from link-25 on of 2026-12-22 (repair-11 on of the evening), and from
-place-11 on of 2026-12-23. The ECO trials stopped before routing
-(``ECO_STOP=placed``).
+place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24. The
+second route-17 line is place-16 to route-17 run again at ``4e7aec4`` in
+an empty build folder beside place-17; every stage line repeated, and it
+was stopped in the post-route repair's first pass. The ECO trials stopped
+before routing (``ECO_STOP=placed``).
 The ECO sizing runs give the worst setup and hold on the laid-out
 database's own extraction after sizing, before their route.
 The commit is the last one under the run, and ``+`` marks files not yet
@@ -165,6 +168,17 @@ place-16    c48e121+   placement     +0.182    0.000     +0.087    0         -- 
 cts-27      8afdbee+   tree          +0.364    0.000     +0.097    --        --      from place-16
 route-17    8afdbee+   routed        +0.344    0.000     -0.042    0         0       hold -0.072 ss, 133 slew
 repair-13   eb624d3+   repair        +0.302    --        -0.026    --        --      2 of 3 passes, 8 slew
+route-17    4e7aec4    routed        +0.344    0.000     -0.042    0         0       again, same lines
+place-17    85a0916    placement     +0.007    0.000     +0.089    0         --      47,742, 48.52%
+cts-28      85a0916    tree          +0.327    0.000     +0.084    --        --      from place-17
+route-18    85a0916    routed        +0.439    0.000     +0.036    0         0       hold +0.193 ss, 85 slew
+repair-14   85a0916    repair        +0.445    --        +0.063    --        0       3 passes, 2 slew
+pin-slew-1  2a30f19    pin slew      +0.445    --        +0.063    --        0       4 resized, 18 nets
+signoff-15  2a30f19    sign-off      +0.443    0.000     +0.063    --        1       FAIL, m3.2 at a pin
+link-37     2a30f19    ECO layout    --        --        --        --        --      240 cells, stopped
+edge-pins-1 9b11f4c    edge pins     --        --        --        --        0       1 pin moved, 1 net
+signoff-16  9b11f4c    sign-off      +0.443    0.000     +0.063    --        0       PASS, 557,532 um2
+link-38     9b11f4c    ECO layout    +0.175    --        +0.065    --        --      sizing at the commit
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -205,6 +219,8 @@ Records
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
+- ``history_streams.rst``: the history stream faults, their bench runs
+  before and after the change, and the two partial repairs that each fail
 - ``reorder.rst``: the row reorder change from synthesis: the outline
   held, two runs void on a misread netlist (place-12, place-13), the south
   strip's congestion (place-14), routability mode (place-15), the ring

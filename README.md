@@ -14,8 +14,8 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `repair-10`, and
-written again to the byte from repair-12 in release 1.2's run): the four
+The picture shows the cells of the final database (run `edge-pins-1`,
+section Base revision): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -24,317 +24,192 @@ shows its routing on met1 to met3.
 
 ## Status
 
-Release 1.2 is commit `60ba11a`, and it is the **signed-off release** of
-both revisions: one `make signoff SIGNOFF_FLAGS=--record
-ECO_SIGNOFF_FLAGS=--record` at that commit, from a fresh clone with
-`build/` linked to an empty folder, ended `SIGNOFF PASS kangaroo_tnr`
-(signoff-14) and `SIGNOFF PASS kangaroo_tnr_eco` (signoff-e12 on link-36)
-(section Releases, `runs/release.rst`). It stays buildable at its commit.
-Its figures are in the two sections after the next.
+Release 1.2 is commit `60ba11a`, the last release whose run started from an
+empty build folder in a fresh clone (section Releases). Since then the RTL
+has changed twice, each time for inputs that the interface specifies and
+the block got wrong:
 
-After release 1.2 the RTL changed for the row reorder alone, for two cases
-that the interface specifies and the reorder got wrong (findings 16 and 17
-of `doc/design_review.rst`, rows of a wrong length at stagger 1). The RTL
-was first frozen at `3cc4c4d`, and changed before at `d553a18` (finding
-13, a FRAME_HEIGHT register and missing short rows) and `541fe92` (finding
-15). Latency stays 16 clocks (`doc/interface.rst`). Release 2.0 is to sign
-off both revisions on the new RTL. At this commit:
+- The row reorder keeps the first group of every ring slot in flops and
+  writes each slot's pending zero words from its own SRAM (findings 16 and
+  17 of `doc/design_review.rst`, `runs/reorder.rst`).
+- The history FIFOs count owed words before the pair that follows them,
+  and their queue of skipped rows is as wide as the skip and filler counts
+  (`runs/history_streams.rst`). The interface's sections Missing rows,
+  Prefetch FIFO and Write-back FIFO give the new edges.
 
-- **Closed on the new RTL:** the specification's and interface's text, the
-  reorder RTL, the model's cases, the testbench (15 runs) and the test
-  command (coverage and mutants), the reorder, four-state, clock gate,
-  FIFO and motion loop proofs, and the ECO revision's function (its bench,
-  faults and loop proof), with the results in the table below.
-- **Open on the new RTL:** the base layout, which has reached the post-route repair of route-17 (from place-16 and cts-27)
-  (section Row reorder change, `runs/reorder.rst`), and its sign-off; the
-  ECO revision's layout on the new base and its sign-off, with its picture
-  (`make eco-image`, not yet run on an ECO database of the new RTL); and
-  release 2.0's run from an empty build folder. Until then, the views,
-  `doc/pin_order.txt`, the two pictures, `doc/integration.rst` and the
-  specification's unit placement table are those of release 1.2's
-  databases.
+Latency stays 16 clocks. The base revision is laid out again from
+synthesis on release 1.2's floorplan and outline, with its pins on the same
+edges and in the same regions. The pin placer orders the pins inside each
+region from the netlist, so `doc/pin_order.txt` (written from the new
+database) moves 227 pins along their edges, by about 1 um for most, and
+swaps a few bits of a bus inside its span.
 
-### Row reorder change
 
-The reorder now keeps the first group of every ring slot (words 0 to 2,
-pairs 0 to 3) in flops beside the SRAM, so a short row starts without any
-read ahead, however short the rows before it, and the SRAM read port goes
-to the buffer of the row that starts next except in the clocks where the
-current row takes a pair. The zero words that complete a long row's last
-group are kept for each slot and written by that slot's SRAM whenever the
-packer leaves it free, and reads wait behind them. The specification's
-section Ring writes and read-ahead gives the rules and the figures that
-chose this over a third read buffer: 582 flops and 3,007 cells more in the
-unit (5,739 cells synthesized alone), 477 SRAM reads per 640-pair short row,
-and +1.32 ns and +2.30 ns on the ring's read issue and capture paths at
-placement (place-16), against a third buffer that cannot serve short rows
-starting two to four clocks apart. The block synthesizes to 34,285 cells.
-The floorplan keeps the released outline, a core of 3,760.04 by 1,710.88 um
-and a die of 3,780.28 by 1,732.64 um, now at 46.42%.
 
-Before the RTL was committed, its text in the specification was reviewed
-against the interface by a reviewer with no part in it (findings 18 to
-21). Two findings were text that did not say what the buffer does on a
-frame start and on a long row that rewrites the next row's slot, and were
-fixed in the text. Two were gaps between the interface and the reference
-model, and the interface now reads as the model does: a long row cut by a
-start beat counts its gap from the clock before that beat, and a short row
-that breaks the read-ahead limit gives up its slot to every later short row
-until a long row writes it again (section Gaps and row lengths).
+- Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr` (signoff-16 on the final
+  database of place-17, cts-28, route-18, repair-14, pin-slew-1 and
+  edge-pins-1).
+- ECO revision: **open**. Its function checks pass on the new RTL, and
+  its layout on the new base (link-38) and sign-off had not finished at
+  this commit (section ECO revision).
 
-With `--seed 2`, the mutant draw leaves `u_filter_short`'s clock gate
-enable `valid[10]` stuck at 1 alive. The sign-off command does not prove
-clock gates, so it stays a survivor there (the bar holds), and `make
-prove-gate` proves that it changes no output of the merge or the short
-write-back FIFO, the only readers of the filter. The proof fails with the
-term stuck at 0 and with free data in valid cycles.
+These runs are not a release run. They ran in a checkout that moved from
+`85a0916` (synthesis to the post-route repair) to `2a30f19` (the load pin
+slew stage) and `9b11f4c` (the edge pin stage, views and sign-off), with
+`build/` linked to a folder that was empty when synthesis started. The commits between them change no input of
+the stages before the new one, and make redoes a stage only when the
+content of its inputs changes. **Open:** release 2.0, one `make signoff
+SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` in a fresh clone with
+an empty build folder, which takes about four hours here and was not run.
 
-A draw of release 1.0's RTL left `u_reorder.current_is_b` without its reset
-alive, and `make prove-reorder` then found a specified long pair that the
-reorder got wrong with that reset removed. In the new reorder the reset no
-longer matters: the frame start that comes before every short row empties
-the next row's buffer, and that buffer reads first outside the current
-row's pairs. `make prove-reorder` now runs the pixel input and the reorder
-as written beside the same pair with that reset removed, the select kept at
-1, and searches 16 clocks from reset for a long pair that the interface
-specifies, the original gives and the copy does not. It finds none (PASS,
-353 s). With `REORDER_FAULT=priority` the copy also lets the current buffer
-read first in every clock, as release 1.2 did, and the search must find a
-witness, which it does at clock 16 (a long row of five beats, two idle
-clocks and a short row whose pair 4 the copy gives as 0; 283 s). The search
-space is cut to eight words per SRAM, the first two groups, which is as far
-as a witness within 16 clocks reaches. The `pix_reset` run ends with two
-more pixel resets, each followed by a long row of five beats and a short row
-that reads its words 3 to 5, with other pixels after the second.
+### Function
 
-The new RTL was checked as follows, each at commit `caf7ddc` or later
-with the same RTL:
+Each check below ran on the RTL of `85a0916` or later (the RTL has not
+changed since), with the tests and cases of `d13fe03` or later:
 
 | check | result |
 |---|---|
-| `make cases-check` | the 15 committed cases match the model |
-| `make bench` | 15 of 15 runs pass, latency 16 for every pair, 75.002 Mpixel/s in `workload`, 8.4 s of 40 |
-| release 1.2's reorder on the same bench | fails `read_ahead_late` at pair 842, `zero_words_lost` at 777 and `read_ahead_sweep` at 61 |
-| `make test` (twelve sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 734 lines and 418 branches; mutants 30 of 30 and 20 of 20 caught |
-| `make prove-reorder`, fault run | PASS, no witness within 16 clocks (353 s); `REORDER_FAULT=priority` fails with a witness, as it must |
+| `make cases-check` | the 20 committed cases match the model |
+| `make bench` | 20 of 20 runs pass, latency 16 for every pair, 75.002 Mpixel/s in `workload`, about 13 s of 40 |
+| the RTL before the history stream change on the same bench | fails `owed_end_beat`, `owed_start_beat`, `owed_skipped_rows`, `owed_frame_start`, `skip_burst`, `gaps` and `pix_reset` (`runs/history_streams.rst`) |
+| `make test` (twelve sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 735 lines and 420 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make prove-reorder`, fault run | PASS, no specified long pair differs within 16 clocks (307 s); `REORDER_FAULT=priority` fails with a witness at clock 16, as it must |
 | `make four-state`, `make prove-gate`, `make prove-fifo`, `make prove-loop` | FOUR-STATE PASS; PASS; PASS; PASS |
-| `make eco-cases-check`, `make eco-bench` | pass; 16 of 16 runs pass (the fifteen base runs and `motion_link`), latency 16 |
+| `make eco-cases-check`, `make eco-bench` | pass; 21 of 21 runs (the twenty base runs and `motion_link`), latency 16 |
 | `make eco-faults` | 10 of 10 planted link faults caught by `motion_link` |
-| ECO test command (`make eco-test`'s runs, twelve) | lock, design, bench, coverage and mutants pass: 100% of 740 lines and 426 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make eco-test` (ECO sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 741 lines and 428 branches; mutants 30 of 30 and 20 of 20 caught |
 | `make eco-prove-loop`, fault run | PASS; fails on the planted fault, as it must |
 
-`make bench` runs fifteen runs, but the sign-off command's bench takes at
-most twelve, so `design.json` lists the twelve of release 1.2 without
-`slots` and with `read_ahead_sweep`, which covers all five slots at stagger
-1, 2 and 4 (`gaps` covers stagger 0). `read_ahead_late` and
-`zero_words_lost`, the cases of findings 16 and 17, run in `make bench`
-only. An earlier draw on the new RTL left two mutants of the pending zero
-words alive, a cancel of word 5 on the wrong address and buffer B's wait on
-the second word of a far record inverted. `read_ahead_sweep` now ends with
-long rows of one slot back to back that catch both. The ECO revision's
-list drew the same two survivors while it left `read_ahead_sweep` out, so
-it now takes `read_ahead_sweep` in the place of `gaps`, whose stagger 0
-rows the sweep also runs.
+`make bench` runs twenty runs, but the sign-off command's bench takes at
+most twelve, so `design.json` lists release 1.2's twelve without `slots`
+and with `read_ahead_sweep`. `read_ahead_late` and `zero_words_lost`
+(findings 16 and 17) and the five runs of the history stream change run in
+`make bench` only. In `owed_frame_start` a short row starts one clock
+after its long row's only beat, so its long pixels are unspecified
+(interface, Gaps and row lengths): the model marks the merged pairs and
+long words that depend on them, and the bench compares their row and flags
+but not their data (128 pairs and 64 words).
 
-The first draw on the new RTL could not run at all: the RTL as Yosys reads
-it failed every bench run, since Yosys took an index scaled by a product
-(`port_address[1:0] * 32`) narrower than Verilator did, and dropped writes
-to words 1 and 2 of the first group. The slot selects are now case
-statements, and a one-off simulation of the reorder against its Yosys
-reading, outside the repository, gave no difference in 200,000 random
-clocks. The runs place-12 and place-13 were
-laid out from the misread netlist and are void.
+`make prove-reorder` passes when no specified long pair differs within 16
+clocks between the reorder as written and a copy whose read buffer select
+is held at 1 after reset. Its search space holds eight words per SRAM, the
+first two groups. The sign-off command does not prove clock gates, so a
+draw with `--seed 2` leaves `u_filter_short`'s gate enable `valid[10]`
+stuck at 1 alive, and `make prove-gate` proves that term unobservable.
 
-The base layout of the new RTL restarted at synthesis on release 1.2's
-floorplan and pin order (`runs/reorder.rst`). Three changes came from its
-reports. The floorplan had sized the core from the netlist and would have
-grown it by 19 um, so the core height is now held at the released outline.
-The 481 first-group cells first sat below the ring beside the SRAM write
-pins, where placement's global route overflowed 53 times (place-14), so
-global placement runs in routability mode as well. Their 480 outputs then
-overflowed the 60 um channel between ring slots 1 and 2 in the route
-stage's global route (route-16), so the flops now take each word from the
-packer, and they sit in the logic band with the unpack (place-16):
+### Base revision
 
-| figure at placement, ss | release 1.2 (place-11) | new RTL (place-16) |
-|---|---|---|
-| setup WNS, before the tree | +0.022 ns | +0.182 ns |
-| starting utilization | 45.95% | 46.42% |
-| global route overflow | none | none (11.62% usage) |
-| ring read issue, capture, long pair | +1.611, +1.943, +4.191 ns | +1.324, +2.298, +3.825 ns |
+Every figure below comes from the runs named in its row, all on the RTL of
+`85a0916`. The stages from synthesis gave (`runs/runs.rst`):
 
-place-16 holds 47,232 cells at 48.38% and +0.087 ns of hold at ff before
-the tree.
+    floorplan: utilization 46.46% (target 46% +/- 1)
+    3_place: setup WNS 0.007 ns (ss), hold 0.089 ns (ff), 47,742 cells at 48.52%, global route 11.66% with no overflow
+    cts: after repair, setup WNS 0.327 ns TNS 0.000 ns (ss), hold WNS 0.370 ns (ss) 0.084 ns (ff)
+    5_1_global_route: setup WNS 0.123 ns TNS 0.000 ns (ss), hold WNS 0.343 ns (ss) 0.067 ns (ff)
+    route: 0 router violations
+    5_3_repair: routed, setup WNS 0.439 ns (ss), hold WNS 0.193 ns (ss) 0.036 ns (ff)
+    5_3_repair: routed, 85 slew and 0 capacitance misses
+    5_4_repair: routed, setup WNS 0.445 ns (ss), hold WNS 0.259 ns (ss) 0.063 ns (ff)
+    5_5_repair: routed, 2 slew and 0 capacitance misses
+    5_6_pin_slew: 4 cells resized, 18 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_7_edge_pins: 1 pins moved, 1 nets routed again, 0 router violations, 0 nets with antenna violations
 
-The tree stage on place-16 (cts-27) repaired to +0.364 ns setup at ss and
-+0.097 ns hold at ff, and the route stage's global route found no overflow.
-Detailed routing (route-17) ended with no router violation. On its own
-extraction it has +0.344 ns setup at ss, but hold at -0.072 ns at ss and
--0.042 ns at ff and 133 pins over slew, against +0.287 ns, +0.075 ns and 63
-pins in release 1.2's route-14. The post-route repair's first pass mended
-them before its route (+0.207 ns setup, +0.073 ns and +0.021 ns hold, 10
-slew pins on estimates). On that pass's own extraction the block had
-+0.319 ns setup, +0.049 ns hold at ff and 13 slew pins, and on the second
-pass's +0.302 ns setup, -0.026 ns hold at ff and 8 slew pins; the third
-pass was routing at this commit. The post-route repair, the views and the base's sign-off had not finished, so the base
-table above is release 1.2's, and no sign-off figure of the new RTL's base
-is claimed here.
+The post-route repair (`flow/repair.tcl`) repairs slew and capacitance on
+the routed parasitics in three passes, each on the last one's extraction.
+It judges a net by its driver, and after its third pass two SRAM address
+pins were still at 0.522 and 0.501 ns at ss behind a buf_6 and a buf_2 with
+long wires. The load pin slew stage (`flow/pin_slew.tcl`) gives the driver
+of every load pin over 90% of the 0.5 ns limit the next size of its own
+cell and routes its nets again. Clock drivers keep their size.
 
-### Base revision, release 1.2
+The first sign-off run on that database (signoff-15) passed every check
+but DRC, which found one met3 spacing error at the west edge: the pin
+placer had put `pix_in_data[17]` 0.21 um above `pix_clk`, whose 2 um pin
+the floorplan places first. The edge pin stage (`flow/edge_pins.tcl`)
+moves each placed pin that stands closer than its layer's spacing to a
+fixed pin to the nearest clear track along its edge, and routes its net
+again. It moved `pix_in_data[17]` from y = 868.02 to 868.70 um
+(edge-pins-1).
 
-Every figure below comes from one `make signoff` at `0097ff1`, run in a
-fresh clone of the repository with `build/` linked to an empty folder
-(`runs/release.rst`), and release 1.2's run at `60ba11a` repeated each of
-them (place-11 to repair-12, signoff-14: the same stage lines, a final DEF,
-netlist and abstract equal to the byte to those that `make finish` rebuilt
-at `25dafa3`, and the base rows of `runs/signoff.csv` unchanged). It built synthesis to detailed routing (place-9,
-cts-21, route-13), the three passes of the post-route repair (repair-10)
-and the views, and then ran the base's sign-off and checks beside the ECO
-revision's layout and sign-off. Every stage repeated the runs of the
-earlier release tries to the figure (place-7 to repair-9), and the base's
-sign-off run (signoff-13, `--record`) wrote `runs/signoff.csv`'s base
-rows without a change from signoff-12:
+The sign-off run (signoff-16, `--record`, at `9b11f4c`) ended:
 
-    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kangaroo_tnr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The project's checks passed on the same database in the same run:
-FOUR-STATE PASS, the bench (12 runs), the clock report, SCAN PASS through
-all nine chains, the derate check, the placed-design check and the loop
-report.
-
-route-11 moved the repairs that route-10 lacked to the tree stage, each at
-the cause that signoff-6's reports showed, and left 63 pins over slew on
-15 nets and one SRAM read output over its capacitance limit. The
-post-route repair stage (`flow/repair.tcl`) repairs those on the routed
-parasitics: it gives the two slow clock nets a repeater, puts a buffer
-beside each SRAM read output that carries over 75% of its limit, runs slew
-and capacitance repair 10% inside the limits with the smallest buffers kept
-out, and routes the 2,240 changed and neighbouring nets again to no
-violation. Its second pass, on the first pass's own extraction, mends the
-one net that the first pass sized on wire-load estimates (6 cells changed,
-65 nets routed again), and its third found nothing to repair.
+The lock is not applicable there because the run's checkout lay outside
+the folder that holds the locked limits; the test command in this checkout
+passes the lock beside them. The project's checks on the same database:
+FOUR-STATE PASS, the bench (20 runs), the clock report (every figure
+within its limit), SCAN PASS through all nine chains (805 to 819 flops on
+each `pix_clk` chain, 365 on `pclk`), the derate check, the placed-design
+check and the loop report, all passing. signoff-16 wrote the base rows of
+`runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.341 ns | signoff-13 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.076 ns | signoff-13 |
-| shift mode at 50 ns | slack >= 0 | setup +4.41 ns, hold +0.076 ns | signoff-13 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.022 ns | place-9 |
-| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload` |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.443 ns | signoff-16 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.063 ns | signoff-16 |
+| shift mode at 50 ns | slack >= 0 | setup +3.31 ns, hold +0.063 ns | signoff-16 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | +0.007 ns | place-17 |
+| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-16 |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 31,334 synthesized, 46,568 routed | signoff-13 |
-| starting utilization | 46% +/- 1 | 45.95% (48.7% routed) | place-9, signoff-13 |
-| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-13 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.8 mV) | signoff-13 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-13 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-13, repair-10, signoff-13 |
-| antennas | none | none | signoff-13 |
-| pix_clk port registers | within 0.5 ns of the mean | 0.271 ns | signoff-13 |
-| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.319 ns and 0.089 ns | clock report on repair-10 |
-| clock slew at tt | <= 150 ps | 138.0 ps | signoff-13 |
-| slew and capacitance | Liberty and SDC limits | none over slew, none over capacitance | signoff-13 |
-| motion loops, setup at ss | room for the ECO's selects | +6.19 ns long, +6.35 ns short | loop report on repair-10 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-13 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-13 |
-| power, workload | (recorded) | 117.4 mW, 82.5 mW of it in the SRAMs | signoff-13 |
+| cells | about 36,000 (at most 72,000) | 34,886 synthesized (34,737 without buffers and ties), 557,530 um2 of cells routed | signoff-16 |
+| starting utilization | 46% +/- 1 | 46.46% (48.52% placed) | place-17 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-16 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.97 mV) on VPWR, 0.54% on VGND | signoff-16 |
+| DRC, LVS | clean | 0 violations (236 rules), LVS pass | signoff-16 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-18, repair-14, signoff-16 |
+| antennas | none | none | signoff-16 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.354 ns at ss | signoff-16 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.303 ns and 0.120 ns | clock report on edge-pins-1 |
+| clock slew at tt | <= 150 ps | 137.6 ps | signoff-16 |
+| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.443 ns (an SRAM address pin), worst SRAM output load 20.4 fF of 27.56 | signoff-16 |
+| coverage | 90% of lines and branches | 100% and 100% (735 lines, 420 branches) | signoff-16 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-16 |
+| motion loops, setup at ss | room for the ECO's selects | +5.56 ns long, +5.83 ns short | loop report on edge-pins-1 |
+| power, workload | (recorded) | 120.7 mW | signoff-16 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
 estimates.
 
-At release 1.2 everything of the base revision was closed but two cases
-that the RTL got wrong, kept then as listed misses (findings 16 and 17).
-The row reorder change above closes them.
-
-### ECO revision, release 1.2
+### ECO revision
 
 The ECO revision (the cross-exposure motion link on CONTROL bit 1) is a
 patch in `eco/` that `make eco-tree` applies to a copy of the tree. Its
-function is closed: `make eco-bench` passes its 13 runs with latency 16
-for every pair, `make eco-faults` catches all ten planted link faults,
-`make eco-prove-loop` proves the patched loop and fails with a select on
-the wrong lane, and the revision's sign-off configuration passed lock,
-design, bench, coverage and mutants on the patched tree.
-
-Its layout stage, `make eco-layout`, lays the revision out on the base's
-final database. The link selects take over the base's own select nets
+layout stage, `make eco-layout`, lays the revision out on the base's final
+database. The link selects take over the base's own select nets
 (`eco/eco_cones.py --rectify`), so that the loop's second table select and
 state registers need no copy, and the knee is compared in carry-save form
-with a carry-select sign. The comparison is placed by the difference delay
-taps of its bits. The knee bits from `u_config` and the history taps, which
-lie 150 to 390 um from the difference taps, are left out of its place and
-give their new loads a buffer beside their register, so that every long
-wire of the change is a new net, sized for free. The short filter's state,
-1.2 mm away, has a buffer and a repeater a bit. A new flop goes with its
-load logic beside the register of its clock and reset nearest where that
-logic's inputs come from: the `cfg_link` flop and its load mux sit by
-`u_status.flags[4]`, beside the load strobe and the `control_link` flop,
-and a buffer beside them and a repeater halfway drive its loads in the
-long filter, 1,018 um away. Base nets still over 0.45 ns on placement
-estimates get a buffer as the cell limit allows. Every new cell is then
-sized for slew, each driver with the loads that grew, against 0.4 ns at ss
-on placement estimates, and legalized before the one route, with met5 and
-via4 held by obstructions; three antenna rounds follow. A sizing pass
-(`eco/eco_resize.tcl`) then reads the laid-out database with its own
-extraction and takes only sizes that fit on a cell's own sites, with the
-cell's new drivers where they need it, so that no cell moves after the
-route (`runs/eco-layout.rst`, link-35).
+with a carry-select sign, placed by the difference delay taps of its bits.
+The knee bits and history taps give their new loads a buffer beside their
+register, so that every long wire of the change is a new net, sized for
+free. A new flop goes with its load logic beside the register of its clock
+and reset nearest where that logic's inputs come from. Every new cell is
+sized for slew against 0.4 ns at ss on placement estimates and legalized
+before the one route, with met5 and via4 held by obstructions, and a
+sizing pass (`eco/eco_resize.tcl`) then reads the laid-out database with
+its own extraction and takes only sizes that fit on a cell's own sites
+(`runs/eco-layout.rst`).
 
-Every figure below comes from release 1.2's run at `60ba11a`: its layout
-link-36 and its sign-off run signoff-e12. link-36 is the committed layout
-stage on the base database of the same run; its log lines, final DEF and
-netlist are those of link-35 (the trial of the evening before, on the
-base that `make finish` rebuilt at `25dafa3`) to the byte. It took 244 of
-the 250 cells (240 added, 2 resized, 2 moved, none removed) and routed to
-no violation and no antenna net with 110 diodes. `make eco-cell-functions`
-gives them by function: 138 for the two knee comparisons, 14 for the link
-gating and selects, 4 for the register and its copy, 13 inverters around
-the nets that the selects take over, 64 buffers and repeaters, 7 timing
-repair buffers and 4 base cells. The trial's first sign-off run
-(signoff-e10) failed only on the pending slew row, since nothing was left
-under it, and the row went at `abaa6b3`. `signoff run
-signoff/kangaroo_tnr_eco.toml --record` in the release run (signoff-e12)
-ended as signoff-e11 had on link-35, and left the ECO rows of
-`runs/signoff.csv` unchanged:
+The revision is **not signed off on the new RTL**. Its function is closed
+(section Function), and its layout on the new base is open:
 
-    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+- link-37 laid the revision out on pin-slew-1's database in the same
+  `make signoff` as signoff-15, and reached the end of its route with 240
+  cells added, moved or resized (236 added, 2 resized, 2 moved, 4 removed)
+  and 75 antenna diodes. `cfg_link` went beside `u_status.flags[0]`, and
+  its two loads in the long filter, 779 um away, got a buffer. The run was
+  stopped before its sizing pass when signoff-15 failed DRC on a base pin,
+  since every frozen check compares the revision with its base.
+- link-38, the same stage on edge-pins-1's database, routed with the same
+  counts (240 cells, 75 diodes) and reached its sizing pass, which read
+  +0.175 ns setup at ss, +0.065 ns hold at ff and 106 slew misses on its
+  own extraction before sizing. It was still sizing at this commit. Its
+  views, its sign-off run and its checks (scan chains, link-off proof,
+  frozen report, cell functions, `make eco-image`) have not run.
 
-| target (ECO revision) | limit | measured | run |
-|---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.123 ns (+0.111 ns in signoff-e8) | signoff-e12 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.074 ns | signoff-e12 |
-| shift mode at 50 ns | slack >= 0 | setup +4.35 ns, hold +0.074 ns | signoff-e12 |
-| latency | exactly 16 clocks | 16 for every pair | signoff-e12, `make eco-bench` |
-| cells added, moved and resized | at most 250 | 240 + 2 + 2 = 244, none removed | link-36, signoff-e12 |
-| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; no met5 or via4 shape changed, and no signal net is excepted | signoff-e12, `make eco-frozen-report` |
-| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.473 ns, a base SRAM address pin (0.669 ns on a new net in signoff-e8) | signoff-e12 |
-| clock slew at tt | <= 150 ps | 141.1 ps | signoff-e12 |
-| static IR drop | <= 3% per rail | 0.55% (9.8 mV) | signoff-e12 |
-| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e12 |
-| cells, utilization | (recorded) | 46,918 at 48.72%, 117.5 mW | signoff-e12 |
-| motion loops, setup at ss | (recorded) | +4.77 ns long, +6.33 ns short | loop report on link-36 (release 1.2 run) |
-
-The slew row of `signoff/pending` went: the `cfg_link` mux's hold input,
-the worst pin of signoff-e8 at 0.669 ns, is now 16 um from its flop, and
-the a21oi that drove a maj3_4 at 0.502 ns is an a21oi_2 (link-35's records
-by net in `runs/eco-layout.rst`). In signoff-e6 (link-24, release 1.0)
-slew was over at 83 pins on 17 nets, in signoff-e7 (link-29) at 19 on 6,
-and in signoff-e8 (link-33, release 1.1) at 7 on 2.
-
-`make eco-frozen-report` lists each changed met5 and via4 shape with its
-net, the router's patch shapes included, and fails on a supply net's. It
-passes here with no net changed. `make eco-frozen-report-fault` needs it
-to fail twice, with one ground via taken out and with a met5 patch planted
-on the power net, and it does. The ECO configuration's `frozen.except`
-names only the two new flops.
-
-On the same database, in release 1.2's run of `make eco-signoff`, `make
-eco-scan-check` passed through all nine chains (730 to 745 flops and
-366), the link-off proof passed (32,183 pairs) and its fault run failed as
-it must (9 pairs unproven), `make eco-frozen-report` passed with both its
-fault runs failing, and `make eco-bench` passed its 13 runs with latency
-16. `make eco-prove-loop` passed and `make eco-prove-loop-fault` failed as
-required, in the same clone after the run.
+Release 1.2's ECO figures (signoff-e12 on link-36) are in section Releases
+and `runs/signoff.csv` until the revision is signed off again.
 
 ## Releases
 
@@ -345,8 +220,8 @@ rebuilt the base to GDS, signed it off, and laid out and signed off the
 ECO revision of that time:
 
 - Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`
-  (signoff-13 on repair-10's database). Every base figure above is this
-  run's.
+  (signoff-13 on repair-10's database): setup +0.341 ns at ss, hold
+  +0.076 ns at ff, 31,334 cells synthesized.
 - ECO revision: **not signed off**, `SIGNOFF OPEN kangaroo_tnr_eco: 28
   passed; open: frozen, electrical` (signoff-e6 on link-24's database),
   with slew at 83 pins on 17 nets and two base nets with new M4M5 vias.
@@ -360,7 +235,7 @@ the same kind, ran synthesis to the views in 45 minutes and ended
 - Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`.
   Every stage line repeated release 1.0's (place-9, cts-21, route-13,
   repair-10), and the `--record` run left the base rows of
-  `runs/signoff.csv` unchanged, so the base figures above stand for it.
+  `runs/signoff.csv` unchanged, so release 1.0's base figures stand for it.
 - ECO revision: **not signed off**, `SIGNOFF OPEN kangaroo_tnr_eco: 29
   passed; open: electrical` (the lock now passes, beside the locked
   limits). The layout stage repeated link-33 line for line (239 added,
@@ -389,14 +264,16 @@ minutes (`runs/release.rst`):
 - Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`
   (signoff-14 on repair-12's database). Every stage line repeated
   release 1.1's, and the `--record` run left the base rows of
-  `runs/signoff.csv` unchanged, so the base figures above stand for it.
+  `runs/signoff.csv` unchanged, so release 1.0's base figures stand for it.
 - ECO revision: **signed off**, `SIGNOFF PASS kangaroo_tnr_eco: 30
   passed` (signoff-e12 on link-36's database, which is link-35's), with
-  the figures of the ECO table above.
+  setup +0.123 ns at ss, hold +0.074 ns at ff and 244 cells changed,
+  which are the ECO rows of `runs/signoff.csv` until the revision is
+  signed off again.
 
-Nothing of either revision is open but the two listed misses of the RTL
-(section Base revision). The run's checks on both databases passed as
-the two revisions' sections say. The views of both revisions were written
+At release 1.2 nothing of either revision was open but two listed misses
+of the RTL (findings 16 and 17), which the row reorder change closes. The
+run's checks on both databases passed. The views of both revisions were written
 by the run; from `60ba11a` on, each Liberty view leaves the constraints'
 driving cell out, since `write_timing_model` counted it into every clock
 arc (57 ps of clock-to-output at ff, 154 to 159 ps at ss;
@@ -410,7 +287,7 @@ no picture of its own.
 | command | what it does |
 |---|---|
 | `make test` | The test command: `signoff run signoff/kangaroo_tnr.toml --only lock,design,bench,coverage,mutants` |
-| `make bench` | Builds the testbench with Verilator and runs its fifteen runs |
+| `make bench` | Builds the testbench with Verilator and runs its twenty runs |
 | `make cases` | Rebuilds the C++ reference model and regenerates `tests/cases/` |
 | `make prove-loop` | Proves the restructured motion loop equal to the loop as first written |
 | `make prove-fifo` | Proves that a prefetch FIFO never holds more than 512 words |
@@ -422,7 +299,7 @@ no picture of its own.
 | `make check-early` | `signoff run --early` on the placed database |
 | `make scan-check` | Shifts a pattern through all nine scan chains of the netlist |
 | `make derate-check` | Holds the SRAM derates of the constraints to the kit's corner ratios |
-| `make route`, `make repair`, `make views` | The clock tree, global and detailed routing, the three passes of the post-route repair of slew and capacitance, then GDS, LEF, Liberty and SPEF at three corners, netlist and SDC |
+| `make route`, `make repair`, `make views` | The clock tree, global and detailed routing, the three passes of the post-route repair of slew and capacitance and the load pin slew stage, then GDS, LEF, Liberty and SPEF at three corners, netlist and SDC |
 | `make pin-order` | Writes `doc/pin_order.txt` from the final database |
 | `make unit-placement` | Cells and spread in x of each unit on the final database |
 | `make clock-report`, `make loop-report` | Clock arrival figures and the motion loops' worst paths on the final database |
