@@ -339,6 +339,35 @@ def prove_matches(pairs, eco, base, library, work):
     return failed
 
 
+def side_nets(eco, library, inst, link_net):
+    """Nets that may hold the condition beside the new register at one of its loads
+
+    The other inputs of the load gate come first. Then come the outputs of
+    the gates that read only those inputs: where the condition is the AND
+    of two inputs, such as an address decode in an a32oi beside the new
+    register, synthesis often builds it once more in a gate of its own
+    (nand2 of the same two nets), whose output, inverted, is the condition.
+    """
+    def inputs(instance):
+        cell = library[instance["master"]]["pins"]
+        return {net for pin, net in instance["pins"].items() if cell.get(pin, ("input",))[0] == "input"}
+    others = inputs(inst) - {link_net}
+    sides = sorted(others)
+    for net in sorted(others):
+        for load, load_pin in eco.loads.get(net, []):
+            if eco.is_cut(load) or eco.instances[load] is inst:
+                continue
+            gate = eco.instances[load]
+            gate_inputs = inputs(gate)
+            if len(gate_inputs) < 2 or not gate_inputs <= others:
+                continue
+            cell = library[gate["master"]]["pins"]
+            for pin, output in sorted(gate["pins"].items()):
+                if cell.get(pin, ("input",))[0] == "output" and output not in sides:
+                    sides.append(output)
+    return sides
+
+
 def prove_or_patch(eco, base, library, work, eco_net, base_net, link_net, side_net, inverted):
     """Prove eco_net == base_net | (link_net & side_net), side_net inverted or not."""
     work.mkdir(parents=True, exist_ok=True)
@@ -742,9 +771,9 @@ def main():
                 if eco.is_cut(load) or found:
                     continue
                 inst = eco.instances[load]
-                for side_pin, side_net in sorted(inst["pins"].items()):
-                    if found or side_net == link_net or \
-                            library[inst["master"]]["pins"].get(side_pin, ("input",))[0] != "input":
+                sides = side_nets(eco, library, inst, link_net)
+                for side_net in sides:
+                    if found:
                         continue
                     for inverted in (False, True):
                         if prove_or_patch(eco, base, library, Path(arguments.work) / "or_patch",

@@ -43,7 +43,10 @@ set eco_tap_distance 500.0
 set eco_tap_buffer sky130_fd_sc_hd__buf_4
 
 # Reach over which a far unit's net gives its new loads a buffer
-set eco_far_tap_distance 150.0
+# At 150 um, six history taps of link-38 (stages 146 to 151) whose new
+# loads lay 83 to 119 um away kept them on their sdfxtp_1 and reached 0.52
+# to 0.66 ns at ss routed; the slew buffers later had no room left for them.
+set eco_far_tap_distance 75.0
 
 # A tap net longer than this (um) gets a second buffer halfway
 set eco_repeat_distance 800.0
@@ -53,8 +56,10 @@ set eco_repeat_distance 800.0
 set eco_tap_slew 0.45
 
 # Cells of the limit kept free when those buffers are counted, for the
-# timing repair that follows them
-set eco_tap_reserve 10
+# timing repair that follows them and the sizing pass after the route
+# At 10, link-38 ended its sizing pass at 247 of 250 cells, while 14
+# nets over 0.45 ns at ss had found no room for a buffer before the route.
+set eco_tap_reserve 5
 
 # Slew that a new gate may give its net at ss on placement estimates
 # At 0.25 ns (link-19) the new gates grew by 283 sizes and loaded the base
