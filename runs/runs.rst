@@ -234,6 +234,8 @@ Records
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
-signoff-13 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
-the worst setup path of signoff-e11 (signoff-e12's is the same), each cut from the sign-off command's
-timing reports.
+signoff-16 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
+the worst setup path of signoff-e11 (signoff-e12's is the same), each cut
+from the sign-off command's timing reports (``setup.rpt`` and ``hold.rpt``
+under ``timing/func/CORNER``) by ``scripts/worst_path.py``, which takes
+the path of least slack.
