@@ -42,6 +42,7 @@ ROWS = [
     ("5", "tap delay", "Delay line tap buffers"),
     ("5", "tap other", "Other taps"),
     ("6", "repair", "Timing repair buffers"),
+    ("6", "slew", "Slew buffers of the sizing pass"),
     ("7", "resized", "Base cells resized"),
     ("7", "moved", "Base cells moved"),
     ("?", "unclassified", "Unclassified"),
@@ -52,7 +53,7 @@ GROUPS = {
     "3": "Register and copy",
     "4": "Cells around kept nets",
     "5": "Tap buffers and halfway repeaters",
-    "6": "Timing repair",
+    "6": "Timing and slew repair",
     "7": "Base cells changed",
     "?": "Unclassified",
 }
@@ -391,6 +392,8 @@ def main():
                 row, reason, roots[name] = classify_tap(name, eco, eco_driver, base, base_driver)
             else:
                 row, reason = None, "the dumps have no pins, so the tap's base net is unknown"
+        elif name.startswith("eco_slew_"):
+            row, reason = "slew", None
         else:
             row, reason = "repair", None
         if row is None:

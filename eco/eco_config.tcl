@@ -117,8 +117,11 @@ set eco_route_reach 10.0
 # Rounds of antenna repair after the ECO's route, each with a route of its own
 # After link-17's one round, eight of the 1.2 mm tap nets were still over
 # the rule with 94 diodes in; each round adds diodes where the last route
-# left a violation.
-set antenna_rounds 3
+# left a violation. After link-39's third round one net was still over
+# the rule, the repeater net of the loop_motion1[3] tap (eco_tap_53_net,
+# side area ratio 7,925 on met3 against 7,834), so a fourth round runs
+# where the third leaves any.
+set antenna_rounds 4
 
 # Rip-ups of the violations that a route leaves: the first takes up the
 # nets in them, the second the nets of every cell within 3 um of them too

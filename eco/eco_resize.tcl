@@ -396,13 +396,75 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 }
 puts "$tag: [llength $base_sized] of [llength $candidates] base drivers sized up"
 report_state "sized"
+
+# Give each net of the change that no size brought under the target a buffer beside its driver
+# In link-40 two of the change's nets stayed over 0.5 ns at ss: eco_net_157,
+# which _45819_ (a dead a21oi_1 reused in place, with no larger size on its
+# sites) drives 50 um at 0.609 ns, and eco_cell_152's output (a nor2_1
+# whose driver, an o21ai_4, could not take a larger load) at 0.538 ns. The
+# buffer takes the net's loads, and the weak gate then drives one input
+# beside it. Each buffer costs a cell of the limit; the legalizer places
+# only the buffers, every other cell locked.
+set buffer_master [$db findMaster $eco_tap_buffer]
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || ![string match eco_* [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    set slew [net_slew $net]
+    if {$slew > $eco_routed_slew_target} {
+        lappend slow_nets [list $slew $net]
+    }
+}
+set slew_buffers {}
+foreach candidate [lsort -real -decreasing -index 0 $slow_nets] {
+    lassign $candidate slew net
+    if {[count_changes "before buffering [$net getName]"] >= $eco_cell_limit} {
+        puts [format "%s: no room left to buffer %s, at %.3f ns (ss)" $tag [$net getName] $slew]
+        continue
+    }
+    set name eco_slew_[llength $slew_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend slew_buffers $buffer
+    puts [format "%s: %s buffers the loads of %s, at %.3f ns (ss), beside %s" $tag $name [$net getName] $slew \
+        [[[$net getFirstOutput] getInst] getName]]
+}
+if {[llength $slew_buffers] > 0} {
+    legalize_cells $block $slew_buffers $eco_padding $tag
+    set_placement_padding -instances [get_cells [lmap buffer $slew_buffers {$buffer getName}]] -left 0 -right 0
+    foreach buffer $slew_buffers {
+        lassign [$buffer getLocation] bx by
+        lassign [[[[[$buffer findITerm A] getNet] getFirstOutput] getInst] getLocation] dx dy
+        puts [format "%s: %s placed %.1f um from its driver" $tag [$buffer getName] \
+            [expr {(abs($bx - $dx) + abs($by - $dy)) / double($dbu)}]]
+    }
+}
+puts "$tag: [llength $slew_buffers] of [llength $slow_nets] slow nets of the change buffered"
+report_state "buffered"
 report_check_types -max_slew -violators > $report_dir/${tag}_sized.txt
 
 # Route the nets of every changed cell again with met5 held
 # Each cell that grew fits on its own sites (fits_in_place), so none is
 # legalized and none moves. The legalizer pads the cells that it places,
 # so it could move a cell that fits tightly, and the route of moved
-# cells' nets brought back slew and setup misses (link-29, link-34).
+# cells' nets brought back slew and setup misses (link-29, link-34). The
+# slew buffers above are the only cells that it placed, with every other
+# cell locked.
 set region {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -410,15 +472,9 @@ foreach inst [$block getInsts] {
         lappend region $inst
     }
 }
+lappend region {*}$slew_buffers
 set rerouted {}
 if {[llength $region] > 0} {
-    set region {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $laid_cells $name] && [dict get $laid_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            lappend region $inst
-        }
-    }
     set changed [changed_nets $laid_nets [net_pins $block]]
     set around [region_nets $block $region 0]
     puts "$tag: [llength $region] cells changed, [llength $changed] nets changed, [llength $around] nets on them and their neighbours"
