@@ -12,6 +12,46 @@ of the repository with ``build`` linked to an empty folder under
 layout). The newest release comes first; for release 1.0 the command ran
 three times, and the first two tries are kept below as they ran.
 
+The base revision from a fresh clone, at ``141d750``
+---------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in
+a fresh clone of ``141d750``, ``build`` linked to an empty folder under
+``/var/cache``, on this machine of 15 cores at the flow's pinned eight
+threads, on 2026-12-24. It started at 05:30 and reached the final
+database (edge-pins-2) at 08:03, 2 hours 33 minutes after synthesis
+began. Every stage line repeated the base of the working checkout
+(place-17, cts-28, route-18, repair-14, pin-slew-1, edge-pins-1), for
+example::
+
+    cts: after repair, setup WNS 0.327 ns TNS 0.000 ns (ss), hold WNS 0.370 ns (ss) 0.084 ns (ff)
+    5_1_global_route: setup WNS 0.123 ns TNS 0.000 ns (ss), hold WNS 0.343 ns (ss) 0.067 ns (ff)
+    5_4_repair: routed, setup WNS 0.445 ns (ss), hold WNS 0.259 ns (ss) 0.063 ns (ff)
+    5_6_pin_slew: 4 cells resized, 18 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_7_edge_pins: 1 pins moved, 1 nets routed again, 0 router violations, 0 nets with antenna violations
+
+and its ``6_final.odb`` is edge-pins-1's byte for byte (``cmp``), as are
+its netlist, DEF and abstract, date lines aside. The base branch's
+sign-off run (signoff-17) ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the lock passing beside the locked limits, and left the
+``kangaroo_tnr`` rows of ``runs/signoff.csv`` without a change, so
+signoff-16's figures stand for it. The branch passed FOUR-STATE, the
+bench's 20 runs, the clock report, SCAN PASS (805 to 819 and 365 flops),
+the derate check, the placed-design check and the loop report (+5.562 ns
+long, +5.829 ns short at ss).
+
+This is not a release. Its ECO branch ran the layout stage of
+``141d750``, which link-38 had already shown to leave 88 slew misses on
+this base, and it was stopped in its route (link-41) to give the cores to
+link-40 and signoff-e13 in the working checkout; the command therefore
+ended ``signoff: failed: eco-signoff``. The ECO revision is signed off on
+the same base database by signoff-e13 at ``576cc19``
+(``runs/eco-layout.rst``). A release, both revisions from one command at
+one commit, is still to run.
+
 Release 1.2, at ``60ba11a``
 ---------------------------
 

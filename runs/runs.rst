@@ -13,7 +13,7 @@ gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
 from link-25 on of 2026-12-22 (repair-11 on of the evening), and from
-place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24. The
+place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24. The
 second route-17 line is place-16 to route-17 run again at ``4e7aec4`` in
 an empty build folder beside place-17; every stage line repeated, and it
 was stopped in the post-route repair's first pass. The ECO trials stopped
@@ -178,7 +178,18 @@ signoff-15  2a30f19    sign-off      +0.443    0.000     +0.063    --        1  
 link-37     2a30f19    ECO layout    --        --        --        --        --      240 cells, stopped
 edge-pins-1 9b11f4c    edge pins     --        --        --        --        0       1 pin moved, 1 net
 signoff-16  9b11f4c    sign-off      +0.443    0.000     +0.063    --        0       PASS, 557,532 um2
-link-38     9b11f4c    ECO layout    +0.175    --        +0.065    --        --      sizing at the commit
+link-38     9b11f4c    ECO layout    +0.175    --        +0.065    --        0       247 cells, 88 slew pins
+link-39     7ccf0be    ECO layout    +0.321    --        +0.293    --        --      235 cells, void at fill
+link-40     704ff17+   ECO layout    +0.177    --        +0.062    --        0       237 cells, 0 slew pins
+signoff-e13 576cc19    ECO sign-off  +0.175    0.000     +0.062    --        0       PASS, 51,717, 49.46%
+place-18    141d750    placement     +0.007    0.000     +0.089    0         --      clean clone, as place-17
+cts-29      141d750    tree          +0.327    0.000     +0.084    --        --      as cts-28
+route-19    141d750    routed        +0.439    0.000     +0.036    0         0       as route-18
+repair-15   141d750    repair        +0.445    --        +0.063    --        0       as repair-14
+pin-slew-2  141d750    pin slew      +0.445    --        +0.063    --        0       as pin-slew-1
+edge-pins-2 141d750    edge pins     --        --        --        --        0       odb as edge-pins-1
+signoff-17  141d750    sign-off      +0.443    0.000     +0.063    --        0       PASS, as signoff-16
+link-41     141d750    ECO layout    --        --        --        --        --      stopped in route
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -215,7 +226,10 @@ Records
   by its taps on repair-10's database (link-25 to link-34, signoff-e7 to
   signoff-e9); the cfg_link register with its load mux, sizing for slew
   before the one route, and the frozen report's patch shapes (link-35,
-  signoff-e10, signoff-e11)
+  signoff-e10, signoff-e11); and on edge-pins-1's database after the
+  history stream repair: the read-back patched by one AND-OR gate, the
+  near history taps buffered, a fourth antenna round and the slew
+  buffers of the sizing pass (link-37 to link-40, signoff-e13)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
@@ -230,12 +244,13 @@ Records
   repair-8, signoff-10 and link-21 at its first try; repair-9, signoff-11,
   signoff-12, link-22 and signoff-e4 at its second; place-9 to signoff-e6,
   the release run, at its third); release 1.1's run, release 1.2's tries
-  (place-10) and its run (place-11 to signoff-e12)
+  (place-10) and its run (place-11 to signoff-e12); the base from a fresh
+  clone at ``141d750`` (place-18 to signoff-17, link-41 stopped)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
 signoff-16 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
-the worst setup path of signoff-e11 (signoff-e12's is the same), each cut
+the worst setup path of signoff-e13, each cut
 from the sign-off command's timing reports (``setup.rpt`` and ``hold.rpt``
 under ``timing/func/CORNER``) by ``scripts/worst_path.py``, which takes
 the path of least slack.

@@ -16,17 +16,17 @@ kangaroo_tnr,timed_endpoints,31707
 kangaroo_tnr,wire_length_um,2.34032e+06
 kangaroo_tnr_eco,bench_latency_cycles,16
 kangaroo_tnr_eco,bench_merged_mpixels_per_s,75.002
-kangaroo_tnr_eco,cell_area_um2,512410
+kangaroo_tnr_eco,cell_area_um2,559987
 kangaroo_tnr_eco,core_area_um2,6.43298e+06
 kangaroo_tnr_eco,die_area_um2,6.54986e+06
-kangaroo_tnr_eco,eco_cells_changed,244
-kangaroo_tnr_eco,excepted_endpoints,5952
+kangaroo_tnr_eco,eco_cells_changed,237
+kangaroo_tnr_eco,excepted_endpoints,6198
 kangaroo_tnr_eco,exceptions,10
-kangaroo_tnr_eco,hold_slack_ns,0.074412
+kangaroo_tnr_eco,hold_slack_ns,0.061892
 kangaroo_tnr_eco,max_delays_ns,13.333
 kangaroo_tnr_eco,period_ns,13.333
-kangaroo_tnr_eco,power_mw,117.47
-kangaroo_tnr_eco,setup_slack_ns,0.122556
-kangaroo_tnr_eco,synth_cells,31258
-kangaroo_tnr_eco,timed_endpoints,29232
-kangaroo_tnr_eco,wire_length_um,2.15032e+06
+kangaroo_tnr_eco,power_mw,120.765
+kangaroo_tnr_eco,setup_slack_ns,0.175165
+kangaroo_tnr_eco,synth_cells,34830
+kangaroo_tnr_eco,timed_endpoints,31717
+kangaroo_tnr_eco,wire_length_um,2.37709e+06

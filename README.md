@@ -42,25 +42,35 @@ synthesis on release 1.2's floorplan and outline, with its pins on the same
 edges and in the same regions. The pin placer orders the pins inside each
 region from the netlist, so `doc/pin_order.txt` (written from the new
 database) moves 227 pins along their edges, by about 1 um for most, and
-swaps a few bits of a bus inside its span.
-
-
+swaps a few bits of a bus inside its span. Every script of `flow/` and
+`eco/` runs in `make signoff` on this layout; no stage or patch of an
+earlier layout is left outside the build.
 
 - Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr` (signoff-16 on the final
   database of place-17, cts-28, route-18, repair-14, pin-slew-1 and
-  edge-pins-1).
-- ECO revision: **open**. Its function checks pass on the new RTL, and
-  its layout on the new base (link-38) and sign-off had not finished at
-  this commit (section ECO revision).
+  edge-pins-1, at `9b11f4c`). A fresh clone of `141d750` with an empty
+  build folder rebuilt that database byte for byte and passed again
+  (signoff-17, `runs/release.rst`).
+- ECO revision: **signed off**, `SIGNOFF PASS kangaroo_tnr_eco` (signoff-e13
+  on link-40's database, laid out on the same base by the stage of
+  `576cc19`), 237 of the 250 cells (section ECO revision).
 
-These runs are not a release run. They ran in a checkout that moved from
+The base runs up to signoff-16 ran in a checkout that moved from
 `85a0916` (synthesis to the post-route repair) to `2a30f19` (the load pin
 slew stage) and `9b11f4c` (the edge pin stage, views and sign-off), with
-`build/` linked to a folder that was empty when synthesis started. The commits between them change no input of
-the stages before the new one, and make redoes a stage only when the
-content of its inputs changes. **Open:** release 2.0, one `make signoff
-SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` in a fresh clone with
-an empty build folder, which takes about four hours here and was not run.
+`build/` linked to a folder that was empty when synthesis started; the
+commits between them change no input of the stages before the new one,
+and make redoes a stage only when the content of its inputs changes. The
+fresh clone's run at `141d750` repeated every stage line. The ECO layout
+and its sign-off ran in the working checkout at `576cc19` on that base.
+
+**Open:** release 2.0, one `make signoff SIGNOFF_FLAGS=--record
+ECO_SIGNOFF_FLAGS=--record` at one commit in a fresh clone with an empty
+build folder, for both revisions. The run at `141d750` is not one: its
+ECO branch ran the layout stage that link-38 had shown to fail on this
+base, and was stopped (`runs/release.rst`). The base branch alone took
+about 3 hours 35 minutes, and the ECO branch needs about 2 hours after the
+views.
 
 ### Function
 
@@ -174,6 +184,8 @@ estimates.
 
 ### ECO revision
 
+![ECO layout, changed cells marked](runs/layout_eco.png)
+
 The ECO revision (the cross-exposure motion link on CONTROL bit 1) is a
 patch in `eco/` that `make eco-tree` applies to a copy of the tree. Its
 layout stage, `make eco-layout`, lays the revision out on the base's final
@@ -181,37 +193,69 @@ database. The link selects take over the base's own select nets
 (`eco/eco_cones.py --rectify`), so that the loop's second table select and
 state registers need no copy, and the knee is compared in carry-save form
 with a carry-select sign, placed by the difference delay taps of its bits.
-The knee bits and history taps give their new loads a buffer beside their
-register, so that every long wire of the change is a new net, sized for
-free. A new flop goes with its load logic beside the register of its clock
-and reset nearest where that logic's inputs come from. Every new cell is
-sized for slew against 0.4 ns at ss on placement estimates and legalized
-before the one route, with met5 and via4 held by obstructions, and a
-sizing pass (`eco/eco_resize.tcl`) then reads the laid-out database with
-its own extraction and takes only sizes that fit on a cell's own sites
-(`runs/eco-layout.rst`).
+The CONTROL read-back is the base's own read-back net OR `control_link`
+AND the base's address condition, one a21o, proved by SAT. The knee bits
+and history taps give their new loads a buffer beside their register, so
+that every long wire of the change is a new net, sized for free. A new
+flop goes with its load logic beside the register of its clock and reset
+nearest where that logic's inputs come from. Every new cell is sized for
+slew against 0.4 ns at ss on placement estimates and legalized before the
+one route, with met5 and via4 held by obstructions, and up to four
+antenna rounds follow. A sizing pass (`eco/eco_resize.tcl`) then reads the
+laid-out database with its own extraction, takes only sizes that fit on a
+cell's own sites, and gives a net of the change that no size mends a
+buffer beside its driver (`runs/eco-layout.rst`).
 
-The revision is **not signed off on the new RTL**. Its function is closed
-(section Function), and its layout on the new base is open:
+On the new base, link-38 (the stage of `9b11f4c`) ended its sizing pass
+at 247 of 250 cells with 88 pins over 0.5 ns at ss: it had copied the
+whole read tree of `apb_prdata[1]`, loaded the address ports' own nets
+750 um from their pins, and left six history taps on their flops. The
+stage of `7ccf0be` and `576cc19` mends each cause (`runs/eco-layout.rst`,
+link-37 to link-40). The figures below come from link-40, that stage on
+edge-pins-1's database in the working checkout, and its sign-off run
+signoff-e13 (`make eco-signoff ECO_FIRST_STEPS=eco-views
+ECO_SIGNOFF_FLAGS=--record` at `576cc19`), which ended:
 
-- link-37 laid the revision out on pin-slew-1's database in the same
-  `make signoff` as signoff-15, and reached the end of its route with 240
-  cells added, moved or resized (236 added, 2 resized, 2 moved, 4 removed)
-  and 75 antenna diodes. `cfg_link` went beside `u_status.flags[0]`, and
-  its two loads in the long filter, 779 um away, got a buffer. The run was
-  stopped before its sizing pass when signoff-15 failed DRC on a base pin,
-  since every frozen check compares the revision with its base.
-- link-38, the same stage on edge-pins-1's database, routed with the same
-  counts (240 cells, 75 diodes) and reached its sizing pass, which read
-  +0.175 ns setup at ss, +0.065 ns hold at ff and 106 slew misses on its
-  own extraction before sizing. It was still sizing at this commit. Its
-  views, its sign-off run and its checks (scan chains, link-off proof,
-  frozen report, cell functions, `make eco-image`) have not run.
+    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 1.2's ECO figures (signoff-e12 on link-36) are in section Releases
-and `runs/signoff.csv` until the revision is signed off again.
+| target (ECO revision) | limit | measured | run |
+|---|---|---|---|
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.175 ns | signoff-e13 |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.062 ns | signoff-e13 |
+| shift mode at 50 ns | slack >= 0 | setup +3.28 ns, hold +0.062 ns | signoff-e13 |
+| latency | exactly 16 clocks | 16 for every pair | signoff-e13, `make eco-bench` (21 runs) |
+| cells added, moved and resized | at most 250 | 233 + 2 + 2 = 237, none removed | link-40, signoff-e13 |
+| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; no met5 or via4 shape changed, and no signal net is excepted | signoff-e13, `make eco-frozen-report` |
+| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.443 ns, a base SRAM address pin | signoff-e13 |
+| clock slew at tt | <= 150 ps | 137.4 ps | signoff-e13 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.368 ns at ss | signoff-e13 |
+| static IR drop | <= 3% per rail | 0.55% (9.98 mV) | signoff-e13 |
+| DRC, LVS, antennas | clean | 0 violations (236 rules), LVS pass, none (86 diodes added) | signoff-e13 |
+| cells, utilization, power | (recorded) | 51,717 placed at 49.46%, 120.8 mW | signoff-e13 |
+| motion loops, setup at ss | (recorded) | +4.64 ns long, +5.82 ns short | loop report on link-40 |
+
+The same run's own checks passed: `make eco-scan-check` (SCAN PASS, 805
+to 819 flops on each `pix_clk` chain and 366 on `pclk`), `make
+eco-prove-link-off` (35,735 pairs) with its fault run failing as it must
+(9 unproven), `make eco-cell-functions` (134 for the knee comparisons, 15
+link gating and selects, 4 register, copy and read-back, 13 inverters
+around kept nets, 62 buffers and repeaters, 3 timing repair and 2 slew
+buffers, 4 for the two base cells resized and moved) and `make
+eco-frozen-report` with both fault runs failing. `make eco-image` wrote
+the picture above from link-40's database: added cells red, resized
+blue, moved green, antenna diodes orange. `make eco-cases-check`, `make eco-bench`, `make eco-faults`,
+`make eco-test` and `make eco-prove-loop` with its fault run passed on the
+patch of `d13fe03` (section Function); the patch has not changed since.
 
 ## Releases
+
+No release has been made since release 1.2. On 2026-12-24 one `make
+signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` in a fresh
+clone of `141d750` rebuilt the base to the same final database, byte for
+byte, and its sign-off (signoff-17) ended `SIGNOFF PASS kangaroo_tnr: 29
+passed` with the lock passing and the base rows of `runs/signoff.csv`
+unchanged; its ECO branch was stopped, so it is not a release
+(`runs/release.rst`).
 
 Release 1.0 is commit `0097ff1`. One `make signoff
 SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at that commit, in a
