@@ -352,6 +352,7 @@ no picture of its own.
 | `make eco-layout`, `make eco-views`, `make eco-signoff` | Lays the ECO revision out on the base's final database and sizes its cells again on the routed parasitics, writes its views, and signs it off with its own checks (`ECO_FIRST_STEPS=eco-views` signs off a layout that is there) |
 | `make eco-cell-functions`, `make eco-frozen-report` | The ECO's changed cells by function, and its changed met5 and via4 shapes by net |
 | `make eco-image` | Writes `runs/layout_eco.png` from the final ECO database, with the added, resized and moved cells marked |
+| `scripts/worst_path.py REPORT TITLE OUT` | Cuts the path of least slack out of a sign-off timing report (`setup.rpt`, `hold.rpt`) into a run record such as `runs/paths_*.txt` |
 | `scripts/ring_paths.tcl` | The worst setup slack at ss into each group of ring registers of a stage (`RING_STAGE`, default `3_place`), run with `openroad` |
 
 `.ci/run` runs the flow through placement beside the loop, FIFO, clock gate and reorder proofs with
