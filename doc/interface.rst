@@ -417,16 +417,16 @@ it is in reset.
 Pairs in the pipeline are lost, both kinds of FIFO are emptied, the skip and
 filler counts are cleared, history is off, the shadow registers take their
 reset values and STATUS bits 0 to 5 are cleared. Bit 6 is set. The ring keeps
-its contents, except the group of four pairs that holds the last beat of a long
-row whose last beat was sampled within 6 clocks before ``pix_rst_n`` falls.
-That group is unspecified. For a long row that a start beat ends, the clocks
-count from the clock before that start beat, and every beat of a later long row
-of the same slot that is sampled in that time adds a clock. The group is also
-unspecified when its long row is still open as ``pix_rst_n`` falls. Beats
-sampled at the first two rising edges after ``pix_rst_n`` rises are ignored,
-and from the third edge on the block waits for a frame start and ignores every
-beat before it without setting a flag. The APB side keeps running, and a
-pending update is acknowledged without a copy, as above.
+its contents, except the last two groups of four pairs of a long row whose last
+beat was sampled within 6 clocks before ``pix_rst_n`` falls. Those groups are
+unspecified. For a long row that a start beat ends, the clocks count from the
+clock before that start beat, and every beat of a later long row of the same
+slot that is sampled in that time adds a clock. The groups are also unspecified
+when their long row is still open as ``pix_rst_n`` falls. Beats sampled at
+the first two rising edges after ``pix_rst_n`` rises are ignored, and from the
+third edge on the block waits for a frame start and ignores every beat before
+it without setting a flag. The APB side keeps running, and a pending update is
+acknowledged without a copy, as above.
 
 ``presetn`` resets the APB side alone. The pixel side keeps running on its
 shadow registers. ``apb_pready`` is low during the reset. The update request
@@ -459,8 +459,9 @@ case                                        outcome
 ==========================================  ==================================================
 Ring slot written and read on one clock     Cannot happen on one word: a slot is read ahead
                                             only behind its writer.
-Long row reaches a slot not yet read        The row is written (the old row is lost) and
-                                            STATUS bit 4 is set.
+Long row reaches a slot not yet read        The row is written (the old row is lost). STATUS
+                                            bit 4 is set when the row is more than STAGGER
+                                            rows ahead of the next short row.
 Prefetch FIFO full and a word offered       ``ready`` is already low, so it is not taken.
 Prefetch FIFO empty at a pair               Underrun, as above.
 Write-back FIFO full at a presented word    The word is dropped and a filler follows later.
