@@ -287,7 +287,7 @@ diff -ru --unidirectional-new-file a/model/registers.cpp b/model/registers.cpp
 diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
 --- a/model/scenarios.cpp
 +++ b/model/scenarios.cpp
-@@ -1976,6 +1976,143 @@
+@@ -2037,6 +2037,143 @@
      apb.read(frames.end[4] - 100, address::status);
  }
  
@@ -431,7 +431,7 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
  }  // namespace
  
  const std::vector<Scenario>& scenarios()
-@@ -1991,7 +2128,8 @@
+@@ -2052,7 +2189,8 @@
          {"writeback_stall", 0x0F10, build_writeback_stall},
          {"history_start", 0x4157, build_history_start},
          {"random", 0x2A7D, build_random},
@@ -441,10 +441,10 @@ diff -ru --unidirectional-new-file a/model/scenarios.cpp b/model/scenarios.cpp
          {"history_restart", 0x4E57, build_history_restart},
          {"read_ahead_late", 0x4EAD, build_read_ahead_late},
          {"zero_words_lost", 0x2E05, build_zero_words_lost},
-@@ -2001,6 +2139,7 @@
-         {"owed_skipped_rows", 0x0E3F, build_owed_skipped_rows},
-         {"owed_frame_start", 0x0E40, build_owed_frame_start},
-         {"skip_burst", 0x5B17, build_skip_burst},
+@@ -2065,6 +2203,7 @@
+         {"owed_one_row_start", 0x0E41, build_owed_one_row_start},
+         {"owed_one_frame_start", 0x0E42, build_owed_one_frame_start},
+         {"owed_one_repeated_row", 0x0E43, build_owed_one_repeated_row},
 +        {"motion_link", 0x11ED, build_motion_link, true},
      };
      return list;

@@ -1800,7 +1800,7 @@ void send_owed_frames(TestCase& test, const std::vector<ListedFrame>& listed, in
 
     test.apb = std::make_unique<ApbPlanner>(stimulus.lines);
     ApbPlanner& apb = *test.apb;
-    setup(apb, history_config(owed_width, stagger, 6));
+    setup(apb, history_config(owed_width, stagger, listed.front().height));
     for (size_t f = 1; f < listed.size(); ++f) {
         apb.read(frames.start[f] + 100, address::status);
         apb.clear(0, status_bit::ring_order | status_bit::row_length);
@@ -1868,6 +1868,67 @@ void build_owed_start_beat(TestCase& test)
 void build_owed_skipped_rows(TestCase& test)
 {
     build_owed(test, Owed::skipped_rows);
+}
+
+// A start beat that serves no pair of its own ends a normal short row that lacks
+// one pair, at ROW_WIDTH 64, STAGGER 1 and FRAME_HEIGHT 4, with no idle clock
+// in the on frame and the prefetch FIFOs holding words. The head word is
+// discarded in the clock after the start beat, which must settle the one word
+// that the row owes. The start beat is that of L(3), of the next frame's L(0),
+// or of S(1) sent again.
+
+enum class OwedOne { row_start, frame_start, repeated_row };
+
+ListedFrame owed_one_frame(bool cut, OwedOne start)
+{
+    ListedFrame frame = owed_frame(Owed::none);
+    frame.stagger = 1;
+    frame.height = 4;
+    frame.rows.clear();
+    frame.add(false, 0, -1, 0);
+    frame.add(false, 1, -1, 0);
+    frame.add(true, 0, -1, 0);
+    frame.add(false, 2, -1, 0);
+    if (cut && start == OwedOne::row_start) {
+        frame.add(true, 1, 31, 0, false);
+    } else if (cut && start == OwedOne::repeated_row) {
+        frame.add(true, 1, 31, 0, false);
+        frame.add(true, 1, -1, 0);
+    } else {
+        frame.add(true, 1, -1, 0);
+    }
+    frame.add(false, 3, -1, 0);
+    frame.add(true, 2, -1, 0);
+    if (cut && start == OwedOne::frame_start) {
+        frame.add(true, 3, 31, 0, false);
+        frame.blank = 0;
+    } else {
+        frame.add(true, 3, -1, 0);
+    }
+    return frame;
+}
+
+// Frame 0 is write-only, frame 1 holds the start beat, and frames 2 and 3 take
+// the words and the filler that frame 1 wrote
+void build_owed_one(TestCase& test, OwedOne start)
+{
+    ListedFrame full = owed_one_frame(false, start);
+    send_owed_frames(test, {full, owed_one_frame(true, start), full, full}, 1, {1, 2, 3});
+}
+
+void build_owed_one_row_start(TestCase& test)
+{
+    build_owed_one(test, OwedOne::row_start);
+}
+
+void build_owed_one_frame_start(TestCase& test)
+{
+    build_owed_one(test, OwedOne::frame_start);
+}
+
+void build_owed_one_repeated_row(TestCase& test)
+{
+    build_owed_one(test, OwedOne::repeated_row);
 }
 
 // Frame starts 40 clocks apart at FRAME_HEIGHT 1023, each owing 1,023 rows, with
@@ -2001,6 +2062,9 @@ const std::vector<Scenario>& scenarios()
         {"owed_skipped_rows", 0x0E3F, build_owed_skipped_rows},
         {"owed_frame_start", 0x0E40, build_owed_frame_start},
         {"skip_burst", 0x5B17, build_skip_burst},
+        {"owed_one_row_start", 0x0E41, build_owed_one_row_start},
+        {"owed_one_frame_start", 0x0E42, build_owed_one_frame_start},
+        {"owed_one_repeated_row", 0x0E43, build_owed_one_repeated_row},
     };
     return list;
 }

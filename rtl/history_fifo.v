@@ -179,8 +179,15 @@ module history_fifo #(
       reg [20:0] pending_rows;
       reg skip_up;
       reg skip_down;
+      reg lack_charged;
       reg flushed;
-      wire [10:0] shortfall = flushed ? 11'd0 : prefetch_shortfall;
+
+      // Charge a word discarded against a closed row's lack to that lack
+      // The discard is decided from prefetch_close_lack one edge before the
+      // lack reaches the shortfall register, and the lack is at least one
+      // pair. Taking the word off the shortfall rather than the count keeps
+      // every term of the zero test a count.
+      wire [10:0] shortfall = flushed ? 11'd0 : prefetch_shortfall - {10'd0, lack_charged};
       wire [9:0] new_rows = flushed ? 10'd0 : prefetch_skip_rows;
 
       // Move skipped rows into the count one row a clock
@@ -206,6 +213,7 @@ module history_fifo #(
       wire miss = prefetch_request & ~(skip_zero & word_available);
       wire discard = word_available & ~skip_zero;
       wire remove = take | discard;
+      wire discard_alone = discard & ~miss;
 
       // Raise ready while fewer than 512 words are held after the edge
       // The removal selects between two compares made from registers, and
@@ -233,6 +241,7 @@ module history_fifo #(
           pending_rows <= 21'd0;
           skip_up <= 1'b0;
           skip_down <= 1'b0;
+          lack_charged <= 1'b0;
           head_valid <= 1'b0;
           miss_pulse <= 1'b0;
           remove_lag <= 1'b0;
@@ -247,6 +256,7 @@ module history_fifo #(
           pending_rows <= 21'd0;
           skip_up <= 1'b0;
           skip_down <= 1'b0;
+          lack_charged <= 1'b0;
           head_valid <= take;
           miss_pulse <= miss;
           remove_lag <= 1'b0;
@@ -260,7 +270,8 @@ module history_fifo #(
           skip_count <= skip_total;
           pending_rows <= pending_next;
           skip_up <= miss & ~discard;
-          skip_down <= discard & ~miss;
+          skip_down <= discard_alone & ~prefetch_close_lack;
+          lack_charged <= discard_alone & prefetch_close_lack;
           head_valid <= take;
           miss_pulse <= miss;
           remove_lag <= remove;

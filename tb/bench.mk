@@ -9,7 +9,8 @@ BENCH_SECONDS := 40
 BENCH_CASES ?= tests/cases
 BENCH_TESTS ?= workload gaps slots config_frames pix_reset apb_reset underrun writeback_stall \
 	history_start random missing_rows history_restart read_ahead_late zero_words_lost \
-	read_ahead_sweep owed_end_beat owed_start_beat owed_skipped_rows owed_frame_start skip_burst
+	read_ahead_sweep owed_end_beat owed_start_beat owed_skipped_rows owed_frame_start skip_burst \
+	owed_one_row_start owed_one_frame_start owed_one_repeated_row
 BENCH_DESIGN ?= -f rtl/files.f tb/sram_model.v
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SOURCES := tb/kangaroo_tnr_tb.sv $(wildcard rtl/*.v rtl/files.f tb/sram_model.v)
