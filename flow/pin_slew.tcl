@@ -23,6 +23,11 @@ set db [ord::get_db]
 set pin_slew_limit 0.5
 set pin_slew_share 0.9
 set resize_padding 2
+# Hold margin of the repair on the last pass's extraction
+set hold_margin 0.03
+
+set before_cells [record_cells $block]
+set before_nets [net_pins $block]
 
 read_routed_constraints
 read_spef -corner slow $flow_dir/${stage_from}_slow.spef
@@ -103,27 +108,37 @@ dict for {name driver_cell} $drivers {
     puts "$tag: $name resized from $master to $next"
 }
 
-# Legalize the resized cells and route their nets again
+# Mend the hold misses left by the repair passes' clock repeaters
+# A pass judges hold with its new clock repeater's net on estimates, and
+# the next pass's extraction can read it later: the third pass of the skip
+# count change's base left a pclk scan hop at -0.091 ns at ff behind a chain
+# of three repeaters. This stage reads the last pass's extraction, so hold
+# is repaired here on routed clock nets.
+repair_timing -hold -hold_margin $hold_margin
+set changed_cells [changed_cells $block $before_cells]
+
+# Legalize the resized and new cells and route their nets again
 set_routing_resources
 remove_fillers
 global_route -start_incremental
-legalize_cells $block $resized $resize_padding $tag
+legalize_cells $block $changed_cells $resize_padding $tag
 report_stage_state "resized, before routing"
 set rerouted {}
-if {[llength $resized] > 0} {
-    set rerouted [reroute $block [region_nets $block $resized 0.0] $tag]
+if {[llength $changed_cells] > 0} {
+    set changed_nets [changed_nets $before_nets [net_pins $block]]
+    set rerouted [reroute $block [lsort -unique [concat $changed_nets [region_nets $block $changed_cells 0.0]]] $tag]
 }
 set antenna_nets [check_antennas -report_file $report_dir/${tag}_antennas.txt]
 
 # Fill the rows again and connect the supplies
-if {[llength $resized] > 0} {
-    set_placement_padding -instances [get_cells [lmap inst $resized {$inst getName}]] -left 0 -right 0
+if {[llength $changed_cells] > 0} {
+    set_placement_padding -instances [get_cells [lmap inst $changed_cells {$inst getName}]] -left 0 -right 0
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set markers [router_markers $report_dir/${tag}_route_drc.rpt]
-puts "$tag: [llength $resized] cells resized, [llength $rerouted] nets routed again, $markers router violations, $antenna_nets nets with antenna violations"
+puts "$tag: [llength $resized] cells resized, [expr {[llength $changed_cells] - [llength $resized]}] hold cells added, [llength $rerouted] nets routed again, $markers router violations, $antenna_nets nets with antenna violations"
 if {$markers > 0} {
     puts "$tag: WARNING, $markers router violations are left in the database; sign-off's DRC judges them"
 }
