@@ -1,7 +1,7 @@
-History streams: owed words and the skipped-row queue
-=====================================================
+History streams: owed words, the skipped-row queue and the skip count
+=====================================================================
 
-Two faults put history words at the wrong stream positions, on inputs that
+Three faults put history words at the wrong stream positions, on inputs that
 the interface specifies (sections Missing rows and History streams).
 
 Owed words counted too late
@@ -32,6 +32,35 @@ branches and moved one row a clock into the 21-bit count. Frame starts that
 each owe 1,023 rows wrapped it when three came within about FRAME_HEIGHT
 clocks. The queue is now 21 bits.
 
+Skip count below zero
+---------------------
+
+The zero test of ``prefetch_close_lack`` let the prefetch FIFO discard the
+head word in the clock of a start beat that ends a normal short row with a
+lack. When that start beat served no pair of its own (the start beat of a
+long row, of the next frame, or of a short row that is not normal), the
+discard set ``skip_down`` and was subtracted from ``skip_count`` at the edge
+at which the lack arrived through ``prefetch_shortfall``. In the clock
+between, ``skip_stepped`` read ``skip_count - 1``. With a lack of one pair
+and nothing else owed, that was 2^21 - 1 beside a shortfall of one, the
+test found neither term at zero and discarded again, and the count wrapped
+to 2,097,151. Both FIFOs then discarded a word at every edge with one
+available, and every later pair underran. A lack of two or more kept the
+count above zero, and a start beat that served a pair cancelled its
+discard with its own miss, so the earlier runs passed.
+
+Such a discard now sets ``lack_charged`` in place of ``skip_down``, and the
+shortfall is taken one lower at the next edge. The lack is at least one
+pair, so no term of the zero test falls below zero. The three new runs send
+a 31-beat short row with no end beat at ROW_WIDTH 64, STAGGER 1 and
+FRAME_HEIGHT 4, with no idle clock in the on frame, and end it with the
+start beat of L(3) (``owed_one_row_start``), of the next frame's L(0)
+(``owed_one_frame_start``) or of S(1) sent again
+(``owed_one_repeated_row``). The on frame's history was written in the
+write-only state, so its merged pairs and write-back words come out the same
+with and without history, and the first word that differs is the next
+frame's first pair.
+
 Bench runs
 ----------
 
@@ -39,17 +68,33 @@ Each run was built by ``make cases`` and run by ``make bench`` against the
 RTL before the change (commit ``4e7aec4``) and after it (``85a0916``), and
 the first failing word is the bench's own message:
 
-====================  ==================================  ======================
-run                   before                              after
-====================  ==================================  ======================
-``owed_end_beat``     hist_out_long word 91 differs       pass
-``owed_start_beat``   hist_out_long word 91 differs       pass
-``owed_skipped_rows`` hist_out_long word 64 differs       pass
-``owed_frame_start``  hist_out_long word 64 differs       pass
-``skip_burst``        hist_out_long word 65,344 differs   pass
-``gaps``              hist_out_long word 2,020 differs    pass
-``pix_reset``         hist_out_long word 4,627 differs    pass
-====================  ==================================  ======================
+=====================  ==================================  ======================
+run                    before                              after
+=====================  ==================================  ======================
+``owed_end_beat``      hist_out_long word 91 differs       pass
+``owed_start_beat``    hist_out_long word 91 differs       pass
+``owed_skipped_rows``  hist_out_long word 64 differs       pass
+``owed_frame_start``   hist_out_long word 64 differs       pass
+``skip_burst``         hist_out_long word 65,344 differs   pass
+``gaps``               hist_out_long word 2,020 differs    pass
+``pix_reset``          hist_out_long word 4,627 differs    pass
+=====================  ==================================  ======================
+
+The runs of the skip count change were run in the same way against the RTL
+before it (``aff48b9``) and after it (``27e0f17``):
+
+===========================  ==================================  ======
+run                          before                              after
+===========================  ==================================  ======
+``owed_one_row_start``       hist_out_long word 256 differs      pass
+``owed_one_frame_start``     hist_out_long word 256 differs      pass
+``owed_one_repeated_row``    hist_out_long word 256 differs      pass
+===========================  ==================================  ======
+
+Before the change, the trace of ``owed_one_row_start`` shows both prefetch
+FIFOs discarding at ``s + 1``, ``s + 2`` and ``s + 3`` and at each edge
+after them, with ``skip_count`` at 2,097,151 after ``s + 3``. Every earlier run of ``make
+bench`` passes after the change (23 of 23).
 
 ``gaps`` and ``pix_reset`` are older runs whose regenerated cases move
 fillers. Two partial repairs were also run to show that each part is

@@ -12,6 +12,45 @@ of the repository with ``build`` linked to an empty folder under
 layout). The newest release comes first; for release 1.0 the command ran
 three times, and the first two tries are kept below as they ran.
 
+The skip count change's base, from a fresh clone at ``27e0f17``
+---------------------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in
+a fresh clone of ``27e0f17`` (the skip count change), ``build`` linked to
+an empty folder under ``/var/cache``, at the flow's pinned eight threads,
+started at 15:30 on 2026-12-24 and reached the final database at 17:49,
+2 hours 19 minutes later. Its stage lines (place-19 to edge-pins-3)::
+
+    floorplan: utilization 46.47% (target 46% +/- 1)
+    cts: after repair, setup WNS 0.321 ns TNS 0.000 ns (ss), hold WNS 0.330 ns (ss) 0.095 ns (ff)
+    5_1_global_route: setup WNS 0.051 ns TNS 0.000 ns (ss), hold WNS 0.403 ns (ss) 0.083 ns (ff)
+    route: 0 router violations
+    5_3_repair: routed, setup WNS 0.468 ns (ss), hold WNS 0.266 ns (ss) 0.056 ns (ff)
+    5_3_repair: clock_repeat_2 repeats delaynet_8_pclk (0.531 ns at ss) for 2 loads, 447 um from its driver
+    5_4_repair: clock_repeat_3 repeats clock_repeat_2_net (0.590 ns at ss) for 2 loads, 442 um from its driver
+    5_5_repair: routed, setup WNS 0.472 ns (ss), hold WNS 0.159 ns (ss) -0.062 ns (ff)
+    5_5_repair: clock_repeat_4 repeats clock_repeat_3_net (0.631 ns at ss) for 2 loads, 452 um from its driver
+    5_6_pin_slew: routed, setup WNS 0.472 ns (ss), hold WNS 0.100 ns (ss) -0.091 ns (ff)
+
+Each repair pass judged hold with its new pclk repeater's net on
+estimates, and found no miss, but each extraction after it put the
+branch's capture clock later. The worst hold path at ff on 5_5_repair's
+extraction is a scan hop from ``u_apb.clear_mask[2]`` into the SCD pin of
+``u_status.flag_crossing[2]``'s first stage, launched at 1.089 ns and
+captured at 1.519 ns. The pin slew stage, which reads that extraction,
+left it as it was, so the run was stopped in its sign-off and its ECO
+layout, and is not a release.
+
+From ``3491bf9`` the pin slew stage repairs hold on that extraction
+(``repair_timing -hold`` with a 0.03 ns margin) before its route. The
+stages up to 5_5_repair were copied to the working checkout's build folder,
+where make redid only the stages from the pin slew stage on, since their
+inputs' content was the same (pin-slew-4, edge-pins-4)::
+
+    5_6_pin_slew: resized, before routing, setup WNS 0.472 ns (ss), hold WNS 0.263 ns (ss) 0.054 ns (ff)
+    5_6_pin_slew: 2 cells resized, 11 hold cells added, 91 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_7_edge_pins: 0 pins moved, 0 nets routed again, 0 router violations, 0 nets with antenna violations
+
 The base revision from a fresh clone, at ``141d750``
 ---------------------------------------------------
 

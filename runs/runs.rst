@@ -13,7 +13,7 @@ gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
 from link-25 on of 2026-12-22 (repair-11 on of the evening), and from
-place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24. The
+place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24 (place-19 on of its afternoon and evening). The
 second route-17 line is place-16 to route-17 run again at ``4e7aec4`` in
 an empty build folder beside place-17; every stage line repeated, and it
 was stopped in the post-route repair's first pass. The ECO trials stopped
@@ -190,6 +190,17 @@ pin-slew-2  141d750    pin slew      +0.445    --        +0.063    --        0  
 edge-pins-2 141d750    edge pins     --        --        --        --        0       odb as edge-pins-1
 signoff-17  141d750    sign-off      +0.443    0.000     +0.063    --        0       PASS, as signoff-16
 link-41     141d750    ECO layout    --        --        --        --        --      stopped in route
+place-19    27e0f17    placement     -0.022    -0.024    +0.088    0         --      47,641, 48.56%
+cts-30      27e0f17    tree          +0.321    0.000     +0.095    --        --      from place-19
+route-20    27e0f17    routed        +0.468    0.000     +0.056    0         0       hold +0.266 ss, 145 slew
+repair-16   27e0f17    repair        +0.472    --        -0.091    --        0       3 passes, 3 pclk repeaters
+pin-slew-3  27e0f17    pin slew      --        --        --        --        0       2 resized, stopped after
+edge-pins-3 27e0f17    edge pins     --        --        --        --        0       0 pins moved, stopped after
+pin-slew-4  3491bf9    pin slew      +0.472    --        +0.054    --        0       2 resized, 11 hold buffers
+edge-pins-4 3491bf9    edge pins     --        --        --        --        0       0 pins moved
+signoff-18  3491bf9    sign-off      +0.470    0.000     +0.055    --        0       FAIL, port skew 0.522
+link-42     3491bf9    ECO layout    -0.468    --        +0.053    --        0       249 cells, 11 slew, abort
+signoff-e14 3491bf9    ECO sign-off  --        --        --        --        --      FAIL, no ECO database
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -229,12 +240,14 @@ Records
   signoff-e10, signoff-e11); and on edge-pins-1's database after the
   history stream repair: the read-back patched by one AND-OR gate, the
   near history taps buffered, a fourth antenna round and the slew
-  buffers of the sizing pass (link-37 to link-40, signoff-e13)
+  buffers of the sizing pass (link-37 to link-40, signoff-e13); and on
+  edge-pins-4's database after the skip count change (link-42, signoff-e14)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
-- ``history_streams.rst``: the history stream faults, their bench runs
-  before and after the change, and the two partial repairs that each fail
+- ``history_streams.rst``: the history stream faults and the skip count
+  below zero, their bench runs before and after each change, and the two
+  partial repairs that each fail
 - ``reorder.rst``: the row reorder change from synthesis: the outline
   held, two runs void on a misread netlist (place-12, place-13), the south
   strip's congestion (place-14), routability mode (place-15), the ring
@@ -245,11 +258,14 @@ Records
   signoff-12, link-22 and signoff-e4 at its second; place-9 to signoff-e6,
   the release run, at its third); release 1.1's run, release 1.2's tries
   (place-10) and its run (place-11 to signoff-e12); the base from a fresh
-  clone at ``141d750`` (place-18 to signoff-17, link-41 stopped)
+  clone at ``141d750`` (place-18 to signoff-17, link-41 stopped); the
+  skip count change's base from a fresh clone at ``27e0f17`` (place-19 to
+  edge-pins-3, stopped) and from the pin slew stage on at ``3491bf9``
+  (pin-slew-4, edge-pins-4, signoff-18)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
-signoff-16 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
+signoff-18 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
 the worst setup path of signoff-e13, each cut
 from the sign-off command's timing reports (``setup.rpt`` and ``hold.rpt``
 under ``timing/func/CORNER``) by ``scripts/worst_path.py``, which takes

@@ -1,32 +1,19 @@
 name,figure,value
 kangaroo_tnr,bench_latency_cycles,16
 kangaroo_tnr,bench_merged_mpixels_per_s,75.002
-kangaroo_tnr,cell_area_um2,557532
+kangaroo_tnr,cell_area_um2,561461
 kangaroo_tnr,core_area_um2,6.43298e+06
 kangaroo_tnr,die_area_um2,6.54986e+06
-kangaroo_tnr,excepted_endpoints,6192
+kangaroo_tnr,excepted_endpoints,6248
 kangaroo_tnr,exceptions,10
-kangaroo_tnr,hold_slack_ns,0.062953
+kangaroo_tnr,hold_slack_ns,0.054617
 kangaroo_tnr,max_delays_ns,13.333
 kangaroo_tnr,period_ns,13.333
-kangaroo_tnr,power_mw,120.682
-kangaroo_tnr,setup_slack_ns,0.44302
-kangaroo_tnr,synth_cells,34886
-kangaroo_tnr,timed_endpoints,31707
-kangaroo_tnr,wire_length_um,2.34032e+06
+kangaroo_tnr,power_mw,121.044
+kangaroo_tnr,setup_slack_ns,0.469615
+kangaroo_tnr,synth_cells,34727
+kangaroo_tnr,timed_endpoints,31741
+kangaroo_tnr,wire_length_um,2.32372e+06
 kangaroo_tnr_eco,bench_latency_cycles,16
 kangaroo_tnr_eco,bench_merged_mpixels_per_s,75.002
-kangaroo_tnr_eco,cell_area_um2,559987
-kangaroo_tnr_eco,core_area_um2,6.43298e+06
-kangaroo_tnr_eco,die_area_um2,6.54986e+06
-kangaroo_tnr_eco,eco_cells_changed,237
-kangaroo_tnr_eco,excepted_endpoints,6198
-kangaroo_tnr_eco,exceptions,10
-kangaroo_tnr_eco,hold_slack_ns,0.061892
-kangaroo_tnr_eco,max_delays_ns,13.333
-kangaroo_tnr_eco,period_ns,13.333
-kangaroo_tnr_eco,power_mw,120.765
-kangaroo_tnr_eco,setup_slack_ns,0.175165
-kangaroo_tnr_eco,synth_cells,34830
-kangaroo_tnr_eco,timed_endpoints,31717
-kangaroo_tnr_eco,wire_length_um,2.37709e+06
+kangaroo_tnr_eco,synth_cells,35217

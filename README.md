@@ -14,8 +14,8 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `edge-pins-1`,
-section Base revision): the four
+The picture shows the cells of the final database (run `edge-pins-4`,
+section Base revision, not signed off): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -26,75 +26,89 @@ shows its routing on met1 to met3.
 
 Release 1.2 is commit `60ba11a`, the last release whose run started from an
 empty build folder in a fresh clone (section Releases). Since then the RTL
-has changed twice, each time for inputs that the interface specifies and
-the block got wrong:
+has changed three times, each time for inputs that the interface specifies
+and the block got wrong:
 
 - The row reorder keeps the first group of every ring slot in flops and
   writes each slot's pending zero words from its own SRAM (findings 16 and
   17 of `doc/design_review.rst`, `runs/reorder.rst`).
 - The history FIFOs count owed words before the pair that follows them,
   and their queue of skipped rows is as wide as the skip and filler counts
-  (`runs/history_streams.rst`). The interface's sections Missing rows,
-  Prefetch FIFO and Write-back FIFO give the new edges.
+  (`runs/history_streams.rst`).
+- A word that the prefetch FIFO discards in the clock of a start beat that
+  closes a short row is charged to that row's lack, so the skip count never
+  falls below zero (`27e0f17`, `runs/history_streams.rst`).
 
-Latency stays 16 clocks. The base revision is laid out again from
-synthesis on release 1.2's floorplan and outline, with its pins on the same
-edges and in the same regions. The pin placer orders the pins inside each
-region from the netlist, so `doc/pin_order.txt` (written from the new
-database) moves 227 pins along their edges, by about 1 um for most, and
-swaps a few bits of a bus inside its span. Every script of `flow/` and
-`eco/` runs in `make signoff` on this layout; no stage or patch of an
-earlier layout is left outside the build.
+Latency stays 16 clocks. The function checks all pass on the RTL of
+`27e0f17` (section Function). The base revision is laid out again from
+synthesis on release 1.2's floorplan, outline and pin regions.
 
-- Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr` (signoff-16 on the final
-  database of place-17, cts-28, route-18, repair-14, pin-slew-1 and
-  edge-pins-1, at `9b11f4c`). A fresh clone of `141d750` with an empty
-  build folder rebuilt that database byte for byte and passed again
-  (signoff-17, `runs/release.rst`).
-- ECO revision: **signed off**, `SIGNOFF PASS kangaroo_tnr_eco` (signoff-e13
-  on link-40's database, laid out on the same base by the stage of
-  `576cc19`), 237 of the 250 cells (section ECO revision).
+- Base revision: **not signed off**. signoff-18 (`make signoff
+  SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at `3491bf9`, on the
+  final database of place-19 to edge-pins-4) ended `SIGNOFF FAIL
+  kangaroo_tnr: 28 passed; failed: clocks`. The one item is the port skew
+  of `pix_clk` at ss, 0.522 ns against 0.5 ns: `u_reorder.write_data[24]`
+  ends scan chain 4, so it drives `scan_out[4]` and counts as a port
+  register, and it is clocked behind the reorder write gate, whose output
+  the post-route repair repeated for slew after the tree had balanced the
+  port registers. It stands in `signoff/pending`. Every other check of the
+  command and every own check passed.
+- ECO revision: **not signed off**. The patch applies to the new tree and
+  its function checks pass, but the layout stage on the new base (link-42,
+  in the same command) read setup -0.468 ns at ss and 11 slew misses on its
+  own extraction at 249 of 250 cells, and the sizing pass then stopped on an
+  OpenSTA abort, so no ECO database or sign-off run exists for this base
+  (`runs/eco-layout.rst`). signoff-e13's PASS was on the base before the
+  skip count change and no longer describes the RTL.
 
-The base runs up to signoff-16 ran in a checkout that moved from
-`85a0916` (synthesis to the post-route repair) to `2a30f19` (the load pin
-slew stage) and `9b11f4c` (the edge pin stage, views and sign-off), with
-`build/` linked to a folder that was empty when synthesis started; the
-commits between them change no input of the stages before the new one,
-and make redoes a stage only when the content of its inputs changes. The
-fresh clone's run at `141d750` repeated every stage line. The ECO layout
-and its sign-off ran in the working checkout at `576cc19` on that base.
+The stages up to the third post-route repair pass ran in a fresh clone at
+`27e0f17` with an empty build folder. That run reached the final database
+in 2 hours 19 minutes, but its pin slew stage left a scan hop at -0.091 ns
+of hold at ff, so it was stopped. From `3491bf9` the pin slew stage repairs
+hold on the last pass's extraction, and make redid the stages from it on in
+the working checkout, from a copy of those stages whose inputs' content was
+unchanged (`runs/release.rst`).
 
-**Open:** release 2.0, one `make signoff SIGNOFF_FLAGS=--record
-ECO_SIGNOFF_FLAGS=--record` at one commit in a fresh clone with an empty
-build folder, for both revisions. The run at `141d750` is not one: its
-ECO branch ran the layout stage that link-38 had shown to fail on this
-base, and was stopped (`runs/release.rst`). The base branch alone took
-about 3 hours 35 minutes, and the ECO branch needs about 2 hours after the
-views.
+The integration notes (`doc/integration.rst`) and `doc/pin_order.txt`
+still give edge-pins-1, the last signed-off base, whose RTL is that of
+`85a0916` without the skip count change.
+
+**Open:**
+
+- The base's port skew at ss (`signoff/pending`). The likely mends are a
+  scan stitching that ends no chain on a gated clock's leaf, or a repeater
+  on the write gate's output placed by the tree stage so that the port
+  registers are balanced after it. Either needs the flow run again from
+  placement or the tree.
+- The pin order: the flow places pins by region, and the new netlist
+  moved 253 of 326 pins (section Base revision).
+- The ECO revision's layout on the new base, and its sign-off.
+- Release 2.0, one `make signoff SIGNOFF_FLAGS=--record
+  ECO_SIGNOFF_FLAGS=--record` at one commit in a fresh clone with an empty
+  build folder, for both revisions, once both pass.
 
 ### Function
 
-Each check below ran on the RTL of `85a0916` or later (the RTL has not
-changed since), with the tests and cases of `d13fe03` or later:
+Each check below ran on the RTL, tests and cases of `27e0f17`:
 
 | check | result |
 |---|---|
-| `make cases-check` | the 20 committed cases match the model |
-| `make bench` | 20 of 20 runs pass, latency 16 for every pair, 75.002 Mpixel/s in `workload`, about 13 s of 40 |
-| the RTL before the history stream change on the same bench | fails `owed_end_beat`, `owed_start_beat`, `owed_skipped_rows`, `owed_frame_start`, `skip_burst`, `gaps` and `pix_reset` (`runs/history_streams.rst`) |
-| `make test` (twelve sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 735 lines and 420 branches; mutants 30 of 30 and 20 of 20 caught |
-| `make prove-reorder`, fault run | PASS, no specified long pair differs within 16 clocks (307 s); `REORDER_FAULT=priority` fails with a witness at clock 16, as it must |
-| `make four-state`, `make prove-gate`, `make prove-fifo`, `make prove-loop` | FOUR-STATE PASS; PASS; PASS; PASS |
-| `make eco-cases-check`, `make eco-bench` | pass; 21 of 21 runs (the twenty base runs and `motion_link`), latency 16 |
+| `make cases-check` | the 23 committed cases match the model |
+| `make bench` | 23 of 23 runs pass, latency 16 for every pair, 75.002 Mpixel/s in `workload`, about 15 s of 40 |
+| the RTL before the skip count change on the same bench | fails `owed_one_row_start`, `owed_one_frame_start` and `owed_one_repeated_row` (`runs/history_streams.rst`) |
+| `make test` (twelve sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 738 lines and 420 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make prove-reorder` | PASS, no specified long pair differs within 16 clocks |
+| `make prove-gate`, `make prove-fifo`, `make prove-loop` | PASS; PASS; PASS |
+| `make eco-cases-check`, `make eco-bench` | pass; 24 of 24 runs (the 23 base runs and `motion_link`), latency 16 |
 | `make eco-faults` | 10 of 10 planted link faults caught by `motion_link` |
-| `make eco-test` (ECO sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 741 lines and 428 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make eco-test` (ECO sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 744 lines and 428 branches; mutants 30 of 30 and 20 of 20 caught |
 | `make eco-prove-loop`, fault run | PASS; fails on the planted fault, as it must |
 
-`make bench` runs twenty runs, but the sign-off command's bench takes at
+`make bench` runs 23 runs, but the sign-off command's bench takes at
 most twelve, so `design.json` lists release 1.2's twelve without `slots`
-and with `read_ahead_sweep`. `read_ahead_late` and `zero_words_lost`
-(findings 16 and 17) and the five runs of the history stream change run in
-`make bench` only. In `owed_frame_start` a short row starts one clock
+and with `read_ahead_sweep`. `read_ahead_late`, `zero_words_lost`, the
+five runs of the owed words and the three of the skip count run in `make
+bench` only. In `owed_frame_start` a short row starts one clock
 after its long row's only beat, so its long pixels are unspecified
 (interface, Gaps and row lengths): the model marks the merged pairs and
 long words that depend on them, and the bench compares their row and flags
@@ -109,74 +123,74 @@ stuck at 1 alive, and `make prove-gate` proves that term unobservable.
 
 ### Base revision
 
-Every figure below comes from the runs named in its row, all on the RTL of
-`85a0916`. The stages from synthesis gave (`runs/runs.rst`):
+Every figure below comes from the runs named in its row, on the RTL of
+`27e0f17`. The stages from synthesis gave (`runs/runs.rst`,
+`runs/release.rst`):
 
-    floorplan: utilization 46.46% (target 46% +/- 1)
-    3_place: setup WNS 0.007 ns (ss), hold 0.089 ns (ff), 47,742 cells at 48.52%, global route 11.66% with no overflow
-    cts: after repair, setup WNS 0.327 ns TNS 0.000 ns (ss), hold WNS 0.370 ns (ss) 0.084 ns (ff)
-    5_1_global_route: setup WNS 0.123 ns TNS 0.000 ns (ss), hold WNS 0.343 ns (ss) 0.067 ns (ff)
+    floorplan: utilization 46.47% (target 46% +/- 1)
+    3_place: setup WNS -0.022 ns (ss), hold 0.088 ns (ff), 47,641 cells at 48.56%, global route 11.55% with no overflow
+    cts: after repair, setup WNS 0.321 ns TNS 0.000 ns (ss), hold WNS 0.330 ns (ss) 0.095 ns (ff)
+    5_1_global_route: setup WNS 0.051 ns TNS 0.000 ns (ss), hold WNS 0.403 ns (ss) 0.083 ns (ff)
     route: 0 router violations
-    5_3_repair: routed, setup WNS 0.439 ns (ss), hold WNS 0.193 ns (ss) 0.036 ns (ff)
-    5_3_repair: routed, 85 slew and 0 capacitance misses
-    5_4_repair: routed, setup WNS 0.445 ns (ss), hold WNS 0.259 ns (ss) 0.063 ns (ff)
-    5_5_repair: routed, 2 slew and 0 capacitance misses
-    5_6_pin_slew: 4 cells resized, 18 nets routed again, 0 router violations, 0 nets with antenna violations
-    5_7_edge_pins: 1 pins moved, 1 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_3_repair: routed, setup WNS 0.468 ns (ss), hold WNS 0.266 ns (ss) 0.056 ns (ff)
+    5_3_repair: routed, 145 slew and 0 capacitance misses
+    5_5_repair: routed, setup WNS 0.472 ns (ss), hold WNS 0.159 ns (ss) -0.062 ns (ff)
+    5_6_pin_slew: routed, setup WNS 0.472 ns (ss), hold WNS 0.100 ns (ss) -0.091 ns (ff)
+    5_6_pin_slew: 2 cells resized, 11 hold cells added, 91 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_7_edge_pins: 0 pins moved, 0 nets routed again, 0 router violations, 0 nets with antenna violations
 
 The post-route repair (`flow/repair.tcl`) repairs slew and capacitance on
-the routed parasitics in three passes, each on the last one's extraction.
-It judges a net by its driver, and after its third pass two SRAM address
-pins were still at 0.522 and 0.501 ns at ss behind a buf_6 and a buf_2 with
-long wires. The load pin slew stage (`flow/pin_slew.tcl`) gives the driver
-of every load pin over 90% of the 0.5 ns limit the next size of its own
-cell and routes its nets again. Clock drivers keep their size.
+the routed parasitics in three passes, each on the last one's extraction,
+and repeats a clock net over the slew limit midway to its loads. The load
+pin slew stage (`flow/pin_slew.tcl`) gives the driver of every load pin
+over 90% of the 0.5 ns limit the next size of its own cell, and repairs
+hold on the last pass's extraction, since the passes judge hold with their
+new repeaters' nets on estimates. The edge pin stage (`flow/edge_pins.tcl`)
+moves a placed pin that stands closer than its layer's spacing to a fixed
+pin. It moved no pin on this layout and stays in the flow as a guard.
 
-The first sign-off run on that database (signoff-15) passed every check
-but DRC, which found one met3 spacing error at the west edge: the pin
-placer had put `pix_in_data[17]` 0.21 um above `pix_clk`, whose 2 um pin
-the floorplan places first. The edge pin stage (`flow/edge_pins.tcl`)
-moves each placed pin that stands closer than its layer's spacing to a
-fixed pin to the nearest clear track along its edge, and routes its net
-again. It moved `pix_in_data[17]` from y = 868.02 to 868.70 um
-(edge-pins-1).
+The pin placer orders the pins inside each region from the netlist, so the
+new netlist moved 253 of the 326 pins along their edges against
+`doc/pin_order.txt` (median 18 um, the scan outputs up to 1,471 um). The
+committed file still gives the layout before the skip count change. The
+flow does not yet place pins from a released order.
 
-The sign-off run (signoff-16, `--record`, at `9b11f4c`) ended:
+The sign-off run (signoff-18, `--record`, at `3491bf9`) ended:
 
-    SIGNOFF PASS kangaroo_tnr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL kangaroo_tnr (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-The lock is not applicable there because the run's checkout lay outside
-the folder that holds the locked limits; the test command in this checkout
-passes the lock beside them. The project's checks on the same database:
-FOUR-STATE PASS, the bench (20 runs), the clock report (every figure
-within its limit), SCAN PASS through all nine chains (805 to 819 flops on
+The failed item is the port skew of `pix_clk` at ss (section Status,
+`signoff/pending`). The project's checks on the same database passed:
+FOUR-STATE PASS, the bench (23 runs), the clock report (every figure
+within its limit; its own set of 428 port registers reads 0.358 ns at ss,
+so it differs from the sign-off command's set), SCAN PASS through all nine chains (808 to 817 flops on
 each `pix_clk` chain, 365 on `pclk`), the derate check, the placed-design
-check and the loop report, all passing. signoff-16 wrote the base rows of
+check and the loop report. signoff-18 wrote the base rows of
 `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.443 ns | signoff-16 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.063 ns | signoff-16 |
-| shift mode at 50 ns | slack >= 0 | setup +3.31 ns, hold +0.063 ns | signoff-16 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | +0.007 ns | place-17 |
-| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-16 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.470 ns | signoff-18 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.055 ns | signoff-18 |
+| shift mode at 50 ns | slack >= 0 | setup +2.41 ns, hold +0.055 ns | signoff-18 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | -0.022 ns | place-19 |
+| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-18 |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 34,886 synthesized (34,737 without buffers and ties), 557,530 um2 of cells routed | signoff-16 |
-| starting utilization | 46% +/- 1 | 46.46% (48.52% placed) | place-17 |
-| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-16 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.97 mV) on VPWR, 0.54% on VGND | signoff-16 |
-| DRC, LVS | clean | 0 violations (236 rules), LVS pass | signoff-16 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-18, repair-14, signoff-16 |
-| antennas | none | none | signoff-16 |
-| pix_clk port registers | within 0.5 ns of the mean | 0.354 ns at ss | signoff-16 |
-| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.303 ns and 0.120 ns | clock report on edge-pins-1 |
-| clock slew at tt | <= 150 ps | 137.6 ps | signoff-16 |
-| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.443 ns (an SRAM address pin), worst SRAM output load 20.4 fF of 27.56 | signoff-16 |
-| coverage | 90% of lines and branches | 100% and 100% (735 lines, 420 branches) | signoff-16 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-16 |
-| motion loops, setup at ss | room for the ECO's selects | +5.56 ns long, +5.83 ns short | loop report on edge-pins-1 |
-| power, workload | (recorded) | 120.7 mW | signoff-16 |
+| cells | about 36,000 (at most 72,000) | 34,727 synthesized (34,578 without buffers and ties), 561,461 um2 of cells routed | signoff-18 |
+| starting utilization | 46% +/- 1 | 46.47% (48.56% placed) | place-19 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-18 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.95 mV) on VPWR, 0.54% on VGND | signoff-18 |
+| DRC, LVS | clean | 0 violations (236 rules), LVS pass | signoff-18 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-20, signoff-18 |
+| antennas | none | none | signoff-18 |
+| pix_clk port registers | within 0.5 ns of the mean | **0.522 ns at ss, missed** (`u_reorder.write_data[24]`, 1 of 235) | signoff-18 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.234 ns and 0.088 ns | clock report on edge-pins-4 |
+| clock slew at tt | <= 150 ps | 147.7 ps | signoff-18 |
+| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.441 ns (an SRAM address pin), worst SRAM output load 20.6 fF of 27.56 | signoff-18 |
+| coverage | 90% of lines and branches | 100% and 100% (738 lines, 420 branches) | signoff-18 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-18 |
+| motion loops, setup at ss | room for the ECO's selects | +4.47 ns long, +6.56 ns short | loop report on edge-pins-4 |
+| power, workload | (recorded) | 121.0 mW | signoff-18 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
@@ -206,50 +220,40 @@ laid-out database with its own extraction, takes only sizes that fit on a
 cell's own sites, and gives a net of the change that no size mends a
 buffer beside its driver (`runs/eco-layout.rst`).
 
-On the new base, link-38 (the stage of `9b11f4c`) ended its sizing pass
-at 247 of 250 cells with 88 pins over 0.5 ns at ss: it had copied the
-whole read tree of `apb_prdata[1]`, loaded the address ports' own nets
-750 um from their pins, and left six history taps on their flops. The
-stage of `7ccf0be` and `576cc19` mends each cause (`runs/eco-layout.rst`,
-link-37 to link-40). The figures below come from link-40, that stage on
-edge-pins-1's database in the working checkout, and its sign-off run
-signoff-e13 (`make eco-signoff ECO_FIRST_STEPS=eco-views
-ECO_SIGNOFF_FLAGS=--record` at `576cc19`), which ended:
+On the base of the skip count change (edge-pins-4), the layout stage of
+`3491bf9` ran inside signoff-18's command (link-42). It added 246 cells,
+resized 2 and moved 1 (249 of the 250), with 58 antenna diodes, and routed
+with no router violation and no antenna net. Its own extraction then read
+setup -0.468 ns at ss and 11 slew misses (worst 0.849 ns at
+`eco_cell_111/B`). The worst path runs from `u_config.cfg_knee[2]`
+through the knee comparison's carry chain (nine maj3 cells) and the link
+select into `u_filter_long.u_motion_loop.motion1[0]`. The long motion
+loop has +4.47 ns at ss on this base, against +5.56 ns on edge-pins-1.
+The sizing pass then stopped on an OpenSTA abort while it sized new cells
+on the worst setup path, so it wrote no final database, and every step
+after it failed for want of one. The ECO sign-off run of the same command
+(signoff-e14) therefore passed only its function checks (`SIGNOFF FAIL
+kangaroo_tnr_eco: 6 passed`), and the ECO rows of `runs/signoff.csv` are
+its partial record. `make eco-bench` passed there, 24 of 24 runs.
 
-    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-
-| target (ECO revision) | limit | measured | run |
-|---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.175 ns | signoff-e13 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.062 ns | signoff-e13 |
-| shift mode at 50 ns | slack >= 0 | setup +3.28 ns, hold +0.062 ns | signoff-e13 |
-| latency | exactly 16 clocks | 16 for every pair | signoff-e13, `make eco-bench` (21 runs) |
-| cells added, moved and resized | at most 250 | 233 + 2 + 2 = 237, none removed | link-40, signoff-e13 |
-| frozen ports, pins, outline, tree, grid | unchanged but the two new flops | held; no met5 or via4 shape changed, and no signal net is excepted | signoff-e13, `make eco-frozen-report` |
-| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.443 ns, a base SRAM address pin | signoff-e13 |
-| clock slew at tt | <= 150 ps | 137.4 ps | signoff-e13 |
-| pix_clk port registers | within 0.5 ns of the mean | 0.368 ns at ss | signoff-e13 |
-| static IR drop | <= 3% per rail | 0.55% (9.98 mV) | signoff-e13 |
-| DRC, LVS, antennas | clean | 0 violations (236 rules), LVS pass, none (86 diodes added) | signoff-e13 |
-| cells, utilization, power | (recorded) | 51,717 placed at 49.46%, 120.8 mW | signoff-e13 |
-| motion loops, setup at ss | (recorded) | +4.64 ns long, +5.82 ns short | loop report on link-40 |
-
-The same run's own checks passed: `make eco-scan-check` (SCAN PASS, 805
-to 819 flops on each `pix_clk` chain and 366 on `pclk`), `make
-eco-prove-link-off` (35,735 pairs) with its fault run failing as it must
-(9 unproven), `make eco-cell-functions` (134 for the knee comparisons, 15
-link gating and selects, 4 register, copy and read-back, 13 inverters
-around kept nets, 62 buffers and repeaters, 3 timing repair and 2 slew
-buffers, 4 for the two base cells resized and moved) and `make
-eco-frozen-report` with both fault runs failing. `make eco-image` wrote
-the picture above from link-40's database: added cells red, resized
-blue, moved green, antenna diodes orange. `make eco-cases-check`, `make eco-bench`, `make eco-faults`,
-`make eco-test` and `make eco-prove-loop` with its fault run passed on the
-patch of `d13fe03` (section Function); the patch has not changed since.
+signoff-e13 (`SIGNOFF PASS kangaroo_tnr_eco`, 237 cells, setup +0.175 ns
+at ss, hold +0.062 ns at ff, at `576cc19`) signed the revision off on
+edge-pins-1, the base before the skip count change, and its record stays
+in `runs/eco-layout.rst`. It does not describe the current RTL, and the
+picture above is still link-40's.
 
 ## Releases
 
-No release has been made since release 1.2. On 2026-12-24 one `make
+No release has been made since release 1.2. On the afternoon of
+2026-12-24 one `make signoff SIGNOFF_FLAGS=--record
+ECO_SIGNOFF_FLAGS=--record` in a fresh clone of `27e0f17` reached the
+final database in 2 hours 19 minutes and was stopped for a hold miss of
+its pin slew stage, and the same command in the working checkout at
+`3491bf9`, from a copy of its stages up to the third repair pass, ended
+`signoff: failed: signoff-run eco-signoff` (signoff-18, link-42 and
+signoff-e14, section Status). Neither is a release.
+
+Earlier on 2026-12-24 one `make
 signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` in a fresh
 clone of `141d750` rebuilt the base to the same final database, byte for
 byte, and its sign-off (signoff-17) ended `SIGNOFF PASS kangaroo_tnr: 29
@@ -331,7 +335,7 @@ no picture of its own.
 | command | what it does |
 |---|---|
 | `make test` | The test command: `signoff run signoff/kangaroo_tnr.toml --only lock,design,bench,coverage,mutants` |
-| `make bench` | Builds the testbench with Verilator and runs its twenty runs |
+| `make bench` | Builds the testbench with Verilator and runs its 23 runs |
 | `make cases` | Rebuilds the C++ reference model and regenerates `tests/cases/` |
 | `make prove-loop` | Proves the restructured motion loop equal to the loop as first written |
 | `make prove-fifo` | Proves that a prefetch FIFO never holds more than 512 words |
