@@ -282,11 +282,24 @@ for {set round 1} {$round <= 40} {incr round} {
     if {$setup >= $eco_setup_goal} {
         break
     }
+    # Take the path's cells before any change
+    # A path's points are stale once a swap is timed: read after a swap on
+    # link-42's database, they named pins of other paths, and in link-42's
+    # sizing pass reading them aborted OpenSTA.
     set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
-    set gained 0
+    if {[$path_end slack] * 1e9 > $setup + 1e-6 || [$path_end check_role] ne "setup"} {
+        error "$tag: the first path end found is not the worst setup path"
+    }
+    set path_cells {}
     foreach point [get_property $path_end points] {
         set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-        if {$inst eq "NULL" || [dict exists $before_cells [$inst getName]] || [$inst getMaster] eq $antenna_master} {
+        if {$inst ne "NULL" && [lsearch -exact $path_cells $inst] < 0} {
+            lappend path_cells $inst
+        }
+    }
+    set gained 0
+    foreach inst $path_cells {
+        if {[dict exists $before_cells [$inst getName]] || [$inst getMaster] eq $antenna_master} {
             continue
         }
         set master [lindex [larger_sizes $inst] 0]

@@ -41,6 +41,11 @@ set synth_period_ps 13333
 # Chain 8 is the pclk chain; chains 0 to 7 run on pix_clk.
 set scan_chains {pix_clk 8 pclk 1}
 
+# Pins
+# The signal pins keep the released order and positions, so that the
+# integration notes and the chip's routing stay true for a new netlist.
+set released_pin_order doc/pin_order.txt
+
 # Floorplan
 set core_width 3760.0
 set target_utilization 0.46

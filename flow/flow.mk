@@ -65,7 +65,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.digest
 	set -o pipefail; $(FLOW_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
 
 # Placement, scan chains and timing repair
-$(FLOW_DIR)/3_place.digest: flow/place.tcl flow/scan.tcl $(FLOW_SESSION_EARLY) $(FLOW_SDC) $(FLOW_DIR)/2_floorplan.odb FORCE
+$(FLOW_DIR)/3_place.digest: flow/place.tcl flow/scan.tcl doc/pin_order.txt $(FLOW_SESSION_EARLY) $(FLOW_SDC) $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call flow_digest,openroad -version)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.digest
@@ -231,11 +231,16 @@ spef: $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_typical.spef $(FLOW_DIR)
 sdc: $(FLOW_DIR)/6_final_func.sdc $(FLOW_DIR)/6_final_shift.sdc
 views: gds lef liberty netlist spef sdc
 
-# Pin order by edge for chip integration, kept under doc/
+# Pin order by edge of the final layout, compared with the released order
+# doc/pin_order.txt is the released order, which placement reads; this
+# target writes the layout's own and fails where the two differ.
 .PHONY: pin-order
-pin-order: doc/pin_order.txt
+pin-order: $(FLOW_DIR)/pin_order.txt
+	diff <(grep -v '^#' doc/pin_order.txt) <(grep -v '^#' $<) >$(FLOW_LOGS)/6_pin_order.diff || \
+		{ echo "pin-order: FAIL the final layout's pins differ from doc/pin_order.txt ($(FLOW_LOGS)/6_pin_order.diff)"; exit 1; }
+	@echo "pin-order: the final layout's pins match doc/pin_order.txt"
 
-doc/pin_order.txt: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
+$(FLOW_DIR)/pin_order.txt: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
 	set -o pipefail; PIN_DATABASE=$< PIN_ORDER=$@ $(FLOW_OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(FLOW_LOGS)/6_pin_order.log
 
 # Cells and spread in x of each unit on the final layout

@@ -34,47 +34,66 @@ stitch_scan_chains $block $scan_chains
 repair_tie_fanout $tie_cell/LO
 repair_tie_fanout $tie_cell/HI
 
-# Measure the span of an SRAM's pins whose names match a pattern
-proc pin_span {inst pattern} {
-    global dbu
-    set low {}
-    set high {}
-    foreach iterm [$inst getITerms] {
-        if {![string match $pattern [[$iterm getMTerm] getName]]} {
-            continue
-        }
-        set box [$iterm getBBox]
-        lappend low [$box xMin]
-        lappend high [$box xMax]
-    }
-    if {$low eq ""} {
-        error "place: [$inst getName] has no pin matching $pattern"
-    }
-    return [format "%.2f-%.2f" [expr {[tcl::mathfunc::min {*}$low] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$high] / double($dbu)}]]
-}
-
-# Put the pixel input on the west and the merged output on the east, beside the logic band
-set south_top [expr {[[[find_macro $block {u_reorder[./]u_slot0[./]u_macro}] getBBox] yMax] / double($dbu)}]
-set north_bottom [expr {[[[find_macro $block {u_prefetch_long[./]u_ram[./]u_macro}] getBBox] yMin] / double($dbu)}]
-set logic_band [format "%.2f-%.2f" $south_top $north_bottom]
-set_io_pin_constraint -pin_names [get_ports {pix_in_* pix_rst_n}] -region left:$logic_band
-set_io_pin_constraint -pin_names [get_ports {mrg_out_*}] -region right:$logic_band
-
-# Put each history stream on the north, over the SRAM port that it uses
-foreach exposure {long short} {
-    set prefetch [find_macro $block "u_prefetch_$exposure\[./\]u_ram\[./\]u_macro"]
-    set writeback [find_macro $block "u_writeback_$exposure\[./\]u_ram\[./\]u_macro"]
-    set_io_pin_constraint -pin_names [get_ports "hist_in_${exposure}_*"] -region top:[pin_span $prefetch din0*]
-    set_io_pin_constraint -pin_names [get_ports "hist_out_${exposure}_*"] -region top:[pin_span $writeback dout1*]
-}
-
-# Put the APB around pclk in the middle of the south edge, and scan along the rest
+# Place the signal pins at the released pin order
+# doc/pin_order.txt gives each pin's edge, layer and centre. The shapes are
+# those of the pin placer that first made the order, 0.14 x 0.485 um on met2
+# and 0.8 x 0.3 um on met3, flush with the die's edge, so that the final
+# layout gives the same file back. The clock pins are placed by the
+# floorplan already.
+set pin_sizes {met2 {140 485} met3 {800 300}}
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set apb_span [format "%.2f-%.2f" [expr {$die_width / 3}] [expr {2 * $die_width / 3}]]
-set_io_pin_constraint -pin_names [get_ports {apb_* presetn}] -region bottom:$apb_span
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set order_file [open $released_pin_order]
+set released {}
+while {[gets $order_file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[llength $line] != 7} {
+        error "place: unparsed line in $released_pin_order: $line"
+    }
+    lassign $line edge position name direction layer x y
+    if {$direction in {power ground}} {
+        continue
+    }
+    if {![dict exists $pin_sizes $layer] || $edge ni {north east south west}} {
+        error "place: $name is on $layer at the $edge edge in $released_pin_order, which has no pin shape here"
+    }
+    if {[dict exists $released $name]} {
+        error "place: $name is listed twice in $released_pin_order"
+    }
+    dict set released $name [list $edge $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+close $order_file
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $released $name]} {
+        error "place: $name has no line in $released_pin_order"
+    }
+    lassign [dict get $released $name] edge layer x y
+    dict unset released $name
+    if {[llength [$bterm getBPins]] > 0} {
+        continue
+    }
+    lassign [dict get $pin_sizes $layer] width height
+    switch $edge {
+        north {set box [list [expr {$x - $width / 2}] [expr {[$die yMax] - $height}] [expr {$x + $width / 2}] [$die yMax]]}
+        south {set box [list [expr {$x - $width / 2}] [$die yMin] [expr {$x + $width / 2}] [expr {[$die yMin] + $height}]]}
+        east {set box [list [expr {[$die xMax] - $width}] [expr {$y - $height / 2}] [$die xMax] [expr {$y + $height / 2}]]}
+        west {set box [list [$die xMin] [expr {$y - $height / 2}] [expr {[$die xMin] + $width}] [expr {$y + $height / 2}]]}
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus PLACED
+    incr placed_pins
+}
+if {[dict size $released] > 0} {
+    error "place: $released_pin_order lists pins that the netlist lacks: [dict keys $released]"
+}
+puts "place: $placed_pins pins placed at $released_pin_order"
 
 # Buffer the ports and build trees for the nets of thousands of loads
 # Timing-driven placement estimates every net many times, and on scan_en

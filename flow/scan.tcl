@@ -64,6 +64,40 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Whether a flop's clock comes straight from the clock port
+proc free_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# Start and end a chain on runs whose outer flops are clocked straight from
+# the port
+# The first and the last flop of a chain face scan_in and scan_out, so they
+# are port registers, which the tree balances against each other. A flop
+# behind a clock gate gets its branch's delay as well, and a repeater that
+# repair later adds to the branch moves it away from the rest (signoff-18:
+# a chain that ended behind the reorder write gate arrived 0.522 ns after
+# the port registers' mean). The nearest such run moves to the chain's end,
+# and the nearest one at its start moves to the front.
+proc end_on_free_leaves {runs} {
+    for {set index [expr {[llength $runs] - 1}]} {$index >= 0} {incr index -1} {
+        if {[free_leaf [lindex $runs $index 2 end]]} {
+            set runs [concat [lreplace $runs $index $index] [list [lindex $runs $index]]]
+            break
+        }
+    }
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+        if {[free_leaf [lindex $runs $index 2 0]]} {
+            set runs [concat [list [lindex $runs $index]] [lreplace $runs $index $index]]
+            break
+        }
+    }
+    if {[llength $runs] > 0 && !([free_leaf [lindex $runs 0 2 0]] && [free_leaf [lindex $runs end 2 end]])} {
+        error "scan: a chain has no flop clocked straight from its port to start or end on"
+    }
+    return $runs
+}
+
 # Stitch the scan flops of each clock into chains by location
 # A flop whose output feeds only the next flop's D (a synchronizer's first
 # stage, for one) is kept right ahead of that flop, so that no chain puts
@@ -171,7 +205,7 @@ proc stitch_scan_chains {block chains} {
             set up [lsort -integer -index 1 [lrange $slice 0 [expr {$middle - 1}]]]
             set down [lsort -integer -decreasing -index 1 [lrange $slice $middle end]]
             set order {}
-            foreach run [concat $up $down] {
+            foreach run [end_on_free_leaves [concat $up $down]] {
                 lappend order {*}[lindex $run 2]
             }
 
