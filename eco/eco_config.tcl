@@ -81,7 +81,9 @@ set eco_sizing_margin 0.02
 
 # The sizing pass sizes up new cells on the worst setup path at ss until it
 # reaches this slack (ns) or no size gains
-set eco_setup_goal 0.1
+# At 0.1, link-43 stopped at +0.106 ns with four of the five maj3_1 cells
+# of the knee comparison's lower half still at their first size.
+set eco_setup_goal 0.3
 
 # Rounds of timing repair and legalization of the changed paths
 set eco_repair_rounds 6

@@ -4,7 +4,7 @@ Written by make eco-patch from an edited build/eco/tree. make eco-tree applies i
 diff -ru --unidirectional-new-file a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -1,24 +1,24 @@
+@@ -1,24 +1,25 @@
  {
    "top": "kangaroo_tnr",
    "files": [
@@ -35,6 +35,7 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
 +    "build/eco/tree/rtl/window_sad.v",
 +    "build/eco/tree/rtl/noise_model.v",
 +    "build/eco/tree/rtl/motion_loop.v",
++    "build/eco/tree/rtl/majority.v",
 +    "build/eco/tree/rtl/temporal_filter.v",
 +    "build/eco/tree/rtl/hdr_merge.v",
 +    "build/eco/tree/rtl/pixel_input.v",
@@ -47,7 +48,7 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -48,17 +48,17 @@
+@@ -48,17 +49,17 @@
    "bench": {
      "top": "kangaroo_tnr_tb",
      "files": [
@@ -68,7 +69,7 @@ diff -ru --unidirectional-new-file a/design.json b/design.json
        "+test=config_frames",
        "+test=pix_reset",
        "+test=apb_reset",
-@@ -66,13 +66,14 @@
+@@ -66,13 +67,14 @@
        "+test=writeback_stall",
        "+test=history_start",
        "+test=random",
@@ -548,6 +549,17 @@ diff -ru --unidirectional-new-file a/rtl/delay_line.v b/rtl/delay_line.v
 +  assign out_stages = stages;
  
  endmodule
+diff -ru --unidirectional-new-file a/rtl/files.f b/rtl/files.f
+--- a/rtl/files.f
++++ b/rtl/files.f
+@@ -7,6 +7,7 @@
+ rtl/window_sad.v
+ rtl/noise_model.v
+ rtl/motion_loop.v
++rtl/majority.v
+ rtl/temporal_filter.v
+ rtl/hdr_merge.v
+ rtl/pixel_input.v
 diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
 --- a/rtl/kangaroo_tnr.v
 +++ b/rtl/kangaroo_tnr.v
@@ -651,6 +663,23 @@ diff -ru --unidirectional-new-file a/rtl/kangaroo_tnr.v b/rtl/kangaroo_tnr.v
    );
  
    // Write-back FIFOs
+diff -ru --unidirectional-new-file a/rtl/majority.v b/rtl/majority.v
+--- a/rtl/majority.v
++++ b/rtl/majority.v
+@@ -0,0 +1,13 @@
++// Majority gate
++
++(* keep_hierarchy *)
++module majority (
++  input a,
++  input b,
++  input c,
++  output y
++);
++
++  assign y = (a & b) | ((a | b) & c);
++
++endmodule
 diff -ru --unidirectional-new-file a/rtl/motion_loop.v b/rtl/motion_loop.v
 --- a/rtl/motion_loop.v
 +++ b/rtl/motion_loop.v
@@ -751,7 +780,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
  );
  
    // Track the pairs in the pipeline
-@@ -175,6 +179,72 @@
+@@ -175,6 +179,84 @@
      .out_data({row_start_6, count_6})
    );
  
@@ -779,15 +808,15 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
 +        // gates in two halves: the upper half runs for both carries out of
 +        // the lower half, and the lower half's carry picks one, since a
 +        // ripple through all twelve bits does not fit the loop's clock.
-+        // The kept nets hold synthesis to that structure, with no sum or
-+        // comparator, so that the ECO stays within its cell count. The
-+        // lowest bit never carries into the sign, and bit 12 of the sum is
-+        // ~d[12].
++        // Each majority gate is a module that synthesis maps on its own,
++        // because on the flat netlist the mapper merged the halves into one
++        // chain of nine majority gates ahead of the select. The lowest bit
++        // never carries into the sign, and bit 12 of the sum is ~d[12].
 +        wire [12:1] sum;
-+        (* keep *) wire [12:1] carry;
-+        (* keep *) wire [7:2] carry_low;
-+        (* keep *) wire [13:8] carry_clear;
-+        (* keep *) wire [13:8] carry_set;
++        wire [12:1] carry;
++        wire [7:2] carry_low;
++        wire [13:8] carry_clear;
++        wire [13:8] carry_set;
 +        wire above;
 +
 +        for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin : bits
@@ -801,17 +830,29 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
 +
 +        assign carry_low[2] = sum[1] & carry[1];
 +        for (bit_index = 2; bit_index < 7; bit_index = bit_index + 1) begin : low_half
-+          assign carry_low[bit_index + 1] = (sum[bit_index] & carry[bit_index])
-+            | ((sum[bit_index] | carry[bit_index]) & carry_low[bit_index]);
++          majority u_carry (
++            .a(sum[bit_index]),
++            .b(carry[bit_index]),
++            .c(carry_low[bit_index]),
++            .y(carry_low[bit_index + 1])
++          );
 +        end
 +
 +        assign carry_clear[8] = sum[7] & carry[7];
 +        assign carry_set[8] = sum[7] | carry[7];
 +        for (bit_index = 8; bit_index < 13; bit_index = bit_index + 1) begin : high_half
-+          assign carry_clear[bit_index + 1] = (sum[bit_index] & carry[bit_index])
-+            | ((sum[bit_index] | carry[bit_index]) & carry_clear[bit_index]);
-+          assign carry_set[bit_index + 1] = (sum[bit_index] & carry[bit_index])
-+            | ((sum[bit_index] | carry[bit_index]) & carry_set[bit_index]);
++          majority u_clear (
++            .a(sum[bit_index]),
++            .b(carry[bit_index]),
++            .c(carry_clear[bit_index]),
++            .y(carry_clear[bit_index + 1])
++          );
++          majority u_set (
++            .a(sum[bit_index]),
++            .b(carry[bit_index]),
++            .c(carry_set[bit_index]),
++            .y(carry_set[bit_index + 1])
++          );
 +        end
 +
 +        assign above = carry_low[7] ? carry_set[13] : carry_clear[13];
@@ -824,7 +865,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
    // Run the motion loop, at edge t+8 for the short exposure and t+9 for the long
    wire [3:0] loop_motion0;
    wire [3:0] loop_motion1;
-@@ -190,6 +260,10 @@
+@@ -190,6 +272,10 @@
      .in_count0(count_6[3:0]),
      .in_weight1(weight1),
      .in_count1(count_6[7:4]),
@@ -835,7 +876,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
      .out_motion0(loop_motion0),
      .out_motion1(loop_motion1)
    );
-@@ -222,7 +296,8 @@
+@@ -222,7 +308,8 @@
    ) u_difference_delay (
      .clk(pipe_clk),
      .in_data({difference1, difference0}),
@@ -845,7 +886,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
    );
  
    delay_line #(
-@@ -231,7 +306,8 @@
+@@ -231,7 +318,8 @@
    ) u_history_delay (
      .clk(pipe_clk),
      .in_data(history),
@@ -855,7 +896,7 @@ diff -ru --unidirectional-new-file a/rtl/temporal_filter.v b/rtl/temporal_filter
    );
  
    // Scale the differences by the blend fraction
-@@ -271,5 +347,6 @@
+@@ -271,5 +359,6 @@
    assign out_valid = valid[11];
    assign out_pixels = pixels;
    assign out_motion = motion;

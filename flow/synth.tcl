@@ -28,8 +28,29 @@ foreach line [split [read $list_file] \n] {
 close $list_file
 puts "synth: [llength $sources] RTL files from $file_list"
 
+# Find the modules that are mapped apart
+# A module marked keep_hierarchy is read as a black box in the design and
+# elaborated on its own, so that the mapper keeps its ports as nets.
+set apart {}
+foreach source $sources {
+    set file [open $source]
+    foreach {match module} [regexp -all -inline {\(\*\s*keep_hierarchy\s*\*\)\s*module\s+(\w+)} [read $file]] {
+        dict set apart $module $source
+    }
+    close $file
+}
+set blackbox_args {}
+foreach module [dict keys $apart] {
+    lappend blackbox_args --blackboxed-module $module
+}
+
 # Elaborate
-read_slang -D SYNTHESIS --top $design {*}$includes {*}$sources
+read_slang -D SYNTHESIS --top $design {*}$includes {*}$blackbox_args {*}$sources
+dict for {module source} $apart {
+    delete =$module
+    read_slang -D SYNTHESIS --top $module {*}$includes $source
+    puts "synth: $module mapped apart"
+}
 hierarchy -check -top $design
 
 # Map generic logic flat, with parallel-prefix adders and Booth multipliers
@@ -49,6 +70,10 @@ opt -purge
 
 # Map logic for delay at the slow corner
 abc -D $synth_period_ps -liberty $slow_lib {*}$dont_use_args
+
+# Flatten the modules that were mapped apart
+yosys setattr -mod -unset keep_hierarchy
+flatten
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs

@@ -348,7 +348,7 @@ no picture of its own.
 | `make scan-check` | Shifts a pattern through all nine scan chains of the netlist |
 | `make derate-check` | Holds the SRAM derates of the constraints to the kit's corner ratios |
 | `make route`, `make repair`, `make views` | The clock tree, global and detailed routing, the three passes of the post-route repair of slew and capacitance and the load pin slew stage, then GDS, LEF, Liberty and SPEF at three corners, netlist and SDC |
-| `make pin-order` | Writes `doc/pin_order.txt` from the final database |
+| `make pin-order` | Reads the final database's pins back into `build/flow/pin_order.txt` and fails where they differ from the released `doc/pin_order.txt` |
 | `make unit-placement` | Cells and spread in x of each unit on the final database |
 | `make clock-report`, `make loop-report` | Clock arrival figures and the motion loops' worst paths on the final database |
 | `make signoff` | Every stage to GDS, then side by side `signoff run` on the final database with the project's own checks, and `make eco-signoff` for the ECO revision (`SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
