@@ -12,6 +12,53 @@ of the repository with ``build`` linked to an empty folder under
 layout). The newest release comes first; for release 1.0 the command ran
 three times, and the first two tries are kept below as they ran.
 
+The released pin order and ungated chain ends, from a fresh clone at ``a63b728``
+----------------------------------------------------------------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record``
+started at 21:32 on 2026-12-24 in a fresh clone of ``a63b728`` with
+``build/`` linked to an empty folder. It placed the pins at
+``doc/pin_order.txt`` and stitched chains that start and end on ungated
+flops, and reached the views at 00:21 (place-20 to edge-pins-5, 2 hours
+49 minutes). It was then stopped by hand, since its ECO branch would have
+laid out the patch of that commit, whose comparison had missed setup on
+edge-pins-4.
+
+The clone was moved to ``da0be63`` and the same command run again from
+00:23. ``flow/synth.tcl`` had changed, so make synthesized the base again;
+the netlist was byte for byte the same, and no later stage was redone::
+
+    flow: 1_synth.digest changed
+    signoff: make signoff-run
+
+Its base sign-off (signoff-19) failed its clocks item only because
+``signoff/pending`` still held the port skew row of signoff-18 while the
+port skew passed::
+
+    fail pending/port_skew/func/ss_100C_1v60/pix_clk: nothing fails under the pending row kangaroo_tnr:clocks:port_skew/func/ss_100C_1v60/pix_clk: remove the row
+
+It was stopped, and the row removed at ``0b0d848``. The ECO branch ran on
+(link-44, signoff-e15, ``runs/eco-layout.rst``).
+
+signoff-20 ran ``make views`` and ``signoff run signoff/kangaroo_tnr.toml
+-j 8 --out build/signoff/full --record`` at ``0b0d848`` in a second fresh
+clone, on a copy of the first clone's ``build/flow``, and then the base
+branch's own checks by make. make extracted the intermediate stages' SPEF
+again and wrote the GDS and views again from the same final database,
+whose stages it kept. It ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and FOUR-STATE PASS, the bench (23 runs), the clock report, SCAN PASS,
+the derate check, the placed-design check, the loop report (+6.437 ns
+long, +6.026 ns short) and ``make pin-order`` passed. ``make
+image-cells`` and ``make image`` wrote the two base pictures from that
+database.
+
+None of this is a release: the base's stages and its sign-off ran at three
+commits (their inputs' content unchanged between them), and the ECO
+revision is not signed off.
+
 The skip count change's base, from a fresh clone at ``27e0f17``
 ---------------------------------------------------------------
 
@@ -52,7 +99,7 @@ inputs' content was the same (pin-slew-4, edge-pins-4)::
     5_7_edge_pins: 0 pins moved, 0 nets routed again, 0 router violations, 0 nets with antenna violations
 
 The base revision from a fresh clone, at ``141d750``
----------------------------------------------------
+----------------------------------------------------
 
 One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record`` in
 a fresh clone of ``141d750``, ``build`` linked to an empty folder under

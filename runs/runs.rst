@@ -13,7 +13,7 @@ gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
 from link-25 on of 2026-12-22 (repair-11 on of the evening), and from
-place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24 (place-19 on of its afternoon and evening). The
+place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24 (place-19 on of its afternoon and evening), and from link-43 on of the night of 2026-12-24 to 12-25. The
 second route-17 line is place-16 to route-17 run again at ``4e7aec4`` in
 an empty build folder beside place-17; every stage line repeated, and it
 was stopped in the post-route repair's first pass. The ECO trials stopped
@@ -201,6 +201,17 @@ edge-pins-4 3491bf9    edge pins     --        --        --        --        0  
 signoff-18  3491bf9    sign-off      +0.470    0.000     +0.055    --        0       FAIL, port skew 0.522
 link-42     3491bf9    ECO layout    -0.468    --        +0.053    --        0       249 cells, 11 slew, abort
 signoff-e14 3491bf9    ECO sign-off  --        --        --        --        --      FAIL, no ECO database
+link-43     9d63d65    ECO layout    +0.301    --        +0.054    --        0       222 cells, on edge-pins-4
+place-20    a63b728    placement     -0.018    -0.033    +0.087    0         --      47,479, 48.54%
+cts-31      a63b728    tree          +0.318    0.000     +0.083    --        --      from place-20
+route-21    a63b728    routed        +0.534    0.000     +0.052    0         0       GR +0.111, 76 slew
+repair-17   a63b728    repair        +0.516    --        -0.039    --        0       3 passes, 3 clock repeaters
+pin-slew-5  a63b728    pin slew      +0.517    --        +0.024    --        0       3 hold buffers
+edge-pins-5 a63b728    edge pins     --        --        --        --        0       0 pins moved
+signoff-19  da0be63    sign-off      --        --        --        --        --      stopped, stale pending row
+link-44     da0be63    ECO layout    +0.327    --        +0.044    --        0       217 cells, 83 diodes
+signoff-e15 da0be63    ECO sign-off  --        --        --        --        --      FAIL, slew at 24 pins
+signoff-20  0b0d848    sign-off      +0.515    0.000     +0.047    --        0       PASS, 29 items
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -261,11 +272,14 @@ Records
   clone at ``141d750`` (place-18 to signoff-17, link-41 stopped); the
   skip count change's base from a fresh clone at ``27e0f17`` (place-19 to
   edge-pins-3, stopped) and from the pin slew stage on at ``3491bf9``
-  (pin-slew-4, edge-pins-4, signoff-18)
+  (pin-slew-4, edge-pins-4, signoff-18); the base with the released pin
+  order and scan chains that end on ungated leaves from a fresh clone at
+  ``a63b728`` (place-20 to edge-pins-5, signoff-19 stopped, link-44,
+  signoff-e15) and its sign-off at ``0b0d848`` (signoff-20)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
-signoff-18 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
+signoff-20 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
 the worst setup path of signoff-e13, each cut
 from the sign-off command's timing reports (``setup.rpt`` and ``hold.rpt``
 under ``timing/func/CORNER``) by ``scripts/worst_path.py``, which takes

@@ -14,8 +14,8 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `edge-pins-4`,
-section Base revision, not signed off): the four
+The picture shows the cells of the final database (run `edge-pins-5`,
+section Base revision, signed off by signoff-20): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -40,56 +40,47 @@ and the block got wrong:
   falls below zero (`27e0f17`, `runs/history_streams.rst`).
 
 Latency stays 16 clocks. The function checks all pass on the RTL of
-`27e0f17` (section Function). The base revision is laid out again from
-synthesis on release 1.2's floorplan, outline and pin regions.
+`27e0f17` (section Function). The base revision was laid out again from
+synthesis on release 1.2's floorplan, outline and pin order, in a fresh
+clone of `a63b728` with an empty build folder (place-20 to edge-pins-5).
 
-- Base revision: **not signed off**. signoff-18 (`make signoff
-  SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at `3491bf9`, on the
-  final database of place-19 to edge-pins-4) ended `SIGNOFF FAIL
-  kangaroo_tnr: 28 passed; failed: clocks`. The one item is the port skew
-  of `pix_clk` at ss, 0.522 ns against 0.5 ns: `u_reorder.write_data[24]`
-  ends scan chain 4, so it drives `scan_out[4]` and counts as a port
-  register, and it is clocked behind the reorder write gate, whose output
-  the post-route repair repeated for slew after the tree had balanced the
-  port registers. It stands in `signoff/pending`. Every other check of the
-  command and every own check passed.
-- ECO revision: **not signed off**. The patch applies to the new tree and
-  its function checks pass, but the layout stage on the new base (link-42,
-  in the same command) read setup -0.468 ns at ss and 11 slew misses on its
-  own extraction at 249 of 250 cells, and the sizing pass then stopped on an
-  OpenSTA abort, so no ECO database or sign-off run exists for this base
-  (`runs/eco-layout.rst`). signoff-e13's PASS was on the base before the
-  skip count change and no longer describes the RTL.
+- Base revision: **signed off**. signoff-20 (`signoff run
+  signoff/kangaroo_tnr.toml --record` at `0b0d848`, on edge-pins-5's final
+  database) ended `SIGNOFF PASS kangaroo_tnr: 29 passed`. Its port skew,
+  which signoff-18 missed, is now 0.417 ns against 0.5, because every scan
+  chain starts and ends on a flop that is clocked straight from its port.
+  Every own check passed on the same database.
+- ECO revision: **not signed off**. Its layout on edge-pins-5 (link-44, at
+  `da0be63`) changed 217 of the 250 cells and read setup +0.327 ns at ss
+  and hold +0.044 ns at ff on its own extraction. Its sign-off run
+  (signoff-e15) failed the slew item at ss, with 24 pins over 0.5 ns on one
+  net, `eco_slew_0_net` (0.812 ns). The sizing pass had put the buffer
+  `eco_slew_0` beside the tap `eco_tap_54`, so the buffer drives the tap's
+  whole long wire with its 22 antenna diodes. The other items that had
+  finished when these records were written passed (`runs/eco-layout.rst`).
+  The two slew items stand in `signoff/pending`.
 
-The stages up to the third post-route repair pass ran in a fresh clone at
-`27e0f17` with an empty build folder. That run reached the final database
-in 2 hours 19 minutes, but its pin slew stage left a scan hop at -0.091 ns
-of hold at ff, so it was stopped. From `3491bf9` the pin slew stage repairs
-hold on the last pass's extraction, and make redid the stages from it on in
-the working checkout, from a copy of those stages whose inputs' content was
-unchanged (`runs/release.rst`).
-
-The integration notes (`doc/integration.rst`) and `doc/pin_order.txt`
-still give edge-pins-1, the last signed-off base, whose RTL is that of
-`85a0916` without the skip count change.
+The integration notes (`doc/integration.rst`) give the released pin
+order, which edge-pins-5 holds, but their figures of clocks, drop, scan
+and views are still edge-pins-1's.
 
 **Open:**
 
-- The base's port skew at ss (`signoff/pending`). The likely mends are a
-  scan stitching that ends no chain on a gated clock's leaf, or a repeater
-  on the write gate's output placed by the tree stage so that the port
-  registers are balanced after it. Either needs the flow run again from
-  placement or the tree.
-- The pin order: the flow places pins by region, and the new netlist
-  moved 253 of 326 pins (section Base revision).
-- The ECO revision's layout on the new base, and its sign-off.
+- The ECO revision's slew on `eco_slew_0_net`. The sizing pass judges a
+  new slew buffer on estimates, and it places the buffer beside the driver,
+  where it takes the whole wire. The likely mend is to place such a buffer
+  at the middle of the loads, as the layout stage does for a tap's
+  repeater, and to read its net again after the route.
+- The integration notes' figures, to be taken from the release run.
 - Release 2.0, one `make signoff SIGNOFF_FLAGS=--record
   ECO_SIGNOFF_FLAGS=--record` at one commit in a fresh clone with an empty
-  build folder, for both revisions, once both pass.
+  build folder, for both revisions, once both pass. The runs of this
+  change used stages of an earlier commit of the same clone whose inputs'
+  content was unchanged (section Releases).
 
 ### Function
 
-Each check below ran on the RTL, tests and cases of `27e0f17`:
+Each check below ran on the RTL, tests and cases of `27e0f17`, and the ECO rows on the patch of `9d63d65`:
 
 | check | result |
 |---|---|
@@ -101,7 +92,7 @@ Each check below ran on the RTL, tests and cases of `27e0f17`:
 | `make prove-gate`, `make prove-fifo`, `make prove-loop` | PASS; PASS; PASS |
 | `make eco-cases-check`, `make eco-bench` | pass; 24 of 24 runs (the 23 base runs and `motion_link`), latency 16 |
 | `make eco-faults` | 10 of 10 planted link faults caught by `motion_link` |
-| `make eco-test` (ECO sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of 744 lines and 428 branches; mutants 30 of 30 and 20 of 20 caught |
+| `make eco-test` (ECO sign-off runs) | lock, design, bench, coverage and mutants pass: 100% of lines and branches, 100% of mutants and control mutants |
 | `make eco-prove-loop`, fault run | PASS; fails on the planted fault, as it must |
 
 `make bench` runs 23 runs, but the sign-off command's bench takes at
@@ -124,77 +115,77 @@ stuck at 1 alive, and `make prove-gate` proves that term unobservable.
 ### Base revision
 
 Every figure below comes from the runs named in its row, on the RTL of
-`27e0f17`. The stages from synthesis gave (`runs/runs.rst`,
-`runs/release.rst`):
+`27e0f17`. The stages from synthesis ran in a fresh clone of `a63b728`
+with an empty build folder and gave (`runs/runs.rst`, `runs/release.rst`):
 
     floorplan: utilization 46.47% (target 46% +/- 1)
-    3_place: setup WNS -0.022 ns (ss), hold 0.088 ns (ff), 47,641 cells at 48.56%, global route 11.55% with no overflow
-    cts: after repair, setup WNS 0.321 ns TNS 0.000 ns (ss), hold WNS 0.330 ns (ss) 0.095 ns (ff)
-    5_1_global_route: setup WNS 0.051 ns TNS 0.000 ns (ss), hold WNS 0.403 ns (ss) 0.083 ns (ff)
+    3_place: setup WNS -0.018 ns (ss), hold 0.087 ns (ff), 47,479 cells at 48.54%, global route 11.49% with no overflow
+    place: 322 pins placed at doc/pin_order.txt
+    scan: 6864 flops on 9 chains
+    cts: after repair, setup WNS 0.318 ns TNS 0.000 ns (ss), hold WNS 0.271 ns (ss) 0.083 ns (ff)
+    5_1_global_route: setup WNS 0.111 ns TNS 0.000 ns (ss), hold WNS 0.366 ns (ss) 0.085 ns (ff)
     route: 0 router violations
-    5_3_repair: routed, setup WNS 0.468 ns (ss), hold WNS 0.266 ns (ss) 0.056 ns (ff)
-    5_3_repair: routed, 145 slew and 0 capacitance misses
-    5_5_repair: routed, setup WNS 0.472 ns (ss), hold WNS 0.159 ns (ss) -0.062 ns (ff)
-    5_6_pin_slew: routed, setup WNS 0.472 ns (ss), hold WNS 0.100 ns (ss) -0.091 ns (ff)
-    5_6_pin_slew: 2 cells resized, 11 hold cells added, 91 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_3_repair: routed, setup WNS 0.534 ns (ss), hold WNS 0.192 ns (ss) 0.052 ns (ff)
+    5_3_repair: routed, 76 slew and 0 capacitance misses
+    5_5_repair: routed, setup WNS 0.516 ns (ss), hold WNS 0.191 ns (ss) -0.039 ns (ff)
+    5_6_pin_slew: routed, setup WNS 0.517 ns (ss), hold WNS 0.192 ns (ss) 0.024 ns (ff)
+    5_6_pin_slew: 0 cells resized, 3 hold cells added, 21 nets routed again, 0 router violations, 0 nets with antenna violations
     5_7_edge_pins: 0 pins moved, 0 nets routed again, 0 router violations, 0 nets with antenna violations
 
-The post-route repair (`flow/repair.tcl`) repairs slew and capacitance on
-the routed parasitics in three passes, each on the last one's extraction,
-and repeats a clock net over the slew limit midway to its loads. The load
-pin slew stage (`flow/pin_slew.tcl`) gives the driver of every load pin
-over 90% of the 0.5 ns limit the next size of its own cell, and repairs
-hold on the last pass's extraction, since the passes judge hold with their
-new repeaters' nets on estimates. The edge pin stage (`flow/edge_pins.tcl`)
-moves a placed pin that stands closer than its layer's spacing to a fixed
-pin. It moved no pin on this layout and stays in the flow as a guard.
+The placement stage places every signal pin at its edge, layer and centre
+in `doc/pin_order.txt`, the released order, and `make pin-order` read the
+final database's pins back equal to that file. The scan stitching moves
+the nearest run of flops clocked straight from the port to each chain's
+start and end, since the first and last flops of a chain are port
+registers. The post-route repair (`flow/repair.tcl`) repairs slew and
+capacitance on the routed parasitics in three passes, each on the last
+one's extraction, and repeats a clock net over the slew limit midway to
+its loads (here `u_filter_long.pipe_clk` and a `pclk` branch). The load pin
+slew stage (`flow/pin_slew.tcl`) sizes the drivers of load pins over 90%
+of the 0.5 ns limit and repairs hold on the last pass's extraction. The
+edge pin stage (`flow/edge_pins.tcl`) moved no pin and stays as a guard.
 
-The pin placer orders the pins inside each region from the netlist, so the
-new netlist moved 253 of the 326 pins along their edges against
-`doc/pin_order.txt` (median 18 um, the scan outputs up to 1,471 um). The
-committed file still gives the layout before the skip count change. The
-flow does not yet place pins from a released order.
+The sign-off run (signoff-20, `--record`, at `0b0d848`) ended:
 
-The sign-off run (signoff-18, `--record`, at `3491bf9`) ended:
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-    SIGNOFF FAIL kangaroo_tnr (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
-
-The failed item is the port skew of `pix_clk` at ss (section Status,
-`signoff/pending`). The project's checks on the same database passed:
-FOUR-STATE PASS, the bench (23 runs), the clock report (every figure
-within its limit; its own set of 428 port registers reads 0.358 ns at ss,
-so it differs from the sign-off command's set), SCAN PASS through all nine chains (808 to 817 flops on
-each `pix_clk` chain, 365 on `pclk`), the derate check, the placed-design
-check and the loop report. signoff-18 wrote the base rows of
-`runs/signoff.csv`.
+The project's checks on the same database passed: FOUR-STATE PASS, the
+bench (23 runs), the clock report (every figure within its limit), SCAN
+PASS through all nine chains (808 to 817 flops on each `pix_clk` chain,
+365 on `pclk`), the derate check, the placed-design check, the loop report
+and the pin order. signoff-20 wrote the base rows of `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.470 ns | signoff-18 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.055 ns | signoff-18 |
-| shift mode at 50 ns | slack >= 0 | setup +2.41 ns, hold +0.055 ns | signoff-18 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | -0.022 ns | place-19 |
-| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-18 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.515 ns | signoff-20 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.047 ns | signoff-20 |
+| shift mode at 50 ns | slack >= 0 | setup +3.81 ns (ss), hold +0.047 ns (ff) | signoff-20 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | -0.018 ns | place-20 |
+| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-20 |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 34,727 synthesized (34,578 without buffers and ties), 561,461 um2 of cells routed | signoff-18 |
-| starting utilization | 46% +/- 1 | 46.47% (48.56% placed) | place-19 |
-| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-18 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.95 mV) on VPWR, 0.54% on VGND | signoff-18 |
-| DRC, LVS | clean | 0 violations (236 rules), LVS pass | signoff-18 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-20, signoff-18 |
-| antennas | none | none | signoff-18 |
-| pix_clk port registers | within 0.5 ns of the mean | **0.522 ns at ss, missed** (`u_reorder.write_data[24]`, 1 of 235) | signoff-18 |
-| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.234 ns and 0.088 ns | clock report on edge-pins-4 |
-| clock slew at tt | <= 150 ps | 147.7 ps | signoff-18 |
-| slew and capacitance | Liberty and SDC limits | none over; worst slew at ss 0.441 ns (an SRAM address pin), worst SRAM output load 20.6 fF of 27.56 | signoff-18 |
-| coverage | 90% of lines and branches | 100% and 100% (738 lines, 420 branches) | signoff-18 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-18 |
-| motion loops, setup at ss | room for the ECO's selects | +4.47 ns long, +6.56 ns short | loop report on edge-pins-4 |
-| power, workload | (recorded) | 121.0 mW | signoff-18 |
+| cells | about 36,000 (at most 72,000) | 34,727 synthesized (34,578 without buffers and ties), 556,759 um2 of cells routed | signoff-20 |
+| starting utilization | 46% +/- 1 | 46.47% (48.54% placed, 49.41% routed) | place-20, signoff-20 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-20 |
+| pin order | the released order | every pin at its line of `doc/pin_order.txt` | `make pin-order` on edge-pins-5 |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.93 mV) | signoff-20 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-20 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-21, signoff-20 |
+| antennas | none | none | signoff-20 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.417 ns at ss | signoff-20 |
+| clock slew at tt | <= 150 ps | 145.1 ps | signoff-20 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.253 ns and 0.086 ns | clock report on edge-pins-5 |
+| slew and capacitance | Liberty and SDC limits | none over | signoff-20 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-20 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-20 |
+| motion loops, setup at ss | room for the ECO's selects | +6.437 ns long, +6.026 ns short | loop report on edge-pins-5 |
+| power, workload | (recorded) | 120.0 mW | signoff-20 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
-estimates.
+estimates. signoff-19, the same command's run at `da0be63` on the same
+database, was stopped by hand when its clocks item failed only because
+`signoff/pending` still held a row for the port skew that now passed
+(`runs/release.rst`).
 
 ### ECO revision
 
@@ -220,38 +211,59 @@ laid-out database with its own extraction, takes only sizes that fit on a
 cell's own sites, and gives a net of the change that no size mends a
 buffer beside its driver (`runs/eco-layout.rst`).
 
-On the base of the skip count change (edge-pins-4), the layout stage of
-`3491bf9` ran inside signoff-18's command (link-42). It added 246 cells,
-resized 2 and moved 1 (249 of the 250), with 58 antenna diodes, and routed
-with no router violation and no antenna net. Its own extraction then read
-setup -0.468 ns at ss and 11 slew misses (worst 0.849 ns at
-`eco_cell_111/B`). The worst path runs from `u_config.cfg_knee[2]`
-through the knee comparison's carry chain (nine maj3 cells) and the link
-select into `u_filter_long.u_motion_loop.motion1[0]`. The long motion
-loop has +4.47 ns at ss on this base, against +5.56 ns on edge-pins-1.
-The sizing pass then stopped on an OpenSTA abort while it sized new cells
-on the worst setup path, so it wrote no final database, and every step
-after it failed for want of one. The ECO sign-off run of the same command
-(signoff-e14) therefore passed only its function checks (`SIGNOFF FAIL
-kangaroo_tnr_eco: 6 passed`), and the ECO rows of `runs/signoff.csv` are
-its partial record. `make eco-bench` passed there, 24 of 24 runs.
+The knee comparison's majority gates are instances of `rtl/majority.v`,
+a module that synthesis maps on its own and flattens after mapping, so
+the carry-select holds. On the flat netlist the mapper had merged the two
+halves into one chain of nine maj3 cells ahead of the select, which missed
+setup by 0.468 ns on edge-pins-4 (link-42). The patch is now 144 cells
+and 2 flops, and on edge-pins-4's database the layout (link-43) read
+setup +0.301 ns at ss at 222 of the 250 cells.
+
+On the new base, the layout stage of `da0be63` ran inside the command of
+the release candidate (link-44, section Releases):
+
+    eco: after routing, 213 cells added, moved or resized, against a limit of 250
+    eco: 0 router violations, 0 nets with antenna violations
+    eco_resize: laid out, setup WNS 0.3267 ns (ss), hold WNS 0.0444 ns (ff), 0 slew misses
+    eco_resize: eco_slew_0 buffers the loads of eco_tap_54_net, at 0.473 ns (ss), beside eco_tap_54
+    eco: after sizing, 217 cells added, moved or resized, against a limit of 250
+
+Its sign-off run (signoff-e15) failed `electrical`: slew at ss is over
+0.5 ns at 24 pins, all on `eco_slew_0_net` (worst 0.812 ns at antenna
+diodes and at `eco_cell_140/A1`). The sizing pass put `eco_slew_0` 2.7 um
+from `eco_tap_54`, so the new buffer drives the tap's whole 627 um wire
+with the 22 antenna diodes that the layout's antenna rounds had put on it,
+and the pass judged the new net on estimates. Its 27 other items that had
+finished when these records were written passed (setup, hold, clocks,
+frozen, equivalence, LVS, IR and the function items among them); its DRC
+had not ended. The same command's own ECO checks passed: SCAN PASS (chains
+of 808 to 817 and 366 flops), the loop report (+5.104 ns long, +6.042 ns
+short), the frozen report with its fault runs failing as they must, and
+the link-off proof (35,576 pairs) with its fault run failing as it must.
 
 signoff-e13 (`SIGNOFF PASS kangaroo_tnr_eco`, 237 cells, setup +0.175 ns
 at ss, hold +0.062 ns at ff, at `576cc19`) signed the revision off on
 edge-pins-1, the base before the skip count change, and its record stays
 in `runs/eco-layout.rst`. It does not describe the current RTL, and the
-picture above is still link-40's.
+picture above is still link-40's. The ECO rows of `runs/signoff.csv` are
+still signoff-e14's function figures.
 
 ## Releases
 
-No release has been made since release 1.2. On the afternoon of
-2026-12-24 one `make signoff SIGNOFF_FLAGS=--record
-ECO_SIGNOFF_FLAGS=--record` in a fresh clone of `27e0f17` reached the
-final database in 2 hours 19 minutes and was stopped for a hold miss of
-its pin slew stage, and the same command in the working checkout at
-`3491bf9`, from a copy of its stages up to the third repair pass, ended
-`signoff: failed: signoff-run eco-signoff` (signoff-18, link-42 and
-signoff-e14, section Status). Neither is a release.
+No release has been made since release 1.2. On the night of 2026-12-24
+to 12-25 one `make signoff SIGNOFF_FLAGS=--record
+ECO_SIGNOFF_FLAGS=--record` in a fresh clone of `a63b728`, with an empty
+build folder, built the base from synthesis to its views in 2 hours 49
+minutes (place-20 to edge-pins-5). It was stopped once its sign-off began,
+and the same clone was moved to `da0be63`, which changed the ECO patch and
+the synthesis script; `make signoff` there synthesized the base again to a
+netlist equal byte for byte, kept every later stage, and ran both
+branches. Its base sign-off (signoff-19) was stopped for the stale pending
+row, and its ECO branch is link-44 and signoff-e15 (section ECO
+revision). signoff-20, the base's sign-off at `0b0d848`, ran in a second
+clone on a copy of those stages (`runs/release.rst`). None of these is a
+release, since neither was one command at one commit from an empty build
+folder, and the ECO revision is not signed off.
 
 Earlier on 2026-12-24 one `make
 signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` in a fresh
