@@ -210,7 +210,7 @@ pin-slew-5  a63b728    pin slew      +0.517    --        +0.024    --        0  
 edge-pins-5 a63b728    edge pins     --        --        --        --        0       0 pins moved
 signoff-19  da0be63    sign-off      --        --        --        --        --      stopped, stale pending row
 link-44     da0be63    ECO layout    +0.327    --        +0.044    --        0       217 cells, 83 diodes
-signoff-e15 da0be63    ECO sign-off  --        --        --        --        --      FAIL, slew at 24 pins
+signoff-e15 da0be63    ECO sign-off  +0.315    0.000     +0.046    --        0       FAIL, slew at 24 pins
 signoff-20  0b0d848    sign-off      +0.515    0.000     +0.047    --        0       PASS, 29 items
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 

@@ -56,8 +56,9 @@ clone of `a63b728` with an empty build folder (place-20 to edge-pins-5).
   (signoff-e15) failed the slew item at ss, with 24 pins over 0.5 ns on one
   net, `eco_slew_0_net` (0.812 ns). The sizing pass had put the buffer
   `eco_slew_0` beside the tap `eco_tap_54`, so the buffer drives the tap's
-  whole long wire with its 22 antenna diodes. The other items that had
-  finished when these records were written passed (`runs/eco-layout.rst`).
+  whole long wire with its 22 antenna diodes. It ended `SIGNOFF FAIL
+  kangaroo_tnr_eco: 29 passed; failed: electrical`, with setup +0.315 ns
+  at ss and hold +0.046 ns at ff (`runs/eco-layout.rst`).
   The two slew items stand in `signoff/pending`.
 
 The integration notes (`doc/integration.rst`) give the released pin
@@ -233,10 +234,11 @@ Its sign-off run (signoff-e15) failed `electrical`: slew at ss is over
 diodes and at `eco_cell_140/A1`). The sizing pass put `eco_slew_0` 2.7 um
 from `eco_tap_54`, so the new buffer drives the tap's whole 627 um wire
 with the 22 antenna diodes that the layout's antenna rounds had put on it,
-and the pass judged the new net on estimates. Its 27 other items that had
-finished when these records were written passed (setup, hold, clocks,
-frozen, equivalence, LVS, IR and the function items among them); its DRC
-had not ended. The same command's own ECO checks passed: SCAN PASS (chains
+and the pass judged the new net on estimates. It ended `SIGNOFF FAIL
+kangaroo_tnr_eco: 29 passed; failed: electrical`, with setup +0.315 ns at
+ss, hold +0.046 ns at ff and 217 cells changed, which it wrote as the ECO
+rows of `runs/signoff.csv`. DRC, LVS, clocks, frozen and equivalence
+passed among the 29. The same command's own ECO checks passed: SCAN PASS (chains
 of 808 to 817 and 366 flops), the loop report (+5.104 ns long, +6.042 ns
 short), the frozen report with its fault runs failing as they must, and
 the link-off proof (35,576 pairs) with its fault run failing as it must.
@@ -245,8 +247,7 @@ signoff-e13 (`SIGNOFF PASS kangaroo_tnr_eco`, 237 cells, setup +0.175 ns
 at ss, hold +0.062 ns at ff, at `576cc19`) signed the revision off on
 edge-pins-1, the base before the skip count change, and its record stays
 in `runs/eco-layout.rst`. It does not describe the current RTL, and the
-picture above is still link-40's. The ECO rows of `runs/signoff.csv` are
-still signoff-e14's function figures.
+picture above is still link-40's.
 
 ## Releases
 
