@@ -410,15 +410,24 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 puts "$tag: [llength $base_sized] of [llength $candidates] base drivers sized up"
 report_state "sized"
 
-# Give each net of the change that no size brought under the target a buffer beside its driver
+# Give each net of the change that no size brought under the target a buffer halfway to its loads
 # In link-40 two of the change's nets stayed over 0.5 ns at ss: eco_net_157,
 # which _45819_ (a dead a21oi_1 reused in place, with no larger size on its
 # sites) drives 50 um at 0.609 ns, and eco_cell_152's output (a nor2_1
 # whose driver, an o21ai_4, could not take a larger load) at 0.538 ns. The
-# buffer takes the net's loads, and the weak gate then drives one input
-# beside it. Each buffer costs a cell of the limit; the legalizer places
-# only the buffers, every other cell locked.
+# buffer takes the net's loads and stands halfway between the driver and
+# the middle of the loads (antenna diodes left out of the middle), so that
+# each of the two drives half the wire. Beside its driver, link-44's
+# eco_slew_0 drove all of eco_tap_54's 700 um wire and its 22 antenna
+# diodes, at 0.812 ns at ss in signoff-e15. The slews read here are those
+# of the laid-out extraction; sign-off judges the routed result on the
+# views' extraction. Each buffer costs a cell of the limit; the legalizer
+# places only the buffers, every other cell locked.
 set buffer_master [$db findMaster $eco_tap_buffer]
+proc cell_middle {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
 set slow_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || ![string match eco_* [$net getName]]} {
@@ -451,18 +460,34 @@ foreach candidate [lsort -real -decreasing -index 0 $slow_nets] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffer_net
-    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    lassign [cell_middle [[$net getFirstOutput] getInst]] dx dy
+    set loads [lmap iterm [$buffer_net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set gates [lmap inst $loads {expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" ? [continue] : $inst}}]
+    if {[llength $gates] == 0} {
+        set gates $loads
+    }
+    set lx 0.0
+    set ly 0.0
+    foreach inst $gates {
+        lassign [cell_middle $inst] x y
+        set lx [expr {$lx + $x / double([llength $gates])}]
+        set ly [expr {$ly + $y / double([llength $gates])}]
+    }
+    set width [$buffer_master getWidth]
+    set height [$buffer_master getHeight]
+    $buffer setLocation [expr {round(($dx + $lx) / 2 - $width / 2)}] [expr {round(($dy + $ly) / 2 - $height / 2)}]
     $buffer setPlacementStatus PLACED
     lappend slew_buffers $buffer
-    puts [format "%s: %s buffers the loads of %s, at %.3f ns (ss), beside %s" $tag $name [$net getName] $slew \
-        [[[$net getFirstOutput] getInst] getName]]
+    puts [format "%s: %s buffers the loads of %s, at %.3f ns (ss), halfway from %s to the middle of %d loads, %.0f um away" \
+        $tag $name [$net getName] $slew [[[$net getFirstOutput] getInst] getName] [llength $gates] \
+        [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]]
 }
 if {[llength $slew_buffers] > 0} {
     legalize_cells $block $slew_buffers $eco_padding $tag
     set_placement_padding -instances [get_cells [lmap buffer $slew_buffers {$buffer getName}]] -left 0 -right 0
     foreach buffer $slew_buffers {
-        lassign [$buffer getLocation] bx by
-        lassign [[[[[$buffer findITerm A] getNet] getFirstOutput] getInst] getLocation] dx dy
+        lassign [cell_middle $buffer] bx by
+        lassign [cell_middle [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]] dx dy
         puts [format "%s: %s placed %.1f um from its driver" $tag [$buffer getName] \
             [expr {(abs($bx - $dx) + abs($by - $dy)) / double($dbu)}]]
     }
