@@ -81,9 +81,10 @@ and are still unrelated.
 
 The constraints use 0.4 ns of setup and 0.05 ns of hold uncertainty on
 every clock and a 5% timing derate on every path. The ``pix_clk`` tree has a
-mean insertion of 4.259 ns at ss and 1.596 ns at ff on extracted
-parasitics, from ``make clock-report`` on the final database of edge-pins-1;
-the ``pclk`` tree's is 2.968 ns at ss and 1.091 ns at ff. Your top-level
+mean insertion of 4.235 ns at ss and 1.590 ns at ff on extracted
+parasitics, from ``make clock-report`` on the final database of edge-pins-6
+(release 2.0's run); the ``pclk`` tree's is 2.892 ns at ss and 1.063 ns at
+ff. Your top-level
 tree must allow for these.
 
 Resets
@@ -185,8 +186,8 @@ ends (Kangaroo-TNR specification, section Unit placement).
 
 The block takes 3% of the supply per rail (54 mV at 1.8 V) as its share of
 the static IR drop budget, measured with 5 mW counted for each SRAM. The
-measured drop is 0.55% (9.97 mV), from run signoff-16 on the final database
-of edge-pins-1. The workload power recorded in the same run is 120.7 mW.
+measured drop is 0.55% (9.93 mV), from run signoff-21 on the final database
+of edge-pins-6. The workload power recorded in the same run is 120.0 mW.
 
 SRAM timing
 -----------
@@ -228,7 +229,7 @@ In shift mode both clocks run at 50 ns with ``scan_en`` and ``scan_mode`` at
 1. In functional use you must hold both test controls at 0.
 
 ``make scan-check`` shifted a pattern through all nine chains of the final
-database of edge-pins-1 and passed, with 805 to 819 flops on each ``pix_clk`` chain and
+database of edge-pins-6 and passed, with 808 to 817 flops on each ``pix_clk`` chain and
 365 on the ``pclk`` chain. The ECO revision adds one flop to a
 ``pix_clk`` chain and one to the ``pclk`` chain.
 
@@ -313,26 +314,10 @@ layout stage, ``make eco-layout``, into ``build/eco/flow/``, and
 ``make eco-views`` writes the same views of it there. ``make eco-signoff``
 runs the layout, the views, the sign-off command and the revision's own
 checks, and ``make signoff`` runs it beside the base's sign-off once the
-base's views are written. In release 1.0 the ECO revision's views come
-from run link-24 on repair-10's database, after the stage's sizing pass.
-That layout is not signed off: its sign-off run (signoff-e6) left slew at
-83 pins on 17 nets and two nets changed on met5 open, and its setup at ss
-passed with 0.022 ns to spare, so use its views for planning only. In
-release 1.1 (``06f83bc``) the release run laid out link-33, whose sign-off (signoff-e8) left slew open
-at 7 pins on 2 of the change's own nets, so its views are for planning
-only. In release 1.2 (``60ba11a``) the release run laid out link-36 on
-its own base database (repair-12, the same layout as repair-10), which is
-signed off (signoff-e12: setup at ss
-+0.123 ns, hold at ff +0.074 ns, no slew or capacitance miss, no met5 or
-via4 shape changed), and ``make eco-views`` in that run wrote its views,
-the Liberty without the driving cell as above.
+base's views are written.
 
-After the history stream repair the base was laid out again from
-synthesis. Its views come from edge-pins-1's final database, written by
-``make views`` at ``9b11f4c`` before its sign-off run (signoff-16); a
-fresh clone of ``141d750`` rebuilt that database byte for byte and wrote
-the views again (signoff-17). The ECO revision's views come from link-40,
-the layout stage of ``576cc19`` on that database, written by ``make
-eco-views`` before its sign-off run (signoff-e13: setup at ss +0.175 ns,
-hold at ff +0.062 ns, no slew or capacitance miss, no met5 or via4 shape
-changed). No release run has written views of either since release 1.2.
+The views of release 2.0 (``77f562f``) were written by its release run:
+the base's from edge-pins-6's final database, signed off by signoff-21,
+and the ECO revision's from link-45 on that database, signed off by
+signoff-e16 (setup at ss +0.328 ns, hold at ff +0.046 ns, no slew or
+capacitance miss, no met5 or via4 shape of a supply net changed).

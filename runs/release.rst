@@ -12,6 +12,73 @@ of the repository with ``build`` linked to an empty folder under
 layout). The newest release comes first; for release 1.0 the command ran
 three times, and the first two tries are kept below as they ran.
 
+Release 2.0, at ``77f562f``
+---------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record``
+started at 03:50 on 2026-12-25 in a fresh clone of ``77f562f`` with
+``build/`` linked to an empty folder under ``/var/cache``. It reached the
+views at 06:21 (place-21 to edge-pins-6, 2 hours 31 minutes) and ended
+``signoff: every step passed`` at 08:16. ``.ci/run`` ran on the same machine from
+04:13 to 04:41 in a clone of the same commit, so the flow shared the
+cores with it for its first half hour.
+
+Every base stage wrote a database equal byte for byte to that of the
+earlier fresh clone at ``a63b728`` (place-20 to edge-pins-5): ``cmp``
+found ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``5_2_route.odb``,
+``5_6_pin_slew.odb``, ``6_final.odb``, ``6_final.v`` and ``6_final.def``
+equal. The stage lines repeated too::
+
+    cts: after repair, setup WNS 0.318 ns TNS 0.000 ns (ss), hold WNS 0.271 ns (ss) 0.083 ns (ff)
+    5_1_global_route: setup WNS 0.111 ns TNS 0.000 ns (ss), hold WNS 0.366 ns (ss) 0.085 ns (ff)
+    route: 0 router violations
+    5_3_repair: routed, setup WNS 0.534 ns (ss), hold WNS 0.192 ns (ss) 0.052 ns (ff)
+    5_5_repair: routed, setup WNS 0.516 ns (ss), hold WNS 0.191 ns (ss) -0.039 ns (ff)
+    5_6_pin_slew: 0 cells resized, 3 hold cells added, 21 nets routed again, 0 router violations, 0 nets with antenna violations
+    5_7_edge_pins: 0 pins moved, 0 nets routed again, 0 router violations, 0 nets with antenna violations
+
+The base branch's sign-off (signoff-21) ended::
+
+    SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and left the ``kangaroo_tnr`` rows of ``runs/signoff.csv`` as signoff-20
+had written them. Its DRC item ended 50 minutes into the run, and LVS 30. FOUR-STATE PASS,
+the bench (23 runs), the clock report, SCAN PASS (808 to 817 flops on
+each ``pix_clk`` chain, 365 on ``pclk``), the derate check, the
+placed-design check and the loop report (+6.437 ns long, +6.026 ns short)
+passed in the same branch.
+
+The ECO branch laid the revision out on edge-pins-6 (link-45). Its
+laid-out database equals link-44's and its final database equals
+link-44a's (``cmp``), since the layout stage and its base are unchanged
+and the sizing pass is the one of link-44a (``runs/eco-layout.rst``)::
+
+    eco: after routing, 213 cells added, moved or resized, against a limit of 250
+    eco_resize: eco_slew_0 placed 357.3 um from its driver
+    eco_resize: eco_slew_1 placed 207.6 um from its driver
+    eco: after sizing, cells added 215, removed 0, resized 2, moved 0; antenna diodes added 83
+
+Its sign-off (signoff-e16) ended::
+
+    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.328 ns at ss, hold +0.046 ns at ff, no slew or capacitance
+miss, DRC clean, LVS passing and 215 cells added and 2 resized, and wrote
+the ECO rows of ``runs/signoff.csv`` (setup and wire length changed from
+signoff-e15's). In the same branch SCAN PASS (808 to 817 and 366 flops),
+the loop report (+5.104 ns long, +6.042 ns short), the cell count by
+function, the frozen report and its two fault runs, the link-off proof
+(35,576 pairs) and its fault run (9 pairs unproven, as it must), and
+``make eco-bench`` (24 of 24) passed. The run ended ``signoff: every step
+passed`` at 08:16, 4 hours 26 minutes after it started.
+
+After the run, ``make image-cells`` and ``make image`` on its base
+database and GDS wrote ``runs/layout_cells.png`` and
+``runs/layout_routed.png`` equal to the committed files, ``make
+eco-image`` on its databases wrote ``runs/layout_eco.png``, and
+``scripts/pin_order.tcl`` read edge-pins-6's pins back equal to
+``doc/pin_order.txt``.
+
 The released pin order and ungated chain ends, from a fresh clone at ``a63b728``
 ----------------------------------------------------------------------------------
 

@@ -13,7 +13,7 @@ gave place-2's figures each time, until the settings after placement moved
 to files of their own (place-4). Every run up to link-10 is of 2026-12-20,
 the later ones of 2026-12-20 and 12-21, from link-18 on of 2026-12-21,
 from link-25 on of 2026-12-22 (repair-11 on of the evening), and from
-place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24 (place-19 on of its afternoon and evening), and from link-43 on of the night of 2026-12-24 to 12-25. The
+place-11 on of 2026-12-23, and from the second route-17 line on of the night of 2026-12-23 to 12-24, and from link-38's sizing pass on of 2026-12-24 (place-19 on of its afternoon and evening), and from link-43 on of the night of 2026-12-24 to 12-25, and from link-44a on of the morning of 2026-12-25. The
 second route-17 line is place-16 to route-17 run again at ``4e7aec4`` in
 an empty build folder beside place-17; every stage line repeated, and it
 was stopped in the post-route repair's first pass. The ECO trials stopped
@@ -212,6 +212,16 @@ signoff-19  da0be63    sign-off      --        --        --        --        -- 
 link-44     da0be63    ECO layout    +0.327    --        +0.044    --        0       217 cells, 83 diodes
 signoff-e15 da0be63    ECO sign-off  +0.315    0.000     +0.046    --        0       FAIL, slew at 24 pins
 signoff-20  0b0d848    sign-off      +0.515    0.000     +0.047    --        0       PASS, 29 items
+link-44a    77f562f    ECO sizing    +0.327    --        +0.044    --        0       sizing pass alone, on link-44
+place-21    77f562f    placement     -0.018    -0.033    +0.087    0         --      equal to place-20
+cts-32      77f562f    tree          +0.318    0.000     +0.083    --        --      equal to cts-31
+route-22    77f562f    routed        +0.534    0.000     +0.052    0         0       equal to route-21
+repair-18   77f562f    repair        +0.516    --        -0.039    --        0       equal to repair-17
+pin-slew-6  77f562f    pin slew      +0.517    --        +0.024    --        0       equal to pin-slew-5
+edge-pins-6 77f562f    edge pins     --        --        --        --        0       equal to edge-pins-5
+signoff-21  77f562f    sign-off      +0.515    0.000     +0.047    --        0       PASS, 29 items
+link-45     77f562f    ECO layout    +0.327    --        +0.044    --        0       217 cells, 83 diodes
+signoff-e16 77f562f    ECO sign-off  +0.328    0.000     +0.046    --        0       PASS, 30 items
 =========== =========  ============  ========  ========  ========  ========  ======  ====================
 
 Records
@@ -252,7 +262,10 @@ Records
   history stream repair: the read-back patched by one AND-OR gate, the
   near history taps buffered, a fourth antenna round and the slew
   buffers of the sizing pass (link-37 to link-40, signoff-e13); and on
-  edge-pins-4's database after the skip count change (link-42, signoff-e14)
+  edge-pins-4's database after the skip count change (link-42, signoff-e14),
+  on edge-pins-4's and edge-pins-5's databases after the knee comparison's
+  majority gates (link-43, link-44, signoff-e15), the slew buffer halfway
+  to its loads (link-44a), and release 2.0's layout (link-45, signoff-e16)
 - ``route-11.rst``: the base's repairs moved to the tree stage (place-6,
   cts-18a to cts-19), built from an empty build folder, and its sign-off
   (signoff-7, signoff-8)
@@ -275,12 +288,13 @@ Records
   (pin-slew-4, edge-pins-4, signoff-18); the base with the released pin
   order and scan chains that end on ungated leaves from a fresh clone at
   ``a63b728`` (place-20 to edge-pins-5, signoff-19 stopped, link-44,
-  signoff-e15) and its sign-off at ``0b0d848`` (signoff-20)
+  signoff-e15) and its sign-off at ``0b0d848`` (signoff-20); release 2.0's
+  run at ``77f562f`` (place-21 to signoff-e16)
 
 The routed picture, ``layout_routed.png``, is written by ``make image``
 from the GDS. ``paths_func_*.txt`` are the worst setup and hold paths of
-signoff-20 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
-the worst setup path of signoff-e13, each cut
+signoff-21 at ss and ff, and ``paths_eco_func_ss_100C_1v60_setup.txt`` is
+the worst setup path of signoff-e16, each cut
 from the sign-off command's timing reports (``setup.rpt`` and ``hold.rpt``
 under ``timing/func/CORNER``) by ``scripts/worst_path.py``, which takes
 the path of least slack.

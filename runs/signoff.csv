@@ -26,7 +26,7 @@ kangaroo_tnr_eco,hold_slack_ns,0.045604
 kangaroo_tnr_eco,max_delays_ns,13.333
 kangaroo_tnr_eco,period_ns,13.333
 kangaroo_tnr_eco,power_mw,120.109
-kangaroo_tnr_eco,setup_slack_ns,0.31517
+kangaroo_tnr_eco,setup_slack_ns,0.328187
 kangaroo_tnr_eco,synth_cells,35026
 kangaroo_tnr_eco,timed_endpoints,31727
-kangaroo_tnr_eco,wire_length_um,2.34844e+06
+kangaroo_tnr_eco,wire_length_um,2.34838e+06

@@ -14,8 +14,8 @@ clock.
 
 ![Final layout, cells by unit](runs/layout_cells.png)
 
-The picture shows the cells of the final database (run `edge-pins-5`,
-section Base revision, signed off by signoff-20): the four
+The picture shows the cells of the final database (run `edge-pins-6`,
+section Base revision, signed off by signoff-21): the four
 history FIFOs in the north macro row, the five ring SRAMs in the south row,
 and the logic band between them, coloured by unit where the cell names keep
 it (long filter red, short filter blue, merge purple, input green, ring
@@ -24,10 +24,13 @@ shows its routing on met1 to met3.
 
 ## Status
 
-Release 1.2 is commit `60ba11a`, the last release whose run started from an
-empty build folder in a fresh clone (section Releases). Since then the RTL
-has changed three times, each time for inputs that the interface specifies
-and the block got wrong:
+Release 2.0 is commit `77f562f`. One `make signoff SIGNOFF_FLAGS=--record
+ECO_SIGNOFF_FLAGS=--record` at that commit, in a fresh clone with
+`build/` linked to an empty folder, laid the base out from synthesis,
+signed it off, laid the ECO revision out on the base's final database and
+signed that off (section Releases, `runs/release.rst`). Since release 1.2
+the RTL has changed three times, each time for inputs that the interface
+specifies and the block got wrong:
 
 - The row reorder keeps the first group of every ring slot in flops and
   writes each slot's pending zero words from its own SRAM (findings 16 and
@@ -40,44 +43,19 @@ and the block got wrong:
   falls below zero (`27e0f17`, `runs/history_streams.rst`).
 
 Latency stays 16 clocks. The function checks all pass on the RTL of
-`27e0f17` (section Function). The base revision was laid out again from
-synthesis on release 1.2's floorplan, outline and pin order, in a fresh
-clone of `a63b728` with an empty build folder (place-20 to edge-pins-5).
+`27e0f17` (section Function). The base keeps release 1.2's floorplan,
+outline and pin order.
 
-- Base revision: **signed off**. signoff-20 (`signoff run
-  signoff/kangaroo_tnr.toml --record` at `0b0d848`, on edge-pins-5's final
-  database) ended `SIGNOFF PASS kangaroo_tnr: 29 passed`. Its port skew,
-  which signoff-18 missed, is now 0.417 ns against 0.5, because every scan
-  chain starts and ends on a flop that is clocked straight from its port.
-  Every own check passed on the same database.
-- ECO revision: **not signed off**. Its layout on edge-pins-5 (link-44, at
-  `da0be63`) changed 217 of the 250 cells and read setup +0.327 ns at ss
-  and hold +0.044 ns at ff on its own extraction. Its sign-off run
-  (signoff-e15) failed the slew item at ss, with 24 pins over 0.5 ns on one
-  net, `eco_slew_0_net` (0.812 ns). The sizing pass had put the buffer
-  `eco_slew_0` beside the tap `eco_tap_54`, so the buffer drives the tap's
-  whole long wire with its 22 antenna diodes. It ended `SIGNOFF FAIL
-  kangaroo_tnr_eco: 29 passed; failed: electrical`, with setup +0.315 ns
-  at ss and hold +0.046 ns at ff (`runs/eco-layout.rst`).
-  The two slew items stand in `signoff/pending`.
+- Base revision: **signed off**. signoff-21, the release run's sign-off
+  on edge-pins-6, ended `SIGNOFF PASS kangaroo_tnr: 29 passed`, and every
+  own check of the run passed on the same database.
+- ECO revision: **signed off**. signoff-e16, the release run's sign-off
+  on link-45 (215 cells added and 2 resized of the 250), ended `SIGNOFF
+  PASS kangaroo_tnr_eco: 30 passed`, and every own check of the run
+  passed on the same database.
 
-The integration notes (`doc/integration.rst`) give the released pin
-order, which edge-pins-5 holds, but their figures of clocks, drop, scan
-and views are still edge-pins-1's.
-
-**Open:**
-
-- The ECO revision's slew on `eco_slew_0_net`. The sizing pass judges a
-  new slew buffer on estimates, and it places the buffer beside the driver,
-  where it takes the whole wire. The likely mend is to place such a buffer
-  at the middle of the loads, as the layout stage does for a tap's
-  repeater, and to read its net again after the route.
-- The integration notes' figures, to be taken from the release run.
-- Release 2.0, one `make signoff SIGNOFF_FLAGS=--record
-  ECO_SIGNOFF_FLAGS=--record` at one commit in a fresh clone with an empty
-  build folder, for both revisions, once both pass. The runs of this
-  change used stages of an earlier commit of the same clone whose inputs'
-  content was unchanged (section Releases).
+`signoff/pending` is empty. The integration notes (`doc/integration.rst`)
+give the release run's clock, drop, scan and view figures.
 
 ### Function
 
@@ -116,8 +94,13 @@ stuck at 1 alive, and `make prove-gate` proves that term unobservable.
 ### Base revision
 
 Every figure below comes from the runs named in its row, on the RTL of
-`27e0f17`. The stages from synthesis ran in a fresh clone of `a63b728`
-with an empty build folder and gave (`runs/runs.rst`, `runs/release.rst`):
+`27e0f17`. The release run's stages from synthesis (place-21 to
+edge-pins-6, in a fresh clone of `77f562f` with an empty build folder)
+wrote a netlist and databases equal byte for byte to those of place-20 to
+edge-pins-5, the earlier fresh clone of `a63b728` (`cmp`), and gave the
+same stage lines (`runs/runs.rst`, `runs/release.rst`). The `3_place`
+line is place-20's placement report, which the release run does not
+write:
 
     floorplan: utilization 46.47% (target 46% +/- 1)
     3_place: setup WNS -0.018 ns (ss), hold 0.087 ns (ff), 47,479 cells at 48.54%, global route 11.49% with no overflow
@@ -146,47 +129,48 @@ slew stage (`flow/pin_slew.tcl`) sizes the drivers of load pins over 90%
 of the 0.5 ns limit and repairs hold on the last pass's extraction. The
 edge pin stage (`flow/edge_pins.tcl`) moved no pin and stays as a guard.
 
-The sign-off run (signoff-20, `--record`, at `0b0d848`) ended:
+The release run's sign-off (signoff-21, `--record`, at `77f562f`) ended:
 
     SIGNOFF PASS kangaroo_tnr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The project's checks on the same database passed: FOUR-STATE PASS, the
-bench (23 runs), the clock report (every figure within its limit), SCAN
-PASS through all nine chains (808 to 817 flops on each `pix_clk` chain,
-365 on `pclk`), the derate check, the placed-design check, the loop report
-and the pin order. signoff-20 wrote the base rows of `runs/signoff.csv`.
+The project's checks in the same run passed on the same database:
+FOUR-STATE PASS, the bench (23 runs), the clock report (every figure
+within its limit), SCAN PASS through all nine chains (808 to 817 flops on
+each `pix_clk` chain, 365 on `pclk`), the derate check, the placed-design
+check and the loop report. `make pin-order` is not a step of the release
+run; its script (`scripts/pin_order.tcl`), run by hand on edge-pins-6's
+database, read every pin back equal to `doc/pin_order.txt`.
+signoff-21 left the base rows of `runs/signoff.csv` as signoff-20 had
+written them, figure for figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.515 ns | signoff-20 |
-| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.047 ns | signoff-20 |
-| shift mode at 50 ns | slack >= 0 | setup +3.81 ns (ss), hold +0.047 ns (ff) | signoff-20 |
-| placed timing, before the tree | WNS no worse than -0.67 ns | -0.018 ns | place-20 |
-| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-20 |
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 at 13.333 ns, 0.4 ns uncertainty, 5% OCV | +0.515 ns | signoff-21 |
+| hold at ff_n40C_1v95 | slack >= 0, 50 ps uncertainty | +0.047 ns | signoff-21 |
+| shift mode at 50 ns | slack >= 0 | setup +3.81 ns (ss), hold +0.047 ns (ff) | signoff-21 |
+| placed timing, before the tree | WNS no worse than -0.67 ns | -0.018 ns | place-20 (place-21 equal) |
+| throughput | >= 75 Mpixel/s | 75.002 Mpixel/s | bench `workload`, signoff-21 |
 | latency | one value, <= 20 clocks | 16 clocks for every pair | bench, all runs |
-| cells | about 36,000 (at most 72,000) | 34,727 synthesized (34,578 without buffers and ties), 556,759 um2 of cells routed | signoff-20 |
-| starting utilization | 46% +/- 1 | 46.47% (48.54% placed, 49.41% routed) | place-20, signoff-20 |
-| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-20 |
-| pin order | the released order | every pin at its line of `doc/pin_order.txt` | `make pin-order` on edge-pins-5 |
-| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.93 mV) | signoff-20 |
-| DRC, LVS | clean | 0 violations, LVS pass | signoff-20 |
-| routing | met1 to met5, no violation | 0 router violations, no overflow | route-21, signoff-20 |
-| antennas | none | none | signoff-20 |
-| pix_clk port registers | within 0.5 ns of the mean | 0.417 ns at ss | signoff-20 |
-| clock slew at tt | <= 150 ps | 145.1 ps | signoff-20 |
-| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.253 ns and 0.086 ns | clock report on edge-pins-5 |
-| slew and capacitance | Liberty and SDC limits | none over | signoff-20 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff-20 |
-| mutants | 85% and 70% caught | 100% and 100% | signoff-20 |
-| motion loops, setup at ss | room for the ECO's selects | +6.437 ns long, +6.026 ns short | loop report on edge-pins-5 |
-| power, workload | (recorded) | 120.0 mW | signoff-20 |
+| cells | about 36,000 (at most 72,000) | 34,727 synthesized (34,578 without buffers and ties), 556,759 um2 of cells routed | signoff-21 |
+| starting utilization | 46% +/- 1 | 46.47% (48.54% placed, 49.41% routed) | place-20, signoff-21 |
+| outline | about 2:1, long side west to east; die at most 6.56e6 um2 | core 3,760.04 x 1,710.88 um (2.2), die 6.55e6 um2 | signoff-21 |
+| pin order | the released order | every pin at its line of `doc/pin_order.txt` | `scripts/pin_order.tcl` on edge-pins-6, compared as `make pin-order` does |
+| static IR drop | <= 3% per rail, 5 mW per SRAM | 0.55% (9.93 mV) | signoff-21 |
+| DRC, LVS | clean | 0 violations, LVS pass | signoff-21 |
+| routing | met1 to met5, no violation | 0 router violations, no overflow | route-22, signoff-21 |
+| antennas | none | none | signoff-21 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.417 ns at ss | signoff-21 |
+| clock slew at tt | <= 150 ps | 145.1 ps | signoff-21 |
+| SRAM clock pins | within 0.50 ns (ss) and 0.165 ns (ff) of their registers | 0.253 ns and 0.086 ns | clock report on edge-pins-6 |
+| slew and capacitance | Liberty and SDC limits | none over | signoff-21 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-21 |
+| mutants | 85% and 70% caught | 100% and 100% | signoff-21 |
+| motion loops, setup at ss | room for the ECO's selects | +6.437 ns long, +6.026 ns short | loop report on edge-pins-6 |
+| power, workload | (recorded) | 120.0 mW | signoff-21 |
 
 Figures of paths through an SRAM rest on its typical-only Liberty, derated
 by 2.30 late and 0.42 early (specification, section SRAM timing), and are
-estimates. signoff-19, the same command's run at `da0be63` on the same
-database, was stopped by hand when its clocks item failed only because
-`signoff/pending` still held a row for the port skew that now passed
-(`runs/release.rst`).
+estimates.
 
 ### ECO revision
 
@@ -210,7 +194,8 @@ one route, with met5 and via4 held by obstructions, and up to four
 antenna rounds follow. A sizing pass (`eco/eco_resize.tcl`) then reads the
 laid-out database with its own extraction, takes only sizes that fit on a
 cell's own sites, and gives a net of the change that no size mends a
-buffer beside its driver (`runs/eco-layout.rst`).
+buffer halfway between its driver and the middle of its loads
+(`runs/eco-layout.rst`).
 
 The knee comparison's majority gates are instances of `rtl/majority.v`,
 a module that synthesis maps on its own and flattens after mapping, so
@@ -220,59 +205,76 @@ setup by 0.468 ns on edge-pins-4 (link-42). The patch is now 144 cells
 and 2 flops, and on edge-pins-4's database the layout (link-43) read
 setup +0.301 ns at ss at 222 of the 250 cells.
 
-On the new base, the layout stage of `da0be63` ran inside the command of
-the release candidate (link-44, section Releases):
+The release run laid the revision out on edge-pins-6 (link-45, the
+layout stage of `77f562f`):
 
     eco: after routing, 213 cells added, moved or resized, against a limit of 250
-    eco: 0 router violations, 0 nets with antenna violations
     eco_resize: laid out, setup WNS 0.3267 ns (ss), hold WNS 0.0444 ns (ff), 0 slew misses
-    eco_resize: eco_slew_0 buffers the loads of eco_tap_54_net, at 0.473 ns (ss), beside eco_tap_54
-    eco: after sizing, 217 cells added, moved or resized, against a limit of 250
+    eco_resize: eco_slew_0 buffers the loads of eco_tap_54_net, at 0.473 ns (ss), halfway from eco_tap_54 to the middle of 1 loads, 712 um away
+    eco_resize: eco_slew_0 placed 357.3 um from its driver
+    eco_resize: 54 nets routed again, 0 router violations, 0 nets with antenna violations
+    eco: after sizing, cells added 215, removed 0, resized 2, moved 0; antenna diodes added 83
 
-Its sign-off run (signoff-e15) failed `electrical`: slew at ss is over
-0.5 ns at 24 pins, all on `eco_slew_0_net` (worst 0.812 ns at antenna
-diodes and at `eco_cell_140/A1`). The sizing pass put `eco_slew_0` 2.7 um
-from `eco_tap_54`, so the new buffer drives the tap's whole 627 um wire
-with the 22 antenna diodes that the layout's antenna rounds had put on it,
-and the pass judged the new net on estimates. It ended `SIGNOFF FAIL
-kangaroo_tnr_eco: 29 passed; failed: electrical`, with setup +0.315 ns at
-ss, hold +0.046 ns at ff and 217 cells changed, which it wrote as the ECO
-rows of `runs/signoff.csv`. DRC, LVS, clocks, frozen and equivalence
-passed among the 29. The same command's own ECO checks passed: SCAN PASS (chains
-of 808 to 817 and 366 flops), the loop report (+5.104 ns long, +6.042 ns
-short), the frozen report with its fault runs failing as they must, and
-the link-off proof (35,576 pairs) with its fault run failing as it must.
+Its final database equals link-44a's byte for byte, the same sizing pass
+run by hand on link-44's laid-out database, which is link-45's
+(`runs/eco-layout.rst`). Before `77f562f` the pass put that buffer beside
+its driver, where it drove the tap's whole 700 um wire and its 22 antenna
+diodes at 0.812 ns (signoff-e15).
 
-signoff-e13 (`SIGNOFF PASS kangaroo_tnr_eco`, 237 cells, setup +0.175 ns
-at ss, hold +0.062 ns at ff, at `576cc19`) signed the revision off on
-edge-pins-1, the base before the skip count change, and its record stays
-in `runs/eco-layout.rst`. It does not describe the current RTL, and the
-picture above is still link-40's.
+The release run's sign-off (signoff-e16, `--record`) ended:
+
+    SIGNOFF PASS kangaroo_tnr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.328 ns at ss, hold +0.046 ns at ff and 217 cells changed,
+and wrote the ECO rows of `runs/signoff.csv`. The run's own ECO checks
+passed on the same database: SCAN PASS (chains of 808 to 817 and 366
+flops), the loop report (+5.104 ns long, +6.042 ns short at ss), the cell
+count by function (217 cells), the frozen report with its two fault runs
+failing as they must, the link-off proof (35,576 pairs) with its fault run
+failing as it must (9 pairs unproven), and `make eco-bench` (24 of 24
+runs, latency 16).
+
+| target (ECO revision) | limit | measured | run |
+|---|---|---|---|
+| pix_clk setup at ss_100C_1v60, func | slack >= 0 | +0.328 ns | signoff-e16 |
+| hold at ff_n40C_1v95 | slack >= 0 | +0.046 ns | signoff-e16 |
+| shift mode at 50 ns | slack >= 0 | setup +3.79 ns (ss), hold +0.046 ns (ff) | signoff-e16 |
+| latency | the base's, 16 clocks | 16 for every pair | signoff-e16, `make eco-bench` |
+| cells added, moved and resized | at most 250 | 215 + 2 = 217, none removed or moved; 83 antenna diodes apart | link-45, signoff-e16 |
+| frozen SRAMs, pins, grid, tree | unchanged; new flops on existing leaves and chains | held; no met5 or via4 shape of a supply net changed | signoff-e16, `make eco-frozen-report` |
+| scan | new flops on existing chains | 808 to 817 and 366 flops, SCAN PASS | `make eco-scan-check` in the release run |
+| slew and capacitance | Liberty and SDC limits | none over | signoff-e16 |
+| pix_clk port registers | within 0.5 ns of the mean | 0.419 ns at ss | signoff-e16 |
+| clock slew at tt | <= 150 ps | 145.0 ps | signoff-e16 |
+| static IR drop | <= 3% per rail | 0.55% (9.93 mV) | signoff-e16 |
+| DRC, LVS, antennas | clean | 0 violations, LVS pass, none | signoff-e16 |
+| link off equals the base | every register pair | 35,576 pairs proven | `make eco-prove-link-off` in the release run |
+| cells, utilization, power | (recorded) | 51,307 placed at 49.45%, 120.1 mW | signoff-e16 |
+| motion loops, setup at ss | (recorded) | +5.104 ns long, +6.042 ns short | loop report on link-45 |
+
+The picture above shows link-45's changed cells (`make eco-image` on the
+release run's databases).
 
 ## Releases
 
-No release has been made since release 1.2. On the night of 2026-12-24
-to 12-25 one `make signoff SIGNOFF_FLAGS=--record
-ECO_SIGNOFF_FLAGS=--record` in a fresh clone of `a63b728`, with an empty
-build folder, built the base from synthesis to its views in 2 hours 49
-minutes (place-20 to edge-pins-5). It was stopped once its sign-off began,
-and the same clone was moved to `da0be63`, which changed the ECO patch and
-the synthesis script; `make signoff` there synthesized the base again to a
-netlist equal byte for byte, kept every later stage, and ran both
-branches. Its base sign-off (signoff-19) was stopped for the stale pending
-row, and its ECO branch is link-44 and signoff-e15 (section ECO
-revision). signoff-20, the base's sign-off at `0b0d848`, ran in a second
-clone on a copy of those stages (`runs/release.rst`). None of these is a
-release, since neither was one command at one commit from an empty build
-folder, and the ECO revision is not signed off.
+Release 2.0 is commit `77f562f`. One `make signoff SIGNOFF_FLAGS=--record
+ECO_SIGNOFF_FLAGS=--record` at that commit, in a fresh clone with
+`build/` linked to an empty folder, started at 03:50 on 2026-12-25,
+reached the views in 2 hours 31 minutes and ended `signoff: every step passed` after
+4 hours 26 minutes (`runs/release.rst`):
 
-Earlier on 2026-12-24 one `make
-signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` in a fresh
-clone of `141d750` rebuilt the base to the same final database, byte for
-byte, and its sign-off (signoff-17) ended `SIGNOFF PASS kangaroo_tnr: 29
-passed` with the lock passing and the base rows of `runs/signoff.csv`
-unchanged; its ECO branch was stopped, so it is not a release
-(`runs/release.rst`).
+- Base revision: **signed off**, `SIGNOFF PASS kangaroo_tnr: 29 passed`
+  (signoff-21 on edge-pins-6's database, equal byte for byte to
+  edge-pins-5's), setup +0.515 ns at ss and hold +0.047 ns at ff.
+- ECO revision: **signed off**, `SIGNOFF PASS kangaroo_tnr_eco: 30
+  passed` (signoff-e16 on link-45's database), setup +0.328 ns at ss,
+  hold +0.046 ns at ff, 217 of the 250 cells.
+
+The run's own checks passed on both databases, and its views are the
+hand-off views (`doc/integration.rst`, section Views). Every ECO and
+repair script in the tree ran in this build, so none stands outside it.
+The edge pin stage moved no pin on this layout and stays in the flow as
+a guard.
 
 Release 1.0 is commit `0097ff1`. One `make signoff
 SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record` at that commit, in a
